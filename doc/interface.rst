@@ -1,0 +1,419 @@
+Cerussite-RAST interface specification
+======================================
+
+Cerussite-RAST takes die-relative triangle vertices from the host on a 64-bit
+valid/ready link, moves each vertex into panel coordinates with its die's
+offset and rotation, and returns a 1-bit coverage image tile by tile on eight
+serializer lanes. This document gives everything that can be seen at the top
+ports, at the partition ports and in the APB registers. The reference model in
+``model/`` follows it exactly, and the testbench checks the design against
+that model.
+
+Numbers
+-------
+
+Coordinates are two's complement fixed point with four fraction bits, so one
+unit is 1/16 pixel. A tile is 64 x 64 pixels (1,024 units on a side). Pixel
+``(i, j)`` of a tile is sampled at its centre, 8 units right of and 8 units
+below its top-left corner. The y axis points down, so pixel row 0 is the top
+row of a tile.
+
+Top-level ports
+---------------
+
+All ports except ``pclk``, ``presetn`` and the APB bus are in the ``clk``
+domain.
+
+============================ ===== ======= ============================================
+port                         dir   width   function
+============================ ===== ======= ============================================
+``clk``                      in    1       core clock, 1.125 GHz
+``rst_n``                    in    1       core reset, active low, asynchronous assert
+``pclk``                     in    1       APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``                  in    1       APB reset, active low, asynchronous assert
+``vtx_valid``                in    1       vertex link valid
+``vtx_ready``                out   1       vertex link ready (registered)
+``vtx_data``                 in    64      vertex or command beat
+``apb_paddr``                in    12      APB byte address
+``apb_psel``                 in    1       APB select
+``apb_penable``              in    1       APB enable
+``apb_pwrite``               in    1       APB write
+``apb_pwdata``               in    32      APB write data
+``apb_prdata``               out   32      APB read data
+``apb_pready``               out   1       APB ready
+``apb_pslverr``              out   1       APB error response
+``ser_p``, ``ser_n``         out   8 each  serializer lane outputs, one pair a partition
+``scan_en``                  in    1       scan shift enable
+``test_mode``                in    1       test mode (clock gates open, reset synchronizers bypassed)
+``scan_in``, ``scan_out``    in/out 18     scan chains: bit 0 ``clk`` domain of the top, bit 1 ``pclk``
+                                           domain, bits 2 + 2p and 3 + 2p the two chains of partition p
+============================ ===== ======= ============================================
+
+A transfer on the vertex link happens on a rising ``clk`` edge with both
+``vtx_valid`` and ``vtx_ready`` high. The host must hold ``vtx_data`` stable
+while ``vtx_valid`` is high and not yet accepted.
+
+Vertex link beats
+-----------------
+
+The two top bits of ``vtx_data`` give the beat's kind.
+
+====== ======== =============================================================
+kind   name     fields
+====== ======== =============================================================
+0      vertex   ``[61:59]`` die index, ``[47:24]`` y, ``[23:0]`` x (24-bit signed die coordinates)
+1      open     ``[19:0]`` group column G, ``[43:24]`` tile row R (20-bit signed)
+2      close    none
+3      reserved none. The beat is accepted and discarded, and ERROR.BAD_KIND is set
+====== ======== =============================================================
+
+Bits not listed are ignored. Three consecutive vertex beats form one
+triangle. An open beat starts tile group (G, R), which is one tile row of
+eight adjacent tile columns. Its origin in panel coordinates is
+``(8192 G, 1024 R)``, and partition p owns the tile whose top-left corner is
+``(8192 G + 1024 p, 1024 R)``. A close beat ends the group and makes every
+partition send exactly one tile to its lane. The host sends each group's
+triangles between its open and close beats. A triangle that touches several
+groups is sent once in each. Vertices that arrive before the first open beat
+after reset use the origin (0, 0).
+
+Transform
+---------
+
+Each vertex of die d is moved with the active die table entry d:
+
+* ``x' = ((c * x - s * y + 32768) >>> 16) + ox``
+* ``y' = ((s * x + c * y + 32768) >>> 16) + oy``
+
+Here c and s are 18-bit signed Q2.16 numbers, ox and oy 28-bit signed numbers
+in 1/16 pixel, ``>>>`` is an arithmetic shift and every sum is exact. The
+results are 29-bit signed panel coordinates. The group-relative coordinates are
+``gx = x' - 8192 G`` and ``gy = y' - 1024 R``.
+
+After power-up the active table holds the identity for every die (c = 65536,
+s = 0, ox = oy = 0). A new table is written into the APB shadow and made active
+by a commit (see `Die table commit`_).
+
+Triangle assembly and binning
+-----------------------------
+
+For each triangle the top applies these rules in order.
+
+1. If the three vertices do not carry the same die index, the triangle is
+   dropped, DROP_DIE is incremented and ERROR.DIE_MISMATCH is set.
+2. The bounding box of the group-relative coordinates is formed. If
+   ``xmax - xmin > 16384`` or ``ymax - ymin > 16384`` (wider or taller than
+   1,024 pixels), the triangle is dropped, DROP_OVERSIZE is incremented and
+   ERROR.OVERSIZE is set. A triangle of exactly 1,024 pixels is kept.
+3. Partition p is in the triangle's mask when ``xmax >= 1024 p``,
+   ``xmin <= 1024 p + 1023``, ``ymax >= 0`` and ``ymin <= 1023``. A triangle
+   with an empty mask is discarded and counted in CULLED. This is not an error.
+4. Otherwise the triangle is sent once to every partition in its mask and
+   counted in TRIANGLES.
+
+An open or close beat that arrives while one or two vertices are pending
+discards them, adds their number to DROP_ORPHAN and sets ERROR.ORPHAN. The
+command itself is then processed normally. Triangles leave the top in the
+order in which their last vertices arrived, and every close reaches each
+partition after all triangles sent before it.
+
+Triangle bus (partition input)
+------------------------------
+
+``tri_data[97:0]`` is one broadcast bus with a ``tri_valid`` for each
+partition. The partition returns a registered ``tri_ready``.
+
+=========== ===================================================================
+bits        field
+=========== ===================================================================
+``[97:96]`` kind: 0 triangle, 1 close. Codes 2 and 3 are never sent
+``[15:0]``  x0, group-relative, 16-bit signed
+``[31:16]`` y0
+``[47:32]`` x1
+``[63:48]`` y1
+``[79:64]`` x2
+``[95:80]`` y2
+=========== ===================================================================
+
+A close beat carries zero coordinates. Rule 2 and rule 3 of the binner
+guarantee that every coordinate of a sent triangle fits 16 bits.
+
+``tri_ready`` is not a combinational handshake. The partition lowers it when
+its input FIFO has room for 12 beats or fewer, and it accepts every beat with
+``tri_valid`` high, including up to 12 beats that arrive after ``tri_ready`` was
+seen low at its pin. The top sends a beat only while the partition's ready, as
+seen through the spine, is high, and has at most 10 beats in flight toward a
+partition. ``tri_ready`` is low while the partition is in reset, clears its
+coverage buffers or runs MBIST.
+
+Rasterization
+-------------
+
+Each partition works in tile coordinates ``xt = gx - 1024 p`` and
+``yt = gy``. For a triangle with vertices ``v0, v1, v2``:
+
+* ``area2 = (x1 - x0)(y2 - y0) - (y1 - y0)(x2 - x0)``. A triangle with
+  ``area2 = 0`` covers nothing and walks no block. A triangle with
+  ``area2 < 0`` has ``v1`` and ``v2`` exchanged first.
+* Edge k runs from ``va`` to ``vb`` (``v0 -> v1``, ``v1 -> v2``, ``v2 -> v0``)
+  with ``A = ya - yb``, ``B = xb - xa`` and
+  ``E(x, y) = A (x - xa) + B (y - ya)``. E is positive inside.
+* An edge is a top-left edge when ``A > 0`` (a left edge), or ``A = 0`` and
+  ``B > 0`` (a top edge).
+* Pixel ``(i, j)`` of the tile is covered when, for all three edges,
+  ``E(16 i + 8, 16 j + 8) > 0``, or it is 0 and the edge is a top-left edge.
+
+This is the edge function and top-left rule of the reference on tile-based
+triangle scan (Tile型三角形多向并行扫描算法的设计, section 2.1), written with
+positive values inside and y pointing down.
+
+The walker visits the blocks of the bounding box clipped to the tile. With
+``i_lo = ceil((xmin - 8) / 16)`` and ``i_hi = floor((xmax - 8) / 16)``, both
+clipped to 0..63, and likewise ``j_lo`` and ``j_hi`` for y, the triangle walks
+no block when ``i_lo > i_hi`` or ``j_lo > j_hi``. Otherwise it walks every
+block that holds a pixel column in ``i_lo..i_hi`` and a pixel row in
+``j_lo..j_hi``. A block is ``BLOCK_COLS`` pixels wide and 8 pixels tall, and
+blocks are walked row by row, left to right. Each walked block counts once in
+the partition's BLOCKS counter, whatever its coverage.
+
+Coverage accumulates by OR over all triangles of the tile, so the order of
+triangles within a tile does not change the result.
+
+Coverage link (partition output, lane input)
+---------------------------------------------
+
+============== ===== ===================================================
+port           width function
+============== ===== ===================================================
+``cov_valid``  1     beat valid
+``cov_ready``  1     lane ready
+``cov_data``   64    one 8 x 8 word of coverage
+``cov_last``   1     last beat of a tile
+``cov_blank``  1     the tile has no covered pixel and is sent as one beat
+============== ===== ===================================================
+
+A beat is transferred on a rising ``clk`` edge with ``cov_valid`` and
+``cov_ready`` both high. The partition holds every output stable while
+``cov_valid`` is high and the beat is not accepted.
+
+Every close beat that a partition receives gives exactly one tile on its lane,
+in the order of the close beats. A tile in which some pixel is covered is sent
+as 64 beats. Beat k carries the 8 x 8 word at block row ``k / 8`` and block
+column ``k % 8`` of the tile, and bit ``8 r + c`` of ``cov_data`` is pixel
+``(8 (k % 8) + c, 8 (k / 8) + r)``. ``cov_last`` is high on beat 63 and
+``cov_blank`` low on all 64. A tile with no covered pixel is sent as a single
+beat with ``cov_blank`` and ``cov_last`` high and ``cov_data`` zero.
+
+The lane may hold ``cov_ready`` low for any number of cycles. The partition
+then stops rasterizing only when both coverage buffers are taken, and the top
+stops sending to that partition only when its input FIFO and both lists are
+full.
+
+Partition control ports
+-----------------------
+
+=============== ===== ===== ================================================================
+port            dir   width function
+=============== ===== ===== ================================================================
+``clk_en``      in    1     enable of the partition's root clock gate
+``busy``        out   1     the partition holds work, or is in reset, clearing or MBIST
+``stat_block``  out   1     one-cycle pulse for every block walked
+``stat_active`` out   1     high in every cycle in which a triangle of the partition is in
+                            its list, setup or walker
+``stat_stall``  out   1     high in every cycle with ``cov_valid`` high and ``cov_ready`` low
+``bist_start``  in    1     one-cycle pulse that starts MBIST
+``bist_done``   out   1     MBIST finished, held until the next ``bist_start`` or reset
+``bist_fail``   out   1     MBIST found a fault, valid while ``bist_done`` is high
+``part_id``     in    3     partition index p, tied at the top
+``scan_en``     in    1     scan shift enable
+``test_mode``   in    1     test mode
+``scan_in``     in    2     scan chain inputs
+``scan_out``    out   2     scan chain outputs
+=============== ===== ===== ================================================================
+
+The root clock gate passes the clock while ``clk_en`` is high, or the
+partition's reset is asserted, or it clears its coverage buffers or runs
+MBIST. ``busy`` is high through reset, the clear and MBIST, and whenever a beat
+is in the input FIFO, a list, the pipeline, a coverage buffer or the stream
+output. The three ``stat_`` outputs are registered, and the top counts them in
+the ``clk`` domain.
+
+The top raises ``clk_en`` at least two cycles before it sends the first beat
+to a stopped partition. It lowers ``clk_en`` only after a fixed hold of 16
+cycles since the last beat sent to that partition, and then only once ``busy``
+has been low for two consecutive cycles. The hold covers the spine stages, the
+partition's input FIFO and the return path of ``busy``, so a beat that was just
+sent is always seen as busy before the test starts. ``clk_en`` is 1 after
+reset.
+
+APB registers
+-------------
+
+The APB slave follows the AMBA APB protocol with wait states and error
+responses. Addresses are byte addresses, and every register is 32 bits wide at
+a word address. A register marked core is kept in the ``clk`` domain and read
+from a ``pclk`` copy that the core refreshes continuously. A core event is
+visible in its register no later than 16 ``pclk`` cycles after it happened.
+
+============== ======== ====== ===== =============================================================
+address        name     access domain function
+============== ======== ====== ===== =============================================================
+0x000          ID       RO     pclk  0x5241_0001
+0x004          CTRL     WO     pclk  bit 0 COMMIT, bit 1 BIST_START, bit 2 CLEAR. Reads 0
+0x008          STATUS   RO     both  see below
+0x00C          ERROR    RO     core  sticky: bit 0 OVERSIZE, bit 1 DIE_MISMATCH, bit 2 ORPHAN,
+                                     bit 3 BAD_KIND
+0x010          DROP_OVERSIZE RO core triangles dropped by rule 2
+0x014          DROP_DIE RO     core  triangles dropped by rule 1
+0x018          DROP_ORPHAN RO  core  vertices discarded by a command beat
+0x01C          CULLED   RO     core  triangles with an empty mask
+0x020          TRIANGLES RO    core  triangles sent to at least one partition
+0x100 + 16 p   BLOCKS   RO     core  blocks walked by partition p
+0x104 + 16 p   ACTIVE   RO     core  cycles with ``stat_active`` of partition p high
+0x108 + 16 p   STALL    RO     core  cycles with ``stat_stall`` of partition p high
+0x200 + 16 d   COS      RW     pclk  shadow c of die d, bits [17:0], read sign-extended
+0x204 + 16 d   SIN      RW     pclk  shadow s of die d, bits [17:0], read sign-extended
+0x208 + 16 d   OX       RW     pclk  shadow ox of die d, bits [27:0], read sign-extended
+0x20C + 16 d   OY       RW     pclk  shadow oy of die d, bits [27:0], read sign-extended
+============== ======== ====== ===== =============================================================
+
+Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
+CTRL.CLEAR. Any other address, or a write to a read-only register, completes
+with ``apb_pslverr`` high and changes nothing. Read data of an erroring access
+is zero.
+
+STATUS bits:
+
+==== ================= ===== =================================================
+bit  name              domain meaning
+==== ================= ===== =================================================
+0    COMMIT_PENDING    pclk  a commit has been requested and not yet captured
+1    CLEAR_PENDING     pclk  a CLEAR has been requested and not yet done
+2    BIST_RUNNING      core  MBIST is running
+3    BIST_DONE         core  the last MBIST has finished
+4    BIST_FAIL         core  the last MBIST found a fault in some partition
+5    BIST_REFUSED      pclk  the last BIST_START was refused
+6    CORE_IDLE         core  no beat is held anywhere in the core and no partition is busy
+7    TABLE_VALID       core  a committed table is held in the core
+15:8 BUSY              core  ``busy`` of partition p in bit 8 + p
+23:16 BIST_FAIL_PART   core  fail of partition p in bit 16 + p
+==== ================= ===== =================================================
+
+Reads of core registers and of the core bits of STATUS:
+
+* While the core is in reset (``rst_n`` asserted, or its synchronizer not yet
+  released, as seen in the ``pclk`` domain), such a read completes at once with
+  ``apb_pslverr`` high.
+* After ``presetn`` is released, such a read waits with ``apb_pready`` low until
+  the first complete refresh from the core has arrived. It never returns a
+  value from before that refresh.
+* Otherwise it completes without wait states.
+
+Die table commit
+----------------
+
+The die table has three copies: the APB shadow in the ``pclk`` domain, the
+staging copy and the active copy in the ``clk`` domain. The shadow and the
+staging copy have no reset.
+
+1. Software writes COS, SIN, OX and OY of the dies that change, then writes
+   CTRL.COMMIT.
+2. The request crosses to the core, which copies the whole shadow into the
+   staging copy within 8 ``clk`` cycles of seeing it and sets TABLE_VALID.
+   COMMIT_PENDING is high from the write until the capture has been
+   acknowledged in the ``pclk`` domain.
+3. The staging copy becomes the active copy before the first vertex of the
+   next triangle enters the transform. A triangle is never transformed partly
+   with the old table and partly with the new one.
+
+A write to a die table register while COMMIT_PENDING is high waits with
+``apb_pready`` low until the capture is acknowledged, so the captured table is
+exactly the one that was committed. If the core is in reset at that time, the
+write completes with ``apb_pslverr`` high and changes nothing. A read of the
+table never waits.
+
+CLEAR and BIST_START go through the same request crossing. A write of 1 to
+BIST_START waits with ``apb_pready`` low until the core has decided. The core
+starts MBIST only when CORE_IDLE is set. Otherwise the write completes with
+``apb_pslverr`` high, and BIST_REFUSED is set until the next BIST_START write.
+While MBIST runs, ``vtx_ready`` is low. Writing several CTRL bits at once
+performs them in the order COMMIT, CLEAR, BIST_START.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously, through
+one synchronizer in each domain at the top. ASAP7 scan flip-flops have no
+asynchronous reset, so every register but the synchronizers is reset
+synchronously from the synchronized reset. ``test_mode`` bypasses both
+synchronizers.
+
+Power-up asserts both resets together. The core then holds the identity table
+and TABLE_VALID is 0. The core distinguishes power-up from a core reset alone
+by seeing ``presetn`` asserted (through its own synchronizer) during its
+reset.
+
+``rst_n`` alone
+  The whole ``clk`` domain, the eight partitions included, returns to its
+  reset state. Beats in flight are lost, and a tile that was being streamed is
+  cut off without ``cov_last``. Counters and ERROR are cleared. The staging
+  copy and TABLE_VALID are kept, and the active table is reloaded from the
+  staging copy before ``vtx_ready`` rises (from the identity if TABLE_VALID is
+  0). A commit request that was pending is captured again after the reset. Each
+  partition clears both coverage buffers (64 cycles) before its ``tri_ready``
+  rises, and ``vtx_ready`` rises only when the table is loaded and every
+  partition is ready. Reads of core registers return ``apb_pslverr`` until the
+  reset has ended. Registers in the ``pclk`` domain and the shadow are
+  unchanged.
+
+``presetn`` alone
+  The ``pclk`` domain returns to its reset state except for the shadow, which
+  keeps its contents. ``apb_pready`` is low while ``presetn`` is asserted, so no
+  access is accepted. A pending commit, CLEAR or BIST_START request is
+  abandoned: the core has either captured the whole shadow or none of it, and
+  software must check TABLE_VALID and commit again. The core domain, its
+  counters, ERROR and its tables are unchanged, and traffic continues. Reads of
+  core registers wait until the first refresh after the reset.
+
+No port accepts a transfer while the logic behind it is in reset:
+``vtx_ready``, ``tri_ready`` and ``cov_valid`` are low during ``rst_n``, and
+``apb_pready`` is low during ``presetn``.
+
+Requests that meet
+------------------
+
+========================================== ===============================================================
+case                                       outcome
+========================================== ===============================================================
+table write against a pending commit       the write waits until the capture is acknowledged
+commit against traffic                     the new table applies from the first triangle that starts after
+                                           the capture. Which triangle that is depends on timing and is free
+two commits in a row                       the second is captured after the first. Both apply in order
+close against a full list                  the close waits in the input FIFO. The full list is handed over
+                                           as a pass and the same coverage buffer is kept for the next pass
+triangle for several partitions            sent once, in one cycle, when every partition in the mask has
+against a busy partition                   room. Beats behind it wait. Order toward every partition is kept
+close against a busy partition             sent to all eight partitions at once when all have room
+lane backpressure                          the partition keeps rasterizing into the other buffer. When both
+                                           buffers hold finished tiles, the walker holds the next item
+BIST_START against traffic                 refused with ``apb_pslverr`` unless CORE_IDLE
+APB read of a core register during
+``rst_n``                                  ``apb_pslverr``, read data zero
+CLEAR against counting                     an event in the cycle of the clear may be counted or lost
+========================================== ===============================================================
+
+MBIST
+-----
+
+MBIST runs March C- over both list SRAMs and both coverage SRAMs of every
+partition at once. It is destructive. Afterwards each partition restarts with
+empty FIFO, lists and stream output, clears both coverage buffers, and then
+raises ``tri_ready``. STATUS.BIST_DONE and BIST_FAIL give the result, with the
+failing partitions in BIST_FAIL_PART.
+
+Errors
+------
+
+No error stops the rasterizer. Every error drops data, counts it in a
+``DROP_`` counter and sets a sticky ERROR bit, as the binning rules above say.
+The ERROR bits are cleared by ``rst_n`` and by CTRL.CLEAR.
