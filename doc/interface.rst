@@ -24,30 +24,30 @@ Top-level ports
 All ports except ``pclk``, ``presetn`` and the APB bus are in the ``clk``
 domain.
 
-============================ ===== ======= ============================================
-port                         dir   width   function
-============================ ===== ======= ============================================
-``clk``                      in    1       core clock, 1.125 GHz
-``rst_n``                    in    1       core reset, active low, asynchronous assert
-``pclk``                     in    1       APB clock, 100 MHz, asynchronous to ``clk``
-``presetn``                  in    1       APB reset, active low, asynchronous assert
-``vtx_valid``                in    1       vertex link valid
-``vtx_ready``                out   1       vertex link ready (registered)
-``vtx_data``                 in    64      vertex or command beat
-``apb_paddr``                in    12      APB byte address
-``apb_psel``                 in    1       APB select
-``apb_penable``              in    1       APB enable
-``apb_pwrite``               in    1       APB write
-``apb_pwdata``               in    32      APB write data
-``apb_prdata``               out   32      APB read data
-``apb_pready``               out   1       APB ready
-``apb_pslverr``              out   1       APB error response
-``ser_p``, ``ser_n``         out   8 each  serializer lane outputs, one pair a partition
-``scan_en``                  in    1       scan shift enable
-``test_mode``                in    1       test mode (clock gates open, reset synchronizers bypassed)
-``scan_in``, ``scan_out``    in/out 18     scan chains: bit 0 ``clk`` domain of the top, bit 1 ``pclk``
-                                           domain, bits 2 + 2p and 3 + 2p the two chains of partition p
-============================ ===== ======= ============================================
+============================ ====== ======= ============================================
+port                         dir    width   function
+============================ ====== ======= ============================================
+``clk``                      in     1       core clock, 1.125 GHz
+``rst_n``                    in     1       core reset, active low, asynchronous assert
+``pclk``                     in     1       APB clock, 100 MHz, asynchronous to ``clk``
+``presetn``                  in     1       APB reset, active low, asynchronous assert
+``vtx_valid``                in     1       vertex link valid
+``vtx_ready``                out    1       vertex link ready (registered)
+``vtx_data``                 in     64      vertex or command beat
+``apb_paddr``                in     12      APB byte address
+``apb_psel``                 in     1       APB select
+``apb_penable``              in     1       APB enable
+``apb_pwrite``               in     1       APB write
+``apb_pwdata``               in     32      APB write data
+``apb_prdata``               out    32      APB read data
+``apb_pready``               out    1       APB ready
+``apb_pslverr``              out    1       APB error response
+``ser_p``, ``ser_n``         out    8 each  serializer lane outputs, one pair a partition
+``scan_en``                  in     1       scan shift enable
+``test_mode``                in     1       test mode (clock gates open, reset synchronizers bypassed)
+``scan_in``, ``scan_out``    in/out 18      scan chains: bit 0 ``clk`` domain of the top, bit 1 ``pclk``
+                                            domain, bits 2 + 2p and 3 + 2p the two chains of partition p
+============================ ====== ======= ============================================
 
 A transfer on the vertex link happens on a rising ``clk`` edge with both
 ``vtx_valid`` and ``vtx_ready`` high. The host must hold ``vtx_data`` stable
@@ -64,7 +64,8 @@ kind   name     fields
 0      vertex   ``[61:59]`` die index, ``[47:24]`` y, ``[23:0]`` x (24-bit signed die coordinates)
 1      open     ``[19:0]`` group column G, ``[43:24]`` tile row R (20-bit signed)
 2      close    none
-3      reserved none. The beat is accepted and discarded, and ERROR.BAD_KIND is set
+3      reserved none. The beat is accepted and discarded, and ERROR.BAD_KIND is set.
+                Pending vertices stay pending
 ====== ======== =============================================================
 
 Bits not listed are ignored. Three consecutive vertex beats form one
@@ -168,9 +169,10 @@ triangle scan (Tile型三角形多向并行扫描算法的设计, section 2.1), 
 positive values inside and y pointing down.
 
 The walker visits the blocks of the bounding box clipped to the tile. With
-``i_lo = ceil((xmin - 8) / 16)`` and ``i_hi = floor((xmax - 8) / 16)``, both
-clipped to 0..63, and likewise ``j_lo`` and ``j_hi`` for y, the triangle walks
-no block when ``i_lo > i_hi`` or ``j_lo > j_hi``. Otherwise it walks every
+``i_lo = max(0, ceil((xmin - 8) / 16))`` and
+``i_hi = min(63, floor((xmax - 8) / 16))``, so that the range ``i_lo..i_hi``
+is clipped to the tile, and likewise ``j_lo`` and ``j_hi`` for y, the triangle
+walks no block when ``i_lo > i_hi`` or ``j_lo > j_hi``. Otherwise it walks every
 block that holds a pixel column in ``i_lo..i_hi`` and a pixel row in
 ``j_lo..j_hi``. A block is ``BLOCK_COLS`` pixels wide and 8 pixels tall, and
 blocks are walked row by row, left to right. Each walked block counts once in
@@ -206,8 +208,8 @@ beat with ``cov_blank`` and ``cov_last`` high and ``cov_data`` zero.
 
 The lane may hold ``cov_ready`` low for any number of cycles. The partition
 then stops rasterizing only when both coverage buffers are taken, and the top
-stops sending to that partition only when its input FIFO and both lists are
-full.
+stops sending to that partition only when neither of its lists can take
+another triangle and its input FIFO is full.
 
 Partition control ports
 -----------------------
@@ -255,27 +257,27 @@ a word address. A register marked core is kept in the ``clk`` domain and read
 from a ``pclk`` copy that the core refreshes continuously. A core event is
 visible in its register no later than 16 ``pclk`` cycles after it happened.
 
-============== ======== ====== ===== =============================================================
-address        name     access domain function
-============== ======== ====== ===== =============================================================
-0x000          ID       RO     pclk  0x5241_0001
-0x004          CTRL     WO     pclk  bit 0 COMMIT, bit 1 BIST_START, bit 2 CLEAR. Reads 0
-0x008          STATUS   RO     both  see below
-0x00C          ERROR    RO     core  sticky: bit 0 OVERSIZE, bit 1 DIE_MISMATCH, bit 2 ORPHAN,
-                                     bit 3 BAD_KIND
-0x010          DROP_OVERSIZE RO core triangles dropped by rule 2
-0x014          DROP_DIE RO     core  triangles dropped by rule 1
-0x018          DROP_ORPHAN RO  core  vertices discarded by a command beat
-0x01C          CULLED   RO     core  triangles with an empty mask
-0x020          TRIANGLES RO    core  triangles sent to at least one partition
-0x100 + 16 p   BLOCKS   RO     core  blocks walked by partition p
-0x104 + 16 p   ACTIVE   RO     core  cycles with ``stat_active`` of partition p high
-0x108 + 16 p   STALL    RO     core  cycles with ``stat_stall`` of partition p high
-0x200 + 16 d   COS      RW     pclk  shadow c of die d, bits [17:0], read sign-extended
-0x204 + 16 d   SIN      RW     pclk  shadow s of die d, bits [17:0], read sign-extended
-0x208 + 16 d   OX       RW     pclk  shadow ox of die d, bits [27:0], read sign-extended
-0x20C + 16 d   OY       RW     pclk  shadow oy of die d, bits [27:0], read sign-extended
-============== ======== ====== ===== =============================================================
+============== ============= ====== ====== =============================================================
+address        name          access domain function
+============== ============= ====== ====== =============================================================
+0x000          ID            RO     pclk   0x5241_0001
+0x004          CTRL          WO     pclk   bit 0 COMMIT, bit 1 BIST_START, bit 2 CLEAR. Reads 0
+0x008          STATUS        RO     both   see below
+0x00C          ERROR         RO     core   sticky: bit 0 OVERSIZE, bit 1 DIE_MISMATCH, bit 2 ORPHAN,
+                                           bit 3 BAD_KIND
+0x010          DROP_OVERSIZE RO     core   triangles dropped by rule 2
+0x014          DROP_DIE      RO     core   triangles dropped by rule 1
+0x018          DROP_ORPHAN   RO     core   vertices discarded by a command beat
+0x01C          CULLED        RO     core   triangles with an empty mask
+0x020          TRIANGLES     RO     core   triangles sent to at least one partition
+0x100 + 16 p   BLOCKS        RO     core   blocks walked by partition p
+0x104 + 16 p   ACTIVE        RO     core   cycles with ``stat_active`` of partition p high
+0x108 + 16 p   STALL         RO     core   cycles with ``stat_stall`` of partition p high
+0x200 + 16 d   COS           RW     pclk   shadow c of die d, bits [17:0], read sign-extended
+0x204 + 16 d   SIN           RW     pclk   shadow s of die d, bits [17:0], read sign-extended
+0x208 + 16 d   OX            RW     pclk   shadow ox of die d, bits [27:0], read sign-extended
+0x20C + 16 d   OY            RW     pclk   shadow oy of die d, bits [27:0], read sign-extended
+============== ============= ====== ====== =============================================================
 
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
 CTRL.CLEAR. Any other address, or a write to a read-only register, completes
@@ -284,20 +286,20 @@ is zero.
 
 STATUS bits:
 
-==== ================= ===== =================================================
-bit  name              domain meaning
-==== ================= ===== =================================================
-0    COMMIT_PENDING    pclk  a commit has been requested and not yet captured
-1    CLEAR_PENDING     pclk  a CLEAR has been requested and not yet done
-2    BIST_RUNNING      core  MBIST is running
-3    BIST_DONE         core  the last MBIST has finished
-4    BIST_FAIL         core  the last MBIST found a fault in some partition
-5    BIST_REFUSED      pclk  the last BIST_START was refused
-6    CORE_IDLE         core  no beat is held anywhere in the core and no partition is busy
-7    TABLE_VALID       core  a committed table is held in the core
-15:8 BUSY              core  ``busy`` of partition p in bit 8 + p
-23:16 BIST_FAIL_PART   core  fail of partition p in bit 16 + p
-==== ================= ===== =================================================
+===== ================= ====== =================================================
+bit   name              domain meaning
+===== ================= ====== =================================================
+0     COMMIT_PENDING    pclk   a commit has been requested and not yet captured
+1     CLEAR_PENDING     pclk   a CLEAR has been requested and not yet done
+2     BIST_RUNNING      core   MBIST is running
+3     BIST_DONE         core   the last MBIST has finished
+4     BIST_FAIL         core   the last MBIST found a fault in some partition
+5     BIST_REFUSED      pclk   the last BIST_START was refused
+6     CORE_IDLE         core   no beat is held anywhere in the core and no partition is busy
+7     TABLE_VALID       core   a committed table is held in the core
+15:8  BUSY              core   ``busy`` of partition p in bit 8 + p
+23:16 BIST_FAIL_PART    core   fail of partition p in bit 16 + p
+===== ================= ====== =================================================
 
 Reads of core registers and of the core bits of STATUS:
 
@@ -370,8 +372,9 @@ reset.
   The ``pclk`` domain returns to its reset state except for the shadow, which
   keeps its contents. ``apb_pready`` is low while ``presetn`` is asserted, so no
   access is accepted. A pending commit, CLEAR or BIST_START request is
-  abandoned: the core has either captured the whole shadow or none of it, and
-  software must check TABLE_VALID and commit again. The core domain, its
+  abandoned. The core has captured either the whole shadow or none of it, so
+  software must write COMMIT again, which captures the unchanged shadow once
+  more. The core domain, its
   counters, ERROR and its tables are unchanged, and traffic continues. Reads of
   core registers wait until the first refresh after the reset.
 

@@ -1,0 +1,232 @@
+Cerussite-RAST design review
+============================
+
+Before design work started, the plan was reviewed by reviewers who had no
+part in it and worked from the requirements and the plan alone. They worked
+concrete cases through it, recomputed its budgets, and reported only faults
+they could show with a failing case. The findings fall into ordinary
+operation (R-O), limits, errors and mode changes (R-L), and budgets (R-B).
+The plan was fixed as the table says, and the fixed plan then went through a
+second review, whose four cases are R2-1 to R2-4.
+
+The last column names the bench run, unit bench or flow run that covers each
+case. A case counts as covered only once that run has passed, and the state of
+every run is kept in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-O1
+     - The walker loads T2 right after a one-block T1, and the second tester
+       stage tests T1's row sums against T2's column offsets. A T1 edge at
+       x = 4 px facing left, against a T2 edge facing right, covers all eight
+       columns instead of four.
+     - Medium
+     - Every offset that a tester stage uses belongs to the block in that
+       stage. The column offsets travel with the block (576 flops), and the
+       cell and SLVT estimates count them.
+     - ``fill_rule`` run (back-to-back one-block triangles with opposite edge
+       directions), raster unit bench
+   * - R-O2
+     - The lane holds ``cov_ready`` low for 200 cycles after word 5 of tile
+       N-1 in buffer Y. Tile N+1's triangles, also for Y, OR into words 6 to
+       63, and the clear on read then deletes them. A one-triangle tile N
+       does the same 5 cycles into the stream without any backpressure.
+     - High
+     - A buffer is free when the clear of its word 63 has landed. The walker
+       holds an item whose buffer is not free, and setup and list reads stall
+       behind it.
+     - ``backpressure`` run
+   * - R-O3
+     - A redistribution trace 2,000 px long and 3 px wide arrives as two long
+       triangles and is dropped, and so is a 150 px triangle across three
+       tiles, because the 120 px limit came only from holding E in 24 bits.
+     - High
+     - E is exact in 31 bits in setup and walker and saturated to plus or
+       minus 2^22 before the tester. The extent limit is 1,024 px.
+     - ``fill_rule`` run (1,000 px sliver exact, 1,024 px kept, 1,025 px
+       dropped), ``random`` run
+   * - R-O4
+     - In the partial load every starved partition takes each close, swaps
+       buffers and streams 64 zero words. It is awake about half the time
+       with its SRAMs reading and clearing, which breaks the 42% budget.
+     - Medium
+     - A tile with no writes goes to the lane as one beat with ``cov_blank``
+       and ``cov_last``, and its SRAM stays disabled.
+     - ``partial_load`` and ``idle`` runs, partial-load and idle power, first
+       full pass
+   * - R-O5
+     - Counting only the cycles in which the read list holds triangles, two
+       64-block triangles read in 2 cycles add 128 blocks over 2 cycles, so
+       the fill figure can exceed 1 and hides stalls.
+     - Medium
+     - A cycle is active while a triangle of the partition is in its list,
+       setup or walker. Lane stalls are counted apart in STALL.
+     - ``full_load`` run, ``FIGURE fill_blocks_per_cycle`` with the lane
+       always ready
+   * - R-L1
+     - ``clk_en`` reset to 0 and rose only ahead of a beat, but a beat waited
+       for ``tri_ready``, which needed the clear, which needed a clock. At
+       power-up ``tri_ready`` stays unknown, ``rst_n`` alone deadlocks the
+       block, and MBIST on an idle partition never ends.
+     - High
+     - The root gate's enable includes the partition's reset, clear and
+       MBIST. ``clk_en`` resets to 1, ``busy`` is high through reset, clear
+       and MBIST, and unit gates are open during reset.
+     - Four-state reset simulation, ``resets`` run, ``mbist`` run
+   * - R-L2
+     - A partition with no triangles in a group, or a tile of exactly 256
+       triangles whose close arrives alone after a pass, claims a buffer
+       that no write finishes. The lane loses a tile, later tiles land one
+       place off, and within three groups the block deadlocks.
+     - High
+     - A close travels the pipeline as a tile-end token with its buffer, a
+       pass handover sends a pass-end token, and every close gives the lane
+       exactly one tile.
+     - ``overflow`` run (256, 257 and 512 triangles, empty group),
+       ``partial_load`` run
+   * - R-L3
+     - A start arrives while partition 2 streams tile T-1 and reads list A.
+       The lane gets garbage, list A's 200 triangles are overwritten, and
+       afterwards ``list_ctl`` reads 200 zero entries.
+     - High
+     - MBIST starts only with the core idle and is otherwise refused with
+       ``apb_pslverr`` and BIST_REFUSED. It holds ``vtx_ready`` low and keeps
+       the root gates open. Afterwards the list, input and stream logic
+       restart empty and both coverage buffers are cleared before
+       ``tri_ready`` rises.
+     - ``mbist`` run
+   * - R-L4
+     - A commit that waits for a triangle boundary while the host pauses can
+       copy a shadow that APB is rewriting, or one that ``presetn`` alone has
+       just cleared, so vertices collapse onto their offsets with no error.
+       After ``rst_n`` alone the core's copy was cleared while APB showed it
+       loaded.
+     - Medium
+     - The shadow has no reset. The core captures it into a staging copy
+       within 8 cycles of the request and applies it at the next triangle
+       boundary, and table writes wait while a capture is pending.
+       ``presetn`` alone leaves the core's table unchanged, and after
+       ``rst_n`` alone the core reloads the committed table before
+       ``vtx_ready`` rises.
+     - ``apb`` run (commit during traffic), ``resets`` run (first vertex
+       after ``rst_n``, commit interrupted by ``presetn``)
+   * - R-L5
+     - Eight dropped triangles 2.7 ns apart, sampled every 10 ns in the APB
+       domain, are counted as one or two, and ``stat_block`` can't be counted
+       at all. A request and acknowledge read would hang during ``rst_n``
+       alone.
+     - Medium
+     - Counters and sticky bits live in the core domain. APB reads ``pclk``
+       snapshots carried by a handshake synchronizer, and core registers
+       return ``apb_pslverr`` while the core is in reset.
+     - ``errors`` run (eight drops counted exactly), ``resets`` run (core
+       register read while ``rst_n`` is asserted)
+   * - R-B1
+     - With one feed point per bump, each bump's current enters M9 at a
+       single node. With 96 mW of SRAM on 0.149 mm2 and the cells on top, the
+       top's share of the drop at full load fails.
+     - High
+     - Each bump is given to sign-off as points spread over its pad on the
+       M9 straps, with bumps on a 50 um grid and VDD and VSS in a
+       checkerboard. The split is 0.4% for the partition and 2.0% for the
+       top, together 2.4% at full load and 3% at 1.25 times. M8 and M9 straps
+       are widened
+       where the first layout's power needs it.
+     - Partition ir check and top ir check with bump feed points, first full
+       pass
+   * - R-B2
+     - The kit's SRAM Liberty files charge 1.345 pJ on each clock edge,
+       about 3 mW a clock pin at 1.125 GHz, and the SRAM figures are added on
+       top. A partition then reads about 30 mW of SRAM instead of 12 mW.
+     - High
+     - The flow and sign-off read build-time copies of both SRAM Liberty
+       files without internal power, with timing and pins unchanged, and
+       sign-off adds 4.0 and 2.0 mW. Results are marked as estimates.
+     - Partition power check, first full pass (macro power equal to the SRAM
+       figures)
+   * - R-B3
+     - With the broadcast registers at the foot of the leg, the 1,152 offset
+       bits and 72 bits of block value need 75% of the usable M3 and M5
+       tracks across its 46 um, and 86% beside the coverage SRAMs.
+     - Medium
+     - Only A, B and the block values (about 220 bits) cross into the leg.
+       The walker, the offset expansion and the broadcast registers sit at
+       the centre of the tester array.
+     - Partition global route congestion map, first full pass
+   * - R-B4
+     - Sized at synthesis to 54%, the L reaches 57% at placement after the
+       scan swap and 60 to 65% when routed, while sign-off's figure over the
+       rectangle reads lower still.
+     - Medium
+     - The outline is set from the scan netlist with the tree and repair
+       growth allowed, so that the routed L is at 54%. The project's
+       floorplan check measures utilization over the L.
+     - Floorplan check in CI, partition routed utilization, first full pass
+   * - R-B5
+     - Top registers launch ``tri_data`` and the other inputs from the tap at
+       the partition clock pin, and the partition captures them about 120 ps
+       later at FF. Some 816 bits miss hold by about 100 ps, which needs
+       3,000 to 4,000 delay cells in a 12 um spine.
+     - Medium
+     - The spine's boundary registers are clocked from taps delayed by the
+       partition's insertion delay, read from its timing view. Only
+       ``clk_en`` stays on the pin tap.
+     - Top hold at FF and hold-buffer count, first full pass, flat timing at
+       FF
+   * - R2-1
+     - Two closes go to an idle partition three cycles apart. ``busy`` rises
+       and falls for the first close's blank tile, the binner takes that as
+       the answer to both beats, and it lowers ``clk_en`` while the second
+       close is still in the spine, so its tile is lost.
+     - High
+     - The binner holds ``clk_en`` for a fixed 16 cycles after every beat to
+       a partition, and only then applies the two-cycle busy-low test.
+       ``busy`` never acknowledges single beats.
+     - ``clock_gate`` run, ``idle`` run
+   * - R2-2
+     - Before ``rst_n`` alone, software writes part of a new table without
+       committing. A reload from the shadow would make those values active,
+       and a staging copy with a reset would give the identity, so vertices
+       after the reset land in the wrong place with no error. A commit cut
+       off by the reset would also be lost.
+     - High
+     - The staging copy has no reset, and after ``rst_n`` alone the active
+       table is reloaded from it, never from the shadow. An interrupted
+       commit request stays pending and is captured again after the reset.
+     - ``resets`` run (vertex in the first cycle after ``rst_n``, table
+       committed before the first phase expected)
+   * - R2-3
+     - Partition 3 streams the last words of a tile from buffer Y under
+       backpressure when the close of an empty group arrives for Y. Only
+       triangles were held, so the tile-end token reaches the write stage
+       while Y still streams, and the blank tile is lost or sent inside the
+       other tile.
+     - High
+     - The walker holds the first item of each tile, triangle or tile-end
+       token, until its buffer is free. The buffer of an empty tile is freed
+       when its ``cov_blank`` beat is accepted.
+     - ``clock_gate`` run, ``backpressure`` run (three empty groups under a
+       stalled lane), ``overflow`` run (empty group)
+   * - R2-4
+     - ``presetn`` alone resets the ``pclk`` snapshots. A core register read
+       in the first ``pclk`` cycle after the reset ends returns the
+       snapshot's reset value instead of the core's count, because reads
+       completed without waiting.
+     - Medium
+     - A snapshot-valid flag is set by the first complete refresh, and reads
+       of core registers wait with ``apb_pready`` low until then. They
+       return ``apb_pslverr`` while the core is in reset.
+     - ``resets`` run (core register read in the first ``pclk`` cycle after
+       ``presetn``)
+
+The first review also noted that the platform's behavioral models of both
+SRAMs don't match their LEF and Liberty. The 64 x 64 model is single-port
+with OR-only writes, so it can't clear a word. The project writes its own
+models of both, which every bench run and the partition smoke bench use.

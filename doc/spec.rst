@@ -1,0 +1,875 @@
+Cerussite-RAST design specification
+===================================
+
+Cerussite-RAST is the rasterizer of the panel writer. The host streams
+die-relative triangle vertices, and the rasterizer returns a 1-bit coverage
+image, tile by tile, on eight serializer lanes that drive the modulator. The
+top level moves each vertex into panel coordinates with its die's measured
+offset and rotation, assembles triangles and bins them to eight identical
+partitions. Each partition owns every eighth 64 x 64 pixel tile column. It
+keeps the triangles of its current tile in a ping-pong list, walks each
+triangle's bounding box one 8 x 8 pixel block per cycle, ORs the coverage into
+a buffer, and streams the finished tile to its lane while the next tile fills
+the other buffer.
+
+The design is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner (SS,
+0.63 V, 100 C). It has one top level and eight copies of one hardened
+partition, with 32 SRAMs and about 233,000 cells (estimate). What is visible
+at the ports and in the APB registers is defined in the Cerussite-RAST
+interface specification, which this document cites by section and does not
+repeat. The edge function, the top-left rule and incremental stepping come
+from the reference on tile-based triangle scan (Tile型三角形多向并行扫描算法的设计,
+"Design of a tile-based multi-direction parallel triangle scan algorithm",
+Computer Engineering and Design, 2020, issue 8), sections 2.1 and 2.2. We
+don't use its two-direction scan. A plain left-to-right walk of the clipped
+box keeps our block step a single-cycle recurrence.
+
+Figures marked (estimate) are first estimates. Measured figures go into
+``runs/`` with the run that made them, and replace the estimates here under
+the same names.
+
+
+Levels, clocks and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Item
+     - Name
+     - Notes
+   * - Top level
+     - ``rast_top``
+     - Spine logic, partitions ``u_part_0`` to ``u_part_7``, lanes
+       ``u_lane_0`` to ``u_lane_7``
+   * - Partition
+     - ``rast_part``
+     - Hardened once and placed eight times. ``part_id[2:0]`` is tied at the
+       top
+   * - Serializer lane
+     - ``ser_lane``
+     - Black box. We write its LEF, Liberty and behavioral model
+   * - Core clock
+     - ``clk``
+     - 0.888 ns in ``func``, 10 ns in ``shift``
+   * - APB clock
+     - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Modes
+     - ``func``, ``shift``
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1, with every clock at
+       10 ns
+   * - Resets
+     - ``rst_n``, ``presetn``
+     - Asynchronous assert, synchronous release, one synchronizer per domain
+       at the top
+   * - Block width
+     - ``BLOCK_COLS``
+     - Pixel columns per block, 8 planned. 4 is also legal, because a block
+       must tile the 64-pixel tile
+
+Partition p sits in column p % 4 of the floorplan, in the upper row for
+p < 4. The limits of both levels are in ``signoff/rast_part.limits.toml`` and
+``signoff/rast_top.limits.toml``. They are locked and are the specification's
+limits.
+
+
+Data formats
+------------
+
+Coordinates are two's complement fixed point with four fraction bits, so one
+unit is 1/16 pixel and a tile is 1,024 units on a side. The vertex and command
+beats, the transform, the triangle bus and the coverage beats are defined in
+the interface specification (sections "Vertex link beats", "Transform",
+"Triangle bus" and "Coverage link").
+
+Inside the top, panel coordinates are 29 bits wide. A group origin
+``8192 G`` spans 33 bits, because G is a 20-bit signed number, so the binner
+forms group-relative coordinates at 34 bits and applies its range checks to
+those. A narrower subtraction could wrap a triangle from a distant group into
+the current tile row. Once rules 2 and 3 of the binner have passed, every
+coordinate lies between -16,384 and 24,575 and fits the 16-bit fields of the
+triangle bus.
+
+Edge values are exact 31-bit numbers in setup and in the walker. Before the
+tester the block value is saturated to plus or minus 2^22, and the tester
+works on 24-bit values. The budget table below shows why no pixel's sign
+changes.
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``vtx_in``
+     - Two-entry skid buffer on the vertex link with a registered
+       ``vtx_ready``
+   * - ``die_table``
+     - Staging and active copies of the eight-entry table (cos and sin as
+       18-bit Q2.16, offsets as 28-bit numbers). The staging copy has no
+       reset. A commit request is captured from the APB shadow within 8
+       cycles, and the staging copy becomes active between triangles
+   * - ``xform``
+     - Four 24 x 18 signed multipliers over three pipeline stages, one vertex
+       per cycle
+   * - ``tri_asm``
+     - Groups three vertices into a triangle and checks their die indices
+   * - ``binner``
+     - Group-relative box, extent check, partition mask, close to all eight
+       partitions, and the eight ``clk_en`` controls
+   * - ``spine``
+     - Registered triangle bus with one stage beside each partition column,
+       the ``clk_en`` registers, and the registered return of ``tri_ready``
+       and ``busy``
+   * - ``apb_regs``
+     - APB slave in the ``pclk`` domain. Holds the table shadow (no reset)
+       and the ``pclk`` snapshots of core registers with their snapshot-valid
+       flag
+   * - ``perf``
+     - Sticky errors, drop counters and the per-partition BLOCKS, ACTIVE and
+       STALL counters, all in the ``clk`` domain
+   * - ``bist_ctl``
+     - Starts MBIST only while the core is idle, holds ``vtx_ready`` low
+       while it runs, and collects done and fail
+   * - ``rst_sync``, ``cdc_sync``, ``cdc_handshake``
+     - Reset, bit and four-phase handshake synchronizers, each behind its own
+       wrapper
+
+Here is one vertex on its way through. Die 3 has c = 65,536, s = 66 (a
+rotation of about 1 mrad), ox = 200 (12.5 pixels) and oy = 0. The vertex
+(x, y) = (1,600, 0) leaves the transform at x' = 1,800 and
+y' = (105,600 + 32,768) >>> 16 = 2. In group (G, R) = (0, 0) a triangle whose
+box runs from x = 1,800 to x = 2,600 touches tiles 1 and 2, so the binner
+sends it once on the triangle bus with ``tri_valid`` raised for partitions 1
+and 2. A triangle goes out in the cycle in which every partition in its mask
+has room, and beats behind it wait, so the order toward each partition is
+kept. A close goes to all eight partitions at once.
+
+``tri_ready`` is registered at the partition and falls while its input FIFO
+still has room for 12 beats. The spine allows at most 10 beats in flight
+toward a partition, so no combinational handshake crosses the hierarchy.
+The core reset leaves its synchronizer and reaches the partitions and lanes
+two cycles later, through a register at the spine root and one in each
+column stage.
+
+``vtx_ready`` and ``apb_pready`` are ANDed with their domain's synchronized
+reset after the register. The synchronizer output asserts asynchronously, so
+neither port can accept a transfer at the first clock edge after its reset
+is asserted.
+
+APB reads of core registers use ``pclk`` snapshots that the core refreshes
+continuously through the handshake synchronizer. The snapshot-valid flag is
+cleared by ``presetn`` and by the core reset, and is set again by the first
+complete refresh. A read waits while the flag is clear, and returns
+``apb_pslverr`` while the core is in reset. Clearing the flag on the core
+reset as well keeps a read in the first ``pclk`` cycle after ``rst_n`` from
+returning a counter value from before the reset.
+
+MBIST is started from CTRL.BIST_START. ``bist_ctl`` first lowers
+``vtx_ready`` and lets the vertex pipeline drain, and only then tests
+CORE_IDLE, so a vertex accepted in the same cycle as the request can't slip
+in behind the decision. Before it pulses ``bist_start`` it raises every
+``clk_en`` for at least two cycles, as it would before a beat, because a
+partition whose root clock gate is closed would miss the pulse.
+
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``tri_in``
+     - Input FIFO behind the spine register with a registered ``tri_ready``.
+       It accepts 12 beats after ``tri_ready`` falls
+   * - ``list_ctl``
+     - Two 256 x 128 lists in single-port SRAMs, one filled while the other
+       is read. Issues the item stream with tile-end and pass-end tokens
+   * - ``tri_setup``
+     - One triangle per cycle over three stages. Orientation, A and B of the
+       three edges, the top-left bias, the clipped box in blocks and the
+       31-bit edge values at the first block
+   * - ``walker``
+     - Holds the first item of each tile until its buffer is free, then
+       steps the three edge values one block per cycle
+   * - ``tester``
+     - Row sums and 64 x 3 sign tests over two stages, giving a 64-bit mask
+       per block
+   * - ``cov_buf``
+     - Two 64 x 64 two-port SRAMs. Masked OR writes, streaming reads with
+       clear through the write port, and blank tiles
+   * - ``stream_out``
+     - ``cov_`` valid/ready toward the lane through a two-entry skid
+   * - ``mbist``
+     - March C- engine for all four SRAMs through the muxes in the SRAM
+       wrappers
+   * - ``clk_gate``
+     - The root ICG at the clock pin
+
+Pipeline
+~~~~~~~~
+
+``list_ctl`` issues items from its read list: triangles, tile-end tokens
+(from a close) and pass-end tokens (from a full list handed over as a pass).
+Each item carries the coverage buffer of its tile. Tiles alternate between
+buffers 0 and 1, and all passes of one tile keep the same buffer. Because the
+buffer travels with the item, the next list can be read right after the last
+read of the previous one.
+
+``tri_setup`` works in tile coordinates ``xt = x - 1024 p``. It orders the
+vertices, forms A and B for the three edges and folds the top-left rule into
+the constant as a bias of -1 on every edge that is not top-left, so the
+tester only has to check that each sum is not negative. It clips the box to
+the tile and converts it to blocks by the block rule of the interface
+specification (section "Rasterization"). A triangle of zero area, or one
+whose clipped box holds no pixel sample, walks no block and writes nothing.
+
+The walker visits the blocks row by row, left to right. It steps right by
+``A * 16 * BLOCK_COLS`` and down by ``B * 16 * 8`` on a copy of the value at
+the row start. This update is a single-cycle recurrence, and the walker loads
+the next triangle with no bubble. The tester adds the row offsets
+``B * 16 * r`` to the saturated block value, then the column offsets
+``A * 16 * c``, and ANDs the three sign tests. The offsets travel on 24-bit
+buses, 3 x (BLOCK_COLS + 8) x 24 bits, which is 1,152 bits at
+``BLOCK_COLS = 8``. Every offset that a tester stage uses belongs to the
+block in that stage, so a triangle switch never mixes two triangles. The
+tester either carries a copy of the column offsets with the block (576 more
+flops) or makes the whole test in one stage.
+
+.. list-table:: Stages from list read to coverage write
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Stage
+     - Edges
+     - Work
+   * - List read
+     - 2
+     - SRAM read and the output register of ``list_ctl``
+   * - Setup
+     - 3
+     - Orientation and edges, products, first-block values and clipped box
+   * - Walker load
+     - 1
+     - Buffer check and load of the recurrence registers
+   * - Walker step
+     - 1
+     - Block value, saturation and the offset buses
+   * - Tester
+     - 2
+     - Row sums, then sign tests and AND
+   * - Coverage write
+     - 1
+     - Masked write into the coverage SRAM
+   * - Total
+     - 10
+     - At most 11 are allowed
+
+The limit of 11 exists because the drain from the last list read to the
+last coverage write sits in every tile turnaround.
+
+Lists and passes
+~~~~~~~~~~~~~~~~
+
+A close completes the fill list, and the list then waits to be read. When the
+fill list reaches 256 triangles before its close, it is handed over as a pass
+as soon as the read side is free. Its pass-end token keeps the tile's buffer,
+and the next pass of the same tile fills the other list. The binner is held
+back only while both lists are taken. For example, a tile of 257 triangles
+reads as 256 triangles, a pass-end token, one triangle and a tile-end token,
+all with the same buffer. A tile of exactly 256 triangles ends with a
+tile-end token that has no triangle in front of it in its list.
+
+Buffers and tokens
+~~~~~~~~~~~~~~~~~~
+
+``cov_buf`` keeps ``buf_busy[1:0]``, set while a buffer holds a claimed or
+unstreamed tile. The walker keeps ``owned[1:0]``. An item for buffer b passes
+the walker's load point only if ``owned[b]`` is set or ``buf_busy[b]`` is
+clear. In the second case the walker pulses ``claim[b]``, which sets
+``buf_busy[b]``, and sets ``owned[b]``. A tile-end token that passes the
+walker clears ``owned[b]``. So the first item of every tile, triangle or
+token, waits until its buffer is free, and setup and the list read stall
+behind it.
+
+The write stage never stalls. A tile's buffer is owned for as long as its
+triangles are being written, and only the other buffer can be streaming.
+Tokens leave the write stage in order behind every write of earlier
+triangles. A tile-end token for buffer b starts streaming b. If some write
+with a nonzero mask landed in b since it was claimed, the tile goes out as 64
+beats and each word is cleared through the write port as it is read.
+Otherwise it goes out as one ``cov_blank`` beat with ``cov_last``, and the
+SRAM stays disabled, because its contents are already zero. Buffer b is free
+again when the clear of word 63 has landed, or when the blank beat has been
+accepted. Pass-end tokens do nothing at the write stage.
+
+Here is a group in which partition 2 gets two triangles and partition 6
+none. Partition 2 reads T1, T2 and a tile-end token, all for buffer 0. T1
+claims buffer 0, T2 passes because buffer 0 is owned, and the token releases
+it and starts a 64-beat stream. Partition 6 reads only a tile-end token for
+its next buffer. The walker holds it until that buffer is free. The token claims
+the buffer and, being the tile's last item, releases it at once, and
+``cov_buf`` sends one blank beat. Each
+close gives the lane exactly one tile.
+
+Statistics
+~~~~~~~~~~
+
+The walker pulses once per block walked, and the datapath reports whether a
+triangle is in setup or in the walker. ``rast_part`` registers three outputs
+from these: ``stat_block``, ``stat_active`` (a list holds a triangle, or the
+datapath is active) and ``stat_stall`` (``cov_valid`` high and ``cov_ready``
+low). The top counts them in BLOCKS, ACTIVE and STALL.
+
+
+Clock gating and ``clk_en``
+---------------------------
+
+Each partition has one ICG at its clock pin. Its enable is
+``clk_en | ~rst_n | clearing | mbist_running``, and its test enable is
+``test_mode | scan_en``. The partition's own reset, its clear of the coverage
+buffers and MBIST thus keep the clock running whatever ``clk_en`` does, and
+``clk_en`` is 1 after reset, so every partition gets clocks for its reset and
+clear. Gates that synthesis infers below the root are open during reset.
+
+The binner raises ``clk_en`` at least two cycles before the first beat to a
+stopped partition. After every beat to a partition it holds ``clk_en`` high
+for a fixed 16 cycles, and only then applies its test, which lowers
+``clk_en`` once ``busy`` has been low for two consecutive cycles. ``busy`` is
+never used to acknowledge a single beat. The hold has to cover the way out
+through the spine, the partition's input register and ``busy`` register, and
+the way back. Partition p sees a beat after p % 4 + 1 spine stages, and its
+outputs come back through as many. For column 3 this makes 4 + 1 + 1 + 4 = 10
+cycles, which leaves 6 cycles of margin.
+
+
+Resets
+------
+
+Both resets are asserted asynchronously and released synchronously through
+one synchronizer per domain at the top. ASAP7 scan flops have no asynchronous
+reset, so every register other than the synchronizers is reset synchronously.
+Synchronous resets need clocks, which is why ``clk_en`` resets to 1 and the
+root gate stays open during reset. ``test_mode`` bypasses both
+synchronizers. What each reset does alone is given in the interface
+specification (section "Resets"). The rules that shape the design are these:
+
+* After ``rst_n`` alone, the active table is reloaded from the staging copy
+  and never from the shadow. A commit request that was pending is captured
+  again after the reset.
+* After ``rst_n`` alone, every partition clears both coverage buffers (64
+  cycles) before ``tri_ready`` rises, and ``vtx_ready`` rises only when the
+  table is loaded and every partition is ready.
+* ``presetn`` alone leaves the core untouched. The shadow keeps its contents,
+  and reads of core registers wait for the first complete refresh.
+
+
+Scan
+----
+
+Each partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``, and
+the top has one chain for each clock domain, which makes 18 chains on the
+top's ports. Chains never cross a clock domain or a partition boundary, and
+no chain ends on the first stage of a synchronizer. The RTL carries the scan
+ports with ``scan_out`` tied low. The layout flow swaps the flops for scan
+flops after the floorplan and stitches the chains by location after a first
+global placement. ASAP7's scan flop has only an inverted output, so a chain
+can invert, and the chain flush accounts for that. Shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` high. Scan adds 11 to 13% to the cell area
+(estimate), which the floorplan allows for.
+
+
+MBIST
+-----
+
+MBIST runs March C- over both list SRAMs and both coverage SRAMs of every
+partition at once, through muxes in the SRAM wrappers. March C- makes ten
+accesses to every word, so the 256-word lists take about 2,560 cycles, or
+2.3 us at 1.125 GHz (estimate), and set the run time. MBIST is destructive.
+Afterwards ``list_ctl``, ``tri_in`` and ``stream_out`` restart empty and both
+coverage buffers are cleared before ``tri_ready`` rises. ``busy`` stays high
+throughout. The start rules and the registers are in the interface
+specification (sections "APB registers" and "MBIST").
+
+
+Floorplan
+---------
+
+The die holds two rows of four partitions along a horizontal spine that
+carries all top logic. The upper row is placed R0 and the lower row MX, so
+the spine edge of every partition faces the spine and its notch lies at the
+die edge. Vertex, APB and clock pins are on the left die edge at the spine.
+
+Each partition is an L. In R0 its spine edge is the bottom edge, and the top
+right quarter of its rectangle is notched out for the serializer lane. The
+half next to the spine (the spine half) holds the two list SRAMs under the
+notch, with ``tri_in`` and setup beside them. The other half of the L (the
+leg) runs beside the notch and holds the walker, the tester and the two
+coverage SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Item
+     - Size (um)
+     - Placement
+   * - Partition rectangle
+     - 92 x 176 at first
+     - The height stays at 176. The width is set from the scan netlist as
+       derived below
+   * - Notch
+     - 46 x 88 at first
+     - Half the width by half the height, a quarter of the rectangle at the
+       outer corner. Holds the lane with 1 um clearance, so the first lane
+       is 44 x 86
+   * - List SRAMs (256 x 128)
+     - 16.72 x 84
+     - In the spine half under the notch, one mirrored so that their pins
+       face each other across a 12 um channel that holds ``list_ctl``
+   * - Coverage SRAMs (64 x 64)
+     - 8.36 x 28
+     - In the leg against the notch's inner edge, pins facing the tester
+   * - Walker and tester
+     - The leg
+     - At the centre of the leg, with the offset expansion and broadcast
+       registers in the middle of the tester array
+   * - Spine
+     - 12 wide
+     - All top logic
+   * - Gaps between partitions
+     - 8
+     - Top channels. No channel is wider than 12 um
+   * - Die margin
+     - 4
+     - Between the outer partition edges and the die edge
+   * - Die
+     - 400 x 372
+     - From the first outline (4 x 92 + 3 x 8 + 2 x 4 by 2 x 176 + 12 +
+       2 x 4)
+
+The fakeram pins all sit on one edge at M4. Two list SRAMs side by side with
+their channel need 2 x 16.72 + 12 = 45.44 um, which fits the 46 um half width
+of the first outline with 0.56 um to spare. The spine half is 88 um high for
+84 um SRAMs. The two coverage SRAMs take 56 um of the notch's 88 um inner
+edge, and the coverage pins use the rest of that edge beside them.
+
+Only the three edges' A and B and the block values (about 220 bits) cross
+from setup into the leg. The 1,152 offset bits are formed at the centre of
+the tester array and fan out from there, so no cut through the array carries
+more than about half of them. The array is laid out as the block itself,
+with column offsets running across the rows and row sums along them.
+
+Triangle and control pins are on the spine edge. There are 119 of them
+(``tri_data`` and ``tri_valid`` 99, control, test and clock 20), and at a
+0.5 um pitch they take about 60 um of the 92 um edge. The 68 coverage pins,
+``cov_ready`` included, are on the notch's inner edge next to the coverage
+SRAMs, and the lane's serial pins are on the die edge. Partitions route on M2 to M6 with
+their power pins on M6. The top routes signals on M2 to M7, and M7 is its only
+layer over the partitions.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is (standard cells, taps and macros) over the area of the L, and
+the project's floorplan check measures it on each database. Sign-off's own
+utilization figure divides by the bounding rectangle and reads lower. The
+lane's box lies inside its partition's bounding rectangle by design, so the
+floorplan check compares the lane with the L outline.
+
+The first outline gives these areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Quantity
+     - um2
+     - Derivation
+   * - Rectangle
+     - 16,192
+     - 92 x 176
+   * - Notch
+     - 4,048
+     - 46 x 88
+   * - L
+     - 12,144
+     - Rectangle less notch
+   * - Macros
+     - 3,277
+     - 2 x 16.72 x 84 + 2 x 8.36 x 28
+   * - Cells at synthesis (estimate)
+     - 3,300
+     - About 27,000 cells at 0.12 um2 each
+
+With these the L is at (3,300 + 3,277) / 12,144 = 54% at synthesis. That
+figure does not last. The scan swap adds 11 to 13%, which brings the cells to
+3,729 um2 and the L to 58% at placement. Clock tree and repair add another 8
+to 24%, and the routed L would reach 60 to 65%.
+
+We therefore size the outline from the scan netlist, with the middle of the
+tree and repair growth (16%) allowed. With 3,729 um2 of cells after scan,
+16% growth gives 4,326 um2 routed. The L then has to be
+(4,326 + 3,277) / 0.54 = 14,079 um2 for a routed L at 54%, and the rectangle
+4/3 of that, 18,773 um2. We keep the height at 176 um and widen the
+rectangle, because the list column is the part that is short of width. That
+gives a width of about 106.7 um on the 0.432 um grid of sites and M5
+tracks, a notch of about 53.4 x 88 um, and 7.9 um to spare around the list
+SRAMs (estimate). With 8% growth the routed L comes out at 52%, and with 24%
+at 56%. The first routed run replaces the 16% with its measured growth, and
+the outline is set again from that. Taps are small, and the floorplan script
+counts them too.
+
+The lane view follows the notch with its 1 um clearance, and the die follows
+the outline, to about 459 x 372 um for this estimate. Its height doesn't
+change, so neither does the spine.
+
+The top's cells are about 2,100 um2 at synthesis (estimate, at the same mean
+cell area). After scan and 16% growth they take about 2,750 um2, or about
+58% of the spine's 12 x 392 um in the first die. Clock and repair buffers
+also use the channels.
+
+
+Clocking
+--------
+
+``clk`` enters on the left die edge at the spine and runs along a trunk to
+the spine's midpoint, 200 um in the first floorplan. From there a three-level
+H-tree reaches the eight partition clock pins. The first level splits left
+and right to the quarter points of the spine, the second level to the centres
+of the four partition columns, and the third level up and down to the clock
+pins of the upper and lower partition, which sit at the middle of their
+spine edges. All eight branches are the same length by construction.
+
+Each ``clk_en`` register sits beside its partition's clock pin on the same
+tap, so the enable path into the root ICG is short and sees little skew.
+The spine's other boundary registers, and the serializer lanes, are clocked
+from taps delayed by the partition's insertion delay, read from its timing
+view (about 300 ps, estimate). The partition's port budgets count from the
+mean clock arrival at its registers, and these delayed taps line the top's
+launching and capturing registers up with that arrival. Without them, hold
+into the partition at the fast corner would need thousands of delay cells in
+a 12 um spine. The lane must be on a delayed tap as well. Its 310 ps setup
+counts from its own clock pin, and with the partition's 0.40 ns output budget
+and about 50 ps of wire, the lane's clock may arrive no more than 40 ps ahead
+of the partition's mean arrival.
+
+Inside the partition, the clock tree is built below the root ICG. The SRAM
+clock pins are taken off the tree before clock tree synthesis and
+hung on the register tree afterwards, so the SRAMs are not clocked far ahead
+of the flops. ``pclk`` enters beside the APB pins and has a small tree of its
+own at the left end of the spine.
+
+Signals cross between ``clk`` and ``pclk`` only through the synchronizer
+wrappers. In the constraints these crossings are bounded by a maximum delay
+with the hold check removed, each with its reason. No multicycle or false
+path inside one clock is planned. One added later needs a proof or a
+testbench assertion that shows it is safe.
+
+
+Power grid and bumps
+--------------------
+
+The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
+cross the SRAMs' M4 supply pins, and the partition's power pins are on M6.
+The top grid adds M7 straps onto the partitions' M6 pins, and M8 and M9
+straps under the bumps.
+
+Bumps are on a 50 um grid with VDD and VSS in a checkerboard, so each rail's
+nearest bump is 71 um away on the diagonal. The first die holds 8 x 7 = 56
+bump sites, 28 on each rail (estimate). One feed point per bump would
+concentrate the current on a single node of M9, which is thin. Each bump is
+therefore given to sign-off as feed points spread over its pad on the M9
+straps, for a pad of 16 x 16 um (estimate). Full-load power is estimated at
+the first layout, and the M8 and M9 straps are widened where it needs.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Budget
+     - Figure
+     - Derivation
+   * - Edge values
+     - 31 bits in setup and walker, 24 bits in the tester
+     - The extent L is at most 1,024 pixels, so A and B are at most 16L
+       units. A sample lies at most L + 8 pixels from a vertex (a block can
+       reach 7 pixels past the box), so ``|E| <= 2 * 16L * 16(L + 8)``,
+       which is 541,065,216 at L = 1,024 and below 2^30. The offsets inside
+       a block reach ``2 * 7 * 16 * 16L = 3,584L``, which is 3,670,016 and
+       below 2^22. A block value saturated at plus or minus 2^22 therefore
+       keeps every pixel's sign, and never gives a false zero. Its sums
+       with the offsets stay below 2^23 and fit 24 bits
+   * - Coordinates on the triangle bus
+     - 16 bits
+     - Rules 2 and 3 keep a sent triangle between -16,384 and 24,575
+   * - List read to coverage write
+     - 10 edges of 11
+     - Stage table above
+   * - Fill rate
+     - 0.98 block per cycle per partition or better
+     - The walker takes one block a cycle, switches triangles without a
+       bubble, and needs 6 cycles (list read, setup and load) to start after
+       an empty pipeline. ACTIVE also counts the cycles in which the first
+       tile's triangles wait in the list for its close. With F such cycles
+       and B blocks, B / (B + F + 6) >= 0.98 needs B >= 49 (F + 6). The
+       full-load run must therefore be long against its first group
+   * - ``tri_ready`` slack
+     - 12 beats accepted after ready falls, at most 10 in flight
+     - 2 beats of margin
+   * - ``clk_en`` hold
+     - 16 cycles
+     - Round trip of at most 10 cycles through the spine and ``busy``
+   * - IR drop at 1.0 x full load
+     - Partition 0.4%, top 2.0%
+     - Static drop scales with current. 2.4% at full load is 3.0% at 1.25
+       times full load, which is the limit, with no margin left. The top
+       takes the larger share because it carries the current of all eight
+       partitions from the bumps
+   * - SRAM power (estimate)
+     - 4.0 mW a 256 x 128, 2.0 mW a 64 x 64 when enabled, 0.2 mW each when
+       disabled
+     - 12 mW a partition and 96 mW in all with every SRAM enabled. The kit's
+       SRAM Liberty files charge about 3 mW a clock pin on their own, so the
+       flow and sign-off read build-time copies without internal power and
+       add these figures. Sign-off's IR run charges every SRAM its enabled
+       figure, and the workload reports count enabled cycles. Every result
+       that includes SRAM power is an estimate
+   * - Idle power
+     - Standard cells at most 15% of full load, at each level
+     - In idle every root gate is closed, so a partition draws leakage and
+       the clock up to its ICG. At the top, units gate on valid, and what
+       remains is leakage, the trunk and H-tree, and the snapshot refresh
+   * - Two busy, six idle
+     - At most 42% of full load
+     - Two busy partitions take at most 2/8 = 25% of full load. That leaves
+       17% for the top and six idle partitions. The top is held under about
+       15% and the six idle partitions under 2% together. An idle partition
+       wakes only for the blank tile of each group. That takes about 30
+       cycles (the close's way to its blank beat, the 16-cycle hold and the
+       busy test) against several hundred cycles for a dense group
+       (estimate)
+   * - SLVT
+     - At most 32% of cells, at each level
+     - The tester's 192 sign tests and 24 row sums come first. At about 30
+       cells a sign test and 60 a row sum they are about 7,200 cells, 27% of
+       the partition (estimate). All of them in SLVT would use most of the
+       budget, so SLVT is kept to paths that miss in LVT. The share is
+       measured on each level's final netlist
+   * - Cells
+     - Partition about 27,000, top about 17,000 (estimate)
+     - Counted at the first synthesis, which also settles ``BLOCK_COLS``.
+       Sign-off's size check allows 1.5 times the planned sizes in the
+       limits files (54,000 and 34,000)
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Budgets are at 0.888 ns at SS, counted from the mean clock arrival at the
+partition's registers, with 27 ps of setup and 8 ps of hold uncertainty. The
+last column is the time left inside the partition for setup
+(888 - 27 - budget).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 8 8 46
+
+   * - Ports
+     - Max (ns)
+     - Min (ns)
+     - Inside (ps)
+     - Derivation
+   * - ``tri_valid``, ``tri_data``
+     - 0.25
+     - 0
+     - 611
+     - Clock-to-output of the spine register on its delayed tap, and the
+       buffered wire from the spine
+   * - ``clk_en``
+     - 0.30
+     - 0
+     - 561
+     - The register sits on the partition pin's tap and feeds the root ICG.
+       The ICG is clocked about one insertion delay before the mean
+       arrival, so the real path has about 561 ps less the insertion delay
+       and the ICG's setup, about 230 ps (estimate). Flat timing checks it
+   * - ``bist_start``, ``rst_n``, ``part_id``, ``scan_en``, ``test_mode``
+     - 0.30
+     - 0
+     - 561
+     - Top registers on delayed taps. ``part_id`` is tied, and the test
+       inputs are static in functional mode, but they get a budget so that no
+       input is unconstrained
+   * - ``cov_ready``
+     - 0.25
+     - 0
+     - 611
+     - The lane's clock-to-output of 150 ps at SS, and up to 100 ps of wire
+   * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank``
+     - 0.40
+     - 0
+     - 461
+     - The lane's 310 ps setup, about 50 ps of wire and 40 ps of margin. They
+       come straight from the ``stream_out`` registers
+   * - ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
+       ``stat_stall``, ``bist_done``, ``bist_fail``
+     - 0.30
+     - 0
+     - 561
+     - The wire to the spine register on its delayed tap and its setup. All
+       are registered outputs
+
+In ``shift`` every clock is 10 ns, and ``scan_in`` and ``scan_out`` get 5 ns.
+The top's port budgets are locked in its limits file. The vertex link has
+0.4 ns, APB 5 ns and all other ports 0.4 ns in ``func``, and every port has
+5 ns in ``shift``.
+
+
+Verification
+------------
+
+A Python reference model (``model/``) follows the interface specification
+and writes each bench run's stimulus and expected tiles into
+``tests/cases/``. The model has its own hand-worked tests. The self-checking
+testbench (``tb/``) is written from the specification, not from the RTL. It
+compares every beat on every lane with the expected tiles, reads the counters
+over APB, and performs the control between phases (commits, resets, MBIST,
+lane backpressure). The lane's behavioral model stands in for the black box.
+Each run is selected by ``+test=<run>``, and all twelve finish in under 40 s
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it drives and checks
+   * - ``full_load``
+     - A committed table with small rotations and offsets, and 8 or more
+       groups of dense tiles for all eight partitions, with the lane always
+       ready. It is the power workload and prints
+       ``FIGURE fill_blocks_per_cycle``, the lowest BLOCKS / ACTIVE of the
+       eight partitions
+   * - ``partial_load``
+     - Dense tiles for partitions 2 and 5. The other six get only closes and
+       return blank tiles
+   * - ``idle``
+     - A few empty groups, then a long stretch with no traffic
+   * - ``random``
+     - Seeded random triangles over all dies and rotations, negative
+       coordinates and random group origins
+   * - ``fill_rule``
+     - Shared edges, edges and vertices on pixel centres, thin slivers, a
+       1,000-pixel sliver, triangles of 1,024 and 1,025 pixels, and
+       back-to-back one-block triangles with opposite edge directions
+   * - ``overflow``
+     - Tiles of 256, 257 and 512 triangles in one partition, and an empty
+       group
+   * - ``backpressure``
+     - ``cov_ready`` low for 200 cycles after word 5 of a long tile, then a
+       short tile, then three empty groups under a second stall
+   * - ``resets``
+     - ``rst_n`` alone in mid-traffic after an uncommitted table write, with
+       a vertex offered in the first cycle after the reset. ``presetn``
+       alone during traffic, with a core register read in its first cycle.
+       A commit interrupted by ``presetn`` and repeated
+   * - ``apb``
+     - Register map, reset values and error responses, a commit of a second
+       table while partitions still rasterize, and a burst of reads during
+       traffic
+   * - ``errors``
+     - Die mismatch, commands after one and two vertices, oversize, a
+       reserved beat, and eight dropped triangles in a row counted exactly
+   * - ``mbist``
+     - A refused start during traffic, MBIST on the idle core, and traffic
+       after MBIST compared in full
+   * - ``clock_gate``
+     - Partition 3 streams the last words of a tile under backpressure when
+       the close of an empty group arrives. A partition left without beats
+       must see ``clk_en`` fall and rise again before its next beat
+
+Unit benches check the hardest units against the rule before the top
+exists. The raster unit bench drives items through setup, walker and tester
+and compares every mask against the rule over a few thousand random and
+corner triangles, including buffer holds. Smoke benches of the partition and
+of the top cover tile counts, blank tiles, overflow, backpressure, reset,
+MBIST, the APB map and the transform. Each of these benches must be seen to
+fail once on a deliberately broken copy.
+
+Sign-off adds the gate-level runs of every bench run on the synthesized and
+final netlists, from random starts and from all ones, line and branch
+coverage of 90% from RTL freeze, and mutants (26 of 30 caught over all
+modules, 14 of 20 in control logic). A surviving mutant gets a better test.
+
+Our own scripts cover the rest:
+
+* A scan shift simulation on the final netlists flushes a pattern through
+  every one of the 18 chains in ``shift`` mode, allowing for inverting flops.
+* A short four-state simulation (the simulator) applies both resets from an
+  unknown state and checks that no control output of either level is unknown
+  afterwards.
+* Flat timing reads both levels' final netlists and parasitics, every
+  partition copy by its instance path, and times setup at SS and hold at FF
+  across the hierarchy. It checks the delayed taps, the lane clocking and
+  the ``clk_en`` path, which each level alone can't see.
+* Power on the ``partial_load`` and ``idle`` runs, at TT with the same
+  settings as sign-off's full-load power, gives the 42% and 15% ratios.
+* The floorplan check holds the placed partition and the flow settings to
+  the L utilization, keep-outs, pin sides, macro orientation, scan chains
+  and routing layers. The lane view check fails if any ``cov_`` input's setup
+  at SS is below 310 ps. The SLVT share is counted on each final netlist.
+
+A check that the project writes must be seen to fail once on a bad input,
+and a check that can't run counts as failed. Which of these checks have run,
+and with what result, is recorded in ``runs/``.
+
+
+Sign-off
+--------
+
+Each level is signed off by the installed ``signoff`` command with its own
+configuration (``signoff/rast_part.toml`` and ``signoff/rast_top.toml``),
+which includes the locked limits. The partition runs whole first. The top
+then needs that run's PASS on the same GDS and RTL, and simulates the
+partitions as RTL. The design is signed off when one run of ``make signoff``
+from a clean checkout gives SIGNOFF PASS at both levels and our own scripts
+pass. Until then each miss stands in ``signoff/pending`` with its figure.
+
+On every landing, CI runs ``signoff run --only lock,design,bench``, with
+mutants from the first landing whose testbench passes and coverage from RTL
+freeze. It also runs the partition flow through global placement, failing
+on an unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply, then proves that netlist equal to the RTL,
+runs ``signoff run --early`` on every level, and runs the floorplan check.
+
+
+Open points
+-----------
+
+These are known from reasoning and are not yet settled by a run.
+
+* The lane's box lies inside the partition's bounding rectangle. If
+  sign-off's macro overlap check compares bounding boxes, it will report an
+  overlap at the top. The partition abstract should carry the L as its
+  outline, and whether the check honours that is not yet known.
+* The IR split has no margin at 1.25 times full load. Any drop above 0.4% in
+  the partition or 2.0% at the top is a miss.
+* The fill figure includes the first tile's fill time, so it depends on the
+  length of the full-load run as much as on the walker.
+* The first outline has only 0.56 um to spare around the list SRAMs and is
+  expected to reach 60 to 65% when routed. It is meant for the first
+  synthesis only, and every placement uses the width derived from the scan
+  netlist.
