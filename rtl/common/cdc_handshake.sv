@@ -1,0 +1,68 @@
+// Four-phase request/acknowledge between two clock domains.
+// The source raises req on src_start and drops it when the synchronized ack
+// comes back. The destination raises ack on dst_accept and drops it when req
+// has fallen. Payloads ride beside the handshake: the source holds its payload
+// while src_busy is high, the destination holds its reply while ack is high.
+// Either side can be reset alone. A source reset abandons the request, but
+// src_busy stays high until the old ack has fallen, so the next request is
+// never mistaken for the old one. A destination reset drops ack while req is
+// still high, so the destination sees the same request again after its reset.
+
+module cdc_handshake (
+    input  logic src_clk,
+    input  logic src_rst_n,
+    input  logic src_start,
+    output logic src_busy,
+    output logic src_done,
+
+    input  logic dst_clk,
+    input  logic dst_rst_n,
+    output logic dst_request,
+    input  logic dst_accept
+);
+
+    logic req;
+    logic ack;
+    logic req_synced;
+    logic ack_synced;
+
+    // source side
+    cdc_sync u_ack_sync (
+        .clk      (src_clk),
+        .data_in  (ack),
+        .data_out (ack_synced)
+    );
+
+    always_ff @(posedge src_clk) begin
+        if (!src_rst_n) begin
+            req <= 1'b0;
+        end else if (req && ack_synced) begin
+            req <= 1'b0;
+        end else if (src_start && !ack_synced) begin
+            req <= 1'b1;
+        end
+    end
+
+    assign src_busy = req | ack_synced;
+    assign src_done = req & ack_synced;
+
+    // destination side
+    cdc_sync u_req_sync (
+        .clk      (dst_clk),
+        .data_in  (req),
+        .data_out (req_synced)
+    );
+
+    always_ff @(posedge dst_clk) begin
+        if (!dst_rst_n) begin
+            ack <= 1'b0;
+        end else if (!req_synced) begin
+            ack <= 1'b0;
+        end else if (dst_accept) begin
+            ack <= 1'b1;
+        end
+    end
+
+    assign dst_request = req_synced & ~ack & dst_rst_n;
+
+endmodule

@@ -1,0 +1,160 @@
+// Registered spine. The triangle bus, clk_en and bist_start pass one register
+// stage beside each partition column, so partition p (column p % 4) sees them
+// after p % 4 + 1 stages, all with the same delay. Partition outputs come back
+// through one register in their column stage and one in each stage nearer the
+// binner. The partition reset goes through two registers, one at the spine
+// root and one in the column stage.
+
+module spine (
+    input  logic              clk,
+    input  logic              rst_n,
+    input  logic              test_mode,
+
+    input  logic [7:0]        tri_valid,
+    input  logic [97:0]       tri_data,
+    input  logic [7:0]        clk_en_request,
+    input  logic              bist_start,
+
+    output logic [7:0]        part_tri_valid,
+    output logic [3:0][97:0]  column_tri_data,
+    output logic [7:0]        part_clk_en,
+    output logic [7:0]        part_bist_start,
+    output logic [7:0]        part_rst_n,
+
+    input  logic [7:0]        part_tri_ready,
+    input  logic [7:0]        part_busy,
+    input  logic [7:0]        part_stat_block,
+    input  logic [7:0]        part_stat_active,
+    input  logic [7:0]        part_stat_stall,
+    input  logic [7:0]        part_bist_done,
+    input  logic [7:0]        part_bist_fail,
+
+    output logic [7:0]        ready_seen,
+    output logic [7:0]        busy_seen,
+    output logic [7:0]        stat_block_seen,
+    output logic [7:0]        stat_active_seen,
+    output logic [7:0]        stat_stall_seen,
+    output logic [7:0]        bist_done_seen,
+    output logic [7:0]        bist_fail_seen,
+
+    output logic              beats_held
+);
+
+    // forward stages
+    logic [3:0][7:0]  stage_valid;
+    logic [3:0][97:0] stage_data;
+    logic [3:0][7:0]  stage_clk_en;
+    logic [3:0]       stage_bist_start;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stage_valid <= '0;
+            stage_clk_en <= '1;
+            stage_bist_start <= '0;
+        end else begin
+            stage_valid[0] <= tri_valid;
+            stage_clk_en[0] <= clk_en_request;
+            stage_bist_start[0] <= bist_start;
+            for (int column = 1; column < 4; column++) begin
+                stage_valid[column] <= stage_valid[column - 1];
+                stage_clk_en[column] <= stage_clk_en[column - 1];
+                stage_bist_start[column] <= stage_bist_start[column - 1];
+            end
+        end
+    end
+
+    // Each data stage loads only for a beat that some column at or beyond it still needs
+    always_ff @(posedge clk) begin
+        if (tri_valid != 8'h00) begin
+            stage_data[0] <= tri_data;
+        end
+        for (int column = 1; column < 4; column++) begin
+            if ((stage_valid[column - 1] & column_at_or_beyond(column)) != 8'h00) begin
+                stage_data[column] <= stage_data[column - 1];
+            end
+        end
+    end
+
+    function automatic logic [7:0] column_at_or_beyond(input int column);
+        logic [7:0] mask;
+        for (int p = 0; p < 8; p++) begin
+            mask[p] = ((p % 4) >= column);
+        end
+        return mask;
+    endfunction
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            part_tri_valid[p] = stage_valid[p % 4][p];
+            part_clk_en[p] = stage_clk_en[p % 4][p];
+            part_bist_start[p] = stage_bist_start[p % 4];
+        end
+        for (int column = 0; column < 4; column++) begin
+            column_tri_data[column] = stage_data[column];
+        end
+    end
+
+    // partition reset
+    logic       reset_root;
+    logic [3:0] reset_column;
+
+    always_ff @(posedge clk) begin
+        reset_root <= rst_n;
+        reset_column <= {4{reset_root}};
+    end
+
+    // Scan controls the partition resets directly, as it does the synchronizers
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            part_rst_n[p] = test_mode ? rst_n : reset_column[p % 4];
+        end
+    end
+
+    // return stages
+    localparam int RETURN_BITS = 7;
+    localparam logic [RETURN_BITS-1:0] RETURN_RESET = 7'b0000010;
+
+    logic [RETURN_BITS-1:0]           return_stage [4][8];
+    logic [7:0][RETURN_BITS-1:0]      from_part;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            from_part[p] = {part_bist_fail[p], part_bist_done[p], part_stat_stall[p], part_stat_active[p],
+                            part_stat_block[p], part_busy[p], part_tri_ready[p]};
+        end
+    end
+
+    for (genvar column = 0; column < 4; column++) begin : g_return
+        for (genvar p = 0; p < 8; p++) begin : g_part
+            if (p % 4 == column) begin : g_own
+                always_ff @(posedge clk) begin
+                    if (!rst_n) begin
+                        return_stage[column][p] <= RETURN_RESET;
+                    end else begin
+                        return_stage[column][p] <= from_part[p];
+                    end
+                end
+            end else if (p % 4 > column) begin : g_pass
+                always_ff @(posedge clk) begin
+                    if (!rst_n) begin
+                        return_stage[column][p] <= RETURN_RESET;
+                    end else begin
+                        return_stage[column][p] <= return_stage[column + 1][p];
+                    end
+                end
+            end else begin : g_unused
+                assign return_stage[column][p] = RETURN_RESET;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            {bist_fail_seen[p], bist_done_seen[p], stat_stall_seen[p], stat_active_seen[p],
+             stat_block_seen[p], busy_seen[p], ready_seen[p]} = return_stage[0][p];
+        end
+    end
+
+    assign beats_held = (stage_valid != '0);
+
+endmodule

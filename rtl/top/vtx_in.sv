@@ -1,0 +1,61 @@
+// Two-entry skid buffer on the vertex link with a registered ready
+
+module vtx_in (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        accept_enable,
+
+    input  logic        vtx_valid,
+    output logic        vtx_ready,
+    input  logic [63:0] vtx_data,
+
+    output logic        head_valid,
+    output logic [63:0] head_data,
+    input  logic        head_pop,
+    output logic        empty
+);
+
+    logic [63:0] entry [2];
+    logic        write_pointer;
+    logic        read_pointer;
+    logic [1:0]  count;
+    logic        ready_q;
+    logic        push;
+    logic        pop;
+    logic [1:0]  count_next;
+
+    assign push = vtx_valid & ready_q;
+    assign pop = head_pop & head_valid;
+    assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            count <= 2'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            ready_q <= 1'b0;
+        end else begin
+            count <= count_next;
+            ready_q <= accept_enable && (count_next != 2'd2);
+            if (push) begin
+                write_pointer <= ~write_pointer;
+            end
+            if (pop) begin
+                read_pointer <= ~read_pointer;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (push) begin
+            entry[write_pointer] <= vtx_data;
+        end
+    end
+
+    assign vtx_ready = ready_q;
+
+    assign head_valid = (count != 2'd0);
+    assign head_data = entry[read_pointer];
+    assign empty = (count == 2'd0);
+
+endmodule
