@@ -306,9 +306,10 @@ Reads of core registers and of the core bits of STATUS:
 * While the core is in reset (``rst_n`` asserted, or its synchronizer not yet
   released, as seen in the ``pclk`` domain), such a read completes at once with
   ``apb_pslverr`` high.
-* After ``presetn`` is released, such a read waits with ``apb_pready`` low until
-  the first complete refresh from the core has arrived. It never returns a
-  value from before that refresh.
+* After ``presetn`` or ``rst_n`` is released, such a read waits with
+  ``apb_pready`` low until the first complete refresh from the core after that
+  reset has arrived (about 10 ``pclk`` cycles). It never returns a value from
+  before the reset.
 * Otherwise it completes without wait states.
 
 Die table commit
@@ -378,9 +379,15 @@ reset.
   counters, ERROR and its tables are unchanged, and traffic continues. Reads of
   core registers wait until the first refresh after the reset.
 
-No port accepts a transfer while the logic behind it is in reset:
-``vtx_ready``, ``tri_ready`` and ``cov_valid`` are low during ``rst_n``, and
-``apb_pready`` is low during ``presetn``.
+No port accepts a transfer while the logic behind it is in reset. Every
+register is reset synchronously, so ``vtx_ready`` is low from the first ``clk``
+edge after ``rst_n`` is asserted until the end of the reload, and
+``apb_pready`` from the first ``pclk`` edge after ``presetn`` is asserted. The
+core reset reaches the partitions and lanes through a two-stage reset pipeline,
+so ``tri_ready`` and ``cov_valid`` fall within three ``clk`` edges of the
+assertion and stay low until the reset has ended and the clear is done. A
+transfer in the cycles between the assertion of ``rst_n`` and the fall of a
+ready is lost with the rest of the traffic.
 
 Requests that meet
 ------------------

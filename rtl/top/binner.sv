@@ -156,6 +156,7 @@ module binner #(
     logic [104:0]            queue_entry [QUEUE_DEPTH];
     logic [POINTER_BITS-1:0] write_pointer;
     logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] head_pointer;
     logic [POINTER_BITS:0]   queue_count;
     logic                    head_valid;
     logic                    head_close;
@@ -173,6 +174,7 @@ module binner #(
         if (!rst_n) begin
             write_pointer <= '0;
             read_pointer <= '0;
+            head_pointer <= '0;
             queue_count <= '0;
         end else begin
             queue_count <= queue_count + (POINTER_BITS + 1)'(queue_push) - (POINTER_BITS + 1)'(queue_pop);
@@ -181,12 +183,17 @@ module binner #(
             end
             if (queue_pop) begin
                 read_pointer <= read_pointer + 1'b1;
+                head_pointer <= head_pointer + 1'b1;
             end
         end
     end
 
     assign head_valid = (queue_count != '0);
-    assign {head_close, head_mask, head_coords} = queue_entry[read_pointer];
+    // The close and mask bits decide the issue in the same cycle, so they are
+    // read with their own copy of the pointer. The shared one drives all 105
+    // bits of the read and was the slowest path into queue_count.
+    assign {head_close, head_mask} = queue_entry[head_pointer][104:96];
+    assign head_coords = queue_entry[read_pointer][95:0];
 
     assign credit_release = {1'b0, queue_pop} + {1'b0, valid_d && !queue_push};
 

@@ -2,10 +2,10 @@
 // The input stage takes beats from the skid buffer, looks up the die's
 // active table entry and reserves a slot in the binner queue for every beat
 // that will come out as a triangle or close, so the pipeline never stalls.
-// Each 24x18 product is formed from three 8-bit slices of the coordinate in
-// stage 1, the slices and the rounding constant are summed in stage 2, and
-// stage 3 shifts and adds the offset. Command beats ride through with the
-// identity entry, which returns their group fields unchanged.
+// The products, the offset and the rounding are summed in one carry-save tree
+// that spans stages 1 and 2, and stage 3 does the only long add. Command
+// beats ride through with the identity entry, which returns their group
+// fields unchanged.
 
 module xform #(
     parameter int QUEUE_DEPTH = 8
@@ -83,12 +83,14 @@ module xform #(
     logic [2:0]         die_0;
     logic signed [23:0] a_0;
     logic signed [23:0] b_0;
-    // The sin products take their own copy of the coordinates, which halves
-    // the fan-out of the operand flops on the stage 1 paths
+    // The x and y products take their own copies of the operands, which
+    // halves the fan-out of the operand flops on the stage 1 paths
     logic signed [23:0] a_0_copy;
     logic signed [23:0] b_0_copy;
     logic signed [17:0] cos_0;
     logic signed [17:0] sin_0;
+    logic signed [17:0] cos_0_copy;
+    logic signed [17:0] sin_0_copy;
     logic signed [27:0] ox_0;
     logic signed [27:0] oy_0;
 
@@ -117,39 +119,127 @@ module xform #(
             end
             cos_0 <= head_entry[17:0];
             sin_0 <= head_entry[35:18];
+            cos_0_copy <= head_entry[17:0];
+            sin_0_copy <= head_entry[35:18];
             ox_0 <= head_entry[63:36];
             oy_0 <= head_entry[91:64];
         end
     end
 
-    // stage 1: partial products of three 8-bit slices of each coordinate
-    logic signed [2:0][8:0] a_slice;
-    logic signed [2:0][8:0] b_slice;
-    logic signed [2:0][8:0] a_slice_copy;
-    logic signed [2:0][8:0] b_slice_copy;
+    // Partial products
+    //
+    // Each product c * a is the sum of 18 rows (a AND c[j]) << j, where the
+    // row of the sign bit c[17] has negative weight. A row is placed as its
+    // 24 bits with the top one inverted, and a subtracted row with the others
+    // inverted too. The offset joins as one more row at bit 16, since
+    // ((p + 2^15) >>> 16) + o equals (p + 2^15 + o 2^16) >>> 16. What this
+    // leaves out of the sign extensions and of the +1 of each negation is a
+    // constant, which joins the rounding in the last row. The sums wrap at
+    // 45 bits, which is harmless because the 29-bit result fits.
+    localparam int WIDTH = 45;
+    localparam int ROWS = 38;
 
-    assign a_slice[0] = {1'b0, a_0[7:0]};
-    assign a_slice[1] = {1'b0, a_0[15:8]};
-    assign a_slice[2] = {a_0[23], a_0[23:16]};
-    assign b_slice[0] = {1'b0, b_0[7:0]};
-    assign b_slice[1] = {1'b0, b_0[15:8]};
-    assign b_slice[2] = {b_0[23], b_0[23:16]};
-    assign a_slice_copy[0] = {1'b0, a_0_copy[7:0]};
-    assign a_slice_copy[1] = {1'b0, a_0_copy[15:8]};
-    assign a_slice_copy[2] = {a_0_copy[23], a_0_copy[23:16]};
-    assign b_slice_copy[0] = {1'b0, b_0_copy[7:0]};
-    assign b_slice_copy[1] = {1'b0, b_0_copy[15:8]};
-    assign b_slice_copy[2] = {b_0_copy[23], b_0_copy[23:16]};
+    typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
 
-    logic               valid_1;
-    logic [1:0]         kind_1;
-    logic [2:0]         die_1;
-    logic signed [27:0] ox_1;
-    logic signed [27:0] oy_1;
-    logic signed [26:0] cos_a [3];
-    logic signed [26:0] sin_b [3];
-    logic signed [26:0] sin_a [3];
-    logic signed [26:0] cos_b [3];
+    function automatic logic [WIDTH-1:0] row(input logic [23:0] coordinate, input logic select, input int shift,
+                                             input logic negate);
+        logic [23:0] bits;
+        bits = (select ? coordinate : 24'd0) ^ {24{negate}};
+        bits[23] = ~bits[23];
+        return WIDTH'(bits) << shift;
+    endfunction
+
+    // Row j is subtracted when negate[j] is set
+    function automatic logic [WIDTH-1:0] constant(input logic [35:0] negate);
+        logic [WIDTH-1:0] sum;
+        sum = WIDTH'(32768) - (WIDTH'(1) << 43);
+        for (int j = 0; j < 36; j++) begin
+            sum = sum - (WIDTH'(1) << (23 + j % 18)) + (negate[j] ? WIDTH'(1) << (j % 18) : '0);
+        end
+        return sum;
+    endfunction
+
+    // x = c a - s b subtracts rows 17 to 34, y = s a + c b rows 17 and 35
+    localparam logic [35:0] X_NEGATE = 36'h7_FFFE_0000;
+    localparam logic [35:0] Y_NEGATE = 36'h8_0002_0000;
+    localparam logic [WIDTH-1:0] X_CONSTANT = constant(X_NEGATE);
+    localparam logic [WIDTH-1:0] Y_CONSTANT = constant(Y_NEGATE);
+
+    function automatic rows_t products(input logic [23:0] a, input logic [23:0] b, input logic [17:0] a_weight,
+                                       input logic [17:0] b_weight, input logic [35:0] negate,
+                                       input logic [27:0] offset, input logic [WIDTH-1:0] last);
+        rows_t rows;
+        for (int j = 0; j < 18; j++) begin
+            rows[j] = row(a, a_weight[j], j, negate[j]);
+            rows[18 + j] = row(b, b_weight[j], j, negate[18 + j]);
+        end
+        rows[36] = WIDTH'({~offset[27], offset[26:0]}) << 16;
+        rows[37] = last;
+        return rows;
+    endfunction
+
+    // Carry-save tree
+    //
+    // Each level turns groups of three rows into a sum row and a carry row,
+    // so 38 rows take 8 levels to come down to two. Stage 1 runs the first
+    // CUT levels. Stage 2 runs the rest and finds the carry out of the low 16
+    // bits, and stage 3 adds the upper 29 bits.
+    localparam int CUT = 4;
+
+    function automatic int rows_at(input int level);
+        int rows;
+        rows = ROWS;
+        for (int step = 0; step < level; step++) begin
+            rows = rows / 3 * 2 + rows % 3;
+        end
+        return rows;
+    endfunction
+
+    function automatic int tree_depth();
+        int depth;
+        depth = 0;
+        while (rows_at(depth) > 2) begin
+            depth++;
+        end
+        return depth;
+    endfunction
+
+    function automatic rows_t compress(input rows_t rows, input int level);
+        rows_t next;
+        int    groups;
+        next = '0;
+        groups = rows_at(level) / 3;
+        for (int group = 0; group < groups; group++) begin
+            next[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+            next[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2])
+                                 | (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+        end
+        for (int index = 3 * groups; index < rows_at(level); index++) begin
+            next[index - groups] = rows[index];
+        end
+        return next;
+    endfunction
+
+    localparam int LEVELS = tree_depth();
+    localparam int HELD = rows_at(CUT);
+
+    // stage 1: partial products and the first levels of the tree
+    rows_t x_early [CUT + 1];
+    rows_t y_early [CUT + 1];
+
+    assign x_early[0] = products(a_0, b_0_copy, cos_0, sin_0, X_NEGATE, ox_0, X_CONSTANT);
+    assign y_early[0] = products(a_0_copy, b_0, sin_0_copy, cos_0_copy, Y_NEGATE, oy_0, Y_CONSTANT);
+
+    for (genvar level = 0; level < CUT; level++) begin : g_early
+        assign x_early[level + 1] = compress(x_early[level], level);
+        assign y_early[level + 1] = compress(y_early[level], level);
+    end
+
+    logic                       valid_1;
+    logic [1:0]                 kind_1;
+    logic [2:0]                 die_1;
+    logic [HELD-1:0][WIDTH-1:0] x_held;
+    logic [HELD-1:0][WIDTH-1:0] y_held;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -163,40 +253,37 @@ module xform #(
         if (valid_0) begin
             kind_1 <= kind_0;
             die_1 <= die_0;
-            ox_1 <= ox_0;
-            oy_1 <= oy_0;
-            for (int slice = 0; slice < 3; slice++) begin
-                cos_a[slice] <= cos_0 * $signed(a_slice[slice]);
-                sin_b[slice] <= sin_0 * $signed(b_slice_copy[slice]);
-                sin_a[slice] <= sin_0 * $signed(a_slice_copy[slice]);
-                cos_b[slice] <= cos_0 * $signed(b_slice[slice]);
-            end
+            x_held <= x_early[CUT][HELD-1:0];
+            y_held <= y_early[CUT][HELD-1:0];
         end
     end
 
-    // stage 2: rounded sums, kept from bit 16 up
-    localparam logic [43:0] ROUNDING = 44'd32768;
+    // stage 2: last levels of the tree and the carry into bit 16
+    rows_t       x_late [CUT:LEVELS];
+    rows_t       y_late [CUT:LEVELS];
+    logic [16:0] x_low;
+    logic [16:0] y_low;
 
-    function automatic logic [43:0] place(input logic [26:0] product, input int slice);
-        logic [43:0] extended;
-        extended = {{17{product[26]}}, product};
-        return extended << (8 * slice);
-    endfunction
+    assign x_late[CUT] = rows_t'(x_held);
+    assign y_late[CUT] = rows_t'(y_held);
 
-    logic               valid_2;
-    logic [1:0]         kind_2;
-    logic [2:0]         die_2;
-    logic signed [27:0] ox_2;
-    logic signed [27:0] oy_2;
-    logic [43:0]        full_x;
-    logic [43:0]        full_y;
-    logic [27:0]        sum_x;
-    logic [27:0]        sum_y;
+    for (genvar level = CUT; level < LEVELS; level++) begin : g_late
+        assign x_late[level + 1] = compress(x_late[level], level);
+        assign y_late[level + 1] = compress(y_late[level], level);
+    end
 
-    assign full_x = place(cos_a[0], 0) + place(cos_a[1], 1) + place(cos_a[2], 2)
-                  - place(sin_b[0], 0) - place(sin_b[1], 1) - place(sin_b[2], 2) + ROUNDING;
-    assign full_y = place(sin_a[0], 0) + place(sin_a[1], 1) + place(sin_a[2], 2)
-                  + place(cos_b[0], 0) + place(cos_b[1], 1) + place(cos_b[2], 2) + ROUNDING;
+    assign x_low = {1'b0, x_late[LEVELS][0][15:0]} + {1'b0, x_late[LEVELS][1][15:0]};
+    assign y_low = {1'b0, y_late[LEVELS][0][15:0]} + {1'b0, y_late[LEVELS][1][15:0]};
+
+    logic        valid_2;
+    logic [1:0]  kind_2;
+    logic [2:0]  die_2;
+    logic [28:0] x_sum_2;
+    logic [28:0] x_carry_2;
+    logic        x_round_2;
+    logic [28:0] y_sum_2;
+    logic [28:0] y_carry_2;
+    logic        y_round_2;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -210,14 +297,16 @@ module xform #(
         if (valid_1) begin
             kind_2 <= kind_1;
             die_2 <= die_1;
-            ox_2 <= ox_1;
-            oy_2 <= oy_1;
-            sum_x <= full_x[43:16];
-            sum_y <= full_y[43:16];
+            x_sum_2 <= x_late[LEVELS][0][44:16];
+            x_carry_2 <= x_late[LEVELS][1][44:16];
+            x_round_2 <= x_low[16];
+            y_sum_2 <= y_late[LEVELS][0][44:16];
+            y_carry_2 <= y_late[LEVELS][1][44:16];
+            y_round_2 <= y_low[16];
         end
     end
 
-    // stage 3: shift and offset
+    // stage 3: upper add
     logic valid_3;
 
     always_ff @(posedge clk) begin
@@ -232,8 +321,8 @@ module xform #(
         if (valid_2) begin
             out_kind <= kind_2;
             out_die <= die_2;
-            out_x <= {sum_x[27], sum_x} + {ox_2[27], ox_2};
-            out_y <= {sum_y[27], sum_y} + {oy_2[27], oy_2};
+            out_x <= x_sum_2 + x_carry_2 + 29'(x_round_2);
+            out_y <= y_sum_2 + y_carry_2 + 29'(y_round_2);
         end
     end
 
