@@ -758,10 +758,13 @@ def main():
         check_run(name, results)
         all_results[name] = results
 
+    # Other checks keep their own inputs under tests/cases, so only the
+    # bench runs' folders are replaced.
     out = os.path.normpath(args.out)
-    if os.path.isdir(out):
-        shutil.rmtree(out)
-    os.makedirs(out)
+    for name in RUN_ORDER:
+        if os.path.isdir(os.path.join(out, name)):
+            shutil.rmtree(os.path.join(out, name))
+    os.makedirs(out, exist_ok=True)
     for name in RUN_ORDER:
         for k, result in enumerate(all_results[name]):
             write_phase(os.path.join(out, name, "phase%d" % k), result)

@@ -359,6 +359,10 @@ def test_beat_fields():
 
 # Generated cases
 
+# inputs of the floorplan and lane-view checks, not written by the generator
+OWN_CASE_FOLDERS = ("floorplan", "ser_lane")
+
+
 def test_committed_cases_match_the_generator(tmp_path):
     out = tmp_path / "cases"
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", str(out)], check=True)
@@ -367,7 +371,9 @@ def test_committed_cases_match_the_generator(tmp_path):
 
     def compare(left, right):
         result = filecmp.dircmp(left, right)
-        differences.extend(os.path.join(left, name) for name in result.left_only + result.right_only)
+        own = [name for name in result.left_only
+               if not (left == committed and name in OWN_CASE_FOLDERS)]
+        differences.extend(os.path.join(left, name) for name in own + result.right_only)
         _, mismatch, errors = filecmp.cmpfiles(left, right, result.common_files, shallow=False)
         differences.extend(os.path.join(left, name) for name in mismatch + errors)
         for name in result.common_dirs:
@@ -400,7 +406,7 @@ def read_hex(path):
 
 
 RUNS = sorted(name for name in os.listdir(os.path.join(ROOT, "tests", "cases"))
-              if os.path.isdir(os.path.join(ROOT, "tests", "cases", name)))
+              if os.path.isdir(os.path.join(ROOT, "tests", "cases", name, "phase0")))
 
 
 @pytest.mark.parametrize("run", RUNS)
