@@ -1,0 +1,109 @@
+# rast_top synthesis (gatesyn), floorplan and placement (laypnr running OpenROAD-flow-scripts)
+
+TOP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+GATESYN ?= gatesyn
+OPENROAD ?= openroad
+TOP_THREADS ?= 4
+
+TOP_BUILD = $(TOP_ROOT)/build/top
+TOP_NETLIST = $(TOP_BUILD)/synth/rast_top.v
+TOP_ORFS = $(TOP_BUILD)/orfs
+TOP_RESULTS = $(TOP_ORFS)/results/asap7/rast_top/base
+TOP_CONFIG = $(TOP_ROOT)/flow/top/config.mk
+TOP_SYNTH_SCRIPT ?= $(TOP_ROOT)/tools/synth.tcl
+PART_VIEWS ?= $(TOP_ROOT)/build/part/views
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# Synthesis inputs
+# The partitions and the lanes come in as Liberty cells, so their RTL stays out.
+TOP_RTL = $(shell python3 -c 'import json; files = json.load(open("$(TOP_ROOT)/designs/rast_top.json"))["files"]; print(" ".join("$(TOP_ROOT)/" + name for name in files if not name.startswith("rtl/part/") and name != "rtl/top/ser_lane.sv"))')
+TOP_VT = R L SL
+TOP_CELL_LIBS = $(foreach vt,$(TOP_VT),\
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+	$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+TOP_MACRO_LIBS = $(PART_VIEWS)/rast_part_ss.lib $(TOP_ROOT)/views/ser_lane_ss.lib
+TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(TOP_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PART_VIEWS)/rast_part.lef $(TOP_ROOT)/views/ser_lane.lef
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_MACRO_LIBS) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT)
+	mkdir -p $(dir $@)
+	SYNTH_TOP=rast_top \
+	SYNTH_OUT_DIR=$(dir $@) \
+	SYNTH_THREADS=$(TOP_THREADS) \
+	SYNTH_LIBS="$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)" \
+	SYNTH_LEFS="$(TOP_LEFS)" \
+	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*" \
+	SYNTH_WIRE_RC=$(ASAP7)/setRC.tcl \
+	SYNTH_PARAMS="" \
+	SYNTH_FILES="$(TOP_RTL)" \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_SDC=$(TOP_ROOT)/constraints/rast_top_func.sdc \
+	$(GATESYN) --run-record $(dir $@)run.json $(TOP_SYNTH_SCRIPT) > $(dir $@)gatesyn.log 2>&1 \
+		|| { tail -30 $(dir $@)gatesyn.log; exit 1; }
+
+# Layout
+# The stock flow reruns synthesis on every call unless its copies of the
+# netlist and the SDC are named old with -o, so later calls pass them.
+TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS) \
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+TOP_KEEP_SYNTH = $(if $(wildcard $(TOP_RESULTS)/1_2_yosys.v),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
+
+.PHONY: top-synth top-floorplan top-place top-report top-image top-clean
+
+top-synth: $(TOP_NETLIST)
+
+top-floorplan: $(TOP_NETLIST)
+	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) floorplan
+	$(call top_save,2_floorplan,floorplan,2_floorplan)
+
+# The stock placement repairs only slews and loads, so its timing repair
+# step runs as well, and its result is the placed top.
+top-place: $(TOP_NETLIST)
+	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) place place_repair_timing
+	$(call top_save,2_floorplan,floorplan,2_floorplan)
+	$(call top_save,3_place,place_legal,3_place)
+	$(call top_save,3_6_place_repair_timing,place,3_place)
+
+# Saved stages
+# The router's database format is its own, so every stage is also written as
+# DEF under build/top/STAGE/ for the other tools.
+define top_save
+	mkdir -p $(TOP_BUILD)/$(2)
+	cp $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2)/rast_top.odb
+	cp $(TOP_RESULTS)/$(3).sdc $(TOP_BUILD)/$(2)/rast_top.sdc
+	printf 'read_db %s\nwrite_def %s\nexit\n' $(TOP_RESULTS)/$(1).odb $(TOP_BUILD)/$(2)/rast_top.def > $(TOP_BUILD)/$(2)/write_def.tcl
+	$(LAYPNR) -exit $(TOP_BUILD)/$(2)/write_def.tcl > $(TOP_BUILD)/$(2)/write_def.log 2>&1 || { tail -20 $(TOP_BUILD)/$(2)/write_def.log; exit 1; }
+endef
+
+# Picture of the placed top, drawn by OpenROAD from the DEF
+top-image: $(TOP_BUILD)/place/rast_top.def
+	mkdir -p $(TOP_ROOT)/runs
+	printf '%s\n' \
+		'foreach lef {$(TOP_LEFS)} { read_lef $$lef }' \
+		'read_def $(TOP_BUILD)/place/rast_top.def' \
+		'save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(TOP_ROOT)/runs/rast_top_placed.png' \
+		'exit' > $(TOP_BUILD)/place/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_BUILD)/place/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/place/image.log; exit 1; }
+
+top-clean:
+	rm -rf $(TOP_ORFS) $(TOP_BUILD)/floorplan $(TOP_BUILD)/place_legal $(TOP_BUILD)/place
+
+# Timing of the placed top at SS
+top-report: $(TOP_BUILD)/place/rast_top.odb
+	REPORT_LIBS="$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)" \
+	REPORT_ODB=$(TOP_BUILD)/place/rast_top.odb \
+	REPORT_SDC=$(TOP_BUILD)/place/rast_top.sdc \
+	REPORT_PLATFORM=$(ASAP7) \
+	$(LAYPNR) -exit $(TOP_ROOT)/flow/top/report.tcl > $(TOP_BUILD)/place/timing.rpt 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/place/timing.rpt; exit 1; }
+	grep -E "^(stage|die|standard cells|flavour|setup|hold)" $(TOP_BUILD)/place/timing.rpt
