@@ -119,6 +119,18 @@ def spanning_triangles(rng, count):
     return triangles
 
 
+def row_triangles(rng, count):
+    """Triangles across the whole group row, so every partition walks the same blocks."""
+    triangles = []
+    for _ in range(count):
+        left = (rng.randint(-2400, -200), rng.randint(-400, 1400))
+        right = (GROUP + rng.randint(200, 2400), rng.randint(-400, 1400))
+        apex_y = rng.choice((rng.randint(-1400, -300), rng.randint(1300, 2400)))
+        apex = (rng.randint(0, GROUP), apex_y)
+        triangles.append((rng.randrange(rm.DIES), [left, right, apex]))
+    return triangles
+
+
 def tile_triangles(rng, partition, count, margin=24):
     """Large triangles kept inside the tile of one partition."""
     low = TILE * partition + margin
@@ -148,7 +160,9 @@ def run_full_load():
     stream = Stream(table)
     origins = [(column, row) for row in (0, 1) for column in (3, 4, 5, 6, 7)]
     for column, row in origins:
-        stream.group(column, row, spanning_triangles(rng, 44))
+        triangles = row_triangles(rng, 30) + spanning_triangles(rng, 6)
+        rng.shuffle(triangles)
+        stream.group(column, row, triangles)
     return [Phase(stream, commit=True)]
 
 
@@ -667,10 +681,10 @@ Runs
 """
 
 RUN_NOTES = {
-    "full_load": "Ten groups of large triangles, each two to four tiles wide and "
-                 "taller than the tile row, so that every partition walks several "
-                 "hundred blocks a tile. Every die has a small rotation or offset "
-                 "in the committed table.",
+    "full_load": "Ten groups of large triangles. Most span the whole group row, "
+                 "so that every partition walks about the same several hundred "
+                 "blocks a tile, and a few are two to four tiles wide. Every die "
+                 "has a small rotation or offset in the committed table.",
     "partial_load": "The table and group origins of full_load, with dense tiles for "
                     "partitions 2 and 5 only. The other six lanes get blank tiles.",
     "idle": "Four empty groups with the identity table.",
