@@ -1,0 +1,1203 @@
+// Self-checking top-level testbench, one run per +test=<run> from tests/cases
+
+`timescale 1ns/1ps
+
+module rast_tb;
+
+    import lane_pkg::*;
+
+    // Register map
+    localparam logic [11:0] REG_ID            = 12'h000;
+    localparam logic [11:0] REG_CTRL          = 12'h004;
+    localparam logic [11:0] REG_STATUS        = 12'h008;
+    localparam logic [11:0] REG_ERROR         = 12'h00C;
+    localparam logic [11:0] REG_DROP_OVERSIZE = 12'h010;
+    localparam logic [11:0] REG_DROP_DIE      = 12'h014;
+    localparam logic [11:0] REG_DROP_ORPHAN   = 12'h018;
+    localparam logic [11:0] REG_CULLED        = 12'h01C;
+    localparam logic [11:0] REG_TRIANGLES     = 12'h020;
+    localparam logic [11:0] REG_BLOCKS        = 12'h100;
+    localparam logic [11:0] REG_ACTIVE        = 12'h104;
+    localparam logic [11:0] REG_STALL         = 12'h108;
+    localparam logic [11:0] REG_TABLE         = 12'h200;
+
+    localparam logic [31:0] ID_VALUE = 32'h5241_0001;
+
+    localparam logic [31:0] CTRL_COMMIT     = 32'h1;
+    localparam logic [31:0] CTRL_BIST_START = 32'h2;
+    localparam logic [31:0] CTRL_CLEAR      = 32'h4;
+
+    localparam int STATUS_COMMIT_PENDING = 0;
+    localparam int STATUS_CLEAR_PENDING  = 1;
+    localparam int STATUS_BIST_RUNNING   = 2;
+    localparam int STATUS_BIST_DONE      = 3;
+    localparam int STATUS_BIST_FAIL      = 4;
+    localparam int STATUS_BIST_REFUSED   = 5;
+    localparam int STATUS_CORE_IDLE      = 6;
+    localparam int STATUS_TABLE_VALID    = 7;
+
+    // Case file limits
+    localparam int MAX_PHASES = 4;
+    localparam int MAX_BEATS = 65536;
+    localparam int PHASE_TILES = 64;
+    localparam int TILE_LINES = 65;
+    localparam int META_WORDS = 24;
+
+    localparam int META_BEATS = 0;
+    localparam int META_TILES = 1;
+    localparam int META_BLOCKS = 9;
+    localparam int META_COUNTS = 17;
+    localparam int META_ERROR = 22;
+    localparam int META_COMMIT = 23;
+
+    localparam logic [31:0] FILL32 = 32'hA5C3_0F96;
+    localparam logic [63:0] FILL64 = 64'hA5C3_0F96_5A3C_F069;
+
+    // Wait limits, in cycles of the clock named
+    localparam int APB_WAIT_LIMIT = 2000;
+    localparam int POLL_LIMIT = 400;
+    localparam int STALL_LIMIT = 60000;
+    localparam real WATCHDOG_CYCLES = 4.0e5;
+
+    // Clocks
+    real period_ns = 0.888;
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        forever #(period_ns / 2.0) clk = ~clk;
+    end
+
+    initial begin
+        #2.5;
+        forever #5.0 pclk = ~pclk;
+    end
+
+    // Design
+    logic        rst_n = 1'b0;
+    logic        presetn = 1'b0;
+    logic        vtx_valid = 1'b0;
+    logic        vtx_ready;
+    logic [63:0] vtx_data = '0;
+    logic [11:0] apb_paddr = '0;
+    logic        apb_psel = 1'b0;
+    logic        apb_penable = 1'b0;
+    logic        apb_pwrite = 1'b0;
+    logic [31:0] apb_pwdata = '0;
+    logic [31:0] apb_prdata;
+    logic        apb_pready;
+    logic        apb_pslverr;
+    logic [7:0]  ser_p;
+    logic [7:0]  ser_n;
+    logic        scan_en = 1'b0;
+    logic        test_mode = 1'b0;
+    logic [17:0] scan_in = '0;
+    logic [17:0] scan_out;
+
+    rast_top dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .pclk        (pclk),
+        .presetn     (presetn),
+        .vtx_valid   (vtx_valid),
+        .vtx_ready   (vtx_ready),
+        .vtx_data    (vtx_data),
+        .apb_paddr   (apb_paddr),
+        .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
+        .apb_pwrite  (apb_pwrite),
+        .apb_pwdata  (apb_pwdata),
+        .apb_prdata  (apb_prdata),
+        .apb_pready  (apb_pready),
+        .apb_pslverr (apb_pslverr),
+        .ser_p       (ser_p),
+        .ser_n       (ser_n),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // Results
+    string test = "";
+    int unsigned failures = 0;
+    string first_failure = "";
+    bit finished = 1'b0;
+    int unsigned compared_tiles = 0;
+    int unsigned compared_full = 0;
+
+    function automatic void fail(string text);
+        if (failures == 0)
+            first_failure = text;
+        if (failures < 20)
+            $display("ERROR %s", text);
+        failures++;
+    endfunction
+
+    // The verdict is printed by one process, so that a call here stays small
+    // where tasks are inlined.
+    event never;
+
+    task automatic finish_run();
+        finished = 1'b1;
+        @(never);
+    endtask
+
+    initial begin
+        wait (finished);
+        $display("%0d tiles compared, %0d of them with coverage", compared_tiles, compared_full);
+        if (failures == 0 && error_count != 0)
+            first_failure = first_error;
+        if (failures == 0 && error_count == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("%0d bench errors, %0d lane errors", failures, error_count);
+            $display("BENCH FAIL %s: %s", test, first_failure);
+        end
+        $finish;
+    end
+
+    // Case data, loaded for all phases before the first reset ends
+    int unsigned phase_count = 0;
+    logic [31:0] meta [MAX_PHASES][META_WORDS];
+    logic [63:0] beats [MAX_PHASES][MAX_BEATS];
+    logic [31:0] die_values [MAX_PHASES][32];
+    logic [63:0] expected [MAX_PHASES][LANES][PHASE_TILES * TILE_LINES];
+
+    logic [31:0] meta_file [0:META_WORDS - 1];
+    logic [63:0] beat_file [0:MAX_BEATS - 1];
+    logic [31:0] die_file [0:31];
+    logic [63:0] tile_file [0:PHASE_TILES * TILE_LINES - 1];
+
+    task automatic load_phase(int phase);
+        string folder;
+        int unsigned count;
+        int unsigned tiles;
+
+        folder = $sformatf("tests/cases/%s/phase%0d", test, phase);
+
+        // meta.hex
+        foreach (meta_file[i])
+            meta_file[i] = FILL32;
+        $readmemh({folder, "/meta.hex"}, meta_file);
+        if (meta_file[META_WORDS - 1] === FILL32 || $isunknown(meta_file[META_WORDS - 1])) begin
+            fail($sformatf("%s/meta.hex is missing or short", folder));
+            finish_run();
+        end
+        foreach (meta_file[i])
+            meta[phase][i] = meta_file[i];
+
+        // vtx.hex
+        count = meta_file[META_BEATS];
+        if (count == 0 || count > MAX_BEATS) begin
+            fail($sformatf("%s: %0d vertex beats", folder, count));
+            finish_run();
+        end
+        beat_file[count - 1] = FILL64;
+        $readmemh({folder, "/vtx.hex"}, beat_file);
+        if (beat_file[count - 1] === FILL64 || $isunknown(beat_file[count - 1])) begin
+            fail($sformatf("%s/vtx.hex holds fewer than %0d beats", folder, count));
+            finish_run();
+        end
+        for (int i = 0; i < count; i++)
+            beats[phase][i] = beat_file[i];
+
+        // die.hex
+        die_file[31] = FILL32;
+        $readmemh({folder, "/die.hex"}, die_file);
+        if (die_file[31] === FILL32 || $isunknown(die_file[31])) begin
+            fail($sformatf("%s/die.hex is missing or short", folder));
+            finish_run();
+        end
+        foreach (die_file[i])
+            die_values[phase][i] = die_file[i];
+
+        // tiles_p<p>.hex
+        for (int lane = 0; lane < LANES; lane++) begin
+            tiles = meta_file[META_TILES + lane];
+            if (tiles > PHASE_TILES) begin
+                fail($sformatf("%s: %0d tiles on lane %0d", folder, tiles, lane));
+                finish_run();
+            end
+            if (tiles == 0)
+                continue;
+            tile_file[tiles * TILE_LINES - 1] = FILL64;
+            $readmemh({folder, $sformatf("/tiles_p%0d.hex", lane)}, tile_file);
+            if (tile_file[tiles * TILE_LINES - 1] === FILL64 || $isunknown(tile_file[tiles * TILE_LINES - 1])) begin
+                fail($sformatf("%s/tiles_p%0d.hex holds fewer than %0d tiles", folder, lane, tiles));
+                finish_run();
+            end
+            for (int i = 0; i < tiles * TILE_LINES; i++)
+                expected[phase][lane][i] = tile_file[i];
+            for (int t = 0; t < tiles; t++) begin
+                if (tile_file[t * TILE_LINES] > 1) begin
+                    fail($sformatf("%s/tiles_p%0d.hex: tile %0d has flags %h", folder, lane, t, tile_file[t * TILE_LINES]));
+                    finish_run();
+                end
+            end
+        end
+    endtask
+
+    task automatic load_case(int phases);
+        phase_count = phases;
+        for (int phase = 0; phase < phases; phase++)
+            load_phase(phase);
+    endtask
+
+    // Expected tiles of every lane, in arrival order
+    int unsigned queue_phase [LANES][MAX_TILES];
+    int unsigned queue_tile [LANES][MAX_TILES];
+    int unsigned queue_length [LANES];
+    int unsigned checked [LANES];
+    int unsigned mismatch_lines = 0;
+
+    task automatic queue_phase_tiles(int phase);
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int t = 0; t < meta[phase][META_TILES + lane]; t++) begin
+                if (queue_length[lane] >= MAX_TILES) begin
+                    fail($sformatf("lane %0d: more than %0d tiles expected", lane, MAX_TILES));
+                    finish_run();
+                end
+                queue_phase[lane][queue_length[lane]] = phase;
+                queue_tile[lane][queue_length[lane]] = t;
+                queue_length[lane]++;
+            end
+        end
+    endtask
+
+    function automatic bit tiles_done();
+        for (int lane = 0; lane < LANES; lane++)
+            if (tile_count[lane] < queue_length[lane])
+                return 0;
+        return 1;
+    endfunction
+
+    function automatic void compare_tile(int lane, int index);
+        int phase;
+        int tile;
+        int base;
+        bit blank;
+        int words;
+
+        if (index >= queue_length[lane]) begin
+            fail($sformatf("lane %0d: tile %0d was not expected (%0d expected)", lane, index, queue_length[lane]));
+            return;
+        end
+        phase = queue_phase[lane][index];
+        tile = queue_tile[lane][index];
+        base = tile * TILE_LINES;
+        blank = expected[phase][lane][base][0];
+        if (tile_blank[lane][index] != blank) begin
+            if (blank)
+                fail($sformatf("phase %0d lane %0d tile %0d: expected a blank tile, seen %0d beats with coverage",
+                               phase, lane, tile, tile_beats[lane][index]));
+            else
+                fail($sformatf("phase %0d lane %0d tile %0d: expected coverage, seen a blank tile", phase, lane, tile));
+            return;
+        end
+        compared_tiles++;
+        if (blank)
+            return;
+        compared_full++;
+        if (tile_beats[lane][index] != TILE_WORDS) begin
+            fail($sformatf("phase %0d lane %0d tile %0d: %0d beats", phase, lane, tile, tile_beats[lane][index]));
+            return;
+        end
+        words = 0;
+        for (int word = 0; word < TILE_WORDS; word++) begin
+            if (tile_data[lane][index][word] !== expected[phase][lane][base + 1 + word]) begin
+                if (words == 0)
+                    fail($sformatf("phase %0d lane %0d tile %0d word %0d: expected %h, seen %h", phase, lane, tile, word,
+                                   expected[phase][lane][base + 1 + word], tile_data[lane][index][word]));
+                else if (mismatch_lines < 40)
+                    $display("  word %0d: expected %h, seen %h", word, expected[phase][lane][base + 1 + word],
+                             tile_data[lane][index][word]);
+                mismatch_lines++;
+                words++;
+            end
+        end
+        if (words > 1)
+            $display("  phase %0d lane %0d tile %0d: %0d of 64 words differ", phase, lane, tile, words);
+    endfunction
+
+    bit compare_on = 1'b0;
+
+    always @(negedge clk) begin
+        if (compare_on) begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                while (checked[lane] < tile_count[lane]) begin
+                    compare_tile(lane, checked[lane]);
+                    checked[lane]++;
+                end
+            end
+        end
+    end
+
+    // Vertex link driver. Beats are offered on the falling edge, and vtx_ready
+    // seen there is the value that the next rising edge samples.
+    int unsigned vtx_phase = 0;
+    int unsigned vtx_next = 0;
+    int unsigned vtx_end = 0;
+    int unsigned vtx_accepted = 0;
+    bit vtx_run = 1'b0;
+    bit vtx_ready_seen = 1'b0;
+    int unsigned vtx_gap_percent = 0;
+    realtime vtx_first_accept = 0.0;
+
+    always @(negedge clk) begin
+        if (vtx_valid && vtx_ready_seen) begin
+            if (vtx_accepted == 0)
+                vtx_first_accept = $realtime;
+            vtx_accepted++;
+            vtx_valid = 1'b0;
+        end
+        if (!vtx_run) begin
+            vtx_valid = 1'b0;
+        end else if (!vtx_valid && vtx_next < vtx_end && $urandom_range(99) >= vtx_gap_percent) begin
+            vtx_data = beats[vtx_phase][vtx_next];
+            vtx_valid = 1'b1;
+            vtx_next++;
+        end
+        vtx_ready_seen = vtx_ready === 1'b1;
+    end
+
+    // Offers beats 0 to last - 1 of a phase
+    task automatic start_stream(int phase, int unsigned last);
+        @(negedge clk);
+        vtx_phase = phase;
+        vtx_next = 0;
+        vtx_end = last;
+        vtx_accepted = 0;
+        vtx_run = 1'b1;
+    endtask
+
+    // Index after the n-th close beat of a phase (n counts from 1)
+    function automatic int unsigned after_close(int phase, int n);
+        int seen;
+        seen = 0;
+        for (int i = 0; i < meta[phase][META_BEATS]; i++) begin
+            if (beats[phase][i][63:62] == 2'd2) begin
+                seen++;
+                if (seen == n)
+                    return i + 1;
+            end
+        end
+        return meta[phase][META_BEATS];
+    endfunction
+
+    task automatic wait_stream(string what);
+        int unsigned last;
+        int idle;
+        last = vtx_accepted;
+        idle = 0;
+        while (vtx_accepted < vtx_end) begin
+            @(negedge clk);
+            if (vtx_accepted != last) begin
+                last = vtx_accepted;
+                idle = 0;
+            end else if (++idle > STALL_LIMIT) begin
+                fail($sformatf("%s: vertex link stuck at beat %0d of %0d", what, vtx_accepted, vtx_end));
+                finish_run();
+            end
+        end
+        @(negedge clk);
+    endtask
+
+    task automatic wait_tiles(string what);
+        int unsigned total;
+        int unsigned last;
+        int idle;
+        last = 0;
+        idle = 0;
+        while (!tiles_done()) begin
+            @(negedge clk);
+            total = vtx_accepted;
+            for (int lane = 0; lane < LANES; lane++)
+                total += tile_count[lane];
+            if (total != last) begin
+                last = total;
+                idle = 0;
+            end else if (++idle > STALL_LIMIT) begin
+                for (int lane = 0; lane < LANES; lane++)
+                    $display("  lane %0d: %0d of %0d tiles", lane, tile_count[lane], queue_length[lane]);
+                fail($sformatf("%s: tiles missing after %0d cycles without progress", what, STALL_LIMIT));
+                finish_run();
+            end
+        end
+        @(negedge clk);
+    endtask
+
+    // Reset monitors: ports stay closed while their logic is in reset
+    int unsigned core_reset_cycles = 0;
+    int unsigned apb_reset_cycles = 0;
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            core_reset_cycles = 0;
+        end else begin
+            core_reset_cycles++;
+            if (core_reset_cycles > 1 && vtx_ready !== 1'b0)
+                fail($sformatf("vtx_ready is %b during rst_n", vtx_ready));
+        end
+    end
+
+    always @(negedge pclk) begin
+        if (presetn) begin
+            apb_reset_cycles = 0;
+        end else begin
+            apb_reset_cycles++;
+            if (apb_reset_cycles > 1 && apb_pready !== 1'b0)
+                fail($sformatf("apb_pready is %b during presetn", apb_pready));
+        end
+    end
+
+    // APB master. Signals change on the falling edge of pclk and the
+    // completer's outputs are sampled 1 ns later, ahead of the rising edge.
+    // The sequence runs in one process, and the test asks for accesses
+    // through the request variables below.
+    bit apb_request = 1'b0;
+    bit apb_request_write = 1'b0;
+    bit apb_request_now = 1'b0;
+    logic [11:0] apb_request_address = '0;
+    logic [31:0] apb_request_data = '0;
+    logic [31:0] apb_reply_data = '0;
+    bit apb_reply_error = 1'b0;
+    int apb_reply_waits = 0;
+
+    always begin
+        wait (apb_request);
+        if (!apb_request_now)
+            @(negedge pclk);
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = apb_request_write;
+        apb_paddr = apb_request_address;
+        apb_pwdata = apb_request_write ? apb_request_data : 32'd0;
+        @(negedge pclk);
+        apb_penable = 1'b1;
+        #1;
+        apb_reply_waits = 0;
+        while (apb_pready !== 1'b1 && !finished) begin
+            if (apb_reply_waits >= APB_WAIT_LIMIT) begin
+                fail($sformatf("APB access (write %0d) to %h: no apb_pready after %0d cycles", apb_request_write,
+                               apb_request_address, apb_reply_waits));
+                finished = 1'b1;
+            end
+            @(negedge pclk);
+            #1;
+            apb_reply_waits++;
+        end
+        if ($isunknown(apb_pslverr) || (!apb_request_write && apb_pslverr === 1'b0 && $isunknown(apb_prdata)))
+            fail($sformatf("APB access (write %0d) to %h: unknown response %b %h", apb_request_write,
+                           apb_request_address, apb_pslverr, apb_prdata));
+        apb_reply_data = apb_prdata;
+        apb_reply_error = apb_pslverr === 1'b1;
+        @(posedge pclk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_request = 1'b0;
+    end
+
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits, input bit now = 0);
+        apb_request_write = write;
+        apb_request_address = address;
+        apb_request_data = wdata;
+        apb_request_now = now;
+        apb_request = 1'b1;
+        wait (!apb_request);
+        rdata = apb_reply_data;
+        error = apb_reply_error;
+        waits = apb_reply_waits;
+    endtask
+
+    task automatic apb_read(input logic [11:0] address, output logic [31:0] value);
+        bit error;
+        int waits;
+        apb_access(0, address, 32'd0, value, error, waits);
+        if (error)
+            fail($sformatf("APB read of %h: pslverr", address));
+    endtask
+
+    task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+        logic [31:0] unused;
+        bit error;
+        int waits;
+        apb_access(1, address, value, unused, error, waits);
+        if (error)
+            fail($sformatf("APB write of %h to %h: pslverr", value, address));
+    endtask
+
+    task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string name);
+        logic [31:0] seen;
+        apb_read(address, seen);
+        if (seen !== value)
+            fail($sformatf("%s (%h): expected %h, read %h", name, address, value, seen));
+    endtask
+
+    task automatic expect_error(input bit write, input logic [11:0] address, input string why);
+        logic [31:0] seen;
+        bit error;
+        int waits;
+        apb_access(write, address, 32'hFFFF_FFFF, seen, error, waits);
+        if (!error && write)
+            fail($sformatf("write to %h (%s): no pslverr", address, why));
+        else if (!error)
+            fail($sformatf("read of %h (%s): no pslverr", address, why));
+        else if (!write && seen !== 32'd0)
+            fail($sformatf("read of %h (%s): pslverr with data %h", address, why, seen));
+    endtask
+
+    task automatic wait_pclk(int cycles);
+        repeat (cycles) @(negedge pclk);
+    endtask
+
+    task automatic wait_clk(int cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    // STATUS
+    logic [31:0] status = '0;
+
+    task automatic poll_status(input int bit_index, input bit value, input string what);
+        int polls;
+        polls = 0;
+        apb_read(REG_STATUS, status);
+        while (status[bit_index] !== value) begin
+            if (++polls > POLL_LIMIT) begin
+                fail($sformatf("%s: STATUS bit %0d not %0d after %0d reads (STATUS %h)", what, bit_index, value, polls, status));
+                finish_run();
+            end
+            apb_read(REG_STATUS, status);
+        end
+    endtask
+
+    // Core registers answer with pslverr until the core reset has ended, as
+    // seen from pclk
+    task automatic wait_core_up(string what);
+        logic [31:0] value;
+        bit error;
+        int waits;
+        int polls;
+        polls = 0;
+        apb_access(0, REG_STATUS, 32'd0, value, error, waits);
+        while (error) begin
+            if (++polls > POLL_LIMIT) begin
+                fail($sformatf("%s: core registers still answer pslverr after %0d reads", what, polls));
+                finish_run();
+            end
+            apb_access(0, REG_STATUS, 32'd0, value, error, waits);
+        end
+    endtask
+
+    // Waits until the core is idle and the snapshot of every counter is newer
+    // than the last event.
+    task automatic wait_core_idle(string what);
+        int polls;
+        wait_pclk(20);
+        polls = 0;
+        apb_read(REG_STATUS, status);
+        while (status[STATUS_CORE_IDLE] !== 1'b1 || status[15:8] !== 8'd0) begin
+            if (++polls > POLL_LIMIT) begin
+                fail($sformatf("%s: core not idle after %0d reads (STATUS %h)", what, polls, status));
+                finish_run();
+            end
+            apb_read(REG_STATUS, status);
+        end
+        wait_pclk(20);
+    endtask
+
+    // Expected counters since the last rst_n or CLEAR
+    logic [31:0] expected_counts [5];
+    logic [3:0] expected_error = '0;
+    logic [31:0] expected_blocks [LANES];
+    bit table_valid = 1'b0;
+
+    function automatic void clear_expected_counts();
+        foreach (expected_counts[i])
+            expected_counts[i] = 0;
+        expected_error = '0;
+        foreach (expected_blocks[p])
+            expected_blocks[p] = 0;
+    endfunction
+
+    function automatic void add_phase_counts(int phase);
+        foreach (expected_counts[i])
+            expected_counts[i] += meta[phase][META_COUNTS + i];
+        expected_error |= meta[phase][META_ERROR][3:0];
+        foreach (expected_blocks[p])
+            expected_blocks[p] += meta[phase][META_BLOCKS + p];
+    endfunction
+
+    logic [31:0] read_blocks [LANES];
+    logic [31:0] read_active [LANES];
+    logic [31:0] read_stall [LANES];
+
+    task automatic check_counters(string what);
+        static string names [5] = '{"DROP_OVERSIZE", "DROP_DIE", "DROP_ORPHAN", "CULLED", "TRIANGLES"};
+        logic [31:0] seen;
+
+        expect_register(REG_ERROR, {28'd0, expected_error}, {what, " ERROR"});
+        for (int i = 0; i < 5; i++)
+            expect_register(REG_DROP_OVERSIZE + 12'(4 * i), expected_counts[i], {what, " ", names[i]});
+        for (int p = 0; p < LANES; p++) begin
+            apb_read(REG_BLOCKS + 12'(16 * p), read_blocks[p]);
+            apb_read(REG_ACTIVE + 12'(16 * p), read_active[p]);
+            apb_read(REG_STALL + 12'(16 * p), read_stall[p]);
+            if (read_blocks[p] !== expected_blocks[p])
+                fail($sformatf("%s BLOCKS of partition %0d: expected %0d, read %0d", what, p, expected_blocks[p], read_blocks[p]));
+            if (read_active[p] < read_blocks[p])
+                fail($sformatf("%s ACTIVE of partition %0d: %0d cycles for %0d blocks", what, p, read_active[p], read_blocks[p]));
+            if (read_stall[p] !== stall_count[p])
+                fail($sformatf("%s STALL of partition %0d: lane saw %0d cycles, read %0d", what, p, stall_count[p], read_stall[p]));
+        end
+
+        apb_read(REG_STATUS, seen);
+        if (seen[STATUS_COMMIT_PENDING] || seen[STATUS_CLEAR_PENDING] || seen[STATUS_BIST_RUNNING])
+            fail($sformatf("%s STATUS %h: a request is still pending", what, seen));
+        if (seen[STATUS_TABLE_VALID] !== table_valid)
+            fail($sformatf("%s STATUS %h: TABLE_VALID is not %0d", what, seen, table_valid));
+    endtask
+
+    // Die table
+    function automatic logic [31:0] table_readback(int register, logic [31:0] value);
+        if (register < 2)
+            return {{14{value[17]}}, value[17:0]};
+        return {{4{value[27]}}, value[27:0]};
+    endfunction
+
+    task automatic write_table(int phase, bit read_back);
+        for (int i = 0; i < 32; i++)
+            apb_write(REG_TABLE + 12'(4 * i), die_values[phase][i]);
+        if (read_back)
+            for (int i = 0; i < 32; i++)
+                expect_register(REG_TABLE + 12'(4 * i), table_readback(i % 4, die_values[phase][i]),
+                                $sformatf("die %0d register %0d", i / 4, i % 4));
+    endtask
+
+    task automatic commit_table(string what);
+        apb_write(REG_CTRL, CTRL_COMMIT);
+        poll_status(STATUS_COMMIT_PENDING, 0, {what, " commit"});
+        poll_status(STATUS_TABLE_VALID, 1, {what, " commit"});
+        table_valid = 1'b1;
+    endtask
+
+    // Phases
+    task automatic begin_phase(int phase);
+        if (meta[phase][META_COMMIT]) begin
+            write_table(phase, 0);
+            commit_table($sformatf("phase %0d", phase));
+        end
+        queue_phase_tiles(phase);
+        add_phase_counts(phase);
+    endtask
+
+    task automatic end_phase(int phase);
+        string what;
+        what = $sformatf("phase %0d", phase);
+        wait_stream(what);
+        wait_tiles(what);
+        wait_core_idle(what);
+        check_counters(what);
+        $display("phase %0d done: %0d beats, %0d tiles a lane, %0d errors so far", phase, vtx_end, meta[phase][META_TILES],
+                 failures + error_count);
+    endtask
+
+    task automatic run_phase(int phase);
+        begin_phase(phase);
+        start_stream(phase, meta[phase][META_BEATS]);
+        end_phase(phase);
+    endtask
+
+    // Resets
+    task automatic power_up();
+        init_lanes();
+        foreach (queue_length[lane]) begin
+            queue_length[lane] = 0;
+            checked[lane] = 0;
+        end
+        clear_expected_counts();
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        wait_clk(40);
+        wait_pclk(4);
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge pclk);
+        presetn = 1'b1;
+        compare_on = 1'b1;
+        wait_pclk(4);
+    endtask
+
+    // rst_n is asserted just after a rising edge, so the falling-edge
+    // samplers see its effect before they next act.
+    task automatic assert_core_reset();
+        @(posedge clk);
+        #(period_ns / 4.0);
+        rst_n = 1'b0;
+        vtx_run = 1'b0;
+    endtask
+
+    task automatic assert_apb_reset();
+        @(posedge pclk);
+        #2;
+        presetn = 1'b0;
+    endtask
+
+    // Reads of the register in the first pclk cycle after presetn ends
+    task automatic release_apb_reset_with_read(input logic [11:0] address, output logic [31:0] value,
+                                               output bit error, output int waits);
+        @(negedge pclk);
+        presetn = 1'b1;
+        apb_access(0, address, 32'd0, value, error, waits, 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // Runs
+
+    task automatic run_plain();
+        for (int phase = 0; phase < phase_count; phase++)
+            run_phase(phase);
+    endtask
+
+    task automatic run_full_load();
+        real lowest;
+        real fill;
+        run_plain();
+        lowest = 2.0;
+        for (int p = 0; p < LANES; p++) begin
+            fill = read_active[p] == 0 ? 0.0 : real'(read_blocks[p]) / real'(read_active[p]);
+            $display("fill partition %0d: %0d blocks in %0d active cycles, %0.4f blocks a cycle", p, read_blocks[p],
+                     read_active[p], fill);
+            if (fill < lowest)
+                lowest = fill;
+        end
+        $display("FIGURE fill_blocks_per_cycle %0.4f", lowest);
+    endtask
+
+    task automatic run_partial_load();
+        run_plain();
+        for (int p = 0; p < LANES; p++)
+            if (expected_blocks[p] == 0 && read_active[p] != 0)
+                fail($sformatf("partition %0d had no triangle but counted %0d active cycles", p, read_active[p]));
+    endtask
+
+    task automatic run_idle();
+        int unsigned tiles_before [LANES];
+        run_plain();
+        foreach (tiles_before[lane])
+            tiles_before[lane] = tile_count[lane];
+        wait_clk(4000);
+        foreach (tiles_before[lane])
+            if (tile_count[lane] != tiles_before[lane])
+                fail($sformatf("lane %0d: %0d tiles during the quiet stretch", lane, tile_count[lane] - tiles_before[lane]));
+        wait_core_idle("quiet stretch");
+        check_counters("quiet stretch");
+    endtask
+
+    task automatic run_random();
+        for (int lane = 0; lane < LANES; lane++) begin
+            ready_mode[lane] = READY_RANDOM;
+            ready_percent[lane] = 60 + 5 * lane;
+        end
+        vtx_gap_percent = 15;
+        run_plain();
+    endtask
+
+    // Lane 1 stalls for 200 cycles after word 5 of its long tile while the
+    // short tile and the three blank ones come in, and once more when the
+    // short tile has arrived.
+    task automatic run_backpressure();
+        localparam int LANE = 1;
+        int unsigned stalled;
+        stall_armed[LANE] = 1'b1;
+        stall_word[LANE] = 5;
+        stall_length[LANE] = 200;
+        begin_phase(0);
+        start_stream(0, meta[0][META_BEATS]);
+        for (int cycles = 0; tile_count[LANE] < 2; cycles++) begin
+            if (cycles > STALL_LIMIT) begin
+                fail("lane 1 did not receive its first two tiles");
+                finish_run();
+            end
+            @(negedge clk);
+        end
+        ready_mode[LANE] = READY_LOW;
+        wait_clk(1);
+        stalled = tile_count[LANE];
+        wait_clk(200);
+        if (tile_count[LANE] != stalled)
+            fail("lane 1 took a tile while cov_ready was low");
+        ready_mode[LANE] = READY_ALWAYS;
+        end_phase(0);
+        if (stall_count[LANE] <= 200)
+            fail($sformatf("lane 1 stalled only %0d cycles", stall_count[LANE]));
+    endtask
+
+    // Lane 3 stalls on the last words of its dense tile, and the empty group
+    // is sent only then. Phase 1 follows a pause long enough for every root
+    // clock gate to close.
+    task automatic run_clock_gate();
+        localparam int LANE = 3;
+        stall_armed[LANE] = 1'b1;
+        stall_word[LANE] = 58;
+        stall_length[LANE] = 150;
+        begin_phase(0);
+        start_stream(0, after_close(0, 1));
+        wait_stream("phase 0 group 0");
+        for (int cycles = 0; stall_armed[LANE]; cycles++) begin
+            if (cycles > STALL_LIMIT) begin
+                fail("lane 3 never reached the stall word of its tile");
+                finish_run();
+            end
+            @(negedge clk);
+        end
+        if (tile_count[LANE] != 0)
+            fail("lane 3 finished its tile before the stall");
+        vtx_end = meta[0][META_BEATS];
+        end_phase(0);
+        wait_clk(300);
+        run_phase(1);
+    endtask
+
+    task automatic run_resets();
+        logic [31:0] value;
+        bit error;
+        int waits;
+        int register;
+        logic [31:0] low;
+        logic [31:0] high;
+        logic [31:0] garbage [4];
+
+        // Phase 0, cut by rst_n alone after a part of a new table is written
+        begin_phase(0);
+        start_stream(0, meta[0][META_BEATS]);
+        while (vtx_accepted < meta[0][META_BEATS] / 2)
+            @(negedge clk);
+        for (int i = 0; i < 4; i++) begin
+            garbage[i] = table_readback(i, ~die_values[0][i]);
+            apb_write(REG_TABLE + 12'(4 * i), garbage[i]);
+        end
+        assert_core_reset();
+        wait_pclk(4);
+        expect_error(0, REG_TRIANGLES, "core register during rst_n");
+        expect_register(REG_ID, ID_VALUE, "ID during rst_n");
+        expect_register(REG_TABLE, garbage[0], "shadow during rst_n");
+        wait_clk(100);
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (tile_count[lane] > queue_length[lane])
+                fail($sformatf("lane %0d: %0d tiles before rst_n, %0d expected", lane, tile_count[lane], queue_length[lane]));
+            queue_length[lane] = tile_count[lane];
+        end
+        $display("rst_n cut phase 0 at beat %0d, lane 0 had %0d of %0d tiles", vtx_accepted, tile_count[0],
+                 meta[0][META_TILES]);
+        clear_expected_counts();
+
+        // Phase 1: a beat and an APB read in the first cycle after rst_n ends
+        queue_phase_tiles(1);
+        add_phase_counts(1);
+        @(negedge clk);
+        vtx_phase = 1;
+        vtx_next = 1;
+        vtx_end = meta[1][META_BEATS];
+        vtx_accepted = 0;
+        vtx_data = beats[1][0];
+        vtx_valid = 1'b1;
+        vtx_ready_seen = 1'b0;
+        rst_n = 1'b1;
+        vtx_run = 1'b1;
+        apb_access(0, REG_TRIANGLES, 32'd0, value, error, waits);
+        if (error ? value !== 32'd0 : value > vtx_accepted / 3)
+            fail($sformatf("TRIANGLES read right after rst_n: %0d (pslverr %0d) with %0d beats taken", value, error,
+                           vtx_accepted));
+        $display("read after rst_n: pslverr %0d, %0d wait states, value %0d", error, waits, value);
+        end_phase(1);
+
+        // Phase 2: presetn alone in mid-traffic, then a core read in the first cycle after it
+        begin_phase(2);
+        register = 4;
+        for (int i = 0; i < 5; i++)
+            if (meta[2][META_COUNTS + i] == 0 && meta[1][META_COUNTS + i] != 0)
+                register = i;
+        low = expected_counts[register] - meta[2][META_COUNTS + register];
+        high = expected_counts[register];
+        start_stream(2, meta[2][META_BEATS]);
+        while (vtx_accepted < meta[2][META_BEATS] / 3)
+            @(negedge clk);
+        assert_apb_reset();
+        wait_pclk(5);
+        release_apb_reset_with_read(REG_DROP_OVERSIZE + 12'(4 * register), value, error, waits);
+        if (error)
+            fail("core read right after presetn: pslverr");
+        if (waits == 0)
+            fail("core read right after presetn did not wait");
+        if (value < low || value > high)
+            fail($sformatf("core read right after presetn: counter %0d read %0d, expected %0d to %0d", register, value, low, high));
+        $display("read after presetn: %0d wait states, value %0d (%0d to %0d)", waits, value, low, high);
+        apb_read(REG_STATUS, value);
+        if (value[5:0] !== 6'd0)
+            fail($sformatf("STATUS after presetn: %h", value));
+        expect_register(REG_TABLE, garbage[0], "shadow after presetn");
+
+        // A second presetn is held from mid-traffic until phase 2 is over, so
+        // the read right after it must show the final count and not a
+        // snapshot from before the reset
+        while (vtx_accepted < 2 * meta[2][META_BEATS] / 3)
+            @(negedge clk);
+        assert_apb_reset();
+        wait_stream("phase 2 under presetn");
+        wait_tiles("phase 2 under presetn");
+        wait_clk(200);
+        release_apb_reset_with_read(REG_TRIANGLES, value, error, waits);
+        if (error || value !== expected_counts[4])
+            fail($sformatf("TRIANGLES right after a long presetn: read %0d (pslverr %0d), expected %0d", value, error,
+                           expected_counts[4]));
+        end_phase(2);
+
+        // Phase 3: a commit cut by presetn, then repeated
+        write_table(3, 0);
+        apb_write(REG_CTRL, CTRL_COMMIT);
+        presetn = 1'b0;
+        wait_pclk(5);
+        @(negedge pclk);
+        presetn = 1'b1;
+        wait_pclk(2);
+        apb_read(REG_STATUS, value);
+        if (value[STATUS_COMMIT_PENDING] !== 1'b0)
+            fail($sformatf("STATUS after presetn: COMMIT_PENDING still set (%h)", value));
+        if (value[STATUS_TABLE_VALID] !== 1'b1)
+            fail($sformatf("STATUS after presetn: TABLE_VALID lost (%h)", value));
+        for (int i = 0; i < 32; i++)
+            expect_register(REG_TABLE + 12'(4 * i), table_readback(i % 4, die_values[3][i]),
+                            $sformatf("shadow die %0d register %0d after presetn", i / 4, i % 4));
+        commit_table("repeated commit");
+        queue_phase_tiles(3);
+        add_phase_counts(3);
+        start_stream(3, meta[3][META_BEATS]);
+        end_phase(3);
+    endtask
+
+    task automatic run_apb();
+        logic [31:0] value;
+        logic [31:0] last;
+        static logic [11:0] unmapped [10] = '{12'h024, 12'h0FC, 12'h10C, 12'h17C, 12'h180, 12'h1F0,
+                                             12'h280, 12'h300, 12'hFFC, 12'h005};
+        static logic [11:0] read_only [9] = '{REG_ID, REG_STATUS, REG_ERROR, REG_DROP_OVERSIZE, REG_DROP_DIE,
+                                              REG_DROP_ORPHAN, REG_CULLED, REG_TRIANGLES, 12'h174};
+
+        // Reset values
+        wait_core_idle("reset");
+        expect_register(REG_ID, ID_VALUE, "ID");
+        expect_register(REG_CTRL, 32'd0, "CTRL");
+        apb_read(REG_STATUS, value);
+        if (value[23:0] !== 24'h000040)
+            fail($sformatf("STATUS after reset: %h, expected 000040 in bits 23:0", value));
+        check_counters("reset");
+
+        // Errors
+        foreach (unmapped[i]) begin
+            expect_error(0, unmapped[i], "unmapped");
+            expect_error(1, unmapped[i], "unmapped");
+        end
+        foreach (read_only[i])
+            expect_error(1, read_only[i], "read-only");
+        expect_register(REG_ID, ID_VALUE, "ID after a write");
+        apb_write(REG_CTRL, 32'd0);
+        check_counters("after refused writes");
+
+        // Shadow fields are sign-extended from their own width
+        apb_write(REG_TABLE + 12'h070, 32'h0002_0000);
+        expect_register(REG_TABLE + 12'h070, 32'hFFFE_0000, "COS of die 7");
+        apb_write(REG_TABLE + 12'h074, 32'hFFFD_FFFF);
+        expect_register(REG_TABLE + 12'h074, 32'h0001_FFFF, "SIN of die 7");
+        apb_write(REG_TABLE + 12'h078, 32'h0800_0001);
+        expect_register(REG_TABLE + 12'h078, 32'hF800_0001, "OX of die 7");
+        apb_write(REG_TABLE + 12'h07C, 32'h7000_0010);
+        expect_register(REG_TABLE + 12'h07C, 32'h0000_0010, "OY of die 7");
+
+        // Phase 0 with table A. Table B goes into the shadow at once, and is
+        // committed while the partitions still work on phase 0.
+        write_table(0, 1);
+        commit_table("table A");
+        write_table(1, 1);
+        queue_phase_tiles(0);
+        add_phase_counts(0);
+        start_stream(0, meta[0][META_BEATS]);
+        wait_stream("phase 0");
+        wait_clk(64);
+        apb_write(REG_CTRL, CTRL_COMMIT);
+
+        // A table write right behind the commit must wait for the capture
+        apb_write(REG_TABLE, ~die_values[1][0]);
+        apb_read(REG_STATUS, value);
+        if (value[STATUS_COMMIT_PENDING])
+            fail("a table write completed while COMMIT_PENDING was set");
+        if (tiles_done())
+            fail("table B was committed after phase 0 had finished, so the overlap was not tested");
+        apb_write(REG_TABLE, die_values[1][0]);
+        end_phase(0);
+
+        // Phase 1 with table B, with APB reads during the traffic
+        queue_phase_tiles(1);
+        add_phase_counts(1);
+        last = 0;
+        start_stream(1, meta[1][META_BEATS]);
+        for (int i = 0; i < 24; i++) begin
+            case (i % 4)
+                0: apb_read(REG_TRIANGLES, value);
+                1: apb_read(REG_BLOCKS + 12'(16 * (i % 8)), value);
+                2: apb_read(REG_ACTIVE + 12'(16 * (i % 8)), value);
+                default: apb_read(REG_ID, value);
+            endcase
+            if (i % 4 == 3) begin
+                if (value !== ID_VALUE)
+                    fail($sformatf("ID during traffic: %h", value));
+            end else if (i % 4 == 0) begin
+                if (value < last || value > expected_counts[4])
+                    fail($sformatf("TRIANGLES during traffic: %0d after %0d, final %0d", value, last, expected_counts[4]));
+                last = value;
+            end
+        end
+        end_phase(1);
+
+        // A commit of table A cut by rst_n alone is captured after the reset,
+        // so phase 0 sent again gives its own tiles again. rst_n falls with
+        // the setup phase of the CTRL write, so the request crosses while the
+        // core is already in reset.
+        write_table(0, 0);
+        fork
+            apb_write(REG_CTRL, CTRL_COMMIT);
+            begin
+                wait (apb_psel);
+                rst_n = 1'b0;
+            end
+        join
+        wait_clk(100);
+        clear_expected_counts();
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_up("commit across rst_n");
+        poll_status(STATUS_COMMIT_PENDING, 0, "commit across rst_n");
+        poll_status(STATUS_TABLE_VALID, 1, "commit across rst_n");
+        $display("phase 0 again, after a commit cut by rst_n");
+        queue_phase_tiles(0);
+        add_phase_counts(0);
+        start_stream(0, meta[0][META_BEATS]);
+        end_phase(0);
+    endtask
+
+    task automatic run_errors();
+        run_plain();
+        apb_write(REG_CTRL, CTRL_CLEAR);
+        poll_status(STATUS_CLEAR_PENDING, 0, "CLEAR");
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+        wait_pclk(20);
+        check_counters("after CLEAR");
+        for (int p = 0; p < LANES; p++)
+            if (read_active[p] != 0)
+                fail($sformatf("ACTIVE of partition %0d after CLEAR: %0d", p, read_active[p]));
+    endtask
+
+    task automatic run_mbist();
+        logic [31:0] value;
+        bit error;
+        int waits;
+        realtime started;
+        realtime running_seen;
+
+        // Refused while traffic is in flight
+        begin_phase(0);
+        start_stream(0, meta[0][META_BEATS]);
+        while (vtx_accepted < meta[0][META_BEATS] / 2)
+            @(negedge clk);
+        apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
+        if (!error)
+            fail("BIST_START during traffic was not refused");
+        if (tiles_done())
+            fail("phase 0 finished before BIST_START was decided, so the refusal was not tested");
+        apb_read(REG_STATUS, value);
+        if (!value[STATUS_BIST_REFUSED])
+            fail($sformatf("BIST_REFUSED not set after a refusal (STATUS %h)", value));
+        end_phase(0);
+
+        // MBIST on the idle core, with the first beat of phase 1 offered
+        begin_phase(1);
+        apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
+        started = $realtime;
+        if (error)
+            fail("BIST_START on the idle core was refused");
+        start_stream(1, meta[1][META_BEATS]);
+        running_seen = 0.0;
+        apb_read(REG_STATUS, status);
+        for (int polls = 0; status[STATUS_BIST_DONE] !== 1'b1; polls++) begin
+            if (status[STATUS_BIST_RUNNING])
+                running_seen = $realtime;
+            if (polls > 4 * POLL_LIMIT) begin
+                fail($sformatf("MBIST not done after %0d reads (STATUS %h)", polls, status));
+                finish_run();
+            end
+            apb_read(REG_STATUS, status);
+        end
+        if (status[STATUS_BIST_FAIL] || status[23:16] != 8'd0 || status[STATUS_BIST_REFUSED] || status[STATUS_BIST_RUNNING])
+            fail($sformatf("STATUS after MBIST: %h", status));
+        if (running_seen == 0.0)
+            $display("NOTE BIST_RUNNING was never read as set, so vtx_ready during MBIST went unchecked");
+        else if (vtx_first_accept > started + 10 * period_ns && vtx_first_accept < running_seen - 170.0)
+            fail($sformatf("vertex beat accepted at %0.1f ns while MBIST ran", vtx_first_accept));
+        $display("MBIST: started at %0.1f ns, last read as running at %0.1f ns, first vertex beat taken at %0.1f ns",
+                 started, running_seen, vtx_first_accept);
+        end_phase(1);
+    endtask
+
+    // ------------------------------------------------------------------
+
+    initial begin
+        #(period_ns * WATCHDOG_CYCLES);
+        fail($sformatf("watchdog: run not finished after %0.0f cycles", WATCHDOG_CYCLES));
+        finish_run();
+    end
+
+    initial begin
+        if (!$value$plusargs("test=%s", test)) begin
+            fail("no +test=<run> given");
+            finish_run();
+        end
+        case (test)
+            "full_load", "partial_load", "idle", "random", "fill_rule", "overflow", "backpressure", "errors":
+                load_case(1);
+            "apb", "mbist", "clock_gate":
+                load_case(2);
+            "resets":
+                load_case(4);
+            default: begin
+                fail($sformatf("unknown run %s", test));
+                finish_run();
+            end
+        endcase
+        power_up();
+        case (test)
+            "full_load":    run_full_load();
+            "partial_load": run_partial_load();
+            "idle":         run_idle();
+            "random":       run_random();
+            "backpressure": run_backpressure();
+            "clock_gate":   run_clock_gate();
+            "resets":       run_resets();
+            "apb":          run_apb();
+            "errors":       run_errors();
+            "mbist":        run_mbist();
+            default:        run_plain();
+        endcase
+        wait_clk(200);
+        for (int lane = 0; lane < LANES; lane++)
+            if (tile_count[lane] != queue_length[lane])
+                fail($sformatf("lane %0d: %0d tiles, %0d expected", lane, tile_count[lane], queue_length[lane]));
+        finish_run();
+    end
+
+endmodule
