@@ -1,0 +1,53 @@
+# rast_part, scan shift mode (times in ps, loads in fF)
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Shift mode: scan flops take SI, and every clock gate is held open through its SE pin.
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: test_mode opens the root clock gate whatever clk_en, reset or MBIST do.
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM views are typical only, so their own delays get 10% both ways.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Every port gets half of the 10 ns shift clock.
+
+# scan chains
+set_input_delay {*}$outside -max 5000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# triangle bus
+set_input_delay {*}$outside -max 5000 [get_ports {tri_valid tri_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {tri_valid tri_data[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports tri_ready]
+set_output_delay {*}$outside -min 0 [get_ports tri_ready]
+
+# coverage link
+set_input_delay {*}$outside -max 5000 [get_ports cov_ready]
+set_input_delay {*}$outside -min 0 [get_ports cov_ready]
+set_output_delay {*}$outside -max 5000 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
+set_output_delay {*}$outside -min 0 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
+
+# control and status
+set_input_delay {*}$outside -max 5000 [get_ports {clk_en rst_n bist_start part_id[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
+set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]

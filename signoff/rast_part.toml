@@ -1,0 +1,74 @@
+include = "signoff/rast_part.limits.toml"
+design = "designs/rast_part.json"
+
+[files]
+synth = "build/part/synth/rast_part.v"
+def = "build/part/final/rast_part.def"
+gds = "build/part/final/rast_part.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_part_shift.sdc"]
+
+# SRAM timing views without internal power, made at build time
+[[macro]]
+name = "fakeram_256x128"
+lib = { slow = "build/kit/fakeram_256x128_nopower.lib", typical = "build/kit/fakeram_256x128_nopower.lib", fast = "build/kit/fakeram_256x128_nopower.lib" }
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { slow = "build/kit/fakeregfile_64x64_nopower.lib", typical = "build/kit/fakeregfile_64x64_nopower.lib", fast = "build/kit/fakeregfile_64x64_nopower.lib" }
+model = ["sim/fakeregfile_64x64.sv"]
+
+# Port budgets of the partition
+[[timing.port]]
+name = "tri_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cov_ready"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cov_*"
+modes = ["func"]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.30]
+output_ns = [0.0, 0.30]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and chains stitched in the layout flow"
+
+[power]
+workload = "test=full_load"
