@@ -1,0 +1,150 @@
+# rast_part: gatesyn, laypnr in the stock flow, eqcheck
+# Include from the project Makefile, or run as make -f tools/part.mk TARGET from the project root.
+
+PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PART_BUILD ?= $(PART_ROOT)/build/part
+PART_KIT := $(PART_ROOT)/build/kit
+PART_CONFIG := $(PART_ROOT)/flow/part/config.mk
+PART_THREADS ?= 4
+export FLOW_HOME ?= /opt/orfs/flow
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# settings shared with the flow, read from its configuration
+PART_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' $(PART_CONFIG))
+PART_DONT_USE := $(shell sed -n 's/^override export DONT_USE_CELLS *= *//p' $(PART_CONFIG))
+PART_RTL := $(addprefix $(PART_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PART_ROOT)/designs/rast_part.json))
+PART_SDC := $(PART_ROOT)/constraints/rast_part_func.sdc
+
+# SRAM views without internal power
+PART_SRAM_LIBS := $(PART_KIT)/fakeram_256x128_nopower.lib $(PART_KIT)/fakeregfile_64x64_nopower.lib
+PART_SRAM_LEFS := $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+
+$(PART_KIT)/%_nopower.lib: $(ASAP7_DIR)/lib/NLDM/%.lib $(PART_ROOT)/flow/common/strip_sram_power.py
+	mkdir -p $(@D)
+	python3 $(PART_ROOT)/flow/common/strip_sram_power.py $< $@
+
+.PHONY: part-libs
+part-libs: $(PART_SRAM_LIBS)
+
+# synthesis at the slow corner, every flavour of $(PART_VT)
+vt_tag = $(patsubst %VT,%,$(1))
+PART_LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+PART_SYNTH_LIBS := $(foreach vt,$(PART_VT),$(foreach group,$(PART_LIB_GROUPS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+PART_SYNTH_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(PART_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+	$(PART_SRAM_LEFS)
+
+part_synth_env = SYNTH_TOP=rast_part \
+	SYNTH_OUT_DIR=$(1) \
+	SYNTH_PARAMS="BLOCK_COLS=$(2)" \
+	SYNTH_THREADS=$(PART_THREADS) \
+	SYNTH_LIBS="$(PART_SYNTH_LIBS) $(PART_SRAM_LIBS)" \
+	SYNTH_LEFS="$(PART_SYNTH_LEFS)" \
+	SYNTH_WIRE_RC=$(ASAP7_DIR)/setRC.tcl \
+	SYNTH_DONT_USE="$(PART_DONT_USE)" \
+	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+	SYNTH_FILES="$(PART_RTL)" \
+	SYNTH_SDC=$(PART_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff
+
+$(PART_BUILD)/synth/rast_part.v: $(PART_RTL) $(PART_SDC) $(PART_SRAM_LIBS) $(PART_ROOT)/tools/synth.tcl $(PART_CONFIG)
+	mkdir -p $(@D)
+	$(call part_synth_env,$(@D),8) gatesyn --run-record $(@D)/run.json $(PART_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
+	cat $(@D)/cells.txt
+
+$(PART_BUILD)/synth_cols4/rast_part.v: $(PART_RTL) $(PART_SDC) $(PART_SRAM_LIBS) $(PART_ROOT)/tools/synth.tcl $(PART_CONFIG)
+	mkdir -p $(@D)
+	$(call part_synth_env,$(@D),4) gatesyn --run-record $(@D)/run.json $(PART_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
+	cat $(@D)/cells.txt
+
+.PHONY: part-synth part-synth-cols4
+part-synth: $(PART_BUILD)/synth/rast_part.v
+part-synth-cols4: $(PART_BUILD)/synth_cols4/rast_part.v
+
+# layout: the stock flow on laypnr, from the netlist above
+PART_NETLIST ?= $(PART_BUILD)/synth/rast_part.v
+PART_RESULTS := $(PART_BUILD)/results/asap7/rast_part/base
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PART_CONFIG) \
+	WORK_HOME=$(PART_BUILD) \
+	FLOW_VARIANT=base \
+	OPENROAD_EXE=/usr/local/bin/laypnr \
+	NUM_CORES=$(PART_THREADS) \
+	SYNTH_NETLIST_FILES=$(PART_NETLIST) \
+	-o $(PART_RESULTS)/1_2_yosys.v -o $(PART_RESULTS)/1_2_yosys.sdc
+
+# laypnr's database as DEF, for the open tools, the floorplan check and sign-off
+part_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && laypnr -exit $(2).tcl > $(2).log 2>&1
+
+# The flow's synthesis step only copies the netlist and the SDC.
+$(PART_RESULTS)/1_synth.odb: $(PART_NETLIST) $(PART_SDC) $(PART_SRAM_LIBS)
+	mkdir -p $(PART_RESULTS)
+	cp -p $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp -p $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_FLOW) do-1_synth
+
+.PHONY: part-floorplan part-place part-cts part-route part-final
+part-floorplan: $(PART_RESULTS)/1_synth.odb
+	$(PART_FLOW) floorplan
+	$(PART_FLOW) do-2_floorplan.sdc
+
+# Placement ends with the flow's optional setup repair on placement
+# parasitics, and its database is the placed partition.
+PART_PLACED := $(PART_RESULTS)/3_6_place_repair_timing.odb
+
+part-place: part-floorplan
+	$(PART_FLOW) place
+	$(PART_FLOW) place_repair_timing
+	$(call part_def,$(PART_PLACED),$(PART_BUILD)/placed.def)
+
+part-cts: part-place
+	$(PART_FLOW) cts
+
+part-route: part-cts
+	$(PART_FLOW) route
+
+part-final: part-route
+	$(PART_FLOW) finish
+	mkdir -p $(PART_BUILD)/final
+	$(call part_def,$(PART_RESULTS)/6_final.odb,$(PART_BUILD)/final/rast_part.def)
+
+# floorplan check on the placed DEF, and on the bad case that it must refuse
+.PHONY: part-check-floorplan part-check-floorplan-bad
+part-check-floorplan:
+	python3 $(PART_ROOT)/scripts/check_floorplan.py --def $(PART_BUILD)/placed.def --stage placed
+
+part-check-floorplan-bad:
+	! python3 $(PART_ROOT)/scripts/check_floorplan.py --def $(PART_ROOT)/tests/cases/floorplan/bad_placement.def
+
+# picture of the placed partition
+.PHONY: part-image
+part-image:
+	QT_QPA_PLATFORM=offscreen PART_DEF=$(PART_BUILD)/placed.def PART_IMAGE=$(PART_ROOT)/runs/rast_part_placed.png \
+		openroad -exit $(PART_ROOT)/flow/part/image.tcl > $(PART_BUILD)/image.log 2>&1 || (tail -20 $(PART_BUILD)/image.log; exit 1)
+
+# eqcheck: RTL against the placed netlist, with the scan outputs removed and
+# scan_en held at 0. eqcheck refuses paths through links, so it runs in the
+# real folder behind build/.
+PART_EQ = $(shell mkdir -p $(PART_BUILD) && readlink -f $(PART_BUILD))/eqcheck
+PART_EQ_LIBS := $(PART_SYNTH_LIBS) $(PART_SRAM_LIBS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: part-eqcheck
+part-eqcheck: $(PART_PLACED) $(PART_BUILD)/synth/rast_part.v
+	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
+	gatesyn ref --top rast_part $(addprefix --lib ,$(PART_EQ_LIBS)) -G BLOCK_COLS=8 --remove-port scan_out \
+		--findings $(PART_EQ)/ref.findings -o $(PART_EQ)/in/ref.v $(PART_RTL) > $(PART_EQ)/ref.log 2>&1 || (tail -20 $(PART_EQ)/ref.log; exit 1)
+	printf '%s\n' 'read_db $(PART_PLACED)' \
+		'set block [ord::get_db_block]' \
+		'foreach name {scan_out[0] scan_out[1]} { odb::dbBTerm_destroy [$$block findBTerm $$name] }' \
+		'write_verilog -remove_cells {TAPCELL*} $(PART_EQ)/in/placed.v' > $(PART_EQ)/netlist.tcl
+	laypnr -exit $(PART_EQ)/netlist.tcl > $(PART_EQ)/netlist.log 2>&1 || (tail -20 $(PART_EQ)/netlist.log; exit 1)
+	cp -r $(PART_BUILD)/synth/stages $(PART_EQ)/in/stages
+	sed 's|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(PART_EQ_LIBS),"$(lib)")))]|' \
+		$(PART_ROOT)/tools/eqcheck_part.yaml > $(PART_EQ)/job.yaml
+	cd $(PART_EQ) && eqcheck --config job.yaml; status=$$?; \
+		tail -5 $(PART_EQ)/eqcheck.log; echo "eqcheck exit $$status"; exit $$status
