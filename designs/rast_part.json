@@ -44,6 +44,7 @@
    "rtl/top/bist_ctl.sv",
    "rtl/top/rast_top.sv",
    "tb/lane_pkg.sv",
+   "sim/ser_lane_model.sv",
    "tb/rast_tb.sv"
   ],
   "inc": [],
