@@ -76,7 +76,8 @@ module walker #(
 
   // Edge steps
   // There is no saturation in the loop. Both sums are exact in 31 bits inside
-  // the box, and a sum that wraps past the last block is never loaded.
+  // the box, and the sums formed at the last block, which may wrap, are never
+  // loaded.
   logic signed [30:0] down_value [3];
   logic signed [30:0] right_value [3];
 
