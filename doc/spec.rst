@@ -236,14 +236,15 @@ whose clipped box holds no pixel sample, walks no block and writes nothing.
 The walker visits the blocks row by row, left to right. It steps right by
 ``A * 16 * BLOCK_COLS`` and down by ``B * 16 * 8`` on a copy of the value at
 the row start. This update is a single-cycle recurrence, and the walker loads
-the next triangle with no bubble. The tester adds the row offsets
-``B * 16 * r`` to the saturated block value, then the column offsets
-``A * 16 * c``, and ANDs the three sign tests. The offsets travel on 24-bit
-buses, 3 x (BLOCK_COLS + 8) x 24 bits, which is 1,152 bits at
-``BLOCK_COLS = 8``. Every offset that a tester stage uses belongs to the
-block in that stage, so a triangle switch never mixes two triangles. The
-tester either carries a copy of the column offsets with the block (576 more
-flops) or makes the whole test in one stage.
+the next triangle with no bubble. The walker hands each block to the tester
+with its own A and B, and the tester forms the offsets from them. It adds the
+row offsets ``B * 16 * r`` to the saturated block value, then the column
+offsets ``A * 16 * c``, and ANDs the three sign tests. Every offset is a
+multiple of 16, so the sums are formed on bits [23:4] only. The plan's
+broadcast of 3 x (BLOCK_COLS + 8) x 24 = 1,152 offset bits from the walker is
+thus replaced by 3 x (17 + 17) bits of A and B a block, and the tester's own
+registers carry the offsets of the block in each of its stages, so a triangle
+switch never mixes two triangles.
 
 .. list-table:: Stages from list read to coverage write
    :header-rows: 1
@@ -340,6 +341,10 @@ Each partition has one ICG at its clock pin. Its enable is
 buffers and MBIST thus keep the clock running whatever ``clk_en`` does, and
 ``clk_en`` is 1 after reset, so every partition gets clocks for its reset and
 clear. Gates that synthesis infers below the root are open during reset.
+Two more terms keep the gate open: ``bist_start``, so that a start pulse
+reaches a stopped partition, and one settling cycle after the reset, the
+clear or MBIST ends, so that ``busy`` and ``tri_ready`` take their final values
+before the clock can stop.
 
 The binner raises ``clk_en`` at least two cycles before the first beat to a
 stopped partition. After every beat to a partition it holds ``clk_en`` high
