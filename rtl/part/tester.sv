@@ -1,9 +1,10 @@
-// The tester checks one block a cycle in two stages. Stage 1 adds the row
-// offsets B * 16 * r to the block's edge values and expands the column offsets
-// A * 16 * c from the block's own A, so each stage only uses offsets of the
-// block it holds. Stage 2 tests every pixel against the three edges and
-// registers the coverage write. Because every offset is a multiple of 16, we
-// compute on bits [23:4] of the 24-bit values.
+// The tester checks one block a cycle in two stages. blk_a and blk_b arrive a
+// cycle ahead of their block, so beside the block register we hold A and the
+// odd multiples of B. Stage 1 then forms each row sum with a single add and
+// expands the column offsets from the block's own A, and stage 2 tests every
+// pixel against the three edges and registers the coverage write. Because
+// every offset is a multiple of 16, we compute on bits [23:4] of the 24-bit
+// values.
 module tester #(
   parameter int BLOCK_COLS = 8,
   localparam int COL_BITS = $clog2(64 / BLOCK_COLS)
@@ -30,19 +31,58 @@ module tester #(
   output logic                       tok_buf
 );
 
-  localparam int ODD_COLS = BLOCK_COLS / 2;
+  // Offsets of the block in the block register
+  logic signed [16:0] block_a [3];
+  logic signed [16:0] block_b [3];
+  logic signed [19:0] b_times [3][3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        block_a[k] <= '0;
+        block_b[k] <= '0;
+        for (int m = 0; m < 3; m++)
+          b_times[k][m] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        block_a[k] <= blk_a[k];
+        block_b[k] <= blk_b[k];
+        for (int m = 0; m < 3; m++)
+          b_times[k][m] <= 20'($signed(blk_b[k]) * (2 * m + 3));
+      end
+    end
+  end
 
   // Stage 1: row sums and column offsets
-  // Only the odd column multiples are held. Even columns are shifts of them.
+  // Row r adds B times r, an odd multiple of B shifted left, so each row sum
+  // is a single add. Column c takes A times c in the same way from the odd
+  // multiples of A. Every column offset gets its own register to keep the
+  // load on each to one column of tests.
+  logic signed [19:0] row_offset [3][8];
   logic signed [19:0] row_sum [3][8];
-  logic signed [19:0] col_odd [3][ODD_COLS];
+  logic signed [19:0] col_offset [3][BLOCK_COLS];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
+      row_offset[k][0] = '0;
+      row_offset[k][1] = 20'(block_b[k]);
+      for (int r = 2; r < 8; r++) begin
+        if (r % 2 == 1)
+          row_offset[k][r] = b_times[k][r / 2 - 1];
+        else
+          row_offset[k][r] = row_offset[k][r / 2] <<< 1;
+      end
       for (int r = 0; r < 8; r++)
-        row_sum[k][r] = $signed(blk_value[k]) + 20'($signed(blk_b[k]) * r);
-      for (int m = 0; m < ODD_COLS; m++)
-        col_odd[k][m] = 20'($signed(blk_a[k]) * (2 * m + 1));
+        row_sum[k][r] = $signed(blk_value[k]) + row_offset[k][r];
+
+      col_offset[k][0] = '0;
+      for (int c = 1; c < BLOCK_COLS; c++) begin
+        if (c % 2 == 1)
+          col_offset[k][c] = 20'(block_a[k] * c);
+        else
+          col_offset[k][c] = col_offset[k][c / 2] <<< 1;
+      end
     end
   end
 
@@ -53,7 +93,7 @@ module tester #(
   logic               t1_tok_valid;
   logic [1:0]         t1_tok_kind;
   logic signed [19:0] t1_row_sum [3][8];
-  logic signed [19:0] t1_col_odd [3][ODD_COLS];
+  logic signed [19:0] t1_col_offset [3][1:BLOCK_COLS-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,8 +106,8 @@ module tester #(
       for (int k = 0; k < 3; k++) begin
         for (int r = 0; r < 8; r++)
           t1_row_sum[k][r] <= '0;
-        for (int m = 0; m < ODD_COLS; m++)
-          t1_col_odd[k][m] <= '0;
+        for (int c = 1; c < BLOCK_COLS; c++)
+          t1_col_offset[k][c] <= '0;
       end
     end else begin
       t1_valid <= blk_valid;
@@ -77,22 +117,9 @@ module tester #(
       t1_tok_valid <= blk_tok_valid;
       t1_tok_kind <= blk_tok_kind;
       t1_row_sum <= row_sum;
-      t1_col_odd <= col_odd;
-    end
-  end
-
-  // Stage 2: column offsets of the block
-  logic signed [19:0] col_offset [3][BLOCK_COLS];
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      col_offset[k][0] = '0;
-      for (int c = 1; c < BLOCK_COLS; c++) begin
-        if (c % 2 == 1)
-          col_offset[k][c] = t1_col_odd[k][c / 2];
-        else
-          col_offset[k][c] = col_offset[k][c / 2] <<< 1;
-      end
+      for (int k = 0; k < 3; k++)
+        for (int c = 1; c < BLOCK_COLS; c++)
+          t1_col_offset[k][c] <= col_offset[k][c];
     end
   end
 
@@ -103,9 +130,14 @@ module tester #(
     for (int r = 0; r < 8; r++) begin
       for (int c = 0; c < BLOCK_COLS; c++) begin
         covered[r][c] = 1'b1;
-        for (int k = 0; k < 3; k++)
-          if (t1_row_sum[k][r] + col_offset[k][c] < 20'sd0)
+        for (int k = 0; k < 3; k++) begin
+          if (c == 0) begin
+            if (t1_row_sum[k][r] < 20'sd0)
+              covered[r][c] = 1'b0;
+          end else if (t1_row_sum[k][r] + t1_col_offset[k][c] < 20'sd0) begin
             covered[r][c] = 1'b0;
+          end
+        end
       end
     end
   end

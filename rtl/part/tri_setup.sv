@@ -37,6 +37,14 @@ module tri_setup #(
   localparam logic [1:0] KIND_TRIANGLE = 2'd0;
   localparam int COL_SHIFT = $clog2(BLOCK_COLS);
 
+  // Partition strap
+  // It is sampled in reset as well, with no reset of its own, so an item in the
+  // first cycle after reset already sees the strap.
+  logic [2:0] tile_part;
+
+  always_ff @(posedge clk)
+    tile_part <= part_id;
+
   // Pipeline advance
   logic advance;
   assign advance = !setup_valid || setup_ready;
@@ -110,8 +118,8 @@ module tri_setup #(
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      vertex_col_lo[k] = 13'((17'(vx[k]) + 17'sd7) >>> 4) - 13'(signed'({1'b0, part_id, 6'd0}));
-      vertex_col_hi[k] = 13'((17'(vx[k]) - 17'sd8) >>> 4) - 13'(signed'({1'b0, part_id, 6'd0}));
+      vertex_col_lo[k] = 13'((17'(vx[k]) + 17'sd7) >>> 4) - 13'(signed'({1'b0, tile_part, 6'd0}));
+      vertex_col_hi[k] = 13'((17'(vx[k]) - 17'sd8) >>> 4) - 13'(signed'({1'b0, tile_part, 6'd0}));
       vertex_row_lo[k] = 13'((17'(vy[k]) + 17'sd7) >>> 4);
       vertex_row_hi[k] = 13'((17'(vy[k]) - 17'sd8) >>> 4);
     end
@@ -178,7 +186,7 @@ module tri_setup #(
     area2 = '0;
     for (int k = 0; k < 3; k++) begin
       cross_sum[k] = 31'(s1_cross_low[k]) + (31'(s1_cross_high[k]) <<< 8);
-      a_term[k] = s1_a[k] * $signed({1'b0, part_id, col_lo});
+      a_term[k] = s1_a[k] * $signed({1'b0, tile_part, col_lo});
       b_term[k] = s1_b[k] * $signed({1'b0, row_lo});
       sample_eighths[k] = (28'(a_term[k]) <<< (1 + COL_SHIFT)) + (28'(b_term[k]) <<< 4)
                         + 28'(s1_a[k]) + 28'(s1_b[k]);

@@ -57,7 +57,7 @@ module walker #(
   logic signed [16:0]  a [3];
   logic signed [16:0]  b [3];
   logic signed [30:0]  value [3];
-  logic signed [30:0]  row_value [3];
+  logic signed [30:0]  next_row [3];
 
   // Load point and buffer hold
   logic row_end, last_block, free_slot, buffer_ok, take;
@@ -75,16 +75,20 @@ module walker #(
   end
 
   // Edge steps
-  // There is no saturation in the loop. Both sums are exact in 31 bits inside
-  // the box, and the sums formed at the last block, which may wrap, are never
-  // loaded.
-  logic signed [30:0] down_value [3];
+  // The loop is a single add and a mux. We keep the value of the first block
+  // of the next row ready in next_row, so a row end only selects it, and the
+  // next row's start is added while the row is walked. There is no saturation
+  // in the loop. Every value loaded into value lies in the box and is exact in
+  // 31 bits, and the sums past the box, which may wrap, are never loaded.
   logic signed [30:0] right_value [3];
+  logic signed [30:0] down_value [3];
+  logic signed [30:0] first_down [3];
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      down_value[k] = row_value[k] + (31'(b[k]) <<< 7);
       right_value[k] = value[k] + (31'(a[k]) <<< (4 + COL_SHIFT));
+      down_value[k] = next_row[k] + (31'(b[k]) <<< 7);
+      first_down[k] = 31'(setup_e[k]) + (31'(signed'(setup_b[k])) <<< 7);
     end
   end
 
@@ -104,7 +108,7 @@ module walker #(
         a[k] <= '0;
         b[k] <= '0;
         value[k] <= '0;
-        row_value[k] <= '0;
+        next_row[k] <= '0;
       end
     end else if (take) begin
       walking <= setup_kind == KIND_TRIANGLE && !setup_empty;
@@ -121,7 +125,7 @@ module walker #(
         a[k] <= setup_a[k];
         b[k] <= setup_b[k];
         value[k] <= setup_e[k];
-        row_value[k] <= setup_e[k];
+        next_row[k] <= first_down[k];
       end
     end else begin
       token <= 1'b0;
@@ -131,8 +135,8 @@ module walker #(
         col <= col_lo;
         row <= row + 3'd1;
         for (int k = 0; k < 3; k++) begin
-          value[k] <= down_value[k];
-          row_value[k] <= down_value[k];
+          value[k] <= next_row[k];
+          next_row[k] <= down_value[k];
         end
       end else if (walking) begin
         col <= col + COL_BITS'(1);
@@ -159,6 +163,8 @@ module walker #(
   end
 
   // Block register
+  // A and B leave from the walk state, one cycle ahead of the block, so the
+  // tester can register their multiples beside blk_value.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
@@ -166,8 +172,6 @@ module walker #(
       blk_col <= '0;
       blk_row <= '0;
       blk_value <= '0;
-      blk_a <= '0;
-      blk_b <= '0;
       blk_tok_valid <= 1'b0;
       blk_tok_kind <= '0;
     end else begin
@@ -177,11 +181,15 @@ module walker #(
       blk_row <= row;
       blk_tok_valid <= token;
       blk_tok_kind <= token_kind;
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 3; k++)
         blk_value[k] <= value_sat[k][23:4];
-        blk_a[k] <= a[k];
-        blk_b[k] <= b[k];
-      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      blk_a[k] = a[k];
+      blk_b[k] = b[k];
     end
   end
 
