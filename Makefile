@@ -9,6 +9,7 @@ include tools/sim.mk
 include tools/part.mk
 include tools/top.mk
 include tools/ci.mk
+include tools/scan.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-early ci-top signoff handoff
 
