@@ -359,8 +359,8 @@ def test_beat_fields():
 
 # Generated cases
 
-# inputs of the floorplan and lane-view checks, not written by the generator
-OWN_CASE_FOLDERS = ("floorplan", "ser_lane")
+# inputs of the floorplan, flow, scan and lane-view checks, not written by the generator
+OWN_CASE_FOLDERS = ("floorplan", "flow", "scan", "ser_lane")
 
 
 def test_committed_cases_match_the_generator(tmp_path):
@@ -372,7 +372,8 @@ def test_committed_cases_match_the_generator(tmp_path):
     def compare(left, right):
         result = filecmp.dircmp(left, right)
         own = [name for name in result.left_only
-               if not (left == committed and name in OWN_CASE_FOLDERS)]
+               if not (left == committed and
+                       not os.path.isdir(os.path.join(left, name, "phase0")))]
         differences.extend(os.path.join(left, name) for name in own + result.right_only)
         _, mismatch, errors = filecmp.cmpfiles(left, right, result.common_files, shallow=False)
         differences.extend(os.path.join(left, name) for name in mismatch + errors)
