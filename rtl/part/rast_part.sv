@@ -402,12 +402,13 @@ module rast_part #(
         end
     end
 
-    // Port outputs during reset
-    // The registers reset at the first clock edge of rst_n, so these three are
-    // gated with rst_n itself to hold them in their reset level from its start.
-    assign tri_ready = fifo_ready && rst_n;
-    assign cov_valid = stream_valid && rst_n;
-    assign busy = busy_q || !rst_n;
+    // Port outputs
+    // These come straight from registers, which take their reset levels at the
+    // first clock edge of rst_n. Gating them with rst_n would put the reset
+    // input on a combinational path to the lane and the spine.
+    assign tri_ready = fifo_ready;
+    assign cov_valid = stream_valid;
+    assign busy = busy_q;
 
     // Scan chains are stitched in the layout flow
     assign scan_out = 2'b00;

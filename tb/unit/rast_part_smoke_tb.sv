@@ -264,20 +264,25 @@ module rast_part_smoke_tb;
     int          beat_index = 0;
     logic        held_valid = 1'b0;
     logic [65:0] held_beat;
+    logic        reset_seen = 1'b0;
 
+    // The outputs are registered, so they hold their reset levels from the
+    // first clock edge of a reset on, and are judged from the second.
     always @(posedge clk) begin
         if (!rst_n) begin
             beat_index = 0;
             held_valid = 1'b0;
-            if (cov_valid !== 1'b0) begin
+            if (reset_seen && cov_valid !== 1'b0) begin
                 $error("cov_valid is %b during reset", cov_valid);
                 errors++;
             end
-            if (tri_ready !== 1'b0 || busy !== 1'b1) begin
+            if (reset_seen && (tri_ready !== 1'b0 || busy !== 1'b1)) begin
                 $error("tri_ready %b, busy %b during reset", tri_ready, busy);
                 errors++;
             end
+            reset_seen = 1'b1;
         end else begin
+            reset_seen = 1'b0;
             if ($isunknown({tri_ready, cov_valid, cov_last, cov_blank, busy, stat_block, stat_active, stat_stall,
                             bist_done, bist_fail, scan_out})) begin
                 $error("control output unknown after reset");
