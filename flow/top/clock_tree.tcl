@@ -1,11 +1,309 @@
-# rast_top clock structure, not written yet
-#
-# The top's clock is to run as a trunk from the left edge to the spine's
-# midpoint, then as a three-level H-tree to the eight partition clock pins,
-# with each clk_en register beside its partition's pin and the other boundary
-# registers on taps delayed by the partition's insertion delay. None of that
-# exists yet, and the stock tree builder would balance the partitions' pins
-# against the spine registers in a way that this plan does not want. The flow
-# therefore stops here instead of building a tree.
+# rast_top clock structure, built before the stock tree builder
 
-error "rast_top: the clock trunk and H-tree are not implemented, so the flow stops before clock tree synthesis"
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+set trunk_cell [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set tap_cell [$db findMaster $::env(CLOCK_TAP_CELL)]
+set delay_cell [$db findMaster $::env(CLOCK_DELAY_CELL)]
+foreach {name master} [list CLOCK_TRUNK_CELL $trunk_cell CLOCK_TAP_CELL $tap_cell CLOCK_DELAY_CELL $delay_cell] {
+    if {$master eq "NULL"} {
+        error "clock_tree: $name names $::env($name), which no library holds"
+    }
+}
+
+# Clock port, partitions and lanes
+set clock_port [$block findBTerm clk]
+if {$clock_port eq "NULL"} {
+    error "clock_tree: the design has no port clk"
+}
+set clock_net [$clock_port getNet]
+
+set partitions [clock_tree::instances_of_master rast_part u_part_]
+set lanes [clock_tree::instances_of_master ser_lane u_lane_]
+if {[lsort -integer [dict keys $partitions]] ne {0 1 2 3 4 5 6 7} ||
+    [lsort -integer [dict keys $lanes]] ne {0 1 2 3 4 5 6 7}} {
+    error "clock_tree: expected partitions and lanes 0 to 7, found [dict keys $partitions] and [dict keys $lanes]"
+}
+
+# Partition clock pins and insertion delay
+set pins {}
+dict for {p part} $partitions {
+    set found {}
+    foreach iterm [$part getITerms] {
+        if {[$iterm getNet] eq $clock_net} {
+            lappend found $iterm
+        }
+    }
+    if {[llength $found] != 1} {
+        error "clock_tree: [$part getName] has [llength $found] pins on clk"
+    }
+    dict set pins $p [lindex $found 0]
+}
+set clock_pin_name [[[dict get $pins 0] getMTerm] getName]
+set insertion [clock_tree::partition_insertion $::env(PART_TIMING_VIEW) $clock_pin_name]
+puts [format "clock_tree: partition insertion %.1f to %.1f ps in %s, delayed taps aim at %.1f ps" \
+    {*}[dict get $insertion range] [file tail $::env(PART_TIMING_VIEW)] [dict get $insertion mean]]
+
+# Spine and H-tree geometry
+# The H-tree root is the centre of the eight pins rather than of the die, so
+# that the two halves and the four columns get equal branches.
+set upper_bottom 1e12
+set lower_top -1e12
+dict for {p part} $partitions {
+    set box [$part getBBox]
+    if {[$part getOrient] eq "R0"} {
+        set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
+    } else {
+        set lower_top [expr {max($lower_top, [$box yMax])}]
+    }
+}
+set spine_y [expr {($upper_bottom + $lower_top) / 2.0 / $dbu}]
+
+set columns {}
+dict for {p iterm} $pins {
+    lassign [clock_tree::pin_location $iterm] x y
+    dict lappend columns [format %.2f $x] $p
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 4 || [lsort -unique [lmap x $column_x { llength [dict get $columns $x] }]] ne {2}} {
+    error "clock_tree: the partition clock pins do not stand in four columns of two: $columns"
+}
+set half_x [list [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2.0}] \
+    [expr {([lindex $column_x 2] + [lindex $column_x 3]) / 2.0}]]
+set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2.0}]
+set left_branch [expr {[lindex $half_x 0] - [lindex $column_x 0]}]
+set right_branch [expr {[lindex $column_x 3] - [lindex $half_x 1]}]
+if {abs($left_branch - $right_branch) > 0.5} {
+    error "clock_tree: column branches of $left_branch and $right_branch um, so the H-tree would not be balanced"
+}
+
+# Trunk
+# clk runs from its port on the left edge along the spine to the H-tree root,
+# with a buffer at least every CLOCK_TRUNK_SPACING um.
+set spacing $::env(CLOCK_TRUNK_SPACING)
+lassign [clock_tree::port_location $clock_port] port_x port_y
+set port_buffer [clock_tree::clock_buffer $trunk_cell clock_port [list [expr {$port_x + 1.0}] $port_y] $clock_net clk_port]
+set trunk_start [list [expr {$port_x + 1.0}] $port_y]
+set root_net [clock_tree::clock_wire [[$port_buffer findITerm [clock_tree::output_pin $trunk_cell]] getNet] \
+    $trunk_cell clk_trunk $trunk_start [list $root_x $spine_y] $spacing]
+puts [format "clock_tree: trunk from %.2f to %.2f at y %.2f, halves at %s, columns at %s" $port_x $root_x $spine_y \
+    [lmap x $half_x { format %.2f $x }] $column_x]
+
+# H-tree
+set column_nets {}
+foreach half {0 1} {
+    set half_point [list [lindex $half_x $half] $spine_y]
+    set half_net [clock_tree::clock_wire $root_net $trunk_cell clk_half_$half [list $root_x $spine_y] $half_point $spacing]
+    foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+        dict set column_nets $index [clock_tree::clock_wire $half_net $trunk_cell clk_column_$index \
+            $half_point [list [lindex $column_x $index] $spine_y] $spacing]
+    }
+}
+
+# Partition taps
+# Each tap buffer stands in the spine row next to its partition's clock pin
+# and drives that pin and the partition's clk_en register only.
+set row_height [clock_tree::microns [[$tap_cell getSite] getHeight]]
+set tap_nets {}
+set tap_places {}
+dict for {index column_net} $column_nets {
+    foreach p [dict get $columns [lindex $column_x $index]] {
+        set pin [dict get $pins $p]
+        lassign [clock_tree::pin_location $pin] x y
+        set inward [expr {$y > $spine_y ? -1 : 1}]
+        set tap_y [expr {$y + $inward * 1.5 * $row_height}]
+        set tap [clock_tree::clock_buffer $tap_cell clock_part_$p [list $x $tap_y] $column_net clk_part_$p]
+        set tap_net [[$tap findITerm [clock_tree::output_pin $tap_cell]] getNet]
+        $pin disconnect
+        $pin connect $tap_net
+        dict set tap_nets $p $tap_net
+        dict set tap_places $p [list $x $tap_y $inward]
+    }
+}
+
+# Boundary registers
+# A register that drives a partition input, or that a partition output
+# reaches, through logic alone is a boundary register of that partition, and
+# so is the clock gate in front of it. The register that drives clk_en moves
+# onto the partition's tap, beside its pin.
+set clock_enable {}
+set boundary {}
+set boundary_pins {}
+dict for {p part} $partitions {
+    foreach iterm [$part getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net eq [dict get $tap_nets $p]} continue
+        if {[$iterm isInputSignal]} {
+            set registers [clock_tree::registers_before $iterm]
+        } else {
+            set registers [clock_tree::registers_after $iterm]
+        }
+        if {[[$iterm getMTerm] getName] eq "clk_en"} {
+            if {[llength $registers] != 1} {
+                error "clock_tree: [$part getName]/clk_en comes from [llength $registers] registers, not one"
+            }
+            dict set clock_enable $p [lindex $registers 0]
+            continue
+        }
+        foreach register $registers {
+            dict lappend boundary_pins $register [clock_tree::pin_location $iterm]
+            set sink [clock_tree::sink_on $register $clock_net]
+            if {$sink ne ""} {
+                dict set boundary $sink $p 1
+            }
+        }
+    }
+}
+
+# Boundary registers beside their partitions
+# The placer leaves some boundary registers far from their partition (the
+# column 0 data stage stood some 260 um away), where no small tree can reach
+# them in time. Each moves to the middle of the pins that it serves, on the
+# spine side of them, and a clock gate in front of boundary registers to the
+# middle of those. Legalizing below finds them free sites.
+set gated {}
+dict for {register locations} $boundary_pins {
+    set x [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 0 }]] / [llength $locations]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 1 }]] / [llength $locations]}]
+    set y [expr {$y + ($y > $spine_y + 1 ? -2 : ($y < $spine_y - 1 ? 2 : 0)) * $row_height}]
+    clock_tree::place_near $register [list $x $y]
+    set sink [clock_tree::sink_on $register $clock_net]
+    if {$sink ne "" && $sink ne $register} {
+        dict lappend gated $sink [list $x $y]
+    }
+}
+dict for {gate locations} $gated {
+    clock_tree::place_near $gate [list \
+        [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 0 }]] / [llength $locations]}] \
+        [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 1 }]] / [llength $locations]}]]
+}
+puts "clock_tree: [dict size $boundary_pins] boundary registers and [dict size $gated] of their clock gates moved beside the partitions"
+
+# clk_en registers onto the partition taps
+set held_registers {}
+dict for {p register} $clock_enable {
+    lassign [dict get $tap_places $p] x y inward
+    set clock_pin [clock_tree::clock_input $register]
+    $clock_pin disconnect
+    $clock_pin connect [dict get $tap_nets $p]
+    clock_tree::place_near $register [list [expr {$x + 1.0}] [expr {$y + $inward * $row_height}]]
+    lappend held_registers $register
+}
+
+# Delayed taps
+# Registers that talk to a partition are to be clocked when the partition's
+# own registers are, so that hold into it needs no buffers, and so is its
+# lane. Each partition gets three delayed taps: two from its tap, for its
+# boundary registers and for its lane, which stands far from the spine, and
+# one from the column buffer for the other top registers nearest to it, whose
+# deeper tree must start earlier. Each chain starts as one strong buffer that
+# drives the tree, and the post-tree step adds delay stages in front of it.
+set boundary_nets {}
+set lane_nets {}
+set logic_nets {}
+dict for {index column_net} $column_nets {
+    foreach p [dict get $columns [lindex $column_x $index]] {
+        lassign [dict get $tap_places $p] x y inward
+        set buffer [clock_tree::clock_buffer $tap_cell clock_boundary_${p}_0 \
+            [list [expr {$x - 1.0}] [expr {$y + $inward * $row_height}]] [dict get $tap_nets $p] clk_boundary_$p]
+        dict set boundary_nets $p [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
+        set buffer [clock_tree::clock_buffer $tap_cell clock_lane_${p}_0 \
+            [list [expr {$x - 3.0}] [expr {$y + 2 * $inward * $row_height}]] [dict get $tap_nets $p] clk_lane_$p]
+        dict set lane_nets $p [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
+        set buffer [clock_tree::clock_buffer $tap_cell clock_logic_${p}_0 \
+            [list [expr {$x + 2.0}] [expr {$y + 2 * $inward * $row_height}]] $column_net clk_logic_$p]
+        dict set logic_nets $p [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
+    }
+}
+
+# Sinks onto the delayed taps
+# Boundary registers and gates go to their partition's boundary tap, or to
+# the nearer one where two partitions share them. Every other clk sink goes
+# to the logic tap of the nearest partition pin.
+set moved {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst eq $port_buffer} continue
+    set taps $boundary_nets
+    if {[[$inst getMaster] getName] eq "ser_lane" && [regexp {u_lane_(\d+)$} [$inst getName] -> p]} {
+        set owners [list $p]
+        set taps $lane_nets
+    } elseif {[dict exists $boundary $inst]} {
+        set owners [dict keys [dict get $boundary $inst]]
+    } else {
+        set owners [dict keys $partitions]
+        set taps $logic_nets
+    }
+    lassign [clock_tree::pin_location $iterm] x y
+    set best ""
+    foreach p $owners {
+        lassign [dict get $tap_places $p] tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $p
+            set best_distance $distance
+        }
+    }
+    set net [dict get $taps $best]
+    $iterm disconnect
+    $iterm connect $net
+    dict incr moved [$net getName]
+}
+foreach p [lsort -integer [dict keys $partitions]] {
+    puts [format "clock_tree: partition %d tap holds %s, boundary tap %d sinks, lane tap %d, logic tap %d" \
+        $p [[dict get $clock_enable $p] getName] [dict get $moved clk_boundary_$p] [dict get $moved clk_lane_$p] \
+        [dict get $moved clk_logic_$p]]
+}
+
+# Legal places
+# The hand-placed buffers and the clk_en registers are legalized with the
+# rest and then held, so that neither the tree builder nor later legalizing
+# moves them. They are kept from repair only once the chains are trimmed.
+detailed_placement
+foreach inst [concat $clock_tree::built_instances $held_registers] {
+    $inst setPlacementStatus FIRM
+}
+
+# Trunk and H-tree wires
+# The tap nets end on the partitions' narrow clock pins and keep the
+# default rule.
+set fixed_nets {}
+foreach net $clock_tree::built_nets {
+    if {[regexp {^clk_(port|trunk|half|column)} [$net getName]]} {
+        lappend fixed_nets $net
+    }
+}
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $fixed_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Trees behind the clock gates
+# The nets behind the clock gates must be named, or they get no tree: left
+# out, their registers saw slews of up to 1.1 ns. Their trees are built here,
+# before those of the taps, so that the builder counts each gate's own tree
+# when it balances the taps. Built in one call with the taps, gated
+# registers were clocked up to 178 ps after ungated ones at the fast corner,
+# and hold repair needed more than twice the buffers.
+set pclk_port [$block findBTerm pclk]
+if {$pclk_port eq "NULL"} {
+    error "clock_tree: the design has no port pclk"
+}
+set tree_nets [concat [dict values $boundary_nets] [dict values $lane_nets] [dict values $logic_nets] \
+    [list [$pclk_port getNet]]]
+set gated_nets [clock_tree::gated_clock_nets $tree_nets]
+set_dont_use $::env(DONT_USE_CELLS)
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] \
+    -max_skew $::env(CLOCK_TREE_MAX_SKEW) -repair_clock_nets
+estimate_parasitics -placement
+
+# Trees below the delayed taps and on pclk
+# The flow builds these with the arguments in CTS_ARGS, which it reads after
+# this step.
+set ::env(CTS_ARGS) [list -clk_nets [lmap net $tree_nets { $net getName }] \
+    -max_skew $::env(CLOCK_TREE_MAX_SKEW) -repair_clock_nets]
+puts "clock_tree: [llength $clock_tree::built_instances] buffers placed by hand, [llength $gated_nets] gated trees built"

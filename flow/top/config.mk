@@ -67,7 +67,50 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # Clock tree
-# The trunk, the H-tree to the partition clock pins and the boundary
-# registers on delayed taps are not written yet. The placeholder stops the
-# flow at the tree step so that the stock tree is never taken for them.
+# The trunk, the H-tree, the partition taps and the delayed taps are built by
+# hand before the stock builder, which then builds only below the delayed
+# taps, the clock gates and pclk. The fast corner joins here: the later
+# stages run with CORNERS = slow fast.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/rast_part_ss.lib $(PROJECT_ROOT)/views/ser_lane_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/rast_part_ff.lib $(PROJECT_ROOT)/views/ser_lane_ff.lib
 export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export PART_TIMING_VIEW = $(PART_VIEWS)/rast_part_ss.lib
+export PART_TIMING_VIEW_FAST = $(PART_VIEWS)/rast_part_ff.lib
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING = 120
+export CLOCK_TREE_MAX_SKEW = 25
+export CLOCK_TRIM_CORNER = slow
+export CLOCK_TRIM_ROUNDS = 4
+export CLOCK_DELAY_STAGE = 15
+# The lanes are clocked ahead of the partitions, which spares most of the
+# hold buffers on their cov_ nets.
+export CLOCK_LANE_LEAD = 35
+# The logic taps are all delayed to the latest of them, because paths between
+# their trees would otherwise see that spread as skew.
+export CLOCK_ALIGN_LOGIC = 1
+# Hold is repaired to 10 ps, which leaves room for what routing and
+# extraction change after the tree.
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# M7 is the only layer that the partition abstract leaves free, so the top
+# crosses the partitions on M7 alone. The port budgets stay those that the
+# tree step set from the built tree, which its SDC carries. Detailed routing
+# starts only from a global route without overflow that misses setup and
+# hold by no more than these figures (ps).
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_gate.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export ROUTE_SETUP_MISS = 20
+export ROUTE_HOLD_MISS = 5
+
+# Final stage
+# The partition's GDS is merged in once the partition flow has written it.
+# The lane is a black box with no layout of its own.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+export ADDITIONAL_GDS = $(wildcard $(PROJECT_ROOT)/build/part/final/rast_part.gds)
+export GDS_ALLOW_EMPTY = ser_lane$(if $(ADDITIONAL_GDS),,|rast_part)

@@ -1,0 +1,108 @@
+# rast_top after the stock tree: delayed taps trimmed, then timing repair
+
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set block [ord::get_db_block]
+set corner $::env(CLOCK_TRIM_CORNER)
+set partitions [clock_tree::instances_of_master rast_part u_part_]
+
+foreach iterm [[$block findNet clk_part_0] getITerms] {
+    if {[[$iterm getInst] getName] eq "u_part_0"} {
+        set clock_pin_name [[$iterm getMTerm] getName]
+    }
+}
+set insertion [dict get [clock_tree::partition_insertion $::env(PART_TIMING_VIEW) $clock_pin_name] mean]
+
+# Trim the chains
+# Each chain gets stages until the mean clock arrival of its registers (or
+# lane) meets its partition pin's arrival plus the partition's insertion at
+# CLOCK_TRIM_CORNER. A chain never gets shorter than its first buffer, so a
+# tap that comes out late stays so and shows in the report. A logic tap gets
+# no stage that would take it past its target, because it cannot lose one
+# again. Until a chain has an added stage to measure, a stage is taken to be
+# CLOCK_DELAY_STAGE.
+#
+# A lane aims CLOCK_LANE_LEAD ahead of the partition. Clocked with the
+# partition's mean, its hold on the cov_ nets was met by only about 2 ps at
+# the fast corner, and repair to HOLD_SLACK_MARGIN put 848 buffers on them.
+# Setup into the lanes then keeps 40 ps or more at the slow corner, but for
+# paths that the partition's view passes from rst_n to cov_valid.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set stage_delay {}
+for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+    set changes 0
+    set means {}
+    foreach p [lsort -integer [dict keys $partitions]] {
+        foreach kind {boundary lane logic} {
+            lassign [clock_tree::sinks_below [$block findNet clk_${kind}_$p]] registers macros
+            dict set means $kind $p [clock_tree::spread [concat $registers $macros] $corner]
+        }
+    }
+    set latest_logic [tcl::mathfunc::max {*}[lmap {p spread} [dict get $means logic] { lindex $spread 0 }]]
+    foreach p [lsort -integer [dict keys $partitions]] {
+        set target [expr {[clock_tree::arrival [get_pins u_part_$p/$clock_pin_name] $corner] + $insertion}]
+        foreach kind {boundary lane logic} {
+            lassign [clock_tree::chain $kind $p] buffers source
+            lassign [dict get $means $kind $p] mean low high
+            if {$kind eq "logic" && $::env(CLOCK_ALIGN_LOGIC)} {
+                set target [expr {max($target, $latest_logic)}]
+            } elseif {$kind eq "lane"} {
+                set target [expr {$target - $::env(CLOCK_LANE_LEAD)}]
+            }
+            if {[llength $buffers] > 1} {
+                dict set stage_delay $kind [clock_tree::cell_delay [lindex $buffers 0] $corner]
+            } elseif {![dict exists $stage_delay $kind]} {
+                dict set stage_delay $kind $::env(CLOCK_DELAY_STAGE)
+            }
+            if {$kind ne "logic"} {
+                set steps [expr {round(($target - $mean) / [dict get $stage_delay $kind])}]
+            } else {
+                set steps [expr {int(floor(($target - $mean) / [dict get $stage_delay $kind]))}]
+            }
+            puts [format "cts: round %d %s tap %d, %d stages, mean %.1f (%.1f to %.1f) against %.1f, %+d" \
+                $round $kind $p [llength $buffers] $mean $low $high $target $steps]
+            for {} {$steps > 0} {incr steps -1} {
+                clock_tree::add_stage $kind $p
+                incr changes
+            }
+            for {} {$steps < 0 && $kind ne "logic"} {incr steps} {
+                incr changes [clock_tree::remove_stage $kind $p]
+            }
+        }
+    }
+    if {!$changes} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Hand-built cells and wires
+set built {}
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend built [$inst getName]
+    }
+}
+set_dont_touch $built
+set wires {}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(port|trunk|half|column|part|boundary_\d+_|lane_\d+_|logic_\d+_)} [$net getName]]} {
+        lappend wires [$net getName]
+    }
+}
+set_dont_touch $wires
+puts "cts: [llength $built] hand-built clock cells and [llength $wires] of their nets held"
+
+# Port budgets now count from the tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+clock_tree::report_structure $::env(REPORTS_DIR)/4_clock_structure.rpt
+
+# Timing repair
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+clock_tree::report_structure $::env(REPORTS_DIR)/4_clock_structure_repaired.rpt
