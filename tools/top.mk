@@ -57,7 +57,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST)
 TOP_KEEP_SYNTH = $(if $(wildcard $(TOP_RESULTS)/1_2_yosys.v),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
 
-.PHONY: top-synth top-floorplan top-place top-report top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-clean
 
 top-synth: $(TOP_NETLIST)
 
@@ -72,6 +72,46 @@ top-place: $(TOP_NETLIST)
 	$(call top_save,2_floorplan,floorplan,2_floorplan)
 	$(call top_save,3_place,place_legal,3_place)
 	$(call top_save,3_6_place_repair_timing,place,3_place)
+
+# Clock tree, routing and final stage
+# The flow's tree step reads 3_place.odb, which it copies from before the
+# post-placement repair, so the repaired placement is put in its place first.
+# Each stage is redone when its input or its own scripts change, and the
+# stages after it are dropped.
+TOP_LATE_MAKE = $(TOP_FLOW_MAKE) CORNERS="slow fast" $(TOP_KEEP_SYNTH) \
+	-o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
+TOP_CTS_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_tree.tcl clock_common.tcl cts.tcl)
+TOP_ROUTE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_common.tcl route_gate.tcl)
+
+top-cts: $(TOP_BUILD)/cts/rast_top.odb
+top-grt: $(TOP_BUILD)/grt/rast_top.odb
+top-route: $(TOP_BUILD)/route/rast_top.odb
+top-final: $(TOP_BUILD)/final/rast_top.gds
+
+$(TOP_BUILD)/cts/rast_top.odb: $(TOP_BUILD)/place/rast_top.odb $(TOP_CTS_SCRIPTS) $(TOP_CONFIG)
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
+	$(TOP_LATE_MAKE) cts
+	$(call top_save,4_cts,cts,4_cts)
+	cp $(TOP_ORFS)/reports/asap7/rast_top/base/4_clock_structure*.rpt $(TOP_BUILD)/cts/
+
+$(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG)
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
+	$(call top_save,5_1_grt,grt,5_1_grt)
+	cp $(TOP_ORFS)/reports/asap7/rast_top/base/5_1_* $(TOP_BUILD)/grt/
+
+$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(TOP_ROOT)/flow/top/route.tcl
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
+	$(call top_save,5_route,route,5_route)
+
+$(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(TOP_ROOT)/flow/top/final.tcl
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc \
+		-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	$(call top_save,6_final,final,6_final)
+	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Saved stages
 # The router's database format is its own, so every stage is also written as
@@ -96,7 +136,8 @@ top-image: $(TOP_BUILD)/place/rast_top.def
 		|| { tail -20 $(TOP_BUILD)/place/image.log; exit 1; }
 
 top-clean:
-	rm -rf $(TOP_ORFS) $(TOP_BUILD)/floorplan $(TOP_BUILD)/place_legal $(TOP_BUILD)/place
+	rm -rf $(TOP_ORFS) $(TOP_BUILD)/floorplan $(TOP_BUILD)/place_legal $(TOP_BUILD)/place \
+		$(TOP_BUILD)/cts $(TOP_BUILD)/grt $(TOP_BUILD)/route $(TOP_BUILD)/final
 
 # Timing of the placed top at SS
 top-report: $(TOP_BUILD)/place/rast_top.odb
