@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed or routed rast_part DEF and the flow settings to the floorplan.
 
-We check the utilization of the L, the notch keep-out, the pin sides, the SRAM
-places and orientations, the two scan chains and the routing layers. Every
-check that can't be made counts as failed. The exit code is 0 only when all
-checks pass.
+We check the utilization of the L, the notch keep-out, the lane view in the
+notch, the pin sides, the SRAM places and orientations, the two scan chains
+and the routing layers. Every check that can't be made counts as failed. The
+exit code is 0 only when all checks pass.
 """
 import argparse
 import os
@@ -28,6 +28,7 @@ COVERAGE_SRAM = "fakeregfile_64x64"
 BUFFERS = re.compile(r"^(BUF|HB)")
 INVERTERS = re.compile(r"^(INV|CKINV)")
 TOLERANCE = 0.1
+LANE_CLEARANCE = 1.0
 
 
 class CheckError(Exception):
@@ -66,6 +67,32 @@ def read_lef(paths):
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     return macros
+
+
+def read_lane_lef(path):
+    """Size of the serializer lane and the centre of each of its signal pins, by name."""
+    if not os.path.exists(path):
+        raise CheckError(f"lane view {path} is missing")
+    size = None
+    pins = {}
+    pin = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[0] == "RECT" and pin not in ("VDD", "VSS"):
+                x1, y1, x2, y2 = map(float, words[1:5])
+                pins.setdefault(pin, ((x1 + x2) / 2, (y1 + y2) / 2))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+    if size is None:
+        raise CheckError(f"lane view {path} has no SIZE")
+    return {"size": size, "pins": pins}
 
 
 def pin_side(macro):
@@ -183,8 +210,8 @@ def read_config(path):
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
-    needed = ["PART_NOTCH_WIDTH", "PART_NOTCH_HEIGHT", "PART_LIST_CHANNEL", "PART_UTILIZATION",
-              "PART_GROWTH", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "PART_SYNC_FIRST_STAGE"]
+    needed = ["PART_LIST_CHANNEL", "PART_UTILIZATION", "PART_GROWTH", "MIN_ROUTING_LAYER",
+              "MAX_ROUTING_LAYER", "PART_SYNC_FIRST_STAGE"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise CheckError(f"flow configuration lacks {', '.join(missing)}")
@@ -219,12 +246,12 @@ class Report:
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
 
 
-def check(design, macros, settings, report, stage):
+def check(design, macros, settings, report, stage, lane):
     unit_die = design["die"]
     width = unit_die[2] - unit_die[0]
     height = unit_die[3] - unit_die[1]
-    notch_width = float(settings["PART_NOTCH_WIDTH"])
-    notch_height = float(settings["PART_NOTCH_HEIGHT"])
+    notch_width = width / 2
+    notch_height = height / 2
     notch = (unit_die[2] - notch_width, unit_die[3] - notch_height, unit_die[2], unit_die[3])
     notch_x, notch_y = notch[0], notch[1]
     l_area = width * height - notch_width * notch_height
@@ -295,6 +322,29 @@ def check(design, macros, settings, report, stage):
                 wires += 1
             last = (x, y)
     report.add("notch wires", wires == 0, f"{wires} wire segments in the notch")
+
+    # lane view in the notch, 1 um clear of its edges, coverage pins level with ours
+    lane_width, lane_height = lane["size"]
+    fits = (abs(lane_width - (notch_width - 2 * LANE_CLEARANCE)) <= 0.005 and
+            abs(lane_height - (notch_height - 2 * LANE_CLEARANCE)) <= 0.005)
+    report.add("lane view size", fits,
+               f"lane {lane_width:.3f} x {lane_height:.3f} um in a notch of {notch_width:.3f} x {notch_height:.3f} um, "
+               f"{LANE_CLEARANCE:.0f} um clearance wanted")
+    offsets = []
+    for name, pin in design["pins"].items():
+        base = name.replace("\\", "")
+        if not COVERAGE_PORTS.match(base.split("[")[0]) or pin["box"] is None:
+            continue
+        if base not in lane["pins"]:
+            offsets.append(f"{base} missing from the lane")
+            continue
+        ours = (pin["box"][1] + pin["box"][3]) / 2
+        theirs = notch_y + LANE_CLEARANCE + lane["pins"][base][1]
+        if abs(ours - theirs) > 0.001:
+            offsets.append(f"{base} {ours:.3f} against {theirs:.3f}")
+    report.add("lane coverage pins", not offsets and bool(lane["pins"]),
+               "every coverage pin is level with its lane pin" if not offsets
+               else f"{len(offsets)} off level, first {offsets[0]}")
 
     # pin sides and layers
     low_layer = ROUTING_LAYERS.index(settings["MIN_ROUTING_LAYER"])
@@ -504,6 +554,7 @@ def main():
     parser.add_argument("--config", default=os.path.join(os.path.dirname(__file__), "..", "flow", "part", "config.mk"))
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--lane-lef", default=os.path.join(os.path.dirname(__file__), "..", "views", "ser_lane.lef"))
     args = parser.parse_args()
 
     report = Report()
@@ -511,7 +562,8 @@ def main():
         settings = read_config(args.config)
         macros = read_lef(DEFAULT_LEFS + args.lef)
         design = read_def(args.def_file)
-        check(design, macros, settings, report, args.stage)
+        lane = read_lane_lef(args.lane_lef)
+        check(design, macros, settings, report, args.stage, lane)
     except (CheckError, KeyError, ValueError, IndexError, TypeError) as error:
         report.add("floorplan check", False, f"could not run: {error}")
     failed = sum(1 for _, passed, _ in report.results if not passed)

@@ -11,9 +11,16 @@ from pathlib import Path
 # west and its spine half is south, and the east side faces a channel or the
 # die edge. The top mirrors it with MX in the lower row, and with MY or R180
 # for a partition whose notch is at the left.
-WIDTH = 44.0
-HEIGHT = 86.0
+#
+# The notch is half the partition's width by half its height, and the lane
+# fills it less the clearance on every side. PART_WIDTH is the rectangle that
+# the partition's floorplan sets from its netlist, and the floorplan check
+# fails when they disagree.
+PART_WIDTH = 106.704
+PART_HEIGHT = 176.0
 CLEARANCE = 1.0
+WIDTH = round(PART_WIDTH / 2 - 2 * CLEARANCE, 3)
+HEIGHT = round(PART_HEIGHT / 2 - 2 * CLEARANCE, 3)
 DATA_BITS = 64
 
 PIN_DEPTH = 0.240
@@ -27,13 +34,12 @@ OBS_INSET = 0.300
 # between its two 28 um coverage SRAMs, centred and snapped down to its M4
 # tracks, where the upper SRAM hangs from the top of its last 0.27 um row.
 # The same rule is worked out here in the partition's frame.
-PART_HEIGHT = 176.0
 PART_CORE_MARGIN = 0.54
 ROW_HEIGHT = 0.27
 COV_SRAM_HEIGHT = 28.0
 COV_PITCH = 0.384
 COV_PINS = [f"cov_data[{bit}]" for bit in range(DATA_BITS)] + ["cov_valid", "cov_ready", "cov_last", "cov_blank"]
-NOTCH_Y = PART_HEIGHT - (HEIGHT + 2 * CLEARANCE)
+NOTCH_Y = PART_HEIGHT / 2
 _gap_bottom = NOTCH_Y + COV_SRAM_HEIGHT
 _core_top = PART_CORE_MARGIN + int((PART_HEIGHT - 2 * PART_CORE_MARGIN) / ROW_HEIGHT + 1e-9) * ROW_HEIGHT
 _gap_top = _core_top - COV_SRAM_HEIGHT
@@ -41,8 +47,11 @@ _first = (_gap_bottom + _gap_top - COV_PITCH * len(COV_PINS)) / 2
 COV_FIRST_Y = round(int(_first / 0.048 + 1e-9) * 0.048 + 0.012 - NOTCH_Y - CLEARANCE, 3)
 
 # Clock and reset on the east edge, which faces the channel
-CLOCK_Y = 4.032
-RESET_Y = 4.992
+# Both centres lie on the top's M4 tracks (every 0.048 um from 0.012 um) with
+# the lane placed R0 in the upper row and MX in the lower row. At 4.032 and
+# 4.992 they were 4 nm off in both, and the router found no access point.
+CLOCK_Y = 4.036
+RESET_Y = 4.996
 
 # Serial pair on the north edge, at the die edge
 SERIAL_PINS = {"ser_p": 21.024, "ser_n": 22.944}

@@ -27,16 +27,17 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-# The die starts at 92 x 176 um. The floorplan script sets the width from the netlist.
+# The die starts at 92 x 176 um. The floorplan script sets the width from the
+# netlist, and the notch is always half the width by half the height.
 export DIE_AREA = 0 0 92 176
 export CORE_AREA = 0.54 0.54 91.46 175.46
 export PART_HEIGHT = 176
 export PART_CORE_MARGIN = 0.54
-export PART_NOTCH_WIDTH = 46
-export PART_NOTCH_HEIGHT = 88
 export PART_LIST_CHANNEL = 12
 export PART_UTILIZATION = 54
-export PART_GROWTH = 16
+# The first routed run grew the cells by 6% from the scan netlist
+# (3,989 um2 to 4,230 um2), where 16% had been planned.
+export PART_GROWTH = 6
 export FOOTPRINT_TCL = $(PART_ROOT)/flow/part/floorplan.tcl
 export PART_PINS_TCL = $(PART_ROOT)/flow/part/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -50,7 +51,17 @@ export PART_SYNC_FIRST_STAGE = *stages[[]0[]]*
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PART_ROOT)/flow/part/scan.tcl
 
-# clock tree and routing
+# clock tree
+# The slew aim is at the slow corner, where edges are about 1.4 times as slow
+# as at the typical corner that the 60 ps limit is read at.
+export PRE_CTS_TCL = $(PART_ROOT)/flow/part/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_slew 65 -max_skew 35
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PART_ROOT)/flow/part/cts_post.tcl
+export PART_SDC_FILE = $(SDC_FILE)
+# Flat timing at the top reads hold inside the partition 4 to 6 ps worse.
+export HOLD_SLACK_MARGIN = 10
+
+# routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export HOLD_SLACK_MARGIN = 10

@@ -1,10 +1,11 @@
 # rast_part floorplan: the L outline, its notch, the SRAMs and the pins
 #
-# The partition is a rectangle with a notch at the top right corner, away from
-# the spine edge at the bottom. The top places the serializer lane in the
-# notch, so we keep it free of rows, cells and wires. The two list SRAMs fill
-# the spine half under the notch, and the two coverage SRAMs stand in the leg
-# against the notch's inner edge.
+# The partition is a rectangle with a notch at the top right corner, away
+# from the spine edge at the bottom. The notch is a quarter of the rectangle,
+# half its width by half its height. The top places the serializer lane in
+# the notch, so we keep it free of rows, cells and wires. The two list SRAMs
+# fill the spine half under the notch, and the two coverage SRAMs stand in the
+# leg against the notch's inner edge.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -16,8 +17,6 @@ proc to_dbu {microns} {
 
 set height $::env(PART_HEIGHT)
 set margin $::env(PART_CORE_MARGIN)
-set notch_width $::env(PART_NOTCH_WIDTH)
-set notch_height $::env(PART_NOTCH_HEIGHT)
 
 # Cell area of the scan netlist
 # Every DFFHQN flop becomes the SDFH flop of the same drive and flavour later,
@@ -42,7 +41,8 @@ foreach inst [$block getInsts] {
 
 # Width of the rectangle
 # The routed L is to be at PART_UTILIZATION percent after PART_GROWTH percent
-# of growth from the tree and repair. Each row gets two end caps and, at a tap
+# of growth from the tree and repair. The notch is a quarter of the rectangle,
+# so the L is three quarters of it. Each row gets two end caps and, at a tap
 # distance of 25 um in alternate rows, one tap every 50 um.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
@@ -54,17 +54,21 @@ set utilization [expr {$::env(PART_UTILIZATION) / 100.0}]
 for {set round 0} {$round < 3} {incr round} {
     set taps [expr {$rows * ($width / 50.0 + 2) * $tap_area}]
     set l_area [expr {($cell_area * $growth + $taps + $macro_area) / $utilization}]
-    set width [expr {($l_area + $notch_width * $notch_height) / $height}]
+    set width [expr {$l_area / (0.75 * $height)}]
 }
 
-# Round up to 0.432 um, a whole number of sites and of M5 tracks.
+# Round up to 0.432 um, a whole number of sites and of M5 tracks. Half of it,
+# the notch width, is then a whole number of sites too.
 set width [expr {ceil($width / 0.432) * 0.432}]
+set notch_width [expr {$width / 2}]
+set notch_height [expr {$height / 2}]
 puts [format "Partition: %.1f um2 of cells at scan size (%d flops), %.1f um2 of macros, %.1f um2 of taps" \
     $cell_area $flops $macro_area $taps]
-puts [format "Partition: rectangle %.3f x %.3f um, L area %.1f um2" $width $height \
-    [expr {$width * $height - $notch_width * $notch_height}]]
-if {$width < $notch_width + 30} {
-    utl::error FLW 9001 "rectangle of $width um is too narrow for the leg beside the notch"
+puts [format "Partition: rectangle %.3f x %.3f um, notch %.3f x %.3f um, L area %.1f um2" $width $height \
+    $notch_width $notch_height [expr {$width * $height - $notch_width * $notch_height}]]
+set list_row [expr {2 * [[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu) + $::env(PART_LIST_CHANNEL)}]
+if {$list_row > $notch_width - $margin} {
+    utl::error FLW 9001 "the notch width of $notch_width um leaves no room for the list SRAMs and their channel ($list_row um)"
 }
 
 # Make the rows again for that width.
@@ -77,7 +81,6 @@ set notch_x [expr {$width - $notch_width}]
 set notch_y [expr {$height - $notch_height}]
 set core_box [$block getCoreArea]
 set core_top [expr {[$core_box yMax] / double($dbu)}]
-set core_right [expr {[$core_box xMax] / double($dbu)}]
 
 # Rows stop at the notch
 # They also stop below it, above the list SRAMs, where the 3.5 um strip is too
@@ -129,9 +132,11 @@ set cov_height [expr {[$cov_master getHeight] / double($dbu)}]
 # List SRAMs
 # Both stand on the core's bottom edge under the notch. Their pins (on the
 # left edge in R0) face each other across the channel that holds list_ctl.
+# The pair starts at the notch's inner edge, so that the spine pins left of it
+# stay under the leg and the spare width lies at the outer edge.
 set channel $::env(PART_LIST_CHANNEL)
-set right_x [expr {$core_right - $list_width}]
-set left_x [expr {$right_x - $channel - $list_width}]
+set left_x $notch_x
+set right_x [expr {$left_x + $list_width + $channel}]
 place_macro -macro_name [lindex $list_srams 0] -location [list $left_x $margin] -orientation MY -exact
 place_macro -macro_name [lindex $list_srams 1] -location [list $right_x $margin] -orientation R0 -exact
 
@@ -142,6 +147,41 @@ place_macro -macro_name [lindex $list_srams 1] -location [list $right_x $margin]
 set cov_x [expr {$notch_x - $cov_width}]
 place_macro -macro_name [lindex $cov_srams 0] -location [list $cov_x $notch_y] -orientation MX -exact
 place_macro -macro_name [lindex $cov_srams 1] -location [list $cov_x [expr {$core_top - $cov_height}]] -orientation R0 -exact
+
+# SRAM pins onto the M4 tracks
+# The SRAM pins are 24 nm M4 stubs. At the places above they lie off the
+# 48 nm M4 grid (the core margin of 0.54 um is not a multiple of it), and the
+# router then finds no way into them. Each SRAM is moved by less than one
+# pitch: up from the core's bottom and the notch edge, down from the top.
+proc onto_m4_tracks {name direction} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+    set centres {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        lappend centres [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set y [lindex $centres 0]
+    set target {}
+    foreach track $tracks {
+        if {$direction eq "up" && $track >= $y} { set target $track; break }
+        if {$direction eq "down" && $track <= $y} { set target $track }
+    }
+    lassign [$inst getLocation] x0 y0
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x0 [expr {$y0 + $target - $y}]
+    foreach centre $centres {
+        if {[lsearch -sorted -integer $tracks [expr {$centre + $target - $y}]] < 0} {
+            utl::error FLW 9004 "$name has pins off the M4 tracks in every position"
+        }
+    }
+}
+foreach name $list_srams { onto_m4_tracks $name up }
+onto_m4_tracks [lindex $cov_srams 0] up
+onto_m4_tracks [lindex $cov_srams 1] down
+
 foreach name [concat $list_srams $cov_srams] {
     [$block findInst $name] setPlacementStatus FIRM
 }

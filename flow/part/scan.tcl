@@ -141,7 +141,19 @@ proc stitch_chains {} {
                 [$inst findITerm QN] connect $previous
             }
         }
-        $out_bterm connect $previous
+
+        # Scan out gets a buffer of its own beside the last flop. The flow
+        # buffered the ports before the chains existed, and a flop's QN on the
+        # port would carry the load of the top's wire.
+        set last [lindex $chain end]
+        regexp {_ASAP7_75t_.*$} [[$last getMaster] getName] flavour
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2$flavour] scan_out_buffer_$k]
+        set out_net [odb::dbNet_create $block scan_out_buffer_${k}_y]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $out_net
+        $out_bterm connect $out_net
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
         puts "Scan: chain $k has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     }
 }
