@@ -86,43 +86,91 @@ $(PART_RESULTS)/1_synth.odb: $(PART_NETLIST) $(PART_SDC) $(PART_SRAM_LIBS)
 	$(PART_FLOW) do-1_synth
 
 .PHONY: part-floorplan part-place part-cts part-route part-final
+# The floorplan SDC is asked for by its file, because the flow's do- copy
+# would renew it on every call and so place the design again.
 part-floorplan: $(PART_RESULTS)/1_synth.odb
 	$(PART_FLOW) floorplan
-	$(PART_FLOW) do-2_floorplan.sdc
+	$(PART_FLOW) $(PART_RESULTS)/2_floorplan.sdc
 
 # Placement ends with the flow's optional setup repair on placement
-# parasitics, and its database is the placed partition.
+# parasitics, and its database is the placed partition. The flow's clock tree
+# step reads 3_place.odb, so the repaired database is copied over it.
 PART_PLACED := $(PART_RESULTS)/3_6_place_repair_timing.odb
 
 part-place: part-floorplan
 	$(PART_FLOW) place
 	$(PART_FLOW) place_repair_timing
+	cp -p $(PART_PLACED) $(PART_RESULTS)/3_place.odb
 	$(call part_def,$(PART_PLACED),$(PART_BUILD)/placed.def)
 
 part-cts: part-place
 	$(PART_FLOW) cts
 
-part-route: part-cts
+# Global routing is judged on its own (overflow, timing) before detailed routing.
+.PHONY: part-grt
+part-grt: part-cts
+	$(PART_FLOW) grt
+
+part-route: part-grt
 	$(PART_FLOW) route
 
 part-final: part-route
 	$(PART_FLOW) finish
 	mkdir -p $(PART_BUILD)/final
 	$(call part_def,$(PART_RESULTS)/6_final.odb,$(PART_BUILD)/final/rast_part.def)
+	cp -p $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final/rast_part.gds
 
-# floorplan check on the placed DEF, and on the bad case that it must refuse
+# Hand-off views from the final database: one laypnr session for each
+# corner's timing view, with only that corner's libraries loaded, and one for
+# the abstract, whose notch is opened afterwards.
+PART_VIEWS := $(PART_BUILD)/views
+part_corner_libs = $(foreach vt,$(PART_VT),$(foreach group,$(PART_LIB_GROUPS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(PART_SRAM_LIBS)
+PART_CORNER_ss := SS
+PART_CORNER_tt := TT
+PART_CORNER_ff := FF
+
+$(PART_VIEWS)/rast_part_views.sdc: $(PART_SDC)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(PART_VIEWS)/rast_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_part_views.sdc $(PART_ROOT)/flow/part/views.tcl
+	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
+		PART_VIEW_DB=$< PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
+		PART_VIEW_SPEF=$(PART_RESULTS)/6_final.spef \
+		laypnr -exit $(PART_ROOT)/flow/part/views.tcl > $(PART_VIEWS)/rast_part_$*.log 2>&1 \
+		|| (tail -20 $(PART_VIEWS)/rast_part_$*.log; exit 1)
+	grep -h "^worst slack" $(PART_VIEWS)/rast_part_$*.log || true
+
+$(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(PART_ROOT)/flow/part/abstract.tcl $(PART_ROOT)/flow/part/abstract_lef.py
+	mkdir -p $(@D)
+	PART_VIEW_DB=$< PART_VIEW_LEF=$(PART_VIEWS)/rast_part_closed.lef \
+		laypnr -exit $(PART_ROOT)/flow/part/abstract.tcl > $(PART_VIEWS)/rast_part_lef.log 2>&1 \
+		|| (tail -20 $(PART_VIEWS)/rast_part_lef.log; exit 1)
+	python3 $(PART_ROOT)/flow/part/abstract_lef.py $(PART_VIEWS)/rast_part_closed.lef $@
+
+.PHONY: part-views
+part-views: $(PART_VIEWS)/rast_part.lef $(PART_VIEWS)/rast_part_ss.lib $(PART_VIEWS)/rast_part_tt.lib $(PART_VIEWS)/rast_part_ff.lib
+
+# floorplan check on the placed DEF, and on the bad cases that the check and
+# the abstract step must refuse
 .PHONY: part-check-floorplan part-check-floorplan-bad
 part-check-floorplan:
 	python3 $(PART_ROOT)/scripts/check_floorplan.py --def $(PART_BUILD)/placed.def --stage placed
 
 part-check-floorplan-bad:
 	! python3 $(PART_ROOT)/scripts/check_floorplan.py --def $(PART_ROOT)/tests/cases/floorplan/bad_placement.def
+	! python3 $(PART_ROOT)/scripts/check_floorplan.py --def $(PART_ROOT)/tests/cases/floorplan/bad_notch.def
+	! python3 $(PART_ROOT)/flow/part/abstract_lef.py $(PART_ROOT)/tests/cases/floorplan/bad_abstract.lef /dev/null
 
-# picture of the placed partition
-.PHONY: part-image
+# pictures of the placed and the routed partition
+.PHONY: part-image part-image-routed
 part-image:
 	QT_QPA_PLATFORM=offscreen PART_DEF=$(PART_BUILD)/placed.def PART_IMAGE=$(PART_ROOT)/runs/rast_part_placed.png \
 		openroad -exit $(PART_ROOT)/flow/part/image.tcl > $(PART_BUILD)/image.log 2>&1 || (tail -20 $(PART_BUILD)/image.log; exit 1)
+
+part-image-routed:
+	QT_QPA_PLATFORM=offscreen PART_DEF=$(PART_BUILD)/final/rast_part.def PART_IMAGE=$(PART_ROOT)/runs/rast_part_routed.png \
+		openroad -exit $(PART_ROOT)/flow/part/image.tcl > $(PART_BUILD)/image_routed.log 2>&1 || (tail -20 $(PART_BUILD)/image_routed.log; exit 1)
 
 # eqcheck: RTL against the placed netlist, with the scan outputs removed and
 # scan_en held at 0. eqcheck refuses paths through links, so it runs in the
