@@ -9,11 +9,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: test_mode opens the root clock gate whatever clk_en, reset or MBIST do.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode: rst_n stays high. With test_mode high the top passes its own
-# rst_n pin straight to the partition, and the tester holds it inactive while
-# it shifts. Left free, the rst_n gating of busy, tri_ready and cov_valid
-# would be a port-to-port path with no time between the two 5 ns budgets.
-set_case_analysis 1 [get_ports rst_n]
 
 # on-chip variation
 set_timing_derate -early 0.95
