@@ -469,10 +469,10 @@ of the first outline with 0.56 um to spare. The spine half is 88 um high for
 edge, and the coverage pins use the rest of that edge beside them.
 
 Only the three edges' A and B and the block values (about 220 bits) cross
-from setup into the leg. The 1,152 offset bits are formed at the centre of
-the tester array and fan out from there, so no cut through the array carries
-more than about half of them. The array is laid out as the block itself,
-with column offsets running across the rows and row sums along them.
+from setup into the leg. The tester forms the column and row offsets from A
+and B in its own first stage, so no 1,152-bit offset broadcast leaves the
+walker at all, and the partition's global route showed no overflow in the
+leg (runs/part-route-1.rst).
 
 Triangle and control pins are on the spine edge. There are 119 of them
 (``tri_data`` and ``tri_valid`` 99, control, test and clock 20), and at a
@@ -537,6 +537,11 @@ counts them too.
 The lane view follows the notch with its 1 um clearance, and the die follows
 the outline, to about 459 x 372 um for this estimate. Its height doesn't
 change, so neither does the spine.
+
+The first routed run measured 6% growth from the scan netlist, not 16%, and
+the outline was set again from it. The routed partition is 106.704 x 176 um
+with a notch of 53.352 x 88 um and a lane of 51.352 x 86 um, and its L is
+54.0% used (runs/part-route-1.rst).
 
 The top's cells are about 2,100 um2 at synthesis (estimate, at the same mean
 cell area). After scan and 16% growth they take about 2,750 um2, or about

@@ -3,7 +3,8 @@ Runs
 
 One line per run that decided something. Timing is at SS (0.63 V, 100 C)
 with 27 ps setup and 8 ps hold uncertainty and 5% derates, unless a line says
-otherwise. Figures that rest on the SRAMs' typical-only views or on an interim
+otherwise. SO marks slack from sign-off's own extraction and timing, the
+others come from the flow's reports. Figures that rest on the SRAMs' typical-only views or on an interim
 partition abstract are estimates. The records beside this file give the cause,
 the fix and the report lines.
 
@@ -14,6 +15,9 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   part synth, BLOCK_COLS = 4   synthesis    n/a        n/a        n/a      n/a       n/a   20,456          `sizing`_
 2026-12-20   part place 1                 placement    -172.3     -9,490.6   +8.2 FF  n/a       n/a   27,625 placed   `part-place-1`_
 2026-12-20   part place 1, repaired       placement    -23.1      -382.0     +8.2 FF  n/a       n/a   27,625 placed   `part-place-1`_
+2026-12-20   part route A                 routed       +17.5 SO   0          +9.2 FF  0         0     n/a             `part-route-1`_
+2026-12-20   part route B                 routed       +11.4 SO   0          +8.1 FF  0         0     n/a             `part-route-1`_
+2026-12-20   part route C                 routed       +16.4 SO   0          +8.8 FF  0         0     27,428          `part-route-1`_
 2026-12-20   top synth                    synthesis    n/a        n/a        n/a      n/a       n/a   26,582          `top-place-1`_
 2026-12-20   top place 1 (interim views)  placement    -7.3       -13.9      +26.9 SS n/a       n/a   32,775 placed   `top-place-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
@@ -21,4 +25,5 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _sizing: sizing.rst
 .. _part-place-1: part-place-1.rst
 .. _top-place-1: top-place-1.rst
+.. _part-route-1: part-route-1.rst
 .. _fill-rate: fill-rate.rst
