@@ -43,6 +43,7 @@
    "rtl/top/perf.sv",
    "rtl/top/bist_ctl.sv",
    "rtl/top/rast_top.sv",
+   "tb/sram_fault_pkg.sv",
    "tb/lane_pkg.sv",
    "sim/ser_lane_model.sv",
    "tb/rast_tb.sv"

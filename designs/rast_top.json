@@ -56,6 +56,7 @@
  "bench": {
   "top": "rast_tb",
   "files": [
+   "tb/sram_fault_pkg.sv",
    "tb/lane_pkg.sv",
    "tb/rast_tb.sv"
   ],

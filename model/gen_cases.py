@@ -305,6 +305,40 @@ def fill_rule_cases():
     return group_a, group_b
 
 
+def block_edge_cases():
+    """Left, right, top and bottom edges through the pixel centres of every
+    column and row of a block, each as every edge index of its triangle and
+    in both vertex orders. Each triangle stays inside a block of its own, so
+    the pixels on its edge show the fill rule alone."""
+    cases = []
+    for side in ("left", "right", "top", "bottom"):
+        for position in range(8):
+            for rotation in range(3):
+                for reverse in (False, True):
+                    cases.append((side, position, rotation, reverse))
+
+    triangles = {p: [] for p in range(rm.PARTITIONS)}
+    for n, (side, position, rotation, reverse) in enumerate(cases):
+        part = n % rm.PARTITIONS
+        block = n // rm.PARTITIONS
+        x0 = 128 * (block % 8)
+        y0 = 128 * (2 * (block // 8))
+        line = 16 * position + 8
+        if side == "left":
+            points = [(x0 + line, y0), (x0 + line, y0 + 127), (x0 + 127, y0 + 64)]
+        elif side == "right":
+            points = [(x0 + line, y0), (x0 + line, y0 + 127), (x0, y0 + 64)]
+        elif side == "top":
+            points = [(x0, y0 + line), (x0 + 127, y0 + line), (x0 + 64, y0 + 127)]
+        else:
+            points = [(x0, y0 + line), (x0 + 127, y0 + line), (x0 + 64, y0)]
+        points = points[rotation:] + points[:rotation]
+        if reverse:
+            points.reverse()
+        triangles[part].append(points)
+    return triangles
+
+
 def run_fill_rule():
     table = rm.identity_table()
     stream = Stream(table)
@@ -346,6 +380,12 @@ def run_fill_rule():
     stream.triangle(0, [(6 * TILE, TILE), (5 * TILE, 0), (6 * TILE, 0)])
     stream.triangle(0, [(-TILE, -TILE), (centre(40), centre(20)), (-TILE, centre(20))])
     stream.close()
+
+    stream.open(0, 1)
+    for p, cases in block_edge_cases().items():
+        for points in cases:
+            stream.triangle(0, shift(points, TILE * p))
+    stream.close()
     return [Phase(stream, commit=False)]
 
 
@@ -386,6 +426,14 @@ def run_overflow():
     for points in overflow_cells(rng, 3):
         stream.triangle(0, shift(points, TILE * part))
     stream.close()
+
+    # Lists that close with 128 to 255 triangles, on both lists: 200 and the
+    # 150 after a full pass land on list 1, and 180 on list 0
+    for column, count in ((5, 200), (6, 406), (7, 180)):
+        stream.open(column, 0)
+        for points in overflow_cells(rng, count):
+            stream.triangle(0, shift(points, TILE * part))
+        stream.close()
     return [Phase(stream, commit=False)]
 
 
@@ -606,7 +654,7 @@ def check_run(name, results):
     elif name == "fill_rule":
         assert first.counters["DROP_OVERSIZE"] == 3 and first.error == rm.ERROR_OVERSIZE
     elif name == "overflow":
-        assert [tile.triangles for tile in first.tiles[6]] == [256, 257, 512, 0, 3]
+        assert [tile.triangles for tile in first.tiles[6]] == [256, 257, 512, 0, 3, 200, 406, 180]
     elif name == "backpressure":
         lane = first.tiles[1]
         assert [tile.blank for tile in lane] == [False, False, True, True, True, False]
@@ -706,11 +754,15 @@ RUN_NOTES = {
                  "Groups 2 and 3 carry a 1,000-pixel sliver, and groups 4 to 6 a "
                  "triangle exactly 1,024 pixels wide, which is kept. Group 4 also "
                  "has one exactly 1,024 pixels tall (kept) and three just over the "
-                 "limit, which are dropped with OVERSIZE. The last group has the "
-                 "origin (-1, -1) and vertices on tile corners.",
+                 "limit, which are dropped with OVERSIZE. Group (-1, -1) has "
+                 "vertices on tile corners. In the last group, group (0, 1), every "
+                 "column and row of a block has a left, right, top and bottom edge "
+                 "through its pixel centres, as each of the three edges of a "
+                 "triangle and in both vertex orders, one triangle a block.",
     "overflow": "Partition 6 gets tiles of 256, 257 and 512 one-block triangles, "
                 "each covering pixels that no other triangle covers, then an empty "
-                "group and a tile of three triangles.",
+                "group, a tile of three triangles and tiles of 200, 406 and 180, "
+                "whose last lists close with 128 to 255 triangles.",
     "backpressure": "Lane 1 is the one to stall. Its tile 0 is long (24 large "
                     "triangles), tile 1 holds one small triangle, tiles 2 to 4 are "
                     "blank while the other partitions get traffic, and tile 5 is "

@@ -23,6 +23,7 @@ rtl/top/spine.sv
 rtl/top/tri_asm.sv
 rtl/top/vtx_in.sv
 rtl/top/xform.sv
+tb/sram_fault_pkg.sv
 sim/fakeram_256x128.sv
 sim/fakeregfile_64x64.sv
 sim/ser_lane_model.sv

@@ -5,6 +5,7 @@
 module rast_tb;
 
     import lane_pkg::*;
+    import sram_fault_pkg::*;
 
     // Register map
     localparam logic [11:0] REG_ID            = 12'h000;
@@ -58,6 +59,10 @@ module rast_tb;
     localparam int POLL_LIMIT = 400;
     localparam int STALL_LIMIT = 60000;
     localparam real WATCHDOG_CYCLES = 4.0e5;
+
+    // Oldest core state that a register read can show: 16 pclk cycles of
+    // refresh and the access itself
+    localparam real SNAPSHOT_AGE_NS = 170.0;
 
     // Clocks
     real period_ns = 0.888;
@@ -343,12 +348,9 @@ module rast_tb;
     bit vtx_run = 1'b0;
     bit vtx_ready_seen = 1'b0;
     int unsigned vtx_gap_percent = 0;
-    realtime vtx_first_accept = 0.0;
 
     always @(negedge clk) begin
         if (vtx_valid && vtx_ready_seen) begin
-            if (vtx_accepted == 0)
-                vtx_first_accept = $realtime;
             vtx_accepted++;
             vtx_valid = 1'b0;
         end
@@ -715,6 +717,7 @@ module rast_tb;
     // Resets
     task automatic power_up();
         init_lanes();
+        clear_faults();
         foreach (queue_length[lane]) begin
             queue_length[lane] = 0;
             checked[lane] = 0;
@@ -804,6 +807,11 @@ module rast_tb;
             ready_percent[lane] = 60 + 5 * lane;
         end
         vtx_gap_percent = 15;
+
+        // The list SRAMs do not hold their read data between reads in this
+        // run, so a partition that takes a list word later than the cycle
+        // after its read gets a wrong triangle.
+        set_fault(FAULT_NO_HOLD, MEMORY_LIST, EVERY_PART, 0, 0);
         run_plain();
     endtask
 
@@ -884,6 +892,7 @@ module rast_tb;
         assert_core_reset();
         wait_pclk(4);
         expect_error(0, REG_TRIANGLES, "core register during rst_n");
+        expect_error(0, REG_STATUS, "STATUS during rst_n");
         expect_register(REG_ID, ID_VALUE, "ID during rst_n");
         expect_register(REG_TABLE, garbage[0], "shadow during rst_n");
         wait_clk(100);
@@ -1075,6 +1084,12 @@ module rast_tb;
                 rst_n = 1'b0;
             end
         join
+
+        // A table write against the pending commit is refused while the core
+        // is in reset, and the shadow keeps table A
+        wait_pclk(4);
+        expect_error(1, REG_TABLE, "table write against a pending commit during rst_n");
+        expect_register(REG_TABLE, table_readback(0, die_values[0][0]), "COS of die 0 after a refused write");
         wait_clk(100);
         clear_expected_counts();
         @(negedge clk);
@@ -1103,12 +1118,86 @@ module rast_tb;
                 fail($sformatf("ACTIVE of partition %0d after CLEAR: %0d", p, read_active[p]));
     endtask
 
-    task automatic run_mbist();
+    // vtx_ready at the port while MBIST may run
+    bit mbist_watch = 1'b0;
+    realtime ready_high_at = 0.0;
+
+    always @(negedge clk)
+        if (mbist_watch && vtx_ready !== 1'b0 && ready_high_at == 0.0)
+            ready_high_at = $realtime;
+
+    // One MBIST on the idle core. The first beat of phase is offered at once
+    // when phase is 0 or more, and a second BIST_START is written while it
+    // runs when refuse_while_running is set.
+    task automatic run_bist(input string what, input logic [7:0] fail_part, input int phase = -1,
+                            input bit refuse_while_running = 1'b0);
         logic [31:0] value;
         bit error;
         int waits;
         realtime started;
         realtime running_seen;
+        bit refused;
+
+        apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
+        started = $realtime;
+        ready_high_at = 0.0;
+        mbist_watch = 1'b1;
+        if (error)
+            fail($sformatf("%s: BIST_START on the idle core was refused", what));
+        if (phase >= 0)
+            start_stream(phase, meta[phase][META_BEATS]);
+
+        // STATUS may still show the previous run until the next refresh
+        wait_pclk(17);
+        running_seen = 0.0;
+        refused = 1'b0;
+        apb_read(REG_STATUS, status);
+        for (int polls = 0; status[STATUS_BIST_DONE] !== 1'b1; polls++) begin
+            if (status[STATUS_BIST_RUNNING])
+                running_seen = $realtime;
+            if (polls > 4 * POLL_LIMIT) begin
+                fail($sformatf("%s: MBIST not done after %0d reads (STATUS %h)", what, polls, status));
+                finish_run();
+            end
+
+            // A start while MBIST runs is refused and leaves the run going
+            if (refuse_while_running && !refused && status[STATUS_BIST_RUNNING]) begin
+                refused = 1'b1;
+                apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
+                if (!error)
+                    fail($sformatf("%s: BIST_START while MBIST ran was not refused", what));
+                apb_read(REG_STATUS, status);
+                if (!status[STATUS_BIST_REFUSED])
+                    fail($sformatf("%s: BIST_REFUSED not set after a refusal (STATUS %h)", what, status));
+                if (status[STATUS_BIST_DONE])
+                    fail($sformatf("%s: MBIST was done before the second start was decided", what));
+                continue;
+            end
+            apb_read(REG_STATUS, status);
+        end
+        mbist_watch = 1'b0;
+
+        // Result
+        if (status[STATUS_BIST_FAIL] !== (fail_part != 8'd0) || status[23:16] !== fail_part || status[STATUS_BIST_RUNNING]
+            || status[STATUS_BIST_REFUSED] !== refused)
+            fail($sformatf("%s: STATUS after MBIST %h, expected BIST_FAIL_PART %h", what, status, fail_part));
+        if (refuse_while_running && !refused)
+            fail($sformatf("%s: BIST_RUNNING never read as set, so the second start went untested", what));
+
+        // vtx_ready stays low while MBIST is known to run
+        if (running_seen == 0.0)
+            fail($sformatf("%s: BIST_RUNNING never read as set, so vtx_ready went unchecked", what));
+        else if (ready_high_at != 0.0 && ready_high_at < running_seen - SNAPSHOT_AGE_NS)
+            fail($sformatf("%s: vtx_ready high at %0.1f ns, while MBIST ran until at least %0.1f ns", what, ready_high_at,
+                           running_seen - SNAPSHOT_AGE_NS));
+        $display("%s: started at %0.1f ns, read as running at %0.1f ns, vtx_ready high at %0.1f ns, STATUS %h", what,
+                 started, running_seen, ready_high_at, status);
+    endtask
+
+    task automatic run_mbist();
+        logic [31:0] value;
+        bit error;
+        int waits;
 
         // Refused while traffic is in flight
         begin_phase(0);
@@ -1125,32 +1214,46 @@ module rast_tb;
             fail($sformatf("BIST_REFUSED not set after a refusal (STATUS %h)", value));
         end_phase(0);
 
-        // MBIST on the idle core, with the first beat of phase 1 offered
-        begin_phase(1);
-        apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
-        started = $realtime;
-        if (error)
-            fail("BIST_START on the idle core was refused");
-        start_stream(1, meta[1][META_BEATS]);
-        running_seen = 0.0;
-        apb_read(REG_STATUS, status);
-        for (int polls = 0; status[STATUS_BIST_DONE] !== 1'b1; polls++) begin
-            if (status[STATUS_BIST_RUNNING])
-                running_seen = $realtime;
-            if (polls > 4 * POLL_LIMIT) begin
-                fail($sformatf("MBIST not done after %0d reads (STATUS %h)", polls, status));
-                finish_run();
+        // A list SRAM of partition 2 with one bit stuck at 1
+        set_fault(FAULT_STUCK, MEMORY_LIST, 2, 100, 37, 1'b1);
+        run_bist("MBIST with a stuck bit", 8'h04, -1, 1'b1);
+
+        // Coverage SRAMs where a write of 1 at word 10 sets the same bit of
+        // word 9, in every partition, so that every MBIST sequencer must find
+        // it. Only a descending element does.
+        set_fault(FAULT_COUPLING, MEMORY_COV, EVERY_PART, 10, 21);
+        run_bist("MBIST with a coupling fault", 8'hFF);
+
+        // List SRAMs whose word 0 keeps a 1 against a write of 0, in every
+        // partition. Word 0 is where every ascending element starts, so this
+        // checks those starts.
+        set_fault(FAULT_TRANSITION, MEMORY_LIST, EVERY_PART, 0, 90);
+        run_bist("MBIST with a transition fault", 8'hFF);
+        clear_faults();
+
+        // BIST_START cut by rst_n: the start is issued and the core goes into
+        // reset before it decides, so the write ends with pslverr as a table
+        // write against a pending commit does
+        fork
+            apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
+            begin
+                wait (apb_psel);
+                rst_n = 1'b0;
             end
-            apb_read(REG_STATUS, status);
-        end
-        if (status[STATUS_BIST_FAIL] || status[23:16] != 8'd0 || status[STATUS_BIST_REFUSED] || status[STATUS_BIST_RUNNING])
-            fail($sformatf("STATUS after MBIST: %h", status));
-        if (running_seen == 0.0)
-            $display("NOTE BIST_RUNNING was never read as set, so vtx_ready during MBIST went unchecked");
-        else if (vtx_first_accept > started + 10 * period_ns && vtx_first_accept < running_seen - 170.0)
-            fail($sformatf("vertex beat accepted at %0.1f ns while MBIST ran", vtx_first_accept));
-        $display("MBIST: started at %0.1f ns, last read as running at %0.1f ns, first vertex beat taken at %0.1f ns",
-                 started, running_seen, vtx_first_accept);
+        join
+        if (!error)
+            fail("BIST_START cut by rst_n completed without pslverr");
+        wait_clk(100);
+        clear_expected_counts();
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_up("BIST_START cut by rst_n");
+        wait_core_idle("BIST_START cut by rst_n");
+        $display("BIST_START cut by rst_n: pslverr %0d after %0d wait states, STATUS %h afterwards", error, waits, status);
+
+        // MBIST on a fault-free core, with phase 1 offered at once
+        begin_phase(1);
+        run_bist("MBIST", 8'h00, 1);
         end_phase(1);
     endtask
 
