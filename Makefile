@@ -11,7 +11,7 @@ include tools/top.mk
 include tools/ci.mk
 include tools/scan.mk
 
-.PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-early ci-top signoff handoff
+.PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early
 
 all: part-place top-place
 
@@ -25,7 +25,7 @@ test-model:
 bench-all: bench bench4
 
 # continuous integration
-ci: ci-model ci-function ci-part ci-early
+ci: ci-model ci-function ci-part ci-checks ci-early
 	@echo "ci: every step passed"
 
 ci-model: test-model
@@ -36,6 +36,16 @@ ci-function:
 
 ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan part-check-floorplan-bad part-eqcheck
 
-ci-early: part-place top-synth
-	signoff run signoff/rast_part.toml --early $(PART_PLACED) --out build/signoff/ci_part_early
+# The project's own checks, each also on a bad input that must fail
+ci-checks: part-place
+	$(PYTHON) scripts/check_ser_lane.py views/ser_lane_ss.lib
+	! $(PYTHON) scripts/check_ser_lane.py tests/cases/ser_lane/ser_lane_ss_short_setup.lib
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad
+
+# The top is synthesized against the partition's views, so the partition
+# goes on from its placement to the finish stage first.
+ci-early: part-place
+	$(MAKE) --no-print-directory part-final
+	$(MAKE) --no-print-directory part-views top-synth
+	signoff run signoff/rast_part.toml --early $(PART_BUILD)/placed.def --out build/signoff/ci_part_early
 	signoff run signoff/rast_top.toml --early $(TOP_NETLIST) --out build/signoff/ci_top_early
