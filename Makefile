@@ -10,6 +10,7 @@ include tools/part.mk
 include tools/top.mk
 include tools/ci.mk
 include tools/scan.mk
+include tools/power.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early
 
@@ -40,7 +41,7 @@ ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan par
 ci-checks: part-place
 	$(PYTHON) scripts/check_ser_lane.py views/ser_lane_ss.lib
 	! $(PYTHON) scripts/check_ser_lane.py tests/cases/ser_lane/ser_lane_ss_short_setup.lib
-	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad power-check-bad
 
 # The top is synthesized against the partition's views, so the partition
 # goes on from its placement to the finish stage first.
