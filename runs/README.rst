@@ -5,7 +5,8 @@ One line per run that decided something. Timing is at SS (0.63 V, 100 C)
 with 27 ps setup and 8 ps hold uncertainty and 5% derates, unless a line says
 otherwise. SO marks slack from sign-off's own extraction and timing, the
 others come from the flow's reports. Figures that rest on the SRAMs' typical-only views or on an interim
-partition abstract are estimates. The records beside this file give the cause,
+partition abstract are estimates. Workload power is recorded in `power-1`_ and the fill rate in `fill-rate`_.
+The records beside this file give the cause,
 the fix and the report lines.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
@@ -26,4 +27,5 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _part-place-1: part-place-1.rst
 .. _top-place-1: top-place-1.rst
 .. _part-route-1: part-route-1.rst
+.. _power-1: power-1.rst
 .. _fill-rate: fill-rate.rst
