@@ -883,3 +883,11 @@ These are known from reasoning and are not yet settled by a run.
   expected to reach 60 to 65% when routed. It is meant for the first
   synthesis only, and every placement uses the width derived from the scan
   netlist.
+* The top's own idle power is mostly its clock tree, which must keep running
+  for the partitions' ``clk_en`` registers and the APB crossing, and the top's
+  full load moves only one vertex every 17 cycles or so. The first power
+  figures (runs/power-1.rst) put the top's idle cells at 89.5% of its full
+  load. Gating the counters and the staging copy and trimming the tree's delay
+  cells will lower it, but a 15% figure at the top alone may be out of reach,
+  and the budget may have to be read for the whole design (17.3% in the same
+  run).
