@@ -29,8 +29,8 @@ every run is kept in ``runs/``.
        columns instead of four.
      - Medium
      - Every offset that a tester stage uses belongs to the block in that
-       stage. The column offsets travel with the block (576 flops), and the
-       cell and SLVT estimates count them.
+       stage. The walker hands each block to the tester with its own A and
+       B, and the tester forms the offsets in registers of its own stages.
      - ``fill_rule`` run (back-to-back one-block triangles with opposite edge
        directions), raster unit bench
    * - R-O2
