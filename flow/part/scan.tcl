@@ -154,6 +154,9 @@ proc stitch_chains {} {
         $out_bterm connect $out_net
         $buffer setLocation {*}[$last getLocation]
         $buffer setPlacementStatus PLACED
+
+        # The grid's connections were made before this cell existed.
+        global_connect
         puts "Scan: chain $k has [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
     }
 }
