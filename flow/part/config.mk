@@ -38,6 +38,8 @@ export PART_UTILIZATION = 54
 # The first routed run grew the cells by 6% from the scan netlist
 # (3,989 um2 to 4,230 um2), where 16% had been planned.
 export PART_GROWTH = 6
+# The routed, signed-off outline, which the lane view and the top follow
+export PART_WIDTH = 106.272
 export FOOTPRINT_TCL = $(PART_ROOT)/flow/part/floorplan.tcl
 export PART_PINS_TCL = $(PART_ROOT)/flow/part/pins.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -60,6 +60,17 @@ for {set round 0} {$round < 3} {incr round} {
 # Round up to 0.432 um, a whole number of sites and of M5 tracks. Half of it,
 # the notch width, is then a whole number of sites too.
 set width [expr {ceil($width / 0.432) * 0.432}]
+
+# Frozen outline
+# The lane's view and the top's floorplan are drawn for one outline, so once a
+# routed run has set it, it stays. A netlist that would need more stops here.
+if {[info exists ::env(PART_WIDTH)] && $::env(PART_WIDTH) ne ""} {
+    if {$width > $::env(PART_WIDTH) + 0.001} {
+        utl::error FLW 9003 "the netlist needs a width of $width um, more than the frozen $::env(PART_WIDTH) um"
+    }
+    puts [format "Partition: the netlist asks for %.3f um, the outline stays at %s um" $width $::env(PART_WIDTH)]
+    set width $::env(PART_WIDTH)
+}
 set notch_width [expr {$width / 2}]
 set notch_height [expr {$height / 2}]
 puts [format "Partition: %.1f um2 of cells at scan size (%d flops), %.1f um2 of macros, %.1f um2 of taps" \
