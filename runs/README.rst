@@ -19,6 +19,8 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   part route A                 routed       +17.5 SO   0          +9.2 FF  0         0     n/a             `part-route-1`_
 2026-12-20   part route B                 routed       +11.4 SO   0          +8.1 FF  0         0     n/a             `part-route-1`_
 2026-12-20   part route C                 routed       +16.4 SO   0          +8.8 FF  0         0     27,428          `part-route-1`_
+2026-12-20   part sign-off 1              signed off   +27.4 SO   0          +9.7 FF  0         0     n/a             `part-signoff-1`_
+2026-12-20   part sign-off 2              signed off   +23.1 SO   0          +9.2 FF  0         0     27,261          `part-signoff-1`_
 2026-12-20   top synth                    synthesis    n/a        n/a        n/a      n/a       n/a   26,582          `top-place-1`_
 2026-12-20   top place 1 (interim views)  placement    -7.3       -13.9      +26.9 SS n/a       n/a   32,775 placed   `top-place-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
@@ -28,4 +30,5 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _top-place-1: top-place-1.rst
 .. _part-route-1: part-route-1.rst
 .. _power-1: power-1.rst
+.. _part-signoff-1: part-signoff-1.rst
 .. _fill-rate: fill-rate.rst
