@@ -16,7 +16,7 @@ from pathlib import Path
 # fills it less the clearance on every side. PART_WIDTH is the rectangle that
 # the partition's floorplan sets from its netlist, and the floorplan check
 # fails when they disagree.
-PART_WIDTH = 106.704
+PART_WIDTH = 106.272
 PART_HEIGHT = 176.0
 CLEARANCE = 1.0
 WIDTH = round(PART_WIDTH / 2 - 2 * CLEARANCE, 3)
