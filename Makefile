@@ -12,7 +12,7 @@ include tools/ci.mk
 include tools/scan.mk
 include tools/power.mk
 
-.PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early
+.PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early signoff
 
 all: part-place top-place
 
@@ -50,3 +50,25 @@ ci-early: part-place
 	$(MAKE) --no-print-directory part-views top-synth
 	signoff run signoff/rast_part.toml --early $(PART_BUILD)/placed.def --out build/signoff/ci_part_early
 	signoff run signoff/rast_top.toml --early $(TOP_NETLIST) --out build/signoff/ci_top_early
+
+# Whole sign-off of both levels from a clean checkout, then the project's own
+# checks on the final netlists. Every step runs, and the target fails at the
+# end if any of them failed.
+SIGNOFF_STEPS = \
+	"$(MAKE) --no-print-directory part-final" \
+	"$(MAKE) --no-print-directory part-views" \
+	"signoff run signoff/rast_part.toml --out build/signoff/rast_part" \
+	"$(MAKE) --no-print-directory top-final" \
+	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
+	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory power-activity power-part power-top power-check POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def"
+
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		sh -c "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$failed sign-off steps failed"; \
+	[ $$failed -eq 0 ]

@@ -21,26 +21,34 @@ records are in [runs/](runs/README.rst).
 
 ## Status
 
-**Not signed off.** Both levels are synthesized and placed at 0.888 ns. Clock
-trees, routing, GDS and the full sign-off run are open.
+**Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
+(runs/part-signoff-1.rst). The top `rast_top` is placed with its clock
+structure and is being routed; it has no GDS and no sign-off run yet, and the
+top's power targets are missed. Open items are listed in
+[signoff/pending](signoff/pending). The RTL is not frozen: the top's power
+fixes still change it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS | see below | |
-| partition placed WNS / TNS at SS | no worse than -44 ps | -23.1 / -382.0 ps | runs/part-place-1.rst |
-| top placed WNS / TNS at SS | no worse than -44 ps | -7.3 / -13.9 ps (interim partition views, estimate) | runs/top-place-1.rst |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF | runs/part-signoff-1.rst |
+| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-1.rst |
+| vertex, APB and lane budgets | 400 ps, 5 ns, 310 ps lane setup | in the SDC and the lane view; top timing not signed off | |
 | fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | bench `test=full_load` |
-| partition cells (synthesis) | about 27,000 | 22,936 at `BLOCK_COLS` = 8 | runs/sizing.rst |
-| top cells (synthesis) | about 17,000 | 26,582 | runs/sizing.rst |
-| SLVT share | at most 32% of cells | partition 12.7% placed, top 4.5% placed | |
-| partition utilization of the L | 54% routed | 50.5% placed | runs/part-place-1.rst |
-| setup and hold uncertainty | 27 ps and 8 ps | in every SDC | |
-| vertex, APB and lane budgets | 400 ps, 5 ns, 310 ps lane setup | in the SDC and lane view | |
-| static IR drop | 3% at 1.25 x full load | not run | |
-| idle standard-cell power | at most 15% of full load | not run | |
-| two busy, six idle | at most 42% of full load | not run | |
+| SLVT share | at most 32% of cells | partition 15.9% routed, top 4.5% placed | runs/part-signoff-1.rst, runs/top-place-1.rst |
+| partition utilization of the L | 54% routed | 54.3% | runs/part-signoff-1.rst |
+| top channels | at most 12 um | 7.97 to 11.8 um placed | runs/top-place-1.rst |
+| static IR drop | 3% at 1.25 x full load, split 0.4% partition and 2.0% top | partition 0.398%; top not run | runs/part-signoff-1.rst |
+| standard-cell idle power | at most 15% of full load at each level | partition 1.3%, top 89.5% (missed), whole design 17.3% (missed), estimates | runs/power-1.rst |
+| two busy, six idle | at most 42% of full load | partition 35.0%, top 102.9% (missed), whole design 44.7% (missed), estimates | runs/power-1.rst |
+| partition cells | about 27,000 | 23,940 synthesized, 27,261 placed at `BLOCK_COLS` = 8 | runs/sizing.rst |
+| top cells | about 17,000 | 26,582 synthesized | runs/sizing.rst |
+| mutants, partition | 85% of 30, 70% of 20 in control | 96.7% and 90.0% | runs/part-signoff-1.rst |
+| coverage | 90% of lines and branches | partition 100% and 100% | runs/part-signoff-1.rst |
 
-Figures come from the runs named, on commit recorded in each run record.
+SRAM timing and power rest on the kit's typical-only views and on the
+specification's SRAM power figures, so every figure that passes through an
+SRAM is an estimate. The figures come from the runs named, made on the
+commits that their records give.
 
 ## Building
 
@@ -64,9 +72,16 @@ The test command, which CI runs, is:
 
 It runs the model tests, `signoff run --only lock,design,bench,mutants` on the
 partition and `lock,design,bench` on the top, the partition's flow through
-placement with the project's flow and floorplan checks (each also on a bad
-input that must fail), equivalence of the placed partition netlist with the
-RTL, and `signoff run --early` on both levels.
+placement with the project's flow and floorplan checks, equivalence of the
+placed partition netlist with the RTL, the lane-view check, the four-state
+reset check, the scan shift simulation and the power-target check (each of
+the project's own checks also on a bad input that must fail), and
+`signoff run --early` on both levels. It takes about 21 minutes on 15 cores.
+
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off on each and
+then the project's own checks on the final netlists. It runs outside CI, and
+it has not yet been run as one command: the partition's sign-off was run by
+hand and the top has not reached its final stage.
 
 ## Layout
 
