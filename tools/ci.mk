@@ -12,3 +12,7 @@ part-check-flow-bad:
 	! CHECK_DB=$(PART_PLACED) CHECK_SDC=$(PART_SDC) CHECK_EXTRA_SDC=$(PART_ROOT)/tests/cases/flow/unmatched.sdc \
 		$(CI_CHECK_FLOW) > $(PART_BUILD)/check_flow_bad.log 2>&1
 	grep -q '^FAIL sdc' $(PART_BUILD)/check_flow_bad.log
+
+# The equivalence check under a name of the step
+.PHONY: part-equivalence
+part-equivalence: part-eqcheck
