@@ -35,7 +35,7 @@ ci-function:
 	signoff run signoff/rast_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part_function
 	signoff run signoff/rast_top.toml --only lock,design,bench --out build/signoff/ci_top_function
 
-ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan part-check-floorplan-bad part-eqcheck
+ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan part-check-floorplan-bad part-equivalence
 
 # The project's own checks, each also on a bad input that must fail
 ci-checks: part-place
