@@ -403,10 +403,14 @@ proc clock_tree::report_structure {file} {
             lassign [spread $registers $corner] boundary_mean boundary_low boundary_high
             lassign [sinks_below [$block findNet clk_lane_$p]] registers macros
             lassign [spread $macros $corner] lane
-            lassign [sinks_below [$block findNet clk_logic_$p]] registers macros
-            lassign [spread $registers $corner] logic_mean logic_low logic_high
-            puts $out [format "%-4d %8.1f %8.1f %8s %8.1f %4.0f-%-6.0f %8.1f %8.1f %4.0f-%-6.0f" $p $pin $enable $inside \
-                $boundary_mean $boundary_low $boundary_high $lane $logic_mean $logic_low $logic_high]
+            set logic "       -            "
+            set logic_net [$block findNet clk_logic_$p]
+            if {$logic_net ne "NULL"} {
+                lassign [sinks_below $logic_net] registers macros
+                set logic [format "%8.1f %4.0f-%-6.0f" {*}[spread $registers $corner]]
+            }
+            puts $out [format "%-4d %8.1f %8.1f %8s %8.1f %4.0f-%-6.0f %8.1f %s" $p $pin $enable $inside \
+                $boundary_mean $boundary_low $boundary_high $lane $logic]
         }
         puts $out [format "partition pin skew %.1f" [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
         puts $out [format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \

@@ -253,6 +253,24 @@ foreach iterm [$clock_net getITerms] {
     $iterm connect $net
     dict incr moved [$net getName]
 }
+
+# Delayed taps without sinks
+# With the host units at the left, the logic taps of the right columns can
+# be left with no register nearest to them. Such a tap is taken out again,
+# and the later steps skip it.
+foreach kind {boundary lane logic} {
+    foreach p [lsort -integer [dict keys $partitions]] {
+        if {[dict exists $moved clk_${kind}_$p]} continue
+        dict set moved clk_${kind}_$p 0
+        set buffer [$block findInst clock_${kind}_${p}_0]
+        set net [$block findNet clk_${kind}_$p]
+        set clock_tree::built_instances [lsearch -all -inline -not -exact $clock_tree::built_instances $buffer]
+        set clock_tree::built_nets [lsearch -all -inline -not -exact $clock_tree::built_nets $net]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        dict unset ${kind}_nets $p
+    }
+}
 foreach p [lsort -integer [dict keys $partitions]] {
     puts [format "clock_tree: partition %d tap holds %s, boundary tap %d sinks, lane tap %d, logic tap %d" \
         $p [[dict get $clock_enable $p] getName] [dict get $moved clk_boundary_$p] [dict get $moved clk_lane_$p] \

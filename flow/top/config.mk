@@ -23,17 +23,24 @@ export ADDITIONAL_LIBS = $(PART_VIEWS)/rast_part_ss.lib $(PROJECT_ROOT)/views/se
 # The die is two rows of four partitions on a spine. Its size follows the
 # partition outline in the LEF, so a resized partition moves the whole plan.
 # The spine is asked for at 11.8 um because placing a partition with its pins
-# on the M4 and M6 tracks can move it by up to 0.096 um, and the spine must
-# not grow past 12 um.
+# on the M4 and M6 tracks can move it by up to 0.096 um, and no channel may
+# grow past 12 um. The left die margin and the channel between columns 0 and
+# 1 are as wide, because they hold the top's logic, which came out at about
+# 5,000 um2 of cells after the scan swap. The channel between columns 2 and
+# 3 matches the first one, so that the clock H-tree keeps equal branches, and
+# the middle channel and the other margins, which hold only buffers, stay
+# narrow. PARTITION_GAPS lists the channels from left to right.
 export EDGE_MARGIN = 4
-export PARTITION_GAP = 8
+export LEFT_MARGIN = 11.8
+export PARTITION_GAPS = 11.8 8 11.8
 export SPINE_HEIGHT = 11.8
 export LANE_CLEARANCE = 1
 PART_SIZE := $(shell awk '/^MACRO rast_part/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/rast_part.lef 2>/dev/null)
 ifneq ($(words $(PART_SIZE)),2)
 $(error no outline of rast_part in $(PART_VIEWS)/rast_part.lef)
 endif
-DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * $(PARTITION_GAP) + 2 * $(EDGE_MARGIN), 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(EDGE_MARGIN)}')
+GAP_SUM := $(shell echo $(PARTITION_GAPS) | awk '{print $$1 + $$2 + $$3}')
+DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + $(GAP_SUM) + $(LEFT_MARGIN) + $(EDGE_MARGIN), 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(EDGE_MARGIN)}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 0 0 $(DIE_SIZE)
 
@@ -56,12 +63,37 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Pins
+# The host and test pins are on the left die edge, up to PIN_REACH (um)
+# above and below the spine.
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
+export PIN_REACH = 40
+
+# Scan
+# The flops are swapped for scan flops after the floorplan and stitched by
+# place after global placement, so both hooks run the same script.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
+export TOP_SYNC_FIRST_STAGE = *stages[[]0[]]*
 
 # Placement
+# The host units are fenced into the left die margin and the first channel,
+# and each spine stage under its column's pins, FENCE_STAGE_MARGIN (um) wider
+# on each side. Buffers that the repair adds join the fence of their
+# neighbours before they are legalized, and the fences are removed once the
+# placement is legal.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/fences.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_join.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/fence_drop.tcl
+export FENCE_STAGE_MARGIN = 20
 export PLACE_DENSITY = 0.60
+# Timing-driven placement weights nets by slack but adds no buffers
+# (GPL_KEEP_OVERFLOW = 0). Buffers added while it spreads the cells belong to
+# no fence, and they were spread into the empty right half of the die with
+# their nets behind them. The repair after placement buffers inside the
+# fences.
 export GPL_TIMING_DRIVEN = 1
+export GPL_KEEP_OVERFLOW = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
@@ -87,9 +119,12 @@ export CLOCK_TREE_MAX_SKEW = 25
 export CLOCK_TRIM_CORNER = slow
 export CLOCK_TRIM_ROUNDS = 4
 export CLOCK_DELAY_STAGE = 15
-# The lanes are clocked ahead of the partitions, which spares most of the
-# hold buffers on their cov_ nets.
-export CLOCK_LANE_LEAD = 35
+# The lanes are clocked ahead of the partitions, which spares the hold
+# buffers on their cov_ nets. Those buffers find no room in the 1 um
+# clearance round a lane, so each one stood in a channel and drew its net
+# along the clearance. The lead is bounded by rst_n into the lanes, the
+# tightest setup there.
+export CLOCK_LANE_LEAD = 80
 # The logic taps are all delayed to the latest of them, because paths between
 # their trees would otherwise see that spread as skew.
 export CLOCK_ALIGN_LOGIC = 1

@@ -35,7 +35,9 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     set means {}
     foreach p [lsort -integer [dict keys $partitions]] {
         foreach kind {boundary lane logic} {
-            lassign [clock_tree::sinks_below [$block findNet clk_${kind}_$p]] registers macros
+            set net [$block findNet clk_${kind}_$p]
+            if {$net eq "NULL"} continue
+            lassign [clock_tree::sinks_below $net] registers macros
             dict set means $kind $p [clock_tree::spread [concat $registers $macros] $corner]
         }
     }
@@ -43,6 +45,7 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     foreach p [lsort -integer [dict keys $partitions]] {
         set target [expr {[clock_tree::arrival [get_pins u_part_$p/$clock_pin_name] $corner] + $insertion}]
         foreach kind {boundary lane logic} {
+            if {![dict exists $means $kind $p]} continue
             lassign [clock_tree::chain $kind $p] buffers source
             lassign [dict get $means $kind $p] mean low high
             if {$kind eq "logic" && $::env(CLOCK_ALIGN_LOGIC)} {

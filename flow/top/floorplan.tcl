@@ -10,7 +10,11 @@ set here [file dirname [info script]]
 set block [ord::get_db_block]
 
 set edge $::env(EDGE_MARGIN)
-set gap $::env(PARTITION_GAP)
+set left_margin $::env(LEFT_MARGIN)
+set gaps $::env(PARTITION_GAPS)
+if {[llength $gaps] != 3} {
+    error "floorplan: PARTITION_GAPS gives [llength $gaps] gaps, not 3"
+}
 set spine $::env(SPINE_HEIGHT)
 set clearance $::env(LANE_CLEARANCE)
 
@@ -61,7 +65,7 @@ set notch_height [expr {$lane_height + 2 * $clearance}]
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-set needed_width [expr {4 * $part_width + 3 * $gap + 2 * $edge}]
+set needed_width [expr {4 * $part_width + [tcl::mathop::+ {*}$gaps] + $left_margin + $edge}]
 set needed_height [expr {2 * $part_height + $spine + 2 * $edge}]
 if {abs($needed_width - $die_width) > 0.01 || abs($needed_height - $die_height) > 0.01} {
     error "floorplan: die is $die_width x $die_height, the partitions need $needed_width x $needed_height"
@@ -120,13 +124,25 @@ set lane_orient [dict create \
     upper,0 R0 upper,1 MY \
     lower,0 MX lower,1 R180]
 
+# Serial pins on the M5 tracks
+# The lane's serial pins run vertically on M5, and the lane is placed as is,
+# so it is moved by less than half a track pitch to put them on the top's M5
+# tracks. Its clearance stays within 0.024 um of the nominal one.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set serial_x [lindex [lindex [pin_centres $lane_master ser_p] 0] 0]
+if {$serial_x eq ""} {
+    error "floorplan: ser_lane has no pin ser_p"
+}
+set dbu [$block getDbUnitsPerMicron]
+
 set spine_bottom [expr {$edge + $part_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
 for {set p 0} {$p < 8} {incr p} {
     set column [expr {$p % 4}]
     set row [expr {$p < 4 ? "upper" : "lower"}]
-    set part_x [expr {$edge + $column * ($part_width + $gap)}]
+    set part_x [expr {$left_margin + $column * $part_width + [tcl::mathop::+ 0 {*}[lrange $gaps 0 [expr {$column - 1}]]]}]
     set part_y [expr {$row eq "upper" ? $spine_top : $edge}]
     set part_orient [expr {$row eq "upper" ? "R0" : "MX"}]
 
@@ -139,6 +155,9 @@ for {set p 0} {$p < 8} {incr p} {
     set part_x [microns [$box xMin]]
     set part_y [microns [$box yMin]]
     set lane_x [expr {$notch_left ? $part_x + $clearance : $part_x + $part_width - $notch_width + $clearance}]
+    set pin_offset [expr {round(($lane_x + $serial_x) * $dbu) - $m5_origin}]
+    set shift [expr {round(double($pin_offset) / $m5_step) * $m5_step - $pin_offset}]
+    set lane_x [expr {$lane_x + double($shift) / $dbu}]
     if {$row eq "upper"} {
         set lane_y [expr {$part_y + $part_height - $notch_height + $clearance}]
     } else {

@@ -32,6 +32,11 @@ puts "standard cells $cells, macros $macros"
 dict for {flavour count} $flavours {
     puts [format "flavour %s %d (%.1f%%)" $flavour $count [expr {100.0 * $count / max($cells, 1)}]]
 }
+source [file join [file dirname [info script]] units.tcl]
+set cuts [top_units::cut_lines]
+dict for {cut count} [top_units::crossings $cuts] {
+    puts [format "nets crossing x = %.1f um: %d" $cut $count]
+}
 puts [format "setup wns %.1f ps" [worst_slack -max]]
 puts [format "setup tns %.1f ps" [total_negative_slack -max]]
 puts [format "hold wns %.1f ps" [worst_slack -min]]

@@ -3,18 +3,22 @@
 source [file join [file dirname [info script]] clock_common.tcl]
 
 # Overflow
-# Every line of the router's congestion reports counts as one overflow
-# marker.
-set overflow 0
-foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-        if {[string trim $line] ne ""} {
-            incr overflow
-        }
-    }
-    close $file
+# Each gcell edge that the router's last congestion report lists counts as
+# one overflow marker. The last report is the newest of the one written by
+# the global route and those written after each repair. The reports written
+# every few rounds of the route show passing states, so they are left out.
+set reports {}
+foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion.rpt $::env(REPORTS_DIR)/congestion_post_*.rpt] {
+    lappend reports [list [file mtime $report] $report]
 }
+if {![llength $reports]} {
+    error "route_gate: no congestion report in $::env(REPORTS_DIR), so the global route was not judged"
+}
+set report [lindex [lsort -integer -index 0 $reports] end 1]
+set file [open $report]
+set overflow [regexp -all -line {^violation type: } [read $file]]
+close $file
+puts "route_gate: $overflow overflow markers in [file tail $report]"
 
 # Slack after the flow's repairs on the global routes
 set out [open $::env(REPORTS_DIR)/5_1_grt_gate.txt w]

@@ -140,12 +140,15 @@ proc swap_flops {} {
 # Stitch
 # Each domain's flops are visited column by column, up one column and down
 # the next: clk from scan_in[0] to scan_out[0], pclk from scan_in[1] to
-# scan_out[1]. The partitions' chains are wired in the RTL. SDFH has only QN,
-# so every flop on a chain inverts the shifted bit.
+# scan_out[1]. A chain runs to the right through the upper half of the die
+# and back through the lower half, so that it ends beside its scan_out pin
+# at the left die edge. The partitions' chains are wired in the RTL. SDFH has
+# only QN, so every flop on a chain inverts the shifted bit.
 proc stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set column [expr {5.4 * $dbu}]
+    set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
     set domains {clk 0 pclk 1}
 
     set members [dict create clk {} pclk {}]
@@ -159,12 +162,17 @@ proc stitch_chains {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set index [expr {int($x / $column)}]
         set key [expr {$index % 2 ? -$y : $y}]
-        dict lappend members $root [list $index $key $inst]
+        set lower [expr {$y < $middle}]
+        set order [expr {$lower ? -$index : $index}]
+        dict lappend members $root [list $lower $order $key $inst]
     }
 
     dict for {root k} $domains {
-        set flops [lsort -integer -index 0 [lsort -integer -index 1 [dict get $members $root]]]
-        set chain [lmap entry $flops { lindex $entry 2 }]
+        set flops [dict get $members $root]
+        foreach field {2 1 0} {
+            set flops [lsort -integer -index $field $flops]
+        }
+        set chain [lmap entry $flops { lindex $entry 3 }]
         if {[llength $chain] < 2} { utl::error FLW 9205 "scan chain $k ($root) has [llength $chain] flops" }
 
         # A chain must not end on the first stage of a synchronizer, so the

@@ -1,0 +1,173 @@
+# rast_top fences: host units at the left of the die, each spine stage at its column
+#
+# Only the spine band and the die's edge bands carry east-west routes, since
+# the partitions leave the top nothing but M7, which is vertical. The units
+# that share wide buses (core-register snapshot, die table, binner queue) are
+# fenced into the left die margin and the first channel, and each column's
+# spine stage into the spine under its partitions' pins. Only the triangle
+# bus, the per-partition controls and the status pulses then cross the die.
+
+source [file join [file dirname [info script]] units.tcl]
+
+set block [ord::get_db_block]
+
+proc fence_microns {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Columns and spine band
+set partitions [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rast_part" && [regexp {u_part_(\d)$} [$inst getName] -> p]} {
+        dict set partitions $p $inst
+    }
+}
+if {[lsort -integer [dict keys $partitions]] ne {0 1 2 3 4 5 6 7}} {
+    error "fences: expected partitions u_part_0 to u_part_7, found [dict keys $partitions]"
+}
+set column_left {}
+set column_right {}
+for {set column 0} {$column < 4} {incr column} {
+    set box [[dict get $partitions $column] getBBox]
+    lappend column_left [fence_microns [$box xMin]]
+    lappend column_right [fence_microns [$box xMax]]
+}
+set spine_bottom [fence_microns [[[dict get $partitions 4] getBBox] yMax]]
+set spine_top [fence_microns [[[dict get $partitions 0] getBBox] yMin]]
+set die_height [fence_microns [[$block getDieArea] yMax]]
+
+# Spine pins of the partition
+# The stage box spans the partition's pins on its spine edge with
+# FENCE_STAGE_MARGIN on either side, in the partition's own frame. The lower
+# row is mirrored about x, so both rows give the same span.
+set master [[dict get $partitions 0] getMaster]
+set pin_low 1e12
+set pin_high -1e12
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box yMin] > 1000} continue
+    set pin_low [expr {min($pin_low, [fence_microns [$box xMin]])}]
+    set pin_high [expr {max($pin_high, [fence_microns [$box xMax]])}]
+}
+if {$pin_low > $pin_high} {
+    error "fences: rast_part has no pins on its spine edge"
+}
+set margin $::env(FENCE_STAGE_MARGIN)
+set stage_boxes {}
+for {set column 0} {$column < 4} {incr column} {
+    set left [expr {[lindex $column_left $column] + $pin_low - $margin}]
+    set right [expr {[lindex $column_left $column] + $pin_high + $margin}]
+    dict set stage_boxes $column [list $left $spine_bottom $right $spine_top]
+}
+
+# Host boxes
+# Inside a band as narrow as the spine most of a unit's own wires would run
+# east-west, where the spine has the only tracks, so the host units stand in
+# the vertical strips and leave the spine to the stages and the buses. The
+# vertex path (vertex input, transform, triangle assembly and binner) takes
+# the left die margin, from its pins to stage 0, so that the triangle bus
+# runs east only once. The APB registers, counters, die table, BIST control
+# and synchronizers take the channel between columns 0 and 1, where the
+# 953-bit snapshot and the 736-bit shadow of the die table stay inside the
+# channel.
+set channel_left [lindex $column_right 0]
+set channel_right [lindex $column_left 1]
+set fence_boxes [dict create \
+    west    [list [list 0 0 [lindex $column_left 0] $die_height]] \
+    channel [list [list $channel_left 0 $channel_right $die_height]]]
+set fence_units [dict create \
+    west    {u_vtx_in u_xform u_tri_asm u_binner} \
+    channel {u_apb_regs u_apb_shadow u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync}]
+
+# Units of the cells
+set units [top_units::assign]
+set members [dict create spine_0 {} spine_1 {} spine_2 {} spine_3 {}]
+set fence_of [dict create]
+dict for {fence names} $fence_units {
+    dict set members $fence {}
+    foreach name $names {
+        dict set fence_of $name $fence
+    }
+}
+set unnamed 0
+dict for {inst unit} $units {
+    if {$unit eq ""} {
+        incr unnamed
+    } elseif {[string match spine_* $unit]} {
+        dict lappend members $unit $inst
+    } elseif {[dict exists $fence_of $unit]} {
+        dict lappend members [dict get $fence_of $unit] $inst
+    } else {
+        error "fences: unit $unit has no fence"
+    }
+}
+
+# Nets shared by each pair of units
+set pairs [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set seen {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $units $inst]} {
+            set unit [dict get $units $inst]
+        } else {
+            set unit [$inst getName]
+            regsub {^u_(part|lane)_\d$} $unit {u_\1} unit
+        }
+        if {$unit ne "" && $unit ni $seen} {
+            lappend seen $unit
+        }
+    }
+    set seen [lsort $seen]
+    for {set i 0} {$i < [llength $seen]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $seen]} {incr j} {
+            dict incr pairs "[lindex $seen $i] [lindex $seen $j]"
+        }
+    }
+}
+puts "fences: nets shared by unit pairs"
+foreach {pair count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
+    if {$count < 20} break
+    puts [format "fences:   %-28s %5d" $pair $count]
+}
+
+# Regions and groups
+# The regions are inclusive. Global placement lets other cells into them,
+# but the legalizer keeps those out, so the buffers that the repair adds join
+# a group before they are legalized, and the fences go once the placement is
+# legal.
+proc fence_region {name boxes instances} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    if {$region eq "NULL"} {
+        error "fences: could not create region $name"
+    }
+    $region setRegionType INCLUSIVE
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set cells 0.0
+    foreach inst $instances {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    puts [format "fences: %-8s %5d cells, %7.1f um2 of cells in %7.1f um2 of boxes (%.0f%%)" \
+        $name [llength $instances] $cells $area [expr {100.0 * $cells / $area}]]
+}
+
+dict for {fence boxes} $fence_boxes {
+    fence_region $fence $boxes [dict get $members $fence]
+}
+for {set column 0} {$column < 4} {incr column} {
+    fence_region spine_$column [list [dict get $stage_boxes $column]] [dict get $members spine_$column]
+}
+puts "fences: $unnamed cells belong to no unit and stay free"
