@@ -51,10 +51,14 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_MACRO_LIBS) $(TOP_ROOT)/constraints/rast_top_fu
 # Layout
 # The stock flow reruns synthesis on every call unless its copies of the
 # netlist and the SDC are named old with -o, so later calls pass them.
+# laypnr's own repair settings go in before the first timing repair, and
+# the database keeps them for the later stages.
+TOP_REPAIR_SETTINGS = $(TOP_BUILD)/repair_settings.tcl
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS) \
-	SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+	PRE_REPAIR_TIMING_POST_PLACE_TCL=$(TOP_REPAIR_SETTINGS)
 TOP_KEEP_SYNTH = $(if $(wildcard $(TOP_RESULTS)/1_2_yosys.v),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-clean
@@ -67,11 +71,18 @@ top-floorplan: $(TOP_NETLIST)
 
 # The stock placement repairs only slews and loads, so its timing repair
 # step runs as well, and its result is the placed top.
-top-place: $(TOP_NETLIST)
+top-place: $(TOP_NETLIST) $(TOP_REPAIR_SETTINGS)
 	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) place place_repair_timing
 	$(call top_save,2_floorplan,floorplan,2_floorplan)
 	$(call top_save,3_place,place_legal,3_place)
 	$(call top_save,3_6_place_repair_timing,place,3_place)
+
+# The repair gives up on the whole clock when its worst ends look out of
+# reach (RSZ-9960). The partitions' scan outputs are such ends, so the other
+# ends are closed first, and area is priced low because the top has room.
+$(TOP_REPAIR_SETTINGS): $(TOP_ROOT)/tools/top.mk
+	mkdir -p $(@D)
+	printf '%s\n' '# Written by tools/top.mk' 'set_opt_config -close_reachable 1 -area_per_period 20' > $@
 
 # Clock tree, routing and final stage
 # The flow's tree step reads 3_place.odb, which it copies from before the
@@ -96,7 +107,7 @@ $(TOP_BUILD)/cts/rast_top.odb: $(TOP_BUILD)/place/rast_top.odb $(TOP_CTS_SCRIPTS
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/4_clock_structure*.rpt $(TOP_BUILD)/cts/
 
 $(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG)
-	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_ORFS)/reports/asap7/rast_top/base/congestion*.rpt
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
 	$(call top_save,5_1_grt,grt,5_1_grt)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/5_1_* $(TOP_BUILD)/grt/
@@ -147,4 +158,4 @@ top-report: $(TOP_BUILD)/place/rast_top.odb
 	REPORT_PLATFORM=$(ASAP7) \
 	$(LAYPNR) -exit $(TOP_ROOT)/flow/top/report.tcl > $(TOP_BUILD)/place/timing.rpt 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/place/timing.rpt; exit 1; }
-	grep -E "^(stage|die|standard cells|flavour|setup|hold)" $(TOP_BUILD)/place/timing.rpt
+	grep -E "^(stage|die|standard cells|flavour|nets crossing|setup|hold)" $(TOP_BUILD)/place/timing.rpt
