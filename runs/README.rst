@@ -4,10 +4,11 @@ Runs
 One line per run that decided something. Timing is at SS (0.63 V, 100 C)
 with 27 ps setup and 8 ps hold uncertainty and 5% derates, unless a line says
 otherwise. SO marks slack from sign-off's own extraction and timing, the
-others come from the flow's reports. Figures that rest on the SRAMs' typical-only views or on an interim
-partition abstract are estimates. Workload power is recorded in `power-1`_ and the fill rate in `fill-rate`_.
-The records beside this file give the cause,
-the fix and the report lines.
+others come from the flow's reports. Figures that rest on the SRAMs'
+typical-only views or on an interim partition abstract are estimates. The
+records beside this file give the cause, the fix and the report lines.
+Workload power is recorded in `power-1`_, the fill rate in `fill-rate`_ and
+MBIST on the final netlist in `mbist-gates`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 date         run                          stage        WNS (ps)   TNS (ps)   hold     overflow  DRC   cells           record
@@ -23,6 +24,8 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   part sign-off 2              signed off   +23.1 SO   0          +9.2 FF  0         0     27,261          `part-signoff-1`_
 2026-12-20   top synth                    synthesis    n/a        n/a        n/a      n/a       n/a   26,582          `top-place-1`_
 2026-12-20   top place 1 (interim views)  placement    -7.3       -13.9      +26.9 SS n/a       n/a   32,775 placed   `top-place-1`_
+2026-12-20   top cts 1 (real views)       clock tree   -121.0     -2,100.5   +10.0 FF n/a       n/a   n/a             `top-route-1`_
+2026-12-20   top cts 2 (unit fences)      global route -97.5      -410.2     +10.0 FF 250       n/a   33,276          `top-route-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -31,4 +34,6 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _part-route-1: part-route-1.rst
 .. _power-1: power-1.rst
 .. _part-signoff-1: part-signoff-1.rst
+.. _top-route-1: top-route-1.rst
 .. _fill-rate: fill-rate.rst
+.. _mbist-gates: mbist-gates.rst

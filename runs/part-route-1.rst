@@ -8,17 +8,37 @@ timing-repaired placement, the SRAM clock pins hang on the register tree
 after it, and each timing view is written in a session with only its corner
 loaded.
 
-============ =========== ======================== =============== ============= ======== =================================
-run          outline     change                   flow WNS at GRT setup SS / hold routed L outcome
-                                                                  FF (sign-off)
-============ =========== ======================== =============== ============= ======== =================================
-A            112.32 um   first pass, 16% growth   -4.1 ps         +17.5 / +9.2  51.2%    shift setup -225.5 ps, rst_n to
-                                                                                         busy through the output gating
-B            106.704 um  growth set to the 6%     -10.5 ps        +11.4 / +8.1  54.5%    ``scan_out[0]`` has no port buffer
-                         measured in run A
-C            106.704 um  buffers on scan outputs  -5.0 ps         +16.4 / +8.8  54.0%    slack, electrical, clocks,
-                                                                                         placement, routing pass
-============ =========== ======================== =============== ============= ======== =================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline
+     - Change
+     - Flow WNS at global route
+     - Setup SS / hold FF (sign-off)
+     - Routed L
+     - Outcome
+   * - A
+     - 112.32 um
+     - first pass, 16% growth
+     - -4.1 ps
+     - +17.5 / +9.2 ps
+     - 51.2%
+     - shift setup -225.5 ps, rst_n to busy through the output gating
+   * - B
+     - 106.704 um
+     - growth set to the 6% measured in run A
+     - -10.5 ps
+     - +11.4 / +8.1 ps
+     - 54.5%
+     - ``scan_out[0]`` has no port buffer
+   * - C
+     - 106.704 um
+     - buffers on scan outputs
+     - -5.0 ps
+     - +16.4 / +8.8 ps
+     - 54.0%
+     - slack, electrical, clocks, placement and routing pass
 
 Run A showed that the cells grew only 6% from the scan netlist to routing, so
 the L came out at 51.2%. The outline was set again with that growth, which

@@ -1,0 +1,50 @@
+Top clock structure and global route
+====================================
+
+The top's clock structure was built on the routed partition's views: a trunk
+from the left edge, a three-level H-tree to the eight partition clock pins,
+each ``clk_en`` register on its partition's pin tap, and boundary, lane and
+logic registers on taps delayed by the partition's insertion delay read from
+its slow timing view (``make top-cts``). All figures below rest on placement
+parasitics.
+
+============================== ==================== ====================
+figure                         first placement      unit fences
+============================== ==================== ====================
+partition pin skew, SS         0.9 ps               0.5 ps
+setup after tree and repair    -121.0 ps            -97.5 ps
+hold after repair, SS / FF     +17.4 / +10.0 ps     +18.3 / +10.0 ps
+hold buffers                   1,405                1,527
+nets across x = 240 um         1,082                159
+global-route overflow          about 190,000        250
+============================== ==================== ====================
+
+The first global route overflowed everywhere along the spine. The top can run
+east and west only in the spine and the die-edge bands (M7, its only layer
+over the partitions, is vertical), which give about 700 tracks across the
+11.8 um spine, while 1,082 nets crossed the die's middle. The placer had
+spread the top's units along the spine, so the 953-bit snapshot, the die
+table's 2,208 bits and the binner queue ran across the die.
+
+The top's units are now fenced where their buses stay short: the vertex path
+in the left margin, so that the triangle bus runs east only once; APB,
+counters, snapshots, die table, BIST control and synchronizers in the channel
+between columns 0 and 1; each spine stage with its ``clk_en`` register under
+its own column's pins. The fences are dropped after legalization so that the
+hand-built clock buffers stay where they were put. Moving the APB pins,
+``pclk`` and ``presetn`` to the bottom edge under that channel cut the
+overflow from 3,784 to 491, and the fences and lane clock lead brought it to
+250.
+
+The last 250 tracks sit in two places: about 140 vertical in channel 0/1,
+where the register block's own wiring (die table, shadow, APB write data)
+runs, and about 95 at the lanes' coverage pin columns, where two pins share a
+global-route cell beside the partition's obstruction. The route gate refuses
+detailed routing above zero overflow, so the top has no routed layout, GDS or
+sign-off run yet. After the tree, the only setup misses are eight partition
+``scan_out`` ports (up to -97.5 ps), because the partition's chains end far
+from their pins.
+
+The floorplan grew for this: the left margin and the channels beside the
+register block are 11.8 um, the middle channel 8 um, and the die 472.5 x
+371.8 um.
