@@ -412,7 +412,8 @@ Floorplan
 The die holds two rows of four partitions along a horizontal spine that
 carries all top logic. The upper row is placed R0 and the lower row MX, so
 the spine edge of every partition faces the spine and its notch lies at the
-die edge. Vertex, APB and clock pins are on the left die edge at the spine.
+die edge. Vertex and clock pins are on the left die edge at the spine, and
+the APB pins on the bottom edge under the register block (see below).
 
 Each partition is an L. In R0 its spine edge is the bottom edge, and the top
 right quarter of its rectangle is notched out for the serializer lane. The
@@ -542,6 +543,17 @@ The first routed run measured 6% growth from the scan netlist, not 16%, and
 the outline was set again from it. The routed partition is 106.704 x 176 um
 with a notch of 53.352 x 88 um and a lane of 51.352 x 86 um, and its L is
 54.0% used (runs/part-route-1.rst).
+
+The top's units are placed by fences that follow the data flow, because the
+top can run east and west only in the spine and the die-edge bands. The
+vertex path sits in the left margin, so the triangle bus runs east only once.
+APB, the counters and snapshots, the die table, BIST control and the
+synchronizers sit in the channel between columns 0 and 1, and each spine
+stage sits under its own column's pins with its ``clk_en`` register. The APB
+pins, ``pclk`` and ``presetn`` moved to the bottom edge under that channel.
+The left margin and the two channels beside the register block are 11.8 um
+wide, the middle channel 8 um, and the die 472.5 x 371.8 um
+(runs/top-route-1.rst).
 
 The top's cells are about 2,100 um2 at synthesis (estimate, at the same mean
 cell area). After scan and 16% growth they take about 2,750 um2, or about
