@@ -22,26 +22,27 @@ records are in [runs/](runs/README.rst).
 ## Status
 
 **Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
-(runs/part-signoff-1.rst). The top `rast_top` is placed with its clock
-structure and is being routed; it has no GDS and no sign-off run yet, and the
-top's power targets are missed. Open items are listed in
+(runs/part-signoff-1.rst). The top `rast_top` is placed with unit fences and
+has its clock structure, but its global route still overflows by 250 tracks
+(runs/top-route-1.rst), so it has no routed layout, GDS or sign-off run yet,
+and the top's power targets are missed. Open items are listed in
 [signoff/pending](signoff/pending). The RTL is not frozen: the top's power
 fixes still change it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF | runs/part-signoff-1.rst |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF; top after its tree -97.5 ps (eight partition scan outputs), hold +10.0 ps at FF, placement parasitics | runs/part-signoff-1.rst, runs/top-route-1.rst |
 | setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-1.rst |
 | vertex, APB and lane budgets | 400 ps, 5 ns, 310 ps lane setup | in the SDC and the lane view; top timing not signed off | |
 | fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | bench `test=full_load` |
-| SLVT share | at most 32% of cells | partition 15.9% routed, top 4.5% placed | runs/part-signoff-1.rst, runs/top-place-1.rst |
+| SLVT share | at most 32% of cells | partition 15.9% routed, top 12.9% after its clock tree | runs/part-signoff-1.rst, runs/top-route-1.rst |
 | partition utilization of the L | 54% routed | 54.3% | runs/part-signoff-1.rst |
-| top channels | at most 12 um | 7.97 to 11.8 um placed | runs/top-place-1.rst |
+| top channels | at most 12 um | 8.0 to 11.8 um, die 472.5 x 371.8 um | runs/top-route-1.rst |
 | static IR drop | 3% at 1.25 x full load, split 0.4% partition and 2.0% top | partition 0.398%; top not run | runs/part-signoff-1.rst |
 | standard-cell idle power | at most 15% of full load at each level | partition 1.3%, top 89.5% (missed), whole design 17.3% (missed), estimates | runs/power-1.rst |
 | two busy, six idle | at most 42% of full load | partition 35.0%, top 102.9% (missed), whole design 44.7% (missed), estimates | runs/power-1.rst |
 | partition cells | about 27,000 | 23,940 synthesized, 27,261 placed at `BLOCK_COLS` = 8 | runs/sizing.rst |
-| top cells | about 17,000 | 26,582 synthesized | runs/sizing.rst |
+| top cells | about 17,000 | 26,582 synthesized, 33,276 after its clock tree | runs/sizing.rst, runs/top-route-1.rst |
 | mutants, partition | 85% of 30, 70% of 20 in control | 96.7% and 90.0% | runs/part-signoff-1.rst |
 | coverage | 90% of lines and branches | partition 100% and 100% | runs/part-signoff-1.rst |
 
