@@ -11,6 +11,7 @@ include tools/top.mk
 include tools/ci.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/flat.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early signoff
 
