@@ -63,6 +63,7 @@ SIGNOFF_STEPS = \
 	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
 	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory flat-timing FLAT_TOP_ODB=$(CURDIR)/build/top/final/rast_top.odb" \
 	"$(MAKE) --no-print-directory power-activity power-part power-top power-check POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def"
 
 signoff:
