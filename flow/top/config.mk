@@ -138,10 +138,19 @@ export HOLD_SLACK_MARGIN = 10
 # tree step set from the built tree, which its SDC carries. Detailed routing
 # starts only from a global route without overflow that misses setup and
 # hold by no more than these figures (ps).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_gate.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 export ROUTE_SETUP_MISS = 20
 export ROUTE_HOLD_MISS = 5
+# Global routing derates M2 and M3 by the platform's 25 %, since cell pins
+# are reached on them, M4 by 15 % (but not beside the lanes' cov_ pins), and
+# the through layers M5 to M7 by 10 %.
+# With 25 % on every layer, make top-grt overflowed by 250 tracks in
+# channel 0/1 and at the lanes' cov_ pins.
+export GRT_LOWER_ADJUSTMENT = 0.25
+export GRT_M4_ADJUSTMENT = 0.15
+export GRT_UPPER_ADJUSTMENT = 0.10
 
 # Final stage
 # The partition's GDS is merged in once the partition flow has written it.

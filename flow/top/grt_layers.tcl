@@ -1,0 +1,71 @@
+# rast_top global routing capacity by layer and region
+
+# Pin access layers
+set_global_routing_layer_adjustment M2-M3 $::env(GRT_LOWER_ADJUSTMENT)
+
+# Vertical layers in the channels
+# The register block's traffic runs north and south inside the 11.8 um
+# channels, where M5 and M7 carry no cell pins and lose no tracks to pin
+# access. Their derating is therefore cut from the platform's 25 % to
+# GRT_UPPER_ADJUSTMENT. M6 follows, since it takes the same wires up to M7.
+foreach layer {M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer $::env(GRT_UPPER_ADJUSTMENT)
+}
+
+# M4 beside the lanes
+# The partition abstract blocks M4 between its cov_ pins and leaves each pin
+# a one-track slot, so a gcell that holds two pins has two free tracks, and
+# any derating rounds that down to one. M4 is therefore not derated in the
+# strip between each lane and the partition pins facing it, and its derating
+# (GRT_M4_ADJUSTMENT) is put on everywhere else as region cuts.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_right [expr {double([$die xMax]) / $dbu}]
+set die_top [expr {double([$die yMax]) / $dbu}]
+set reach [expr {$::env(LANE_CLEARANCE) + 1.0}]
+
+set strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ser_lane"} continue
+    set box [$inst getBBox]
+    set x [expr {double([$box xMin]) / $dbu}]
+    lappend strips [list [expr {$x - $reach}] [expr {double([$box yMin]) / $dbu}] \
+        [expr {$x + 0.3}] [expr {double([$box yMax]) / $dbu}]]
+}
+if {[llength $strips] != 8} {
+    error "grt_layers: expected 8 lanes, found [llength $strips]"
+}
+
+set_global_routing_layer_adjustment M4 0
+set edges [list 0.0 $die_top]
+foreach strip $strips {
+    lappend edges [lindex $strip 1] [lindex $strip 3]
+}
+set edges [lsort -real -unique $edges]
+set regions 0
+for {set i 0} {$i < [llength $edges] - 1} {incr i} {
+    set bottom [lindex $edges $i]
+    set top [lindex $edges [expr {$i + 1}]]
+    set gaps {}
+    foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {$y0 <= $bottom && $y1 >= $top} {
+            lappend gaps [list $x0 $x1]
+        }
+    }
+    set left 0.0
+    foreach gap [lsort -real -index 0 $gaps] {
+        lassign $gap x0 x1
+        if {$x0 > $left} {
+            set_global_routing_region_adjustment [list $left $bottom $x0 $top] -layer M4 -adjustment $::env(GRT_M4_ADJUSTMENT)
+            incr regions
+        }
+        set left $x1
+    }
+    if {$left < $die_right} {
+        set_global_routing_region_adjustment [list $left $bottom $die_right $top] -layer M4 -adjustment $::env(GRT_M4_ADJUSTMENT)
+        incr regions
+    }
+}
+puts "grt_layers: M4 derated in $regions regions, left whole beside [llength $strips] lanes"
