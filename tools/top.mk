@@ -92,7 +92,7 @@ $(TOP_REPAIR_SETTINGS): $(TOP_ROOT)/tools/top.mk
 TOP_LATE_MAKE = $(TOP_FLOW_MAKE) CORNERS="slow fast" $(TOP_KEEP_SYNTH) \
 	-o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_tree.tcl clock_common.tcl cts.tcl)
-TOP_ROUTE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_common.tcl route_gate.tcl)
+TOP_ROUTE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_common.tcl grt_layers.tcl route_gate.tcl)
 
 top-cts: $(TOP_BUILD)/cts/rast_top.odb
 top-grt: $(TOP_BUILD)/grt/rast_top.odb
