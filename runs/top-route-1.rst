@@ -48,3 +48,34 @@ from their pins.
 The floorplan grew for this: the left margin and the channels beside the
 register block are 11.8 um, the middle channel 8 um, and the die 472.5 x
 371.8 um.
+
+Global route, second attempt
+----------------------------
+
+Both overflow groups came from the router's flat 25% capacity derating on
+every layer. The grid's M7 straps take only about 10% of M7 over the
+partitions, and M7 was 4.2% used. In channel 0/1 the cells ran one to three
+tracks over a derated capacity of about 27, against about 36 without the
+derating. At the lanes, the partition abstract leaves each coverage pin a
+one-track slot on M4, and where two pins share a 0.57 um cell the derating
+rounds two free tracks down to one. The layer script now derates M2 and M3 by
+25%, M4 by 15% with none in a strip between each lane and the partition pins
+that face it, and M5 to M7 by 10%.
+
+========================== ===================== ============= ========================
+derating M2-3 / M4 / M5-7  first route overflow  after repairs setup SS / hold FF (ps)
+========================== ===================== ============= ========================
+25 / 25 / 25               250                   not reached   not reached
+25 / 25 / 10               114                   not reached   not reached
+25 / 0 at lanes / 10       8                     not reached   not reached
+25 / 15, 0 at lanes / 10   0                     297 markers   -64.2 / -25.6
+========================== ===================== ============= ========================
+
+The first route is now clean, but the repairs after it insert 8,070 buffers
+for transitions on nets over the partitions and about 2,400 hold buffers,
+which pack channel 0/1 again (239 of the 297 markers). Hold fails at the fast
+corner by 25.6 ps on ``u_die_table.active_table`` and ``u_perf.hold_error``
+only with global-route wire estimates; with placement estimates the same
+database meets hold by 10 ps. The route gate therefore still refuses detailed
+routing, and the top has no routed layout. Detailed routing has never run, so
+whether it can use the lower derating is untested.
