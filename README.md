@@ -23,7 +23,8 @@ records are in [runs/](runs/README.rst).
 
 **Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
 (runs/part-signoff-1.rst). The top `rast_top` is placed with unit fences and
-has its clock structure, but its global route still overflows by 250 tracks
+has its clock structure. Its first global route is now clean, but the repairs
+after it leave 297 overflow markers and a 25.6 ps hold miss at the fast corner
 (runs/top-route-1.rst), so it has no routed layout, GDS or sign-off run yet,
 and the top's power targets are missed. Open items are listed in
 [signoff/pending](signoff/pending). The RTL is not frozen: the top's power
