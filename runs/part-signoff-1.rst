@@ -4,7 +4,8 @@ Partition sign-off
 The whole sign-off ran on the routed partition twice, with
 ``signoff run signoff/rast_part.toml -j 4``. The first run passed every check
 but the static drop, which the grid was then changed for. The second, with
-``--record``, gave SIGNOFF PASS and wrote ``runs/signoff.csv``.
+``--record``, gave SIGNOFF PASS and wrote ``runs/signoff.csv``. It ran on
+the layout built from commit e84ac9a.
 
 First run (M5 and M6 straps at a 5.4 um pitch)::
 

@@ -49,8 +49,12 @@ fixes still change it.
 
 SRAM timing and power rest on the kit's typical-only views and on the
 specification's SRAM power figures, so every figure that passes through an
-SRAM is an estimate. The figures come from the runs named, made on the
-commits that their records give.
+SRAM is an estimate. The partition's sign-off figures come from its run on
+commit e84ac9a. The commits after it connect the scan output buffers to the
+grid already at placement (they were connected later before) and freeze the
+outline at the same 106.272 um; the partition has not been signed off again
+since. The top's figures come from commit 9afc71d, and the power figures from
+the databases of 19:14 named in runs/power-1.rst.
 
 ## Building
 
