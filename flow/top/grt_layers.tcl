@@ -1,5 +1,14 @@
 # rast_top global routing capacity by layer and region
 
+# Wire estimates
+# The router's own settings for the estimates on global routes come from the
+# make include, so that they are in force before the first route is timed.
+if {![info exists ::env(TOP_GRT_ESTIMATE)] || ![file exists $::env(TOP_GRT_ESTIMATE)]} {
+    error "grt_layers: no estimate settings (TOP_GRT_ESTIMATE)"
+}
+source $::env(TOP_GRT_ESTIMATE)
+puts "grt_layers: estimate settings from [file tail $::env(TOP_GRT_ESTIMATE)]"
+
 # Pin access layers
 set_global_routing_layer_adjustment M2-M3 $::env(GRT_LOWER_ADJUSTMENT)
 
