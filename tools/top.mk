@@ -84,12 +84,26 @@ $(TOP_REPAIR_SETTINGS): $(TOP_ROOT)/tools/top.mk
 	mkdir -p $(@D)
 	printf '%s\n' '# Written by tools/top.mk' 'set_opt_config -close_reachable 1 -area_per_period 20' > $@
 
+# Wire estimates from global routing onward
+# The detailed routes are timed by extraction with the platform's rules, so
+# the estimates on the global routes are taken from the same rules. With the
+# platform's per-layer RC the clock trunk and the clock wires in channel 0/1
+# came out slower (partition pin skew 13.6 ps at SS against 7.6 ps), and the
+# first route missed hold at FF by 25.6 ps before any repair, against 4.5 ps
+# under the rules. -flow keeps the rules when the flow sources setRC.tcl
+# again.
+TOP_GRT_ESTIMATE = $(TOP_BUILD)/grt_estimate.tcl
+
+$(TOP_GRT_ESTIMATE): $(TOP_ROOT)/tools/top.mk
+	mkdir -p $(@D)
+	printf '%s\n' '# Written by tools/top.mk' 'set_extraction_rules_file -flow $(ASAP7)/rcx_patterns.rules' > $@
+
 # Clock tree, routing and final stage
 # The flow's tree step reads 3_place.odb, which it copies from before the
 # post-placement repair, so the repaired placement is put in its place first.
 # Each stage is redone when its input or its own scripts change, and the
 # stages after it are dropped.
-TOP_LATE_MAKE = $(TOP_FLOW_MAKE) CORNERS="slow fast" $(TOP_KEEP_SYNTH) \
+TOP_LATE_MAKE = $(TOP_FLOW_MAKE) CORNERS="slow fast" $(TOP_KEEP_SYNTH) TOP_GRT_ESTIMATE=$(TOP_GRT_ESTIMATE) \
 	-o $(TOP_RESULTS)/3_place.odb -o $(TOP_RESULTS)/3_place.sdc
 TOP_CTS_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_tree.tcl clock_common.tcl cts.tcl)
 TOP_ROUTE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,clock_common.tcl grt_layers.tcl route_gate.tcl)
@@ -106,7 +120,7 @@ $(TOP_BUILD)/cts/rast_top.odb: $(TOP_BUILD)/place/rast_top.odb $(TOP_CTS_SCRIPTS
 	$(call top_save,4_cts,cts,4_cts)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/4_clock_structure*.rpt $(TOP_BUILD)/cts/
 
-$(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG)
+$(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG) $(TOP_GRT_ESTIMATE)
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_ORFS)/reports/asap7/rast_top/base/congestion*.rpt
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
 	$(call top_save,5_1_grt,grt,5_1_grt)
