@@ -26,7 +26,8 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   top place 1 (interim views)  placement    -7.3       -13.9      +26.9 SS n/a       n/a   32,775 placed   `top-place-1`_
 2026-12-20   top cts 1 (real views)       clock tree   -121.0     -2,100.5   +10.0 FF n/a       n/a   n/a             `top-route-1`_
 2026-12-20   top cts 2 (unit fences)      global route -97.5      -410.2     +10.0 FF 250       n/a   33,276          `top-route-1`_
-2026-12-20   top grt 2 (layer derating)   global route -64.2      n/a        -25.6 FF 0 / 297   n/a   n/a             `top-route-1`_
+2026-12-20   top grt 2 (layer derating)   global route -64.2      -333.1     -25.6 FF 0 / 297   n/a   n/a             `top-route-1`_
+2026-12-20   top grt 3 (extraction RC)    global route -53.5      -442.3     +10.2 FF 12        n/a   n/a             `top-route-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst

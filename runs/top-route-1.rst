@@ -79,3 +79,34 @@ only with global-route wire estimates; with placement estimates the same
 database meets hold by 10 ps. The route gate therefore still refuses detailed
 routing, and the top has no routed layout. Detailed routing has never run, so
 whether it can use the lower derating is untested.
+
+Global route, third attempt
+---------------------------
+
+The hold miss at the fast corner came from clock wire, not data wire. The
+flow's estimate on global routes priced the clock trunks by their routed
+layers with the platform's own per-layer RC, which made the trunk and the
+clock wires in channel 0/1 slower than the placement estimate had: partition
+pin skew rose from 0.5 to 13.6 ps at SS, and the die table's capture clocks
+arrived late. The estimate now uses the platform's extraction rules from
+global routing on, the same rules that will time the routed layout. The
+8,734 nets that the repair buffered were flagged by the router's own edge-rate
+rule for nets beside and over hardened blocks (71.3 ps), not by the
+libraries' limits, and most of them run in the channels and the spine.
+
+============================= ================ ================
+figure                        second attempt   third attempt
+============================= ================ ================
+overflow at the route gate    297              12
+repair buffers (transition)   8,070            7,596
+hold buffers                  2,101            1,129
+setup WNS / TNS at SS         -64.2 / -333.1   -53.5 / -442.3
+hold at SS / FF               +21.1 / -25.6    +27.1 / +10.2
+partition pin skew at SS      13.6 ps          7.6 ps
+============================= ================ ================
+
+The twelve markers left are all in channel 0/1 at x = 117.4 to 123.7 um, two
+of them in cells of zero capacity at the partition edge. The setup misses are
+the eight partition ``scan_out`` ports. The route gate still refuses
+detailed routing, so the top has no routed layout, and the estimate has not
+been compared with a real extraction.

@@ -23,16 +23,17 @@ records are in [runs/](runs/README.rst).
 
 **Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
 (runs/part-signoff-1.rst). The top `rast_top` is placed with unit fences and
-has its clock structure. Its first global route is now clean, but the repairs
-after it leave 297 overflow markers and a 25.6 ps hold miss at the fast corner
-(runs/top-route-1.rst), so it has no routed layout, GDS or sign-off run yet,
+has its clock structure. Its global route, after the repairs, leaves 12
+overflow markers in the channel beside the register block, and setup misses
+only on eight partition scan outputs (runs/top-route-1.rst), so it has no
+routed layout, GDS or sign-off run yet,
 and the top's power targets are missed. Open items are listed in
 [signoff/pending](signoff/pending). The RTL is not frozen: the top's power
 fixes still change it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF; top after its tree -97.5 ps (eight partition scan outputs), hold +10.0 ps at FF, placement parasitics | runs/part-signoff-1.rst, runs/top-route-1.rst |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF; top at global route -53.5 ps (eight partition scan outputs), hold +10.2 ps at FF, estimated parasitics | runs/part-signoff-1.rst, runs/top-route-1.rst |
 | setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-1.rst |
 | vertex, APB and lane budgets | 400 ps, 5 ns, 310 ps lane setup | in the SDC and the lane view; top timing not signed off | |
 | fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | bench `test=full_load` |
@@ -53,7 +54,7 @@ SRAM is an estimate. The partition's sign-off figures come from its run on
 commit e84ac9a. The commits after it connect the scan output buffers to the
 grid already at placement (they were connected later before) and freeze the
 outline at the same 106.272 um; the partition has not been signed off again
-since. The top's figures come from commit 9afc71d, and the power figures from
+since. The top's figures come from the commit after 9afc71d that uses extraction rules at global route, and the power figures from
 the databases of 19:14 named in runs/power-1.rst.
 
 ## Building
