@@ -54,7 +54,7 @@ SRAM is an estimate. The partition's sign-off figures come from its run on
 commit e84ac9a. The commits after it connect the scan output buffers to the
 grid already at placement (they were connected later before) and freeze the
 outline at the same 106.272 um; the partition has not been signed off again
-since. The top's figures come from the commit after 9afc71d that uses extraction rules at global route, and the power figures from
+since. The top's figures come from commit 28220c6, and the power figures from
 the databases of 19:14 named in runs/power-1.rst.
 
 ## Building
