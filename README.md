@@ -25,9 +25,9 @@ records are in [runs/](runs/README.rst).
 (runs/part-signoff-1.rst). The top `rast_top` is placed with unit fences and
 has its clock structure. Its global route, after the repairs, leaves 12
 overflow markers in the channel beside the register block, and setup misses
-only on eight partition scan outputs (runs/top-route-1.rst), so it has no
-routed layout, GDS or sign-off run yet,
-and the top's power targets are missed. Open items are listed in
+only on eight partition scan outputs (runs/top-route-1.rst). It has no
+routed layout, GDS or sign-off run yet, and the top's power targets are
+missed. Open items are listed in
 [signoff/pending](signoff/pending). The RTL is not frozen: the top's power
 fixes still change it.
 
