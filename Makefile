@@ -74,3 +74,22 @@ signoff:
 	done; \
 	echo "$$failed sign-off steps failed"; \
 	[ $$failed -eq 0 ]
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+PART_FINAL = build/part/results/asap7/rast_part/base/6_final
+TOP_FINAL = build/top/orfs/results/asap7/rast_top/base/6_final
+HANDOFF_KINDS = gds v spef sdc
+
+.PHONY: views part-handoff top-handoff
+views: part-handoff top-handoff
+
+part-handoff: part-views
+	for kind in $(HANDOFF_KINDS); do cp $(PART_FINAL).$$kind build/part/views/rast_part.$$kind; done
+	cp constraints/rast_part_func.sdc constraints/rast_part_shift.sdc build/part/views/
+
+# The top's own abstract and timing views are written from its final
+# database once it routes; until then this target stops at top-final.
+top-handoff: top-final
+	mkdir -p build/top/views
+	for kind in $(HANDOFF_KINDS); do cp $(TOP_FINAL).$$kind build/top/views/rast_top.$$kind; done
+	cp constraints/rast_top_func.sdc constraints/rast_top_shift.sdc build/top/views/
