@@ -110,6 +110,28 @@ proc stitch_chains {} {
     foreach chain $chains k {0 1} {
         if {[llength $chain] < 2} { utl::error FLW 9104 "scan chain $k has [llength $chain] flops" }
 
+        # The chain ends on its flop nearest the scan_out pin, so that the
+        # path from the last flop to the port stays short: the path is
+        # rotated to start just after that flop, and one hop joins its old
+        # end to its old start. Both scan pins stand side by side, so the
+        # first flop is then near scan_in too.
+        set out_pin [lindex [[$block findBTerm scan_out\[$k\]] getBPins] 0]
+        set pin_box [$out_pin getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set nearest 0
+        set best -1
+        foreach inst $chain i [lsearch -all $chain *] {
+            set box [$inst getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+            if {$best < 0 || $distance < $best} {
+                set best $distance
+                set nearest $i
+            }
+        }
+        set chain [concat [lrange $chain $nearest+1 end] [lrange $chain 0 $nearest]]
+        puts "Scan: chain $k ends [format %.1f [expr {double($best) / $dbu}]] um from scan_out\[$k\]"
+
         # A chain must not end on the first stage of a synchronizer.
         set last [lindex $chain end]
         if {[string match $::env(PART_SYNC_FIRST_STAGE) [$last getName]]} {
