@@ -6,6 +6,7 @@ PART_BUILD ?= $(PART_ROOT)/build/part
 PART_KIT := $(PART_ROOT)/build/kit
 PART_CONFIG := $(PART_ROOT)/flow/part/config.mk
 PART_THREADS ?= 4
+include $(PART_ROOT)/flow/common/stamp.mk
 export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -19,7 +20,7 @@ PART_SDC := $(PART_ROOT)/constraints/rast_part_func.sdc
 PART_SRAM_LIBS := $(PART_KIT)/fakeram_256x128_nopower.lib $(PART_KIT)/fakeregfile_64x64_nopower.lib
 PART_SRAM_LEFS := $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
 
-$(PART_KIT)/%_nopower.lib: $(ASAP7_DIR)/lib/NLDM/%.lib $(PART_ROOT)/flow/common/strip_sram_power.py
+$(PART_KIT)/%_nopower.lib: $(ASAP7_DIR)/lib/NLDM/%.lib $(call content_stamp,part_sram_strip,$(PART_ROOT)/flow/common/strip_sram_power.py)
 	mkdir -p $(@D)
 	python3 $(PART_ROOT)/flow/common/strip_sram_power.py $< $@
 
@@ -47,13 +48,15 @@ part_synth_env = SYNTH_TOP=rast_part \
 	SYNTH_SDC=$(PART_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff
 
-$(PART_BUILD)/synth/rast_part.v: $(PART_RTL) $(PART_SDC) $(PART_SRAM_LIBS) $(PART_ROOT)/tools/synth.tcl $(PART_CONFIG)
+PART_SYNTH_STAMP = $(call content_stamp,part_synth,$(PART_RTL) $(PART_SDC) $(PART_ROOT)/tools/synth.tcl $(PART_CONFIG))
+
+$(PART_BUILD)/synth/rast_part.v: $(PART_SYNTH_STAMP) $(PART_SRAM_LIBS)
 	mkdir -p $(@D)
 	$(call part_synth_env,$(@D),8) gatesyn --run-record $(@D)/run.json $(PART_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
 	cat $(@D)/cells.txt
 
-$(PART_BUILD)/synth_cols4/rast_part.v: $(PART_RTL) $(PART_SDC) $(PART_SRAM_LIBS) $(PART_ROOT)/tools/synth.tcl $(PART_CONFIG)
+$(PART_BUILD)/synth_cols4/rast_part.v: $(PART_SYNTH_STAMP) $(PART_SRAM_LIBS)
 	mkdir -p $(@D)
 	$(call part_synth_env,$(@D),4) gatesyn --run-record $(@D)/run.json $(PART_ROOT)/tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -h "FLOW-040\|PROOF-001" $(@D)/synth.log || true
@@ -79,16 +82,23 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 part_def = printf 'read_db %s\nwrite_def %s\n' $(1) $(2) > $(2).tcl && laypnr -exit $(2).tcl > $(2).log 2>&1
 
 # The flow's synthesis step only copies the netlist and the SDC.
-$(PART_RESULTS)/1_synth.odb: $(PART_NETLIST) $(PART_SDC) $(PART_SRAM_LIBS)
+$(PART_RESULTS)/1_synth.odb: $(PART_NETLIST) $(call content_stamp,part_sdc,$(PART_SDC)) $(PART_SRAM_LIBS)
 	mkdir -p $(PART_RESULTS)
 	cp -p $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
 	cp -p $(PART_SDC) $(PART_RESULTS)/1_2_yosys.sdc
 	$(PART_FLOW) do-1_synth
 
 .PHONY: part-floorplan part-place part-cts part-route part-final
+# The flow does not follow its hook scripts and settings, so a change in any
+# of them clears its results from the floorplan on.
+$(PART_BUILD)/flow_inputs: $(call content_stamp,part_flow,$(PART_CONFIG) $(wildcard $(PART_ROOT)/flow/part/*.tcl))
+	mkdir -p $(PART_RESULTS)
+	rm -f $(PART_RESULTS)/[2-6]_* $(PART_RESULTS)/route.guide $(PART_RESULTS)/updated_clks.sdc
+	touch $@
+
 # The floorplan SDC is asked for by its file, because the flow's do- copy
 # would renew it on every call and so place the design again.
-part-floorplan: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_BUILD)/flow_inputs $(PART_RESULTS)/1_synth.odb
 	$(PART_FLOW) floorplan
 	$(PART_FLOW) $(PART_RESULTS)/2_floorplan.sdc
 
@@ -129,11 +139,11 @@ PART_CORNER_ss := SS
 PART_CORNER_tt := TT
 PART_CORNER_ff := FF
 
-$(PART_VIEWS)/rast_part_views.sdc: $(PART_SDC)
+$(PART_VIEWS)/rast_part_views.sdc: $(call content_stamp,part_sdc,$(PART_SDC))
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(PART_SDC) > $@
 
-$(PART_VIEWS)/rast_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_part_views.sdc $(PART_ROOT)/flow/part/views.tcl
+$(PART_VIEWS)/rast_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_part_views.sdc $(call content_stamp,part_views,$(PART_ROOT)/flow/part/views.tcl)
 	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
 		PART_VIEW_DB=$< PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
 		PART_VIEW_SPEF=$(PART_RESULTS)/6_final.spef \
@@ -141,7 +151,7 @@ $(PART_VIEWS)/rast_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_pa
 		|| (tail -20 $(PART_VIEWS)/rast_part_$*.log; exit 1)
 	grep -h "^worst slack" $(PART_VIEWS)/rast_part_$*.log || true
 
-$(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(PART_ROOT)/flow/part/abstract.tcl $(PART_ROOT)/flow/part/abstract_lef.py
+$(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(call content_stamp,part_abstract,$(PART_ROOT)/flow/part/abstract.tcl $(PART_ROOT)/flow/part/abstract_lef.py)
 	mkdir -p $(@D)
 	PART_VIEW_DB=$< PART_VIEW_LEF=$(PART_VIEWS)/rast_part_closed.lef \
 		laypnr -exit $(PART_ROOT)/flow/part/abstract.tcl > $(PART_VIEWS)/rast_part_lef.log 2>&1 \

@@ -1,11 +1,14 @@
 # rast_top synthesis (gatesyn), floorplan and placement (laypnr running OpenROAD-flow-scripts)
 
-TOP_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef TOP_ROOT
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 GATESYN ?= gatesyn
 OPENROAD ?= openroad
 TOP_THREADS ?= 4
+include $(TOP_ROOT)/flow/common/stamp.mk
 
 TOP_BUILD = $(TOP_ROOT)/build/top
 TOP_NETLIST = $(TOP_BUILD)/synth/rast_top.v
@@ -31,7 +34,7 @@ TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(TOP_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PART_VIEWS)/rast_part.lef $(TOP_ROOT)/views/ser_lane.lef
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_MACRO_LIBS) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT)
+$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) $(PART_VIEWS)/rast_part_ss.lib
 	mkdir -p $(dir $@)
 	SYNTH_TOP=rast_top \
 	SYNTH_OUT_DIR=$(dir $@) \
@@ -54,24 +57,40 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_MACRO_LIBS) $(TOP_ROOT)/constraints/rast_top_fu
 # laypnr's own repair settings go in before the first timing repair, and
 # the database keeps them for the later stages.
 TOP_REPAIR_SETTINGS = $(TOP_BUILD)/repair_settings.tcl
+# The platform bars every cell named *xp*, which takes the HB delay cells
+# with the weak gates. Hold repair at the top needs them: with buffers alone
+# it put 2,615 cells into the crowded channel 0/1. The weak gates stay barred,
+# by name, and the list is given on the command line because the platform
+# sets its own over the design's.
+TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
 	PRE_REPAIR_TIMING_POST_PLACE_TCL=$(TOP_REPAIR_SETTINGS)
-TOP_KEEP_SYNTH = $(if $(wildcard $(TOP_RESULTS)/1_2_yosys.v),-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
+TOP_KEEP_SYNTH = $$(test -f $(TOP_RESULTS)/1_2_yosys.v && echo -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-clean
 
 top-synth: $(TOP_NETLIST)
 
-top-floorplan: $(TOP_NETLIST)
+top-floorplan: $(TOP_BUILD)/flow_inputs
 	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) floorplan
 	$(call top_save,2_floorplan,floorplan,2_floorplan)
 
+# A new netlist, or a change in the hooks and settings of the floorplan and
+# placement, which the flow does not follow, clears all of its results.
+TOP_PLACE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl lane_cover.tcl scan.tcl \
+	units.tcl fences.tcl fence_join.tcl fence_drop.tcl)
+$(TOP_BUILD)/flow_inputs: $(TOP_NETLIST) $(call content_stamp,top_place,$(TOP_PLACE_SCRIPTS) $(TOP_CONFIG) $(TOP_ROOT)/tools/top.mk)
+	rm -rf $(TOP_RESULTS)
+	touch $@
+
 # The stock placement repairs only slews and loads, so its timing repair
 # step runs as well, and its result is the placed top.
-top-place: $(TOP_NETLIST) $(TOP_REPAIR_SETTINGS)
+top-place: $(TOP_BUILD)/flow_inputs $(TOP_REPAIR_SETTINGS)
 	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) place place_repair_timing
 	$(call top_save,2_floorplan,floorplan,2_floorplan)
 	$(call top_save,3_place,place_legal,3_place)
@@ -80,9 +99,14 @@ top-place: $(TOP_NETLIST) $(TOP_REPAIR_SETTINGS)
 # The repair gives up on the whole clock when its worst ends look out of
 # reach (RSZ-9960). The partitions' scan outputs are such ends, so the other
 # ends are closed first, and area is priced low because the top has room.
-$(TOP_REPAIR_SETTINGS): $(TOP_ROOT)/tools/top.mk
+# laypnr's repair also buffers nets over and beside hardened blocks against
+# crosstalk noise (RSZ-9972), which no sign-off limit asks for: at the first
+# global route that was 8,635 nets and 7,596 buffers, which packed channel
+# 0/1 and left the last overflow there. Its noise cures are turned off.
+$(TOP_REPAIR_SETTINGS): $(call content_stamp,top_make,$(TOP_ROOT)/tools/top.mk)
 	mkdir -p $(@D)
-	printf '%s\n' '# Written by tools/top.mk' 'set_opt_config -close_reachable 1 -area_per_period 20' > $@
+	printf '%s\n' '# Written by tools/top.mk' 'set_opt_config -close_reachable 1 -area_per_period 20' \
+		'set_signoff_parts -noise_cures 0' > $@
 
 # Wire estimates from global routing onward
 # The detailed routes are timed by extraction with the platform's rules, so
@@ -94,9 +118,10 @@ $(TOP_REPAIR_SETTINGS): $(TOP_ROOT)/tools/top.mk
 # again.
 TOP_GRT_ESTIMATE = $(TOP_BUILD)/grt_estimate.tcl
 
-$(TOP_GRT_ESTIMATE): $(TOP_ROOT)/tools/top.mk
+$(TOP_GRT_ESTIMATE): $(call content_stamp,top_make,$(TOP_ROOT)/tools/top.mk)
 	mkdir -p $(@D)
-	printf '%s\n' '# Written by tools/top.mk' 'set_extraction_rules_file -flow $(ASAP7)/rcx_patterns.rules' > $@
+	printf '%s\n' '# Written by tools/top.mk' 'set_extraction_rules_file -flow $(ASAP7)/rcx_patterns.rules' \
+		'set_signoff_parts -noise_cures 0' > $@
 
 # Clock tree, routing and final stage
 # The flow's tree step reads 3_place.odb, which it copies from before the
@@ -113,25 +138,25 @@ top-grt: $(TOP_BUILD)/grt/rast_top.odb
 top-route: $(TOP_BUILD)/route/rast_top.odb
 top-final: $(TOP_BUILD)/final/rast_top.gds
 
-$(TOP_BUILD)/cts/rast_top.odb: $(TOP_BUILD)/place/rast_top.odb $(TOP_CTS_SCRIPTS) $(TOP_CONFIG)
+$(TOP_BUILD)/cts/rast_top.odb: $(TOP_BUILD)/place/rast_top.odb $(call content_stamp,top_cts,$(TOP_CTS_SCRIPTS) $(TOP_CONFIG))
 	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb
 	$(TOP_LATE_MAKE) cts
 	$(call top_save,4_cts,cts,4_cts)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/4_clock_structure*.rpt $(TOP_BUILD)/cts/
 
-$(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG) $(TOP_GRT_ESTIMATE)
+$(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(call content_stamp,top_grt,$(TOP_ROUTE_SCRIPTS) $(TOP_CONFIG)) $(TOP_GRT_ESTIMATE)
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_ORFS)/reports/asap7/rast_top/base/congestion*.rpt
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc grt
 	$(call top_save,5_1_grt,grt,5_1_grt)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/5_1_* $(TOP_BUILD)/grt/
 
-$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(TOP_ROOT)/flow/top/route.tcl
+$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(call content_stamp,top_route,$(TOP_ROOT)/flow/top/route.tcl)
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
 	$(call top_save,5_route,route,5_route)
 
-$(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(TOP_ROOT)/flow/top/final.tcl
+$(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_stamp,top_final,$(TOP_ROOT)/flow/top/final.tcl) $(TOP_ROOT)/build/part/final/rast_part.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc \
 		-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
