@@ -23,16 +23,35 @@ module die_table (
     localparam logic [91:0] IDENTITY_ENTRY = {28'd0, 28'd0, 18'd0, 18'h10000};
 
     logic [735:0] staging_table;
+    logic [735:0] staging_seen;
+    logic         captured;
     logic         table_valid_next;
     logic         swap_now;
 
-    // Shadow bits are stable while a commit is pending, because the APB side
-    // holds table writes until the capture is acknowledged
+    // The staging copy loads from a clk register of the capture strobe, one
+    // cycle after the request. The strobe itself comes from the pclk payload,
+    // which the crossing exception leaves untimed, and synthesis gates no
+    // register behind an untimed enable. The shadow is still the committed
+    // one a cycle later, because the APB side writes the table no sooner than
+    // one pclk period after its request has fallen, whether by the
+    // acknowledge or by presetn. A swap in that cycle takes the shadow itself.
     always_ff @(posedge clk) begin
-        if (capture) begin
+        if (!rst_n) begin
+            captured <= 1'b0;
+        end else begin
+            captured <= capture;
+        end
+    end
+
+    // No reset, so that a core reset in the cycle after the request still
+    // completes the capture that the core has already acknowledged
+    always_ff @(posedge clk) begin
+        if (captured) begin
             staging_table <= shadow_table;
         end
     end
+
+    assign staging_seen = captured ? shadow_table : staging_table;
 
     // Kept through a core reset alone. Cleared only when the APB reset is seen
     // during the core reset, which is how power-up shows itself.
@@ -71,7 +90,7 @@ module die_table (
         if (!rst_n) begin
             active_table <= {8{IDENTITY_ENTRY}};
         end else if (swap_now) begin
-            active_table <= staging_table;
+            active_table <= staging_seen;
         end
     end
 

@@ -1,7 +1,10 @@
 // Drop counters, sticky errors and per-partition counters in the clk domain,
 // with the hold copy that the APB side reads after each refresh handshake.
-// The hold copy has no reset and loads only on a refresh, so its outputs
-// never change while the APB side may be sampling them, core reset included.
+// Every register here loads only on its own event, so synthesis puts each
+// counter and the hold copy behind a clock gate that stays shut while the
+// core is idle. The hold copy has no reset and loads only on a refresh, so
+// its outputs never change while the APB side may be sampling them, core
+// reset included.
 
 module perf (
     input  logic                  clk,
@@ -29,58 +32,86 @@ module perf (
     output logic [20:0]           hold_status
 );
 
-    // sticky errors
-    logic [3:0] error;
+    // CLEAR takes effect one cycle late
+    // The clear strobe comes from the pclk request payload, whose crossing
+    // exception leaves it untimed, and synthesis gates no register behind an
+    // untimed clear. The registers are therefore cleared from a clk copy one
+    // cycle later. In that cycle they still hold their old count, so every
+    // reader sees zero instead, and an event of that cycle counts from zero.
+    // The result is the same, cycle for cycle, as a clear in the strobe cycle.
+    logic cleared;
 
     always_ff @(posedge clk) begin
-        if (!rst_n || clear) begin
+        if (!rst_n) begin
+            cleared <= 1'b0;
+        end else begin
+            cleared <= clear;
+        end
+    end
+
+    // sticky errors
+    logic [3:0] error;
+    logic [3:0] error_seen;
+    logic [3:0] error_new;
+
+    assign error_seen = cleared ? 4'd0 : error;
+    assign error_new = {bad_kind, orphan, count_die, count_oversize};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
             error <= 4'd0;
-        end else if (count_oversize || count_die || orphan || bad_kind) begin
-            error <= error | {bad_kind, orphan, count_die, count_oversize};
+        end else if (cleared || error_new != 4'd0) begin
+            error <= error_seen | error_new;
         end
     end
 
     // binning counters: oversize, die, orphan, culled, triangles
     logic [4:0][31:0] drop;
+    logic [4:0][31:0] drop_seen;
     logic [4:0]       drop_event;
     logic [4:0][31:0] drop_step;
 
     assign drop_event = {count_triangle, count_culled, orphan, count_die, count_oversize};
 
     always_comb begin
-        drop_step = '0;
         for (int index = 0; index < 5; index++) begin
-            drop_step[index] = 32'd1;
+            drop_step[index] = drop_event[index] ? 32'd1 : 32'd0;
+            drop_seen[index] = cleared ? 32'd0 : drop[index];
         end
-        drop_step[2] = {30'd0, orphan_count};
+        drop_step[2] = orphan ? {30'd0, orphan_count} : 32'd0;
     end
 
     always_ff @(posedge clk) begin
         for (int index = 0; index < 5; index++) begin
-            if (!rst_n || clear) begin
+            if (!rst_n) begin
                 drop[index] <= 32'd0;
-            end else if (drop_event[index]) begin
-                drop[index] <= drop[index] + drop_step[index];
+            end else if (cleared || drop_event[index]) begin
+                drop[index] <= cleared ? drop_step[index] : drop[index] + drop_step[index];
             end
         end
     end
 
     // partition counters: blocks, active, stall
     logic [7:0][2:0][31:0] part;
+    logic [7:0][2:0][31:0] part_seen;
+    logic [7:0][2:0]       part_event;
+
+    always_comb begin
+        for (int p = 0; p < 8; p++) begin
+            part_event[p] = {stat_stall[p], stat_active[p], stat_block[p]};
+            for (int counter = 0; counter < 3; counter++) begin
+                part_seen[p][counter] = cleared ? 32'd0 : part[p][counter];
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < 8; p++) begin
-            if (!rst_n || clear) begin
-                part[p] <= '0;
-            end else begin
-                if (stat_block[p]) begin
-                    part[p][0] <= part[p][0] + 32'd1;
-                end
-                if (stat_active[p]) begin
-                    part[p][1] <= part[p][1] + 32'd1;
-                end
-                if (stat_stall[p]) begin
-                    part[p][2] <= part[p][2] + 32'd1;
+            for (int counter = 0; counter < 3; counter++) begin
+                if (!rst_n) begin
+                    part[p][counter] <= 32'd0;
+                end else if (cleared || part_event[p][counter]) begin
+                    part[p][counter] <= cleared ? {31'd0, part_event[p][counter]} : part[p][counter] + 32'd1;
                 end
             end
         end
@@ -89,9 +120,9 @@ module perf (
     // hold copy for the APB side
     always_ff @(posedge clk) begin
         if (refresh) begin
-            hold_error <= error;
-            hold_drop <= drop;
-            hold_part <= part;
+            hold_error <= error_seen;
+            hold_drop <= drop_seen;
+            hold_part <= part_seen;
             hold_status <= status_core;
         end
     end

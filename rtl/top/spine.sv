@@ -110,7 +110,10 @@ module spine (
         end
     end
 
-    // return stages
+    // Return stages
+    // Each word loads only when it differs from the one behind it. That
+    // changes no value, and it gives synthesis an enable to gate on, which
+    // is low while the partitions sit idle.
     localparam int RETURN_BITS = 7;
     localparam logic [RETURN_BITS-1:0] RETURN_RESET = 7'b0000010;
 
@@ -130,7 +133,7 @@ module spine (
                 always_ff @(posedge clk) begin
                     if (!rst_n) begin
                         return_stage[column][p] <= RETURN_RESET;
-                    end else begin
+                    end else if (return_stage[column][p] != from_part[p]) begin
                         return_stage[column][p] <= from_part[p];
                     end
                 end
@@ -138,7 +141,7 @@ module spine (
                 always_ff @(posedge clk) begin
                     if (!rst_n) begin
                         return_stage[column][p] <= RETURN_RESET;
-                    end else begin
+                    end else if (return_stage[column][p] != return_stage[column + 1][p]) begin
                         return_stage[column][p] <= return_stage[column + 1][p];
                     end
                 end
