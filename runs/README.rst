@@ -22,6 +22,7 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   part route C                 routed       +16.4 SO   0          +8.8 FF  0         0     27,428          `part-route-1`_
 2026-12-20   part sign-off 1              signed off   +27.4 SO   0          +9.7 FF  0         0     n/a             `part-signoff-1`_
 2026-12-20   part sign-off 2              signed off   +23.1 SO   0          +9.2 FF  0         0     27,261          `part-signoff-1`_
+2026-12-20   part sign-off 3 (chain ends) signed off   +22.4 SO   0          +9.5 FF  0         0     27,287          `part-signoff-2`_
 2026-12-20   top synth                    synthesis    n/a        n/a        n/a      n/a       n/a   26,582          `top-place-1`_
 2026-12-20   top place 1 (interim views)  placement    -7.3       -13.9      +26.9 SS n/a       n/a   32,775 placed   `top-place-1`_
 2026-12-20   top cts 1 (real views)       clock tree   -121.0     -2,100.5   +10.0 FF n/a       n/a   n/a             `top-route-1`_
@@ -36,6 +37,7 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _part-route-1: part-route-1.rst
 .. _power-1: power-1.rst
 .. _part-signoff-1: part-signoff-1.rst
+.. _part-signoff-2: part-signoff-2.rst
 .. _top-route-1: top-route-1.rst
 .. _fill-rate: fill-rate.rst
 .. _mbist-gates: mbist-gates.rst
