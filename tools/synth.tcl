@@ -24,7 +24,15 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # unit clock gates
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# SYNTH_CLOCK_GATE_BITS, as "least most", bounds the registers behind one
+# gate; left out, the drive of the gate decides, which gave the top one gate
+# for every four to seven flops.
+set gate_bits {}
+if {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] && $::env(SYNTH_CLOCK_GATE_BITS) ne ""} {
+    lassign $::env(SYNTH_CLOCK_GATE_BITS) least most
+    set gate_bits [list -min_bits $least -max_bits $most]
+}
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) {*}$gate_bits
 
 # threshold mix
 if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {

@@ -34,7 +34,13 @@ TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(TOP_VT),$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(PART_VIEWS)/rast_part.lef $(TOP_ROOT)/views/ser_lane.lef
 
-$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) $(PART_VIEWS)/rast_part_ss.lib
+# Clock gates hold 3 to 32 flops. With the gate's drive alone deciding,
+# synthesis gave the top 1,472 gates of four to seven flops, and each got a
+# clock buffer of its own: 680 um2 of gates and buffers in channel 0/1, a
+# fifth of it, which then overflowed the global route.
+TOP_CLOCK_GATE_BITS = 3 32
+
+$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/tools/top.mk $(TOP_ROOT)/views/ser_lane_ss.lib) $(PART_VIEWS)/rast_part_ss.lib
 	mkdir -p $(dir $@)
 	SYNTH_TOP=rast_top \
 	SYNTH_OUT_DIR=$(dir $@) \
@@ -46,6 +52,7 @@ $(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraint
 	SYNTH_PARAMS="" \
 	SYNTH_FILES="$(TOP_RTL)" \
 	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
+	SYNTH_CLOCK_GATE_BITS="$(TOP_CLOCK_GATE_BITS)" \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_SDC=$(TOP_ROOT)/constraints/rast_top_func.sdc \
 	$(GATESYN) --run-record $(dir $@)run.json $(TOP_SYNTH_SCRIPT) > $(dir $@)gatesyn.log 2>&1 \
