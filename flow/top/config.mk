@@ -24,15 +24,15 @@ export ADDITIONAL_LIBS = $(PART_VIEWS)/rast_part_ss.lib $(PROJECT_ROOT)/views/se
 # partition outline in the LEF, so a resized partition moves the whole plan.
 # The spine is asked for at 11.8 um because placing a partition with its pins
 # on the M4 and M6 tracks can move it by up to 0.096 um, and no channel may
-# grow past 12 um. The left die margin and the channel between columns 0 and
-# 1 are as wide, because they hold the top's logic, which came out at about
-# 5,000 um2 of cells after the scan swap. The channel between columns 2 and
-# 3 matches the first one, so that the clock H-tree keeps equal branches, and
-# the middle channel and the other margins, which hold only buffers, stay
-# narrow. PARTITION_GAPS lists the channels from left to right.
+# grow past 12 um. All of the top's own logic, about 5,000 um2 of cells after
+# the scan swap, stands in the left die margin beside the host pins, so the
+# channels between the columns hold only buffers and stay at 8 um. With the
+# register block in an 11.8 um channel between columns 0 and 1, its buses
+# ran along a strip one cell row wide in x, and the global route overflowed
+# there in every run. PARTITION_GAPS lists the channels from left to right.
 export EDGE_MARGIN = 4
-export LEFT_MARGIN = 11.8
-export PARTITION_GAPS = 11.8 8 11.8
+export LEFT_MARGIN = 27.6
+export PARTITION_GAPS = 8 8 8
 export SPINE_HEIGHT = 11.8
 export LANE_CLEARANCE = 1
 PART_SIZE := $(shell awk '/^MACRO rast_part/ {found = 1} found && $$1 == "SIZE" {print $$2, $$4; exit}' $(PART_VIEWS)/rast_part.lef 2>/dev/null)
@@ -77,8 +77,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan.tcl
 export TOP_SYNC_FIRST_STAGE = *stages[[]0[]]*
 
 # Placement
-# The host units are fenced into the left die margin and the first channel,
-# and each spine stage under its column's pins, FENCE_STAGE_MARGIN (um) wider
+# The host units are fenced into the left die margin, and each spine stage
+# under its column's pins, FENCE_STAGE_MARGIN (um) wider
 # on each side. Buffers that the repair adds join the fence of their
 # neighbours before they are legalized, and the fences are removed once the
 # placement is legal.
@@ -145,11 +145,13 @@ export ROUTE_SETUP_MISS = 20
 export ROUTE_HOLD_MISS = 5
 # Global routing derates M2 and M3 by the platform's 25 %, since cell pins
 # are reached on them, M4 by 15 % (but not beside the lanes' cov_ pins), and
-# the through layers M5 to M7 by 10 %.
+# the through layers M5 to M7 by 10 %. In the spine, whose rows are nearly
+# empty, M2 and M4 are derated by 10 %.
 # With 25 % on every layer, make top-grt overflowed by 250 tracks in
 # channel 0/1 and at the lanes' cov_ pins.
 export GRT_LOWER_ADJUSTMENT = 0.25
 export GRT_M4_ADJUSTMENT = 0.15
+export GRT_SPINE_ADJUSTMENT = 0.10
 export GRT_UPPER_ADJUSTMENT = 0.10
 
 # Final stage

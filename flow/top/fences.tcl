@@ -3,8 +3,7 @@
 # Only the spine band and the die's edge bands carry east-west routes, since
 # the partitions leave the top nothing but M7, which is vertical. The units
 # that share wide buses (core-register snapshot, die table, binner queue) are
-# fenced into the left die margin and the first channel, and each column's
-# spine stage into the spine under its partitions' pins. Only the triangle
+# fenced into the left die margin, and each column's spine stage into the spine under its partitions' pins. Only the triangle
 # bus, the per-partition controls and the status pulses then cross the die.
 
 source [file join [file dirname [info script]] units.tcl]
@@ -61,24 +60,18 @@ for {set column 0} {$column < 4} {incr column} {
     dict set stage_boxes $column [list $left $spine_bottom $right $spine_top]
 }
 
-# Host boxes
+# Host box
 # Inside a band as narrow as the spine most of a unit's own wires would run
 # east-west, where the spine has the only tracks, so the host units stand in
-# the vertical strips and leave the spine to the stages and the buses. The
-# vertex path (vertex input, transform, triangle assembly and binner) takes
-# the left die margin, from its pins to stage 0, so that the triangle bus
-# runs east only once. The APB registers, counters, die table, BIST control
-# and synchronizers take the channel between columns 0 and 1, where the
-# 953-bit snapshot and the 736-bit shadow of the die table stay inside the
-# channel.
-set channel_left [lindex $column_right 0]
-set channel_right [lindex $column_left 1]
-set fence_boxes [dict create \
-    west    [list [list 0 0 [lindex $column_left 0] $die_height]] \
-    channel [list [list $channel_left 0 $channel_right $die_height]]]
-set fence_units [dict create \
-    west    {u_vtx_in u_xform u_tri_asm u_binner} \
-    channel {u_apb_regs u_apb_shadow u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync}]
+# the left die margin and leave the spine to the stages and the buses. The
+# vertex path, the APB registers, counters, die table, BIST control and
+# synchronizers share it, so that the 953-bit snapshot, the 736-bit shadow of
+# the die table and the table's path into the transform stay inside it, and
+# only the triangle bus, the per-partition controls and the status pulses
+# run east along the spine.
+set fence_boxes [dict create west [list [list 0 0 [lindex $column_left 0] $die_height]]]
+set fence_units [dict create west {u_vtx_in u_xform u_tri_asm u_binner u_apb_regs u_apb_shadow \
+    u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync}]
 
 # Units of the cells
 set units [top_units::assign]
@@ -100,6 +93,31 @@ dict for {inst unit} $units {
         dict lappend members [dict get $fence_of $unit] $inst
     } else {
         error "fences: unit $unit has no fence"
+    }
+}
+
+# Reset bypass muxes
+# Each partition and lane takes its reset from its column's reset register
+# through the scan bypass mux, whose other inputs are host pins. Left free,
+# the mux for column 3 was drawn to the left margin, and the reset went
+# across the die and back, 49 ps late at SS. Each mux joins its column.
+foreach prefix {u_part_ u_lane_} {
+    for {set p 0} {$p < 8} {incr p} {
+        set net [[[$block findInst $prefix$p] findITerm rst_n] getNet]
+        set mux ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
+        }
+        if {$mux eq "" || [string match SDF* [[$mux getMaster] getName]]} continue
+        set column spine_[expr {$p % 4}]
+        dict for {fence list} $members {
+            set at [lsearch -exact $list $mux]
+            if {$at >= 0} { dict set members $fence [lreplace $list $at $at] }
+        }
+        if {[lsearch -exact [dict get $members $column] $mux] < 0} {
+            dict lappend members $column $mux
+            puts "fences: [$mux getName] drives $prefix$p/rst_n and joins $column"
+        }
     }
 }
 

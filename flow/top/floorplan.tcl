@@ -216,7 +216,9 @@ set lower [[dict get $partitions 4] getBBox]
 set spine_measured [expr {[microns [$upper yMin]] - [microns [$lower yMax]]}]
 puts [format "floorplan: die %.3f x %.3f, spine %.3f, edges and channels %s" $die_width $die_height $spine_measured \
     [lmap width $channels {format %.3f $width}]]
-foreach width [concat $channels [list $spine_measured]] {
+# The channels between the columns and the spine may be 12 um wide at most.
+# The die margins are not channels: the left one holds the top's logic.
+foreach width [concat [lrange $channels 1 end-1] [list $spine_measured]] {
     if {$width > 12.0 + 1e-6} {
         error "floorplan: a channel of $width um is wider than 12 um"
     }

@@ -10,11 +10,11 @@ source $::env(TOP_GRT_ESTIMATE)
 puts "grt_layers: estimate settings from [file tail $::env(TOP_GRT_ESTIMATE)]"
 
 # Pin access layers
-set_global_routing_layer_adjustment M2-M3 $::env(GRT_LOWER_ADJUSTMENT)
+set_global_routing_layer_adjustment M3 $::env(GRT_LOWER_ADJUSTMENT)
 
-# Vertical layers in the channels
-# The register block's traffic runs north and south inside the 11.8 um
-# channels, where M5 and M7 carry no cell pins and lose no tracks to pin
+# Vertical layers
+# The top's logic runs much of its traffic north and south inside the left
+# margin, where M5 and M7 carry no cell pins and lose no tracks to pin
 # access. Their derating is therefore cut from the platform's 25 % to
 # GRT_UPPER_ADJUSTMENT. M6 follows, since it takes the same wires up to M7.
 foreach layer {M5 M6 M7} {
@@ -46,8 +46,22 @@ if {[llength $strips] != 8} {
     error "grt_layers: expected 8 lanes, found [llength $strips]"
 }
 
+# Spine band
+# Every east-west wire of the top passes through the spine, whose rows hold
+# cells on about a tenth of their sites, so M2 and M4 lose few tracks to pin
+# access there. With the platform's derating on M2 and 15 % on M4, the first
+# global route with all host logic in the left margin overflowed by one
+# track on 25 gcell edges across the spine beside stage 0. M2 and M4 are
+# derated by GRT_SPINE_ADJUSTMENT in the spine.
+set spine_bottom [expr {double([[[$block findInst u_part_4] getBBox] yMax]) / $dbu}]
+set spine_top [expr {double([[[$block findInst u_part_0] getBBox] yMin]) / $dbu}]
+set_global_routing_layer_adjustment M2 0
+set_global_routing_region_adjustment [list 0.0 0.0 $die_right $spine_bottom] -layer M2 -adjustment $::env(GRT_LOWER_ADJUSTMENT)
+set_global_routing_region_adjustment [list 0.0 $spine_top $die_right $die_top] -layer M2 -adjustment $::env(GRT_LOWER_ADJUSTMENT)
+set_global_routing_region_adjustment [list 0.0 $spine_bottom $die_right $spine_top] -layer M2 -adjustment $::env(GRT_SPINE_ADJUSTMENT)
+
 set_global_routing_layer_adjustment M4 0
-set edges [list 0.0 $die_top]
+set edges [list 0.0 $die_top $spine_bottom $spine_top]
 foreach strip $strips {
     lappend edges [lindex $strip 1] [lindex $strip 3]
 }
@@ -63,17 +77,21 @@ for {set i 0} {$i < [llength $edges] - 1} {incr i} {
             lappend gaps [list $x0 $x1]
         }
     }
+    set adjustment $::env(GRT_M4_ADJUSTMENT)
+    if {$bottom >= $spine_bottom && $top <= $spine_top} {
+        set adjustment $::env(GRT_SPINE_ADJUSTMENT)
+    }
     set left 0.0
     foreach gap [lsort -real -index 0 $gaps] {
         lassign $gap x0 x1
         if {$x0 > $left} {
-            set_global_routing_region_adjustment [list $left $bottom $x0 $top] -layer M4 -adjustment $::env(GRT_M4_ADJUSTMENT)
+            set_global_routing_region_adjustment [list $left $bottom $x0 $top] -layer M4 -adjustment $adjustment
             incr regions
         }
         set left $x1
     }
     if {$left < $die_right} {
-        set_global_routing_region_adjustment [list $left $bottom $die_right $top] -layer M4 -adjustment $::env(GRT_M4_ADJUSTMENT)
+        set_global_routing_region_adjustment [list $left $bottom $die_right $top] -layer M4 -adjustment $adjustment
         incr regions
     }
 }

@@ -11,21 +11,14 @@ set band_bottom [expr {double([$lower yMax]) / $dbu}]
 set band_top [expr {double([$upper yMin]) / $dbu}]
 
 # Scan chains 2 + 2p and 3 + 2p belong to partition p. Columns 2 and 3 take
-# theirs at the right end of the spine, everything else is at the left end.
-# The APB port, pclk and presetn are on the bottom die edge under the channel
-# between columns 0 and 1, where the APB registers stand, so that the APB bus
-# does not cross the spine at column 0.
+# theirs at the right end of the spine, everything else, the host and APB
+# ports included, is at the left end beside the top's logic.
 set left_pins {}
 set right_pins {}
-set apb_pins {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[regexp {^ser_[pn]\[} $name]} continue
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[regexp {^(apb_|pclk$|presetn$)} $name]} {
-        lappend apb_pins $name
-        continue
-    }
     if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction bit] && $bit >= 2} {
         set partition [expr {($bit - 2) / 2}]
         if {$partition % 4 >= 2} {
@@ -45,11 +38,6 @@ set left_top [expr {$band_top + $reach}]
 set_io_pin_constraint -pin_names $left_pins -region [format "left:%.3f-%.3f" $left_bottom $left_top]
 set_io_pin_constraint -pin_names $right_pins -region [format "right:%.3f-%.3f" $band_bottom $band_top]
 puts "pins: [llength $left_pins] on the left between $left_bottom and $left_top, [llength $right_pins] on the right between $band_bottom and $band_top"
-
-set apb_left [expr {double([$lower xMax]) / $dbu - $reach}]
-set apb_right [expr {double([[[$block findInst u_part_5] getBBox] xMin]) / $dbu + $reach}]
-set_io_pin_constraint -pin_names $apb_pins -region [format "bottom:%.3f-%.3f" $apb_left $apb_right]
-puts "pins: [llength $apb_pins] on the bottom between $apb_left and $apb_right"
 
 # Serial pairs
 # Each pin is fixed on the die edge straight across from its lane pin, so the

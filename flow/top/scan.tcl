@@ -51,6 +51,25 @@ proc clock_root {inst} {
     return ""
 }
 
+# Clock branch
+# The clock gate nearest the flop on its way back to the port, or the port
+# itself for a flop on an ungated branch.
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < 64} {incr level} {
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        if {[string match ICG* [[$source getMaster] getName]]} { return [$source getName] }
+        set net [[$source findITerm A] getNet]
+    }
+    return ""
+}
+
 # Loose ends
 # Removes a net that has lost its last load, with the tie or buffer that
 # drove it, and walks up through such buffers.
@@ -144,6 +163,14 @@ proc swap_flops {} {
 # and back through the lower half, so that it ends beside its scan_out pin
 # at the left die edge. The partitions' chains are wired in the RTL. SDFH has
 # only QN, so every flop on a chain inverts the shifted bit.
+#
+# Inside each 10 um stretch of a column, the flops of one
+# clock gate follow each other. Between a gated and an ungated branch the
+# built tree left about 40 ps of skew at FF, so with the chains in plain
+# place order most of the top's 2,615 hold buffers went on SI pins in channel
+# 0/1. Keeping each gate's flops together over the whole die instead made
+# 455 scan nets longer than 50 um and overflowed the channel, so the grouping
+# stays local.
 proc stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -152,6 +179,8 @@ proc stitch_chains {} {
     set domains {clk 0 pclk 1}
 
     set members [dict create clk {} pclk {}]
+    set span [expr {10.0 * $dbu}]
+    set branch_ids [dict create]
     foreach inst [instances_of SDFH*] {
         set root [clock_root $inst]
         if {![dict exists $domains $root]} {
@@ -162,17 +191,27 @@ proc stitch_chains {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set index [expr {int($x / $column)}]
         set key [expr {$index % 2 ? -$y : $y}]
+        set stretch [expr {$index % 2 ? -int($y / $span) : int($y / $span)}]
         set lower [expr {$y < $middle}]
         set order [expr {$lower ? -$index : $index}]
-        dict lappend members $root [list $lower $order $key $inst]
+        set branch [clock_branch $inst]
+        if {![dict exists $branch_ids $branch]} {
+            dict set branch_ids $branch [dict size $branch_ids]
+        }
+        dict lappend members $root [list $lower $order $stretch $inst [dict get $branch_ids $branch] $key]
     }
 
     dict for {root k} $domains {
         set flops [dict get $members $root]
-        foreach field {2 1 0} {
+        foreach field {5 4 2 1 0} {
             set flops [lsort -integer -index $field $flops]
         }
         set chain [lmap entry $flops { lindex $entry 3 }]
+        set changes 0
+        for {set i 1} {$i < [llength $flops]} {incr i} {
+            if {[lindex $flops $i 4] != [lindex $flops $i-1 4]} { incr changes }
+        }
+        puts "Scan: chain $k ($root) changes clock branch $changes times"
         if {[llength $chain] < 2} { utl::error FLW 9205 "scan chain $k ($root) has [llength $chain] flops" }
 
         # A chain must not end on the first stage of a synchronizer, so the
