@@ -1116,6 +1116,247 @@ module rast_tb;
         for (int p = 0; p < LANES; p++)
             if (read_active[p] != 0)
                 fail($sformatf("ACTIVE of partition %0d after CLEAR: %0d", p, read_active[p]));
+        run_clear_stress();
+    endtask
+
+    // CLEAR against live counters. Phase 0 of the errors case is sent over
+    // and over while CLEARs are written at random spacing, and every read of
+    // a core register after a CLEAR is held to what can have counted since.
+    // At idle points a CLEAR must give zero everywhere, and a pass after it
+    // must give exactly its own counts.
+    localparam int CLEAR_ROUNDS = 120;
+    localparam int SLOW_CLEAR_ROUNDS = 200;
+    localparam int CLEAR_DRAIN_ROUNDS = 50;
+    localparam int CORE_REGISTERS = 6 + 3 * LANES;
+
+    // A refresh and a CLEAR both start at a pclk edge and cross by the same
+    // two flops, so at the nominal ratio they reach the core in one cycle or
+    // at least 11 cycles apart. A second set of rounds runs the core clock at
+    // 8.7 ns (115 MHz, under twice the pclk frequency), so that a refresh can
+    // also land in the cycle right after the strobe.
+    localparam real SLOW_PERIOD_NS = 8.7;
+
+    longint unsigned clk_cycles = 0;
+
+    always @(posedge clk)
+        clk_cycles++;
+
+    // Bounds since the last idle CLEAR, one for each core register in the
+    // order of core_register(). The events are at most clear_ceiling, and at
+    // least clear_base of them came before the last CLEAR whose effect has
+    // been waited for (clear_base_before for the CLEAR before that). ACTIVE
+    // and STALL are bounded by the cycles since the CLEAR was written.
+    longint unsigned clear_ceiling [CORE_REGISTERS];
+    longint unsigned clear_base [CORE_REGISTERS];
+    longint unsigned clear_base_before [CORE_REGISTERS];
+    longint unsigned clear_largest [CORE_REGISTERS];
+    longint unsigned clear_written_at = 0;
+    longint unsigned clear_written_before = 0;
+    int unsigned clear_count = 0;
+    int unsigned clear_reads = 0;
+
+    // ERROR, the five drop counters, then BLOCKS, ACTIVE and STALL of every partition
+    function automatic logic [11:0] core_register(int index);
+        if (index < 6)
+            return REG_ERROR + 12'(4 * index);
+        return REG_BLOCKS + 12'(16 * ((index - 6) / 3) + 4 * ((index - 6) % 3));
+    endfunction
+
+    function automatic string core_register_name(int index);
+        static string names [6] = '{"ERROR", "DROP_OVERSIZE", "DROP_DIE", "DROP_ORPHAN", "CULLED", "TRIANGLES"};
+        static string part_names [3] = '{"BLOCKS", "ACTIVE", "STALL"};
+        if (index < 6)
+            return names[index];
+        return $sformatf("%s of partition %0d", part_names[(index - 6) % 3], (index - 6) / 3);
+    endfunction
+
+    function automatic bit counts_cycles(int index);
+        return index >= 6 && (index - 6) % 3 != 0;
+    endfunction
+
+    function automatic void reset_clear_bounds();
+        foreach (clear_ceiling[i]) begin
+            clear_ceiling[i] = 0;
+            clear_base[i] = 0;
+            clear_base_before[i] = 0;
+            clear_largest[i] = 0;
+        end
+        clear_written_at = clk_cycles;
+        clear_written_before = clk_cycles;
+    endfunction
+
+    function automatic void add_clear_ceiling(int phase);
+        for (int i = 0; i < 5; i++)
+            clear_ceiling[1 + i] += meta[phase][META_COUNTS + i];
+        for (int p = 0; p < LANES; p++)
+            clear_ceiling[6 + 3 * p] += meta[phase][META_BLOCKS + p];
+    endfunction
+
+    // settled: the snapshot is known to be newer than the last CLEAR
+    task automatic check_since_clear(int index, bit settled, string what);
+        logic [31:0] value;
+        longint unsigned limit [CORE_REGISTERS];
+
+        apb_read(core_register(index), value);
+        clear_reads++;
+        for (int i = 1; i < CORE_REGISTERS; i++) begin
+            if (counts_cycles(i))
+                limit[i] = clk_cycles - (settled ? clear_written_at : clear_written_before);
+            else if (settled)
+                limit[i] = clear_ceiling[i] - clear_base[i];
+            else
+                limit[i] = clear_ceiling[i] - clear_base_before[i];
+        end
+
+        // An ERROR bit needs an event of its kind since the CLEAR, and
+        // BAD_KIND has no counter of its own
+        if (index == 0) begin
+            if (value[31:4] != 0 || (value[3:0] & ~meta[0][META_ERROR][3:0]) != 0
+                || (value[0] && limit[1] == 0) || (value[1] && limit[2] == 0) || (value[2] && limit[3] == 0))
+                fail($sformatf("%s: ERROR read %h, with at most %0d, %0d and %0d drops since the %s CLEAR", what, value,
+                               limit[1], limit[2], limit[3], settled ? "last" : "previous"));
+            return;
+        end
+
+        if (value > limit[index])
+            fail($sformatf("%s: %s read %0d, but at most %0d can have counted since the %s CLEAR", what,
+                           core_register_name(index), value, limit[index], settled ? "last" : "previous"));
+        if (settled && !counts_cycles(index) && value > clear_largest[index])
+            clear_largest[index] = value;
+    endtask
+
+    // Sends phase 0 again once the link has taken the previous pass
+    task automatic keep_traffic();
+        if (vtx_run && vtx_accepted < vtx_end)
+            return;
+        queue_phase_tiles(0);
+        add_clear_ceiling(0);
+        start_stream(0, meta[0][META_BEATS]);
+    endtask
+
+    task automatic clear_round(string what);
+        int first;
+
+        wait_pclk($urandom_range(0, 12));
+        check_since_clear($urandom_range(0, CORE_REGISTERS - 1), 1, what);
+
+        // The counts read since the last CLEAR came before this one
+        foreach (clear_base[i]) begin
+            clear_base_before[i] = clear_base[i];
+            clear_base[i] += clear_largest[i];
+            clear_largest[i] = 0;
+        end
+        clear_written_before = clear_written_at;
+        clear_written_at = clk_cycles;
+        apb_write(REG_CTRL, CTRL_CLEAR);
+        clear_count++;
+        if ($urandom_range(0, 7) == 0) begin
+            apb_write(REG_CTRL, CTRL_CLEAR);
+            clear_count++;
+        end
+
+        // Until CLEAR_PENDING falls the snapshot may be older than the CLEAR.
+        // The first snapshot after the CLEAR lasts one refresh, at the slow
+        // clock as little as 60 ns, so the drop counters are read in turn for
+        // 200 ns and each of them is read at least once while it is up.
+        first = $urandom_range(0, 4);
+        for (int i = 0; i < 10; i++)
+            check_since_clear(1 + (first + i) % 5, 0, what);
+        repeat ($urandom_range(0, 2))
+            check_since_clear($urandom_range(0, CORE_REGISTERS - 1), 0, what);
+        poll_status(STATUS_CLEAR_PENDING, 0, what);
+
+        // Room for a whole refresh at either core clock
+        wait_pclk(16);
+        wait_clk(16);
+        repeat ($urandom_range(1, 3))
+            check_since_clear($urandom_range(0, CORE_REGISTERS - 1), 1, what);
+    endtask
+
+    // The lane queues start again at an idle point, so that the run can send
+    // more tiles than a lane keeps
+    function automatic void restart_tile_queues(string what);
+        foreach (queue_length[lane]) begin
+            if (checked[lane] != queue_length[lane] || tile_count[lane] != queue_length[lane])
+                fail($sformatf("%s: lane %0d has %0d tiles, %0d compared, %0d expected", what, lane, tile_count[lane],
+                               checked[lane], queue_length[lane]));
+            queue_length[lane] = 0;
+            checked[lane] = 0;
+            tile_count[lane] = 0;
+        end
+    endfunction
+
+    // CLEAR on the idle core gives zero in every register
+    task automatic clear_idle(string what);
+        apb_write(REG_CTRL, CTRL_CLEAR);
+        clear_count++;
+        poll_status(STATUS_CLEAR_PENDING, 0, what);
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+        wait_pclk(20);
+        wait_clk(16);
+        check_counters(what);
+        for (int p = 0; p < LANES; p++)
+            if (read_active[p] != 0)
+                fail($sformatf("%s: ACTIVE of partition %0d is %0d", what, p, read_active[p]));
+        reset_clear_bounds();
+    endtask
+
+    task automatic drain_traffic(string what);
+        wait_stream(what);
+        wait_tiles(what);
+        wait_core_idle(what);
+        restart_tile_queues(what);
+    endtask
+
+    task automatic clear_rounds(int rounds, string what);
+        string where;
+        reset_clear_bounds();
+        for (int round = 1; round <= rounds; round++) begin
+            where = $sformatf("%s, round %0d", what, round);
+            keep_traffic();
+            clear_round(where);
+            if (round % CLEAR_DRAIN_ROUNDS == 0 || round == rounds) begin
+                drain_traffic(where);
+                clear_idle({where, ", idle CLEAR"});
+            end
+        end
+
+        // A pass after an idle CLEAR counts exactly its own events
+        add_phase_counts(0);
+        queue_phase_tiles(0);
+        start_stream(0, meta[0][META_BEATS]);
+        wait_stream(what);
+        wait_tiles(what);
+        wait_core_idle(what);
+        check_counters({what, ", pass after CLEAR"});
+        restart_tile_queues(what);
+        clear_idle({what, ", last idle CLEAR"});
+        $display("%s: %0d CLEARs so far, %0d reads checked against them, %0d errors so far", what, clear_count,
+                 clear_reads, failures + error_count);
+    endtask
+
+    task automatic run_clear_stress();
+        real nominal_ns;
+        nominal_ns = period_ns;
+        restart_tile_queues("before the CLEAR rounds");
+        vtx_gap_percent = 90;
+        for (int lane = 0; lane < LANES; lane++) begin
+            ready_mode[lane] = READY_RANDOM;
+            ready_percent[lane] = 50 + 5 * lane;
+        end
+        clear_rounds(CLEAR_ROUNDS, "CLEAR rounds");
+
+        @(negedge clk);
+        period_ns = SLOW_PERIOD_NS;
+        vtx_gap_percent = 40;
+        clear_rounds(SLOW_CLEAR_ROUNDS, "CLEAR rounds with a slow core clock");
+        @(negedge clk);
+        period_ns = nominal_ns;
+        vtx_gap_percent = 0;
+        for (int lane = 0; lane < LANES; lane++)
+            ready_mode[lane] = READY_ALWAYS;
     endtask
 
     // vtx_ready at the port while MBIST may run
