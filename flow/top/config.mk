@@ -67,7 +67,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # above and below the spine.
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PIN_REACH = 40
+# With 40 um the 173 left pins left one M4 gcell at the die edge a track
+# short in the global route.
+export PIN_REACH = 60
 
 # Scan
 # The flops are swapped for scan flops after the floorplan and stitched by

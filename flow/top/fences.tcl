@@ -69,7 +69,19 @@ for {set column 0} {$column < 4} {incr column} {
 # the die table and the table's path into the transform stay inside it, and
 # only the triangle bus, the per-partition controls and the status pulses
 # run east along the spine.
-set fence_boxes [dict create west [list [list 0 0 [lindex $column_left 0] $die_height]]]
+#
+# Units that talk to stage 0 crowd against the margin's right edge. Near the
+# spine their cells stood in one column at x = 25.6 um, and the M3 tracks
+# there, which the wires from the margin up into the spine need as well,
+# overflowed. The fence therefore leaves the last 2.4 um of the margin free
+# for 40 um above and below the spine.
+set margin_right [lindex $column_left 0]
+set clear_bottom [expr {$spine_bottom - 40}]
+set clear_top [expr {$spine_top + 40}]
+set fence_boxes [dict create west [list \
+    [list 0 0 $margin_right $clear_bottom] \
+    [list 0 $clear_bottom [expr {$margin_right - 2.4}] $clear_top] \
+    [list 0 $clear_top $margin_right $die_height]]]
 set fence_units [dict create west {u_vtx_in u_xform u_tri_asm u_binner u_apb_regs u_apb_shadow \
     u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync}]
 

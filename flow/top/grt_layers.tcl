@@ -46,6 +46,11 @@ if {[llength $strips] != 8} {
     error "grt_layers: expected 8 lanes, found [llength $strips]"
 }
 
+# The host pins on the left die edge take M4 tracks themselves, so M4 is not
+# derated in a 3 um strip along that edge either. Derated, two gcells there
+# were a track short after the repairs.
+lappend strips [list 0.0 0.0 3.0 $die_top]
+
 # Spine band
 # Every east-west wire of the top passes through the spine, whose rows hold
 # cells on about a tenth of their sites, so M2 and M4 lose few tracks to pin
@@ -95,4 +100,4 @@ for {set i 0} {$i < [llength $edges] - 1} {incr i} {
         incr regions
     }
 }
-puts "grt_layers: M4 derated in $regions regions, left whole beside [llength $strips] lanes"
+puts "grt_layers: M4 derated in $regions regions, left whole in [llength $strips] strips beside the lanes and the left edge"
