@@ -143,6 +143,7 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_gate.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_check.tcl
 export ROUTE_SETUP_MISS = 20
 export ROUTE_HOLD_MISS = 5
 # Global routing derates M2 and M3 by the platform's 25 %, since cell pins
