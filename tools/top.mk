@@ -158,7 +158,7 @@ $(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(call content_stam
 	$(call top_save,5_1_grt,grt,5_1_grt)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/5_1_* $(TOP_BUILD)/grt/
 
-$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(call content_stamp,top_route,$(TOP_ROOT)/flow/top/route.tcl)
+$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(call content_stamp,top_route,$(TOP_ROOT)/flow/top/route.tcl $(TOP_ROOT)/flow/top/route_check.tcl)
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
 	$(call top_save,5_route,route,5_route)
