@@ -9,4 +9,6 @@ ifndef STAMP_ROOT
 STAMP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 STAMP_DIR ?= $(STAMP_ROOT)/build/stamps
 content_stamp = $(shell python3 $(STAMP_ROOT)/scripts/stamp.py $(STAMP_DIR)/$(1) $(2))
+# $(call value_stamp,NAME,TEXT): the same for settings held in make variables
+value_stamp = $(shell mkdir -p $(STAMP_DIR))$(file >$(STAMP_DIR)/$(1).text,$(strip $(2)))$(call content_stamp,$(1),$(STAMP_DIR)/$(1).text)
 endif
