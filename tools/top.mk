@@ -40,14 +40,18 @@ TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 # fifth of it, which then overflowed the global route.
 TOP_CLOCK_GATE_BITS = 3 32
 
-$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/tools/top.mk $(TOP_ROOT)/views/ser_lane_ss.lib) $(PART_VIEWS)/rast_part_ss.lib
+TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+TOP_SYNTH_SETTINGS = $(TOP_VT) / $(TOP_CLOCK_GATE_BITS) / $(TOP_SYNTH_DONT_USE) / ICGx1_ASAP7_75t_R
+
+$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) \
+		$(call value_stamp,top_synth_settings,$(TOP_SYNTH_SETTINGS)) $(PART_VIEWS)/rast_part_ss.lib
 	mkdir -p $(dir $@)
 	SYNTH_TOP=rast_top \
 	SYNTH_OUT_DIR=$(dir $@) \
 	SYNTH_THREADS=$(TOP_THREADS) \
 	SYNTH_LIBS="$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)" \
 	SYNTH_LEFS="$(TOP_LEFS)" \
-	SYNTH_DONT_USE="*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*" \
+	SYNTH_DONT_USE="$(TOP_SYNTH_DONT_USE)" \
 	SYNTH_WIRE_RC=$(ASAP7)/setRC.tcl \
 	SYNTH_PARAMS="" \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -79,7 +83,7 @@ TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PRE_REPAIR_TIMING_POST_PLACE_TCL=$(TOP_REPAIR_SETTINGS)
 TOP_KEEP_SYNTH = $$(test -f $(TOP_RESULTS)/1_2_yosys.v && echo -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-image top-image-routed top-clean
 
 top-synth: $(TOP_NETLIST)
 
@@ -91,13 +95,16 @@ top-floorplan: $(TOP_BUILD)/flow_inputs
 # placement, which the flow does not follow, clears all of its results.
 TOP_PLACE_SCRIPTS = $(addprefix $(TOP_ROOT)/flow/top/,floorplan.tcl pins.tcl pdn.tcl lane_cover.tcl scan.tcl \
 	units.tcl fences.tcl fence_join.tcl fence_drop.tcl)
-$(TOP_BUILD)/flow_inputs: $(TOP_NETLIST) $(call content_stamp,top_place,$(TOP_PLACE_SCRIPTS) $(TOP_CONFIG) $(TOP_ROOT)/tools/top.mk)
+$(TOP_BUILD)/flow_inputs: $(TOP_NETLIST) $(call content_stamp,top_place,$(TOP_PLACE_SCRIPTS) $(TOP_CONFIG)) \
+		$(call value_stamp,top_flow_settings,$(TOP_DONT_USE))
 	rm -rf $(TOP_RESULTS)
 	touch $@
 
 # The stock placement repairs only slews and loads, so its timing repair
 # step runs as well, and its result is the placed top.
-top-place: $(TOP_BUILD)/flow_inputs $(TOP_REPAIR_SETTINGS)
+top-place: $(TOP_BUILD)/place/rast_top.odb
+
+$(TOP_BUILD)/place/rast_top.odb: $(TOP_BUILD)/flow_inputs $(TOP_REPAIR_SETTINGS)
 	$(TOP_FLOW_MAKE) $(TOP_KEEP_SYNTH) place place_repair_timing
 	$(call top_save,2_floorplan,floorplan,2_floorplan)
 	$(call top_save,3_place,place_legal,3_place)
@@ -110,10 +117,10 @@ top-place: $(TOP_BUILD)/flow_inputs $(TOP_REPAIR_SETTINGS)
 # crosstalk noise (RSZ-9972), which no sign-off limit asks for: at the first
 # global route that was 8,635 nets and 7,596 buffers, which packed channel
 # 0/1 and left the last overflow there. Its noise cures are turned off.
-$(TOP_REPAIR_SETTINGS): $(call content_stamp,top_make,$(TOP_ROOT)/tools/top.mk)
+TOP_REPAIR_LINES = 'set_opt_config -close_reachable 1 -area_per_period 20' 'set_signoff_parts -noise_cures 0'
+$(TOP_REPAIR_SETTINGS): $(call value_stamp,top_repair,$(TOP_REPAIR_LINES))
 	mkdir -p $(@D)
-	printf '%s\n' '# Written by tools/top.mk' 'set_opt_config -close_reachable 1 -area_per_period 20' \
-		'set_signoff_parts -noise_cures 0' > $@
+	printf '%s\n' '# Written by tools/top.mk' $(TOP_REPAIR_LINES) > $@
 
 # Wire estimates from global routing onward
 # The detailed routes are timed by extraction with the platform's rules, so
@@ -125,10 +132,10 @@ $(TOP_REPAIR_SETTINGS): $(call content_stamp,top_make,$(TOP_ROOT)/tools/top.mk)
 # again.
 TOP_GRT_ESTIMATE = $(TOP_BUILD)/grt_estimate.tcl
 
-$(TOP_GRT_ESTIMATE): $(call content_stamp,top_make,$(TOP_ROOT)/tools/top.mk)
+TOP_GRT_LINES = 'set_extraction_rules_file -flow $(ASAP7)/rcx_patterns.rules' 'set_signoff_parts -noise_cures 0'
+$(TOP_GRT_ESTIMATE): $(call value_stamp,top_grt_estimate,$(TOP_GRT_LINES))
 	mkdir -p $(@D)
-	printf '%s\n' '# Written by tools/top.mk' 'set_extraction_rules_file -flow $(ASAP7)/rcx_patterns.rules' \
-		'set_signoff_parts -noise_cures 0' > $@
+	printf '%s\n' '# Written by tools/top.mk' $(TOP_GRT_LINES) > $@
 
 # Clock tree, routing and final stage
 # The flow's tree step reads 3_place.odb, which it copies from before the
@@ -158,9 +165,20 @@ $(TOP_BUILD)/grt/rast_top.odb: $(TOP_BUILD)/cts/rast_top.odb $(call content_stam
 	$(call top_save,5_1_grt,grt,5_1_grt)
 	cp $(TOP_ORFS)/reports/asap7/rast_top/base/5_1_* $(TOP_BUILD)/grt/
 
-$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb $(call content_stamp,top_route,$(TOP_ROOT)/flow/top/route.tcl $(TOP_ROOT)/flow/top/route_check.tcl)
-	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+# The ECO on the routed database follows the flow's route step, in a laypnr
+# session of its own, and the finish step reads its result.
+TOP_LOGS = $(TOP_ORFS)/logs/asap7/rast_top/base
+$(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb \
+		$(call content_stamp,top_route,$(TOP_ROOT)/flow/top/route.tcl $(TOP_ROOT)/flow/top/route_check.tcl $(TOP_ROOT)/flow/top/eco.tcl)
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route* $(TOP_RESULTS)/6_*
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc route
+	mv $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_flow.odb
+	ECO_LIBS="$(TOP_CELL_LIBS) $(TOP_MACRO_LIBS)" ECO_IN=$(TOP_RESULTS)/5_route_flow.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb \
+		ECO_SDC=$(TOP_RESULTS)/5_route.sdc ECO_PLATFORM=$(ASAP7) ECO_DONT_USE="$(TOP_DONT_USE)" \
+		ECO_FILL_CELLS="FILLER*_ASAP7_75t_* DECAP*_ASAP7_75t_*" ECO_DRC=$(TOP_ORFS)/reports/asap7/rast_top/base/5_eco_drc.rpt \
+		$(LAYPNR) -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/top/eco.tcl > $(TOP_LOGS)/5_eco.log 2>&1 \
+		|| { tail -30 $(TOP_LOGS)/5_eco.log; exit 1; }
+	grep '^eco:' $(TOP_LOGS)/5_eco.log
 	$(call top_save,5_route,route,5_route)
 
 $(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_stamp,top_final,$(TOP_ROOT)/flow/top/final.tcl) $(TOP_ROOT)/build/part/final/rast_part.gds
@@ -169,6 +187,36 @@ $(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_
 		-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
 	$(call top_save,6_final,final,6_final)
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# Hand-off views of the routed top: one laypnr session for each corner's
+# timing view, and one for the abstract
+TOP_VIEWS = $(TOP_BUILD)/views
+top_corner_libs = $(foreach vt,$(TOP_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_*.lib*))) \
+	$(PART_VIEWS)/rast_part_$(2).lib $(TOP_ROOT)/views/ser_lane_$(2).lib
+TOP_CORNER_ss = SS
+TOP_CORNER_tt = TT
+TOP_CORNER_ff = FF
+
+$(TOP_VIEWS)/rast_top_views.sdc: $(call content_stamp,top_sdc,$(TOP_ROOT)/constraints/rast_top_func.sdc)
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(TOP_ROOT)/constraints/rast_top_func.sdc > $@
+
+$(TOP_VIEWS)/rast_top_%.lib: $(TOP_BUILD)/final/rast_top.gds $(TOP_VIEWS)/rast_top_views.sdc $(call content_stamp,top_views,$(TOP_ROOT)/flow/top/views.tcl)
+	TOP_VIEW_CORNER=$* TOP_VIEW_LIBS="$(call top_corner_libs,$(TOP_CORNER_$*),$*)" \
+		TOP_VIEW_DB=$(TOP_RESULTS)/6_final.odb TOP_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		TOP_VIEW_SDC=$(TOP_VIEWS)/rast_top_views.sdc TOP_VIEW_LIB=$@ \
+		$(LAYPNR) -exit $(TOP_ROOT)/flow/top/views.tcl > $(TOP_VIEWS)/rast_top_$*.log 2>&1 \
+		|| { tail -20 $(TOP_VIEWS)/rast_top_$*.log; exit 1; }
+	grep -h "^worst slack" $(TOP_VIEWS)/rast_top_$*.log || true
+
+$(TOP_VIEWS)/rast_top.lef: $(TOP_BUILD)/final/rast_top.gds $(call content_stamp,top_abstract,$(TOP_ROOT)/flow/top/abstract.tcl)
+	mkdir -p $(@D)
+	TOP_VIEW_DB=$(TOP_RESULTS)/6_final.odb TOP_VIEW_LEF=$@ \
+		$(LAYPNR) -exit $(TOP_ROOT)/flow/top/abstract.tcl > $(TOP_VIEWS)/rast_top_lef.log 2>&1 \
+		|| { tail -20 $(TOP_VIEWS)/rast_top_lef.log; exit 1; }
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/rast_top.lef $(TOP_VIEWS)/rast_top_ss.lib $(TOP_VIEWS)/rast_top_tt.lib $(TOP_VIEWS)/rast_top_ff.lib
 
 # Saved stages
 # The router's database format is its own, so every stage is also written as
@@ -191,6 +239,17 @@ top-image: $(TOP_BUILD)/place/rast_top.def
 		'exit' > $(TOP_BUILD)/place/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_BUILD)/place/image.tcl > $(TOP_BUILD)/place/image.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/place/image.log; exit 1; }
+
+# Picture of the routed top
+top-image-routed: $(TOP_BUILD)/final/rast_top.gds
+	mkdir -p $(TOP_ROOT)/runs
+	printf '%s\n' \
+		'foreach lef {$(TOP_LEFS)} { read_lef $$lef }' \
+		'read_def $(TOP_BUILD)/final/rast_top.def' \
+		'save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(TOP_ROOT)/runs/rast_top_routed.png' \
+		'exit' > $(TOP_BUILD)/final/image.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_BUILD)/final/image.tcl > $(TOP_BUILD)/final/image.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/final/image.log; exit 1; }
 
 top-clean:
 	rm -rf $(TOP_ORFS) $(TOP_BUILD)/floorplan $(TOP_BUILD)/place_legal $(TOP_BUILD)/place \
