@@ -87,9 +87,7 @@ part-handoff: part-views
 	for kind in $(HANDOFF_KINDS); do cp $(PART_FINAL).$$kind build/part/views/rast_part.$$kind; done
 	cp constraints/rast_part_func.sdc constraints/rast_part_shift.sdc build/part/views/
 
-# The top's own abstract and timing views are written from its final
-# database once it routes; until then this target stops at top-final.
-top-handoff: top-final
+top-handoff: top-views
 	mkdir -p build/top/views
 	for kind in $(HANDOFF_KINDS); do cp $(TOP_FINAL).$$kind build/top/views/rast_top.$$kind; done
 	cp constraints/rast_top_func.sdc constraints/rast_top_shift.sdc build/top/views/

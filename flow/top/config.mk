@@ -159,7 +159,8 @@ export GRT_UPPER_ADJUSTMENT = 0.10
 
 # Final stage
 # The partition's GDS is merged in once the partition flow has written it.
-# The lane is a black box with no layout of its own.
+# The lane is a black box with no layout of its own, and the kit's SRAMs
+# inside the partition have none either.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 export ADDITIONAL_GDS = $(wildcard $(PROJECT_ROOT)/build/part/final/rast_part.gds)
-export GDS_ALLOW_EMPTY = ser_lane$(if $(ADDITIONAL_GDS),,|rast_part)
+export GDS_ALLOW_EMPTY = ser_lane|fake.*$(if $(ADDITIONAL_GDS),,|rast_part)

@@ -1,0 +1,84 @@
+# rast_top ECO on the routed database: port buffers, slews and reset release
+#
+# The flow's own repairs leave three kinds of sign-off misses that are cheaper
+# to mend on the routed layout than to chase through another global route:
+# ports that meet logic with no buffer, a few pins over the 320 ps slew limit
+# on the reset nets, and the reset synchronizers' removal in shift mode. The
+# changed nets are routed again in an incremental session.
+
+foreach lib $::env(ECO_LIBS) { read_liberty $lib }
+read_db $::env(ECO_IN)
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(ECO_PLATFORM)/setRC.tcl
+set_extraction_rules_file $::env(ECO_PLATFORM)/rcx_patterns.rules
+set_dont_use $::env(ECO_DONT_USE)
+
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Port buffers
+# Sign-off wants a buffer between every port and its logic. The repairs had
+# taken out those of some APB inputs, whose nets now reach logic directly.
+set buffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in {clk pclk}} continue
+    set logic {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        if {![is_buffer $inst]} { lappend logic $iterm }
+    }
+    if {[llength $logic] == 0} continue
+    set buffer port_buffer_$buffered
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name $buffer -net_name ${buffer}_y
+    puts "eco: $name gets $buffer"
+    incr buffered
+}
+
+# Reset release into the synchronizers
+# The shift mode times rst_n and presetn at the port budget, and their
+# release reached the two stages of each reset synchronizer ahead of those
+# flops' delayed clocks: removal missed by 93 ps at SS and 52 ps at FF. Each
+# port's wire into those reset pins gets three delay cells. The assertion is
+# asynchronous and only comes later by them, and the release has a whole
+# shift period.
+foreach {port sync} {rst_n u_core_reset presetn u_apb_reset} {
+    set pins [get_pins $sync.stages*/RESETN]
+    if {[llength $pins] != 2} {
+        error "eco: expected the two reset pins of $sync, found [llength $pins]"
+    }
+    for {set stage 0} {$stage < 3} {incr stage} {
+        set name reset_delay_${port}_$stage
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pins -buffer_name $name -net_name ${name}_y
+    }
+}
+
+# Slew
+set_max_transition 320 [current_design]
+repair_design
+
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC)
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+set file [open $::env(ECO_DRC)]
+set markers [regexp -all -line {^violation type: } [read $file]]
+close $file
+puts "eco: $buffered port buffers, 12 reset delay cells, $markers rule markers after routing"
+if {$markers > 0} {
+    error "eco: $markers rule markers are left, see $::env(ECO_DRC)"
+}
+write_db $::env(ECO_OUT)
