@@ -7,6 +7,10 @@ FLAT_BUILD = $(FLAT_ROOT)/build/flat
 FLAT_TOP_ODB ?= $(FLAT_ROOT)/build/top/cts/rast_top.odb
 FLAT_SDC ?= $(FLAT_ROOT)/constraints/rast_top_func.sdc
 FLAT_PART_OUT ?= $(FLAT_ROOT)/build/signoff/rast_part
+FLAT_PART_NETLIST ?= $(FLAT_PART_OUT)/layout/final.v
+FLAT_PART_SPEF_SS ?= $(FLAT_PART_OUT)/parasitics/SS.spef
+FLAT_PART_SPEF_FF ?= $(FLAT_PART_OUT)/parasitics/FF.spef
+FLAT_TOP_SPEF ?=
 FLAT_PART_VIEWS ?= $(FLAT_ROOT)/build/part/views
 FLAT_SCRIPT = $(FLAT_ROOT)/scripts/flat_timing.tcl
 FLAT_COMPARE = $(FLAT_ROOT)/scripts/flat_timing.py
@@ -39,19 +43,19 @@ $(FLAT_BUILD)/lib/%.lib: $(FLAT_PLATFORM)/lib/NLDM/%.lib
 define flat_session
 $(2)/view_$(1).log: $(3) $(4) $(FLAT_SCRIPT) $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,$(1)))
 	mkdir -p $(2)
-	FLAT_MODE=view FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_ODB=$(3) FLAT_SDC="$(4)" \
+	FLAT_MODE=view FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_ODB=$(3) FLAT_SDC="$(4)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	FLAT_RC=$(FLAT_PLATFORM)/setRC.tcl FLAT_LIBS="$(call flat_view_libs,$(1))" \
 	$(FLAT_LAYPNR) -threads 1 -exit -no_splash $(FLAT_SCRIPT) > $$@.tmp 2>&1 && mv $$@.tmp $$@ || { tail -5 $$@.tmp; exit 1; }
 
-$(2)/flat_$(1).log: $(2)/view_$(1).log $(FLAT_PART_OUT)/layout/final.v $(5) $(filter $(FLAT_BUILD)/%,$(call flat_flat_libs,$(1)))
+$(2)/flat_$(1).log: $(2)/view_$(1).log $(FLAT_PART_NETLIST) $(5) $(filter $(FLAT_BUILD)/%,$(call flat_flat_libs,$(1)))
 	FLAT_MODE=flat FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC="$(4)" \
-	FLAT_PART_NETLIST=$(FLAT_PART_OUT)/layout/final.v FLAT_PART_SPEF=$(5) \
+	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(5) \
 	FLAT_LIBS="$(call flat_flat_libs,$(1))" \
 	$(FLAT_LAYPNR) -threads 1 -exit -no_splash $(FLAT_SCRIPT) > $$@.tmp 2>&1 && mv $$@.tmp $$@ || { tail -5 $$@.tmp; exit 1; }
 endef
 
-$(eval $(call flat_session,SS,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_OUT)/parasitics/SS.spef))
-$(eval $(call flat_session,FF,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_OUT)/parasitics/FF.spef))
+$(eval $(call flat_session,SS,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_SPEF_SS)))
+$(eval $(call flat_session,FF,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_SPEF_FF)))
 
 flat-timing: $(FLAT_BUILD)/flat_SS.log $(FLAT_BUILD)/flat_FF.log
 	python3 $(FLAT_COMPARE) $(FLAT_BUILD)

@@ -186,6 +186,7 @@ $(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_
 	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc \
 		-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
 	$(call top_save,6_final,final,6_final)
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/rast_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $@
 
 # Hand-off views of the routed top: one laypnr session for each corner's
