@@ -55,6 +55,14 @@ ci-early: part-place
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
 # end if any of them failed.
+PART_FINAL_RESULTS = $(CURDIR)/build/part/results/asap7/rast_part/base
+FLAT_FINAL = FLAT_TOP_ODB=$(CURDIR)/build/top/final/rast_top.odb FLAT_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef \
+	FLAT_PART_NETLIST=$(PART_FINAL_RESULTS)/6_final.v FLAT_PART_SPEF_SS=$(PART_FINAL_RESULTS)/6_final.spef \
+	FLAT_PART_SPEF_FF=$(PART_FINAL_RESULTS)/6_final.spef
+POWER_FINAL = POWER_BUILD=$(CURDIR)/build/power/final \
+	POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_PART_SPEF=$(PART_FINAL_RESULTS)/6_final.spef \
+	POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def POWER_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef
+
 SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory part-final" \
 	"$(MAKE) --no-print-directory part-views" \
@@ -62,9 +70,10 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory top-final" \
 	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
 	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
-	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
-	"$(MAKE) --no-print-directory flat-timing FLAT_TOP_ODB=$(CURDIR)/build/top/final/rast_top.odb" \
-	"$(MAKE) --no-print-directory power-activity power-part power-top power-check POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def"
+	"$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
+	"$(MAKE) --no-print-directory power-activity power-part power-top power-check $(POWER_FINAL)"
 
 signoff:
 	@failed=0; \

@@ -12,13 +12,19 @@ foreach lib $::env(FLAT_LIBS) {
 }
 
 # Design
-# The top is not routed yet, so its own nets get the placement estimate in
-# both modes. The view session writes that estimate and the top netlist for
-# the flat session, which links the partition netlist into every u_part_N.
+# The top's own nets take its extracted parasitics where FLAT_TOP_SPEF names
+# them, and the placement estimate otherwise. The view session writes them
+# and the top netlist for the flat session, which links the partition
+# netlist into every u_part_N.
 if {$mode eq "view"} {
     read_db $::env(FLAT_TOP_ODB)
-    source $::env(FLAT_RC)
-    estimate_parasitics -placement -spef_file $top_spef
+    if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
+        read_spef $::env(FLAT_TOP_SPEF)
+        file copy -force $::env(FLAT_TOP_SPEF) $top_spef
+    } else {
+        source $::env(FLAT_RC)
+        estimate_parasitics -placement -spef_file $top_spef
+    }
     write_verilog $top_netlist
 } elseif {$mode eq "flat"} {
     read_verilog $top_netlist

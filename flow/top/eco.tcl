@@ -19,6 +19,20 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -global_routing
 
+# Nets named after ports
+# Scan stitching takes scan_out from the tie that synthesis gave it, and the
+# tie's net, which other tied pins share, keeps the port's name. In a Verilog
+# netlist that name is the port, which then has two drivers, so such nets
+# are renamed.
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && [$bterm getNet] ne $net} {
+        set new_name [string map {[ _ ] {}} [$bterm getName]]_tie
+        $net rename $new_name
+        puts "eco: net [$bterm getName] renamed $new_name, apart from its port"
+    }
+}
+
 proc is_buffer {inst} {
     return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
@@ -64,8 +78,16 @@ foreach {port sync} {rst_n u_core_reset presetn u_apb_reset} {
 }
 
 # Slew
+# The routed wires are extracted first: on the routed database the global
+# routes are gone, and the estimate saw none of the six reset-net pins that
+# sign-off's extraction put at up to 493 ps.
+# The functional SDC holds rst_n released, which leaves its nets untimed,
+# but the shift mode times them, so that hold is lifted here.
+extract_parasitics -for_timing -ext_model_file $::env(ECO_PLATFORM)/rcx_patterns.rules
+unset_case_analysis [get_ports rst_n]
 set_max_transition 320 [current_design]
-repair_design
+repair_design -slew_margin 10
+report_check_types -max_slew -violators
 
 detailed_placement
 global_route -end_incremental
