@@ -4,6 +4,7 @@
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
 include tools/sim.mk
 include tools/part.mk
@@ -48,9 +49,31 @@ ci-checks: part-place
 # goes on from its placement to the finish stage first.
 ci-early: part-place
 	$(MAKE) --no-print-directory part-final
-	$(MAKE) --no-print-directory part-views top-synth
+	$(MAKE) --no-print-directory part-views top-synth top-check-lanes-bad
 	signoff run signoff/rast_part.toml --early $(PART_BUILD)/placed.def --out build/signoff/ci_part_early
 	signoff run signoff/rast_top.toml --early $(TOP_NETLIST) --out build/signoff/ci_top_early
+
+# Lanes in their partitions' notches, judged against the L of the partition's
+# abstract rather than its rectangle
+TOP_LANE_CHECK = $(PYTHON) scripts/check_top_lanes.py --part-lef build/part/views/rast_part.lef --lane-lef views/ser_lane.lef
+.PHONY: top-check-lanes top-check-lanes-bad
+top-check-lanes:
+	$(TOP_LANE_CHECK) --def build/top/final/rast_top.def
+
+top-check-lanes-bad:
+	$(TOP_LANE_CHECK) --def tests/cases/floorplan/bad_top_lane.def; test $$? -eq 1
+
+# n-wells of the top's own cells, each with a tap; the bad case drops the
+# top's tap cells from a copy of its GDS
+.PHONY: top-check-wells top-check-wells-bad
+top-check-wells:
+	$(PYTHON_EXE) scripts/check_top_wells.py build/top/final/rast_top.gds
+
+top-check-wells-bad:
+	$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); t = l.top_cell(); \
+		[i.delete() for i in list(t.each_inst()) if i.cell.name.startswith("TAPCELL")]; l.write(sys.argv[2])' \
+		build/top/final/rast_top.gds build/top/final/rast_top_no_taps.gds
+	$(PYTHON_EXE) scripts/check_top_wells.py build/top/final/rast_top_no_taps.gds; test $$? -eq 1
 
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
@@ -70,6 +93,8 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory top-final" \
 	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
 	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory top-check-lanes" \
+	"$(MAKE) --no-print-directory top-check-wells" \
 	"$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
