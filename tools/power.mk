@@ -9,6 +9,9 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 PYTHON ?= python3
 POWER_THREADS ?= 3
+# Four states by default; POWER_SIM_ARGS="--two-state=random:1 --two-state-module rast_top"
+# runs from a drawn start state in two states instead.
+POWER_SIM_ARGS ?=
 POWER_RUNS = full_load partial_load idle
 POWER_PERIOD_NS = 0.888
 POWER_TIME = /usr/bin/time -f '%e s, %M kB'
@@ -86,7 +89,7 @@ $(POWER_BUILD)/activity/%/activity.saif: $(POWER_MODELS) $(POWER_BUILD)/netlist/
 		$(POWER_ROOT)/scripts/power_saif.py
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/poppy.saif
-	cd $(POWER_ROOT) && $(POWER_TIME) -o $(@D)/time.txt $(POPPY) sim --threads $(POWER_THREADS) --top power_wrapper \
+	cd $(POWER_ROOT) && $(POWER_TIME) -o $(@D)/time.txt $(POPPY) sim --threads $(POWER_THREADS) $(POWER_SIM_ARGS) --top power_wrapper \
 		$(POWER_MODELS) $(POWER_BUILD)/netlist/flavours.v $(POWER_NETLISTS) $(POWER_BENCH) \
 		+test=$* +period_ns=$(POWER_PERIOD_NS) +power_from_ns=$(POWER_FROM_NS) \
 		--activity $(@D)/poppy.saif --activity-scope $(subst /,.,$(POWER_SCOPE)) --activity-from $(POWER_FROM_NS)000 \
