@@ -412,8 +412,8 @@ Floorplan
 The die holds two rows of four partitions along a horizontal spine that
 carries all top logic. The upper row is placed R0 and the lower row MX, so
 the spine edge of every partition faces the spine and its notch lies at the
-die edge. Vertex and clock pins are on the left die edge at the spine, and
-the APB pins on the bottom edge under the register block (see below).
+die edge. Vertex, APB, clock and test pins are on the left die edge, within
+60 um of the spine.
 
 Each partition is an L. In R0 its spine edge is the bottom edge, and the top
 right quarter of its rectangle is notched out for the serializer lane. The
@@ -545,20 +545,22 @@ with a notch of 53.352 x 88 um and a lane of 51.352 x 86 um, and its L is
 54.0% used (runs/part-route-1.rst).
 
 The top's units are placed by fences that follow the data flow, because the
-top can run east and west only in the spine and the die-edge bands. The
-vertex path sits in the left margin, so the triangle bus runs east only once.
-APB, the counters and snapshots, the die table, BIST control and the
-synchronizers sit in the channel between columns 0 and 1, and each spine
-stage sits under its own column's pins with its ``clk_en`` register. The APB
-pins, ``pclk`` and ``presetn`` moved to the bottom edge under that channel.
-The left margin and the two channels beside the register block are 11.8 um
-wide, the middle channel 8 um, and the die 472.5 x 371.8 um
-(runs/top-route-1.rst).
+top can run east and west only in the spine and the die-edge bands. All of
+the top's own logic (vertex path, APB registers, counters and snapshots, die
+table, BIST control and synchronizers) shares a 27.6 um left die margin
+beside the host pins, so the triangle bus runs east only once and the wide
+buses between these units (the 953-bit snapshot, the 736-bit shadow of the
+die table) stay inside the margin. Each spine stage sits under its own
+column's pins with its ``clk_en`` register and the scan bypass mux of its
+column's resets. The channels between the columns hold only buffers and are
+8 um wide, and the die is 480.7 x 371.8 um. A first layout put the register
+block in an 11.8 um channel between columns 0 and 1, where its buses ran
+along a strip one cell wide in x and the global route overflowed in every
+run (runs/top-route-1.rst, runs/top-route-2.rst). The left margin is a die
+margin, not a channel, so the 12 um limit on channels does not bind it.
 
-The top's cells are about 2,100 um2 at synthesis (estimate, at the same mean
-cell area). After scan and 16% growth they take about 2,750 um2, or about
-58% of the spine's 12 x 392 um in the first die. Clock and repair buffers
-also use the channels.
+The top's cells took about 4,700 um2 after the scan swap, 46% of the margin,
+and its global route closed with no overflow (runs/top-route-2.rst).
 
 
 Clocking
@@ -878,15 +880,34 @@ macro or an unconnected supply, then proves that netlist equal to the RTL,
 runs ``signoff run --early`` on every level, and runs the floorplan check.
 
 
+RTL freeze
+----------
+
+The RTL is frozen from commit fdfa16c, the last change to ``rtl/``, which
+gated the top's counters, staging copy and return stages for the idle power
+targets. At that point the bench covered 100% of lines and branches in the
+partition (runs/part-signoff-2.rst) and 99.8% of lines and 99.4% of branches
+in the top (``signoff run --only coverage`` on the top), above the 90%
+required. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the commit that makes it names that reason.
+
+
 Open points
 -----------
 
 These are known from reasoning and are not yet settled by a run.
 
-* The lane's box lies inside the partition's bounding rectangle. If
-  sign-off's macro overlap check compares bounding boxes, it will report an
-  overlap at the top. The partition abstract should carry the L as its
-  outline, and whether the check honours that is not yet known.
+* The lane's box lies inside the partition's bounding rectangle, and
+  sign-off's macro overlap check compares bounding boxes, so it reports
+  eight overlaps at the top. The partition abstract carries obstructions
+  over the L only, and the project's lane check holds every lane clear of
+  them (runs/top-signoff-1.rst).
+* The spine's partition reset pipeline (``reset_root``, ``reset_column``)
+  has no reset of its own. From a drawn start state the partitions can leave
+  reset for the first two cycles, and the gate-level runs of sign-off fail
+  on cov_buf's protocol assertion in the first cycle. The partitions' resets
+  should be asserted straight from the ``rst_n`` pin and released through
+  the pipeline. This is the first RTL change due after freeze.
 * The IR split has no margin at 1.25 times full load. Any drop above 0.4% in
   the partition or 2.0% at the top is a miss.
 * The fill figure includes the first tile's fill time, so it depends on the
@@ -896,10 +917,16 @@ These are known from reasoning and are not yet settled by a run.
   synthesis only, and every placement uses the width derived from the scan
   netlist.
 * The top's own idle power is mostly its clock tree, which must keep running
-  for the partitions' ``clk_en`` registers and the APB crossing, and the top's
-  full load moves only one vertex every 17 cycles or so. The first power
-  figures (runs/power-1.rst) put the top's idle cells at 89.5% of its full
-  load. Gating the counters and the staging copy and trimming the tree's delay
-  cells will lower it, but a 15% figure at the top alone may be out of reach,
-  and the budget may have to be read for the whole design (17.3% in the same
-  run).
+  for the partitions' ``clk_en`` registers and the APB crossing, and the
+  top's full load moves only one vertex every 17 cycles or so. With the
+  counters, staging copy and return stages gated, the whole design meets
+  both power targets (6.9% and 38.7%), but the top alone does not (62.4% and
+  87.2%, runs/power-2.rst). Of its 2.93 mW at idle, 2.63 mW is clock,
+  mostly the trunk, the H-tree and the delay chains of the boundary and lane
+  taps. A 15% figure at the top alone may be out of reach with this clock
+  structure.
+* The four-state gate-level runs of ``partial_load`` and ``full_load`` on
+  the final netlists report ``cov_valid`` unknown on lane 2 after reset,
+  where the two-state runs and sign-off's gate-level runs of the final
+  netlist pass. Whether this is a real unknown or the simulator's pessimism
+  at a gated clock is not yet traced.

@@ -72,6 +72,47 @@ From the route gate of the last run::
     setup_wns_slow 40.7
     hold_wns_fast 11.4
 
+Detailed route and ECO
+----------------------
+
+Detailed routing from that global route took about five minutes at twelve
+threads and left 266 cut-spacing markers on V6, all on VSS along the top
+edge of the upper notches, where the core grid's M6 stripe and the blocks'
+grid both drop V6 arrays onto the same M7 straps 8 nm apart. The route step
+now removes the 38 one-row arrays that overlap the stripe's own and checks
+the layout with the router's checker: no marker is left.
+
+A first sign-off pass on that layout (``--only slack,electrical``) found
+three kinds of misses: 12 ports meeting logic with no buffer, six pins of
+the reset nets at up to 493 ps of slew against 320 ps, and removal in shift
+mode at the two stages of each reset synchronizer (-93 ps at SS on
+``rst_n``, -64 ps on ``presetn``). Mending them before routing (held port
+buffers, a slew limit in the SDC, delay cells after the tree) changed the
+placement, and every such run left one or two tracks over where the margin
+meets the spine. They are mended instead by a scripted ECO on the routed
+database (``flow/top/eco.tcl``): buffers on 17 ports, three delay cells on
+each reset's way into its synchronizer, slew repair to 320 ps, and an
+incremental route. It also renames the tie net that kept the name of
+``scan_out[0]`` after stitching, which a Verilog netlist would join to the
+port. From its log::
+
+    eco: net scan_out[0] renamed scan_out_0_tie, apart from its port
+    eco: 17 port buffers, 12 reset delay cells, 0 rule markers after routing
+
+Flat timing on the final layout (``make flat-timing`` with the top's SPEF and
+the partition's final netlist and SPEF in every copy) agrees with the views:
+
+===================== ============ ============
+figure                through views flat
+===================== ============ ============
+setup at SS           +42.3 ps     +12.2 ps
+hold at FF            +10.6 ps     +9.8 ps
+===================== ============ ============
+
+The flat setup figure is the partition's own worst path; across the
+boundary the worst flat setup path has +41.7 ps and the worst hold path
++33.1 ps, against +42.3 and +29.9 ps through the views.
+
 Two ideas did not work and were dropped: keeping each clock gate's flops
 together on the scan chains over the whole die (455 scan nets over 50 um,
 route failed), and letting the tree builder copy clock gates next to their
