@@ -139,8 +139,9 @@ every run is kept in ``runs/``.
        top, together 2.4% at full load and 3% at 1.25 times. M8 and M9 straps
        are widened
        where the first layout's power needs it.
-     - Partition ir check and top ir check with bump feed points, first full
-       pass
+     - Partition ir check (0.40%, runs/part-signoff-2.rst) and top ir check
+       with the 63 bumps as 315 feed points (1.91% against 2.0%,
+       runs/top-signoff-1.rst)
    * - R-B2
      - The kit's SRAM Liberty files charge 1.345 pJ on each clock edge,
        about 3 mW a clock pin at 1.125 GHz, and the SRAM figures are added on
@@ -178,8 +179,9 @@ every run is kept in ``runs/``.
      - The spine's boundary registers are clocked from taps delayed by the
        partition's insertion delay, read from its timing view. Only
        ``clk_en`` stays on the pin tap.
-     - Top hold at FF and hold-buffer count, first full pass, flat timing at
-       FF
+     - Top hold at FF +9.4 ps in both modes (runs/top-signoff-1.rst), 1,561
+       hold buffers at global route, and flat hold at FF +9.8 ps
+       (runs/top-route-2.rst)
    * - R2-1
      - Two closes go to an idle partition three cycles apart. ``busy`` rises
        and falls for the first close's blank tile, the binner takes that as

@@ -7,7 +7,7 @@ otherwise. SO marks slack from sign-off's own extraction and timing, the
 others come from the flow's reports. Figures that rest on the SRAMs'
 typical-only views or on an interim partition abstract are estimates. The
 records beside this file give the cause, the fix and the report lines.
-Workload power is recorded in `power-1`_, the fill rate in `fill-rate`_ and
+Workload power is recorded in `power-1`_ and `power-2`_, the fill rate in `fill-rate`_ and
 MBIST on the final netlist in `mbist-gates`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
@@ -29,6 +29,12 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-20   top cts 2 (unit fences)      global route -97.5      -410.2     +10.0 FF 250       n/a   33,276          `top-route-1`_
 2026-12-20   top grt 2 (layer derating)   global route -64.2      -333.1     -25.6 FF 0 / 297   n/a   n/a             `top-route-1`_
 2026-12-20   top grt 3 (extraction RC)    global route -53.5      -442.3     +10.2 FF 12        n/a   n/a             `top-route-1`_
+2026-12-21   top grt, 319 clock gates     global route -27.5      -57.2      -6.9 FF  2,014     n/a   n/a             `top-route-2`_
+2026-12-21   top grt, left margin         global route -31.4      -103.7     +10.0 FF 2         n/a   n/a             `top-route-2`_
+2026-12-21   top grt, last tracks         global route +40.7      0          +11.4 FF 0         n/a   n/a             `top-route-2`_
+2026-12-21   top route and ECO            routed       n/a        n/a        n/a      0         0     31,493          `top-route-2`_
+2026-12-21   flat timing, final layouts   routed       +12.2      0          +9.8 FF  n/a       n/a   n/a             `top-route-2`_
+2026-12-21   top sign-off 1               signed off   +55.1 SO   0          +9.4 FF  0         0     31,493          `top-signoff-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -39,5 +45,8 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _part-signoff-1: part-signoff-1.rst
 .. _part-signoff-2: part-signoff-2.rst
 .. _top-route-1: top-route-1.rst
+.. _top-route-2: top-route-2.rst
+.. _top-signoff-1: top-signoff-1.rst
+.. _power-2: power-2.rst
 .. _fill-rate: fill-rate.rst
 .. _mbist-gates: mbist-gates.rst

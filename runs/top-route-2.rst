@@ -54,7 +54,7 @@ run                                  overflow  setup SS     hold FF      hold
 last route of top-route-1            12        -53.5        +10.2        1,129
 crosstalk cures off (old placement)  9         -63.9        +10.2        1,088
 spine beside channel fenced too      893       -244.5       n/a          n/a
-1,472 gates, channel fence           route failed (40 tracks over)
+1,472 gates, channel fence           40 tracks n/a          n/a          n/a
 319 gates (3 to 32 flops)            2,014     -27.5        -6.9         2,612
 left margin 27.6 um                  2         -31.4        +10.0        869
 reset muxes in their columns         25        +44.3        +11.5        802
@@ -102,12 +102,12 @@ port. From its log::
 Flat timing on the final layout (``make flat-timing`` with the top's SPEF and
 the partition's final netlist and SPEF in every copy) agrees with the views:
 
-===================== ============ ============
+===================== ============= ============
 figure                through views flat
-===================== ============ ============
-setup at SS           +42.3 ps     +12.2 ps
-hold at FF            +10.6 ps     +9.8 ps
-===================== ============ ============
+===================== ============= ============
+setup at SS           +42.3 ps      +12.2 ps
+hold at FF            +10.6 ps      +9.8 ps
+===================== ============= ============
 
 The flat setup figure is the partition's own worst path; across the
 boundary the worst flat setup path has +41.7 ps and the worst hold path

@@ -11,7 +11,7 @@ ORs the coverage into one of two 64 x 64 two-port SRAMs, and streams finished
 tiles to its serializer lane, 64 pixels a cycle. The design has one top
 level, eight copies of the partition and 32 SRAMs.
 
-![placed top](runs/rast_top_placed.png)
+![routed top](runs/rast_top_routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -22,40 +22,36 @@ records are in [runs/](runs/README.rst).
 ## Status
 
 **Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
-(runs/part-signoff-1.rst). The top `rast_top` is placed with unit fences and
-has its clock structure. Its global route, after the repairs, leaves 12
-overflow markers in the channel beside the register block, and setup misses
-only on eight partition scan outputs (runs/top-route-1.rst). It has no
-routed layout, GDS or sign-off run yet, and the top's power targets are
-missed. Open items are listed in
-[signoff/pending](signoff/pending). The RTL is not frozen: the top's power
-fixes still change it.
+(runs/part-signoff-2.rst). The top `rast_top` is routed, has its GDS with
+the eight partitions merged in, and has had its whole sign-off run in both
+modes (runs/top-signoff-1.rst). That run passes 26 checks and fails four: macros and lvs, where the sign-off command can't judge the lanes in their notches or the wells inside the partitions (tool rows, with the project's own checks standing in), gatesim, where the partitions' reset pipeline needs an RTL fix, and record, since it ran without `--record`. The misses, with
+their figures, are listed in [signoff/pending](signoff/pending). The RTL is
+frozen (doc/spec.rst, "RTL freeze"); the reset fix that the gate-level runs
+call for will be its first change after freeze.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +23.1 ps, hold +9.2 ps at FF; top at global route -53.5 ps (eight partition scan outputs), hold +10.2 ps at FF, estimated parasitics | runs/part-signoff-1.rst, runs/top-route-1.rst |
-| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-1.rst |
-| vertex, APB and lane budgets | 400 ps, 5 ns, 310 ps lane setup | in the SDC and the lane view; top timing not signed off | |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +22.4 ps, hold +9.5 ps at FF; top setup +55.1 ps at SS, hold +9.4 ps at FF (func and shift) | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
+| flat timing | both levels at once | setup +12.2 ps at SS, hold +9.8 ps at FF; worst across a partition boundary +41.7 ps and +33.1 ps | runs/top-route-2.rst |
+| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-2.rst |
 | fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | bench `test=full_load` |
-| SLVT share | at most 32% of cells | partition 15.9% routed, top 12.9% after its clock tree | runs/part-signoff-1.rst, runs/top-route-1.rst |
-| partition utilization of the L | 54% routed | 54.3% | runs/part-signoff-1.rst |
-| top channels | at most 12 um | 8.0 to 11.8 um, die 472.5 x 371.8 um | runs/top-route-1.rst |
-| static IR drop | 3% at 1.25 x full load, split 0.4% partition and 2.0% top | partition 0.398%; top not run | runs/part-signoff-1.rst |
-| standard-cell idle power | at most 15% of full load at each level | partition 1.3%, top 89.5% (missed), whole design 17.3% (missed), estimates | runs/power-1.rst |
-| two busy, six idle | at most 42% of full load | partition 35.0%, top 102.9% (missed), whole design 44.7% (missed), estimates | runs/power-1.rst |
-| partition cells | about 27,000 | 23,940 synthesized, 27,261 placed at `BLOCK_COLS` = 8 | runs/sizing.rst |
-| top cells | about 17,000 | 26,582 synthesized, 33,276 after its clock tree | runs/sizing.rst, runs/top-route-1.rst |
-| mutants, partition | 85% of 30, 70% of 20 in control | 96.7% and 90.0% | runs/part-signoff-1.rst |
-| coverage | 90% of lines and branches | partition 100% and 100% | runs/part-signoff-1.rst |
+| SLVT share | at most 32% of cells | partition 15.3%, top 6.8% (final layouts) | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
+| partition utilization of the L | 54% routed | 54.3% | runs/part-signoff-2.rst |
+| top channels | at most 12 um | 8 um between columns, spine 11.8 um; die 480.7 x 371.8 um with all top logic in a 27.6 um left margin | runs/top-route-2.rst |
+| static IR drop | split 0.4% partition and 2.0% top | partition 0.40%, top 1.91% with the 63 bumps as sources | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
+| standard-cell idle power | at most 15% of full load at each level | partition 1.3%, top 62.4% (missed), whole design 6.9%, estimates | runs/power-2.rst |
+| two busy, six idle | at most 42% of full load | partition 35.0%, top 87.2% (missed), whole design 38.7%, estimates | runs/power-2.rst |
+| partition cells | about 27,000 | 23,940 synthesized, 27,287 routed | runs/part-signoff-2.rst |
+| top cells | about 17,000 | 26,272 synthesized, 31,493 routed | runs/top-signoff-1.rst |
+| mutants | partition 85% / 70%, top likewise | partition 96.7% / 90.0%, top 29 of 30 / 20 of 20 | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 99.8% / 99.4% | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
 
 SRAM timing and power rest on the kit's typical-only views and on the
 specification's SRAM power figures, so every figure that passes through an
-SRAM is an estimate. The partition's sign-off figures come from its run on
-commit e84ac9a. The commits after it connect the scan output buffers to the
-grid already at placement (they were connected later before) and freeze the
-outline at the same 106.272 um; the partition has not been signed off again
-since. The top's figures come from commit 28220c6, and the power figures from
-the databases of 19:14 named in runs/power-1.rst.
+SRAM is an estimate. The partition's figures come from its layout of commit
+dabfaad, the top's from its layout of commit 0592218 (the routed picture
+above, and the layout that `make top-final` builds from that commit), and
+the power figures from the gate-level runs named in runs/power-2.rst.
 
 ## Building
 
@@ -71,6 +67,8 @@ NumPy and pytest, and the sign-off command `signoff`.
 | `make bench` / `make bench4` | runs the twelve bench runs in the two-state and four-state simulators |
 | `make part-place` | synthesizes and places the partition |
 | `make top-place` | synthesizes and places the top |
+| `make top-final` | takes the top through clock tree, routing and ECO to its GDS |
+| `make signoff` | both levels to GDS, their whole sign-off runs and the project's checks |
 | `make ci` | the CI checks |
 
 The test command, which CI runs, is:
@@ -86,9 +84,11 @@ the project's own checks also on a bad input that must fail), and
 `signoff run --early` on both levels. It takes about 21 minutes on 15 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on each and
-then the project's own checks on the final netlists. It runs outside CI, and
-it has not yet been run as one command: the partition's sign-off was run by
-hand and the top has not reached its final stage.
+then the project's own checks on the final netlists (lanes in their notches,
+scan flush, four-state reset check, flat timing, workload power). It runs
+outside CI, and it has not yet been run as one command: each of its steps was
+run by hand in the runs named above. `make views` writes the hand-off views
+of both levels (doc/integration.rst).
 
 ## Layout
 
