@@ -103,11 +103,14 @@ on the layout before the slew ECO passed the twelve runs of the final
 netlist and failed only those of the synthesized one, which shows how much
 the outcome rests on the drawn start state.
 
-record. The run was made without ``--record``, so ``runs/signoff.csv`` has no
-row for the top yet. The next whole run records its figures.
+record. The run was made without ``--record``. A second whole run on the
+same layout with ``--record`` (49 minutes, -j 8) wrote the top's 14 figures
+to ``runs/signoff.csv`` and gave the same 26 passes, with macros, lvs and
+gatesim OPEN on their pending rows. Its only failure was the pending row for
+the record itself, which its own run had just cleared, and which is now
+removed::
 
-A second run of only macros, lvs and gatesim, after the pending rows were
-written, gives each of them OPEN.
+    SIGNOFF FAIL rast_top (not signed off): 26 passed; failed: record; open: gatesim, macros, lvs; not applicable: frozen, antenna, rebuilt, faults
 
 Not judged by sign-off and run by the project on the same final netlists:
 the scan flush of all 18 chains (``SCAN SHIFT PASS: 18 chains``), the
