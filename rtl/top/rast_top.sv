@@ -2,8 +2,9 @@
 // triangle assembly, are binned and sent down the spine to the eight
 // partitions, whose coverage leaves through the serializer lanes. APB reaches
 // the core only through the two handshakes in apb_regs. The core reset from
-// the rst_n synchronizer reaches the partitions and lanes two clk cycles
-// later, through a register at the spine root and one in each column stage.
+// the rst_n synchronizer asserts the partitions' and lanes' resets at once,
+// and releases them two clk cycles later, through a register at the spine
+// root and one in each column stage.
 
 module rast_top (
     input  logic        clk,

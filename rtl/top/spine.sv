@@ -2,8 +2,8 @@
 // stage beside each partition column, so partition p (column p % 4) sees them
 // after p % 4 + 1 stages, all with the same delay. Partition outputs come back
 // through one register in their column stage and one in each stage nearer the
-// binner. The partition reset goes through two registers, one at the spine
-// root and one in the column stage.
+// binner. The partition reset is asserted with the core reset and released
+// through two registers, one at the spine root and one in the column stage.
 
 module spine (
     input  logic              clk,
@@ -103,10 +103,14 @@ module spine (
         reset_column <= {4{reset_root}};
     end
 
-    // Scan controls the partition resets directly, as it does the synchronizers
+    // The core reset asserts the partition resets at once and the two stages
+    // above only delay the release. The stages have no reset, so from power-up
+    // they may hold 1 before the first edges and would otherwise let the
+    // partitions run unreset. Scan controls the partition resets directly, as
+    // it does the synchronizers.
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            part_rst_n[p] = test_mode ? rst_n : reset_column[p % 4];
+            part_rst_n[p] = rst_n & (test_mode | reset_column[p % 4]);
         end
     end
 
