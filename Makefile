@@ -63,17 +63,30 @@ top-check-lanes:
 top-check-lanes-bad:
 	$(TOP_LANE_CHECK) --def tests/cases/floorplan/bad_top_lane.def; test $$? -eq 1
 
-# n-wells of the top's own cells, each with a tap; the bad case drops the
-# top's tap cells from a copy of its GDS
+# Every n-well of the merged top GDS holds a tap, inside the partitions too.
+# The bad cases strip the top's taps, then one partition's taps, then all of
+# one partition's cells, each from a copy. The first two must leave every
+# island of that level untapped and no other.
+TOP_WELLS_GDS ?= build/top/final/rast_top.gds
+TOP_WELLS_BUILD ?= build/top/wells
+TOP_WELL_CHECK = $(PYTHON_EXE) scripts/check_top_wells.py --def build/top/final/rast_top.def --black-box ser_lane
+top_wells_only = awk -v level=$(1) '/ n-well islands, / {total = $$5} $$1 == level {islands = $$2; bad = $$4} \
+	END {exit !(islands > 0 && bad == islands && total == bad)}' $(2)
 .PHONY: top-check-wells top-check-wells-bad
 top-check-wells:
-	$(PYTHON_EXE) scripts/check_top_wells.py build/top/final/rast_top.gds
+	$(TOP_WELL_CHECK) $(TOP_WELLS_GDS)
 
 top-check-wells-bad:
-	$(PYTHON_EXE) -c 'import klayout.db as db, sys; l = db.Layout(); l.read(sys.argv[1]); t = l.top_cell(); \
-		[i.delete() for i in list(t.each_inst()) if i.cell.name.startswith("TAPCELL")]; l.write(sys.argv[2])' \
-		build/top/final/rast_top.gds build/top/final/rast_top_no_taps.gds
-	$(PYTHON_EXE) scripts/check_top_wells.py build/top/final/rast_top_no_taps.gds; test $$? -eq 1
+	mkdir -p $(TOP_WELLS_BUILD)
+	$(TOP_WELL_CHECK) $(TOP_WELLS_GDS) --strip taps --where top -o $(TOP_WELLS_BUILD)/no_top_taps.gds
+	$(TOP_WELL_CHECK) $(TOP_WELLS_BUILD)/no_top_taps.gds | tee $(TOP_WELLS_BUILD)/no_top_taps.log; test $${PIPESTATUS[0]} -eq 1
+	$(call top_wells_only,top,$(TOP_WELLS_BUILD)/no_top_taps.log)
+	$(TOP_WELL_CHECK) $(TOP_WELLS_GDS) --strip taps --where u_part_3 -o $(TOP_WELLS_BUILD)/no_part_taps.gds
+	$(TOP_WELL_CHECK) $(TOP_WELLS_BUILD)/no_part_taps.gds | tee $(TOP_WELLS_BUILD)/no_part_taps.log; test $${PIPESTATUS[0]} -eq 1
+	$(call top_wells_only,u_part_3,$(TOP_WELLS_BUILD)/no_part_taps.log)
+	$(TOP_WELL_CHECK) $(TOP_WELLS_GDS) --strip cells --where u_part_5 -o $(TOP_WELLS_BUILD)/no_part_cells.gds
+	$(TOP_WELL_CHECK) $(TOP_WELLS_BUILD)/no_part_cells.gds | tee $(TOP_WELLS_BUILD)/no_part_cells.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q 'u_part_5 (rast_part_no_cells) holds no n-well' $(TOP_WELLS_BUILD)/no_part_cells.log
 
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
