@@ -152,3 +152,43 @@ power-check-bad:
 		fi; \
 		echo "$$(basename $$case): exit $$status as expected"; grep -e FAIL -e 'power_targets:' $(POWER_BUILD)/check_bad.log | head -n 3; \
 	done
+
+# Unknown watch
+# A short four-state run of one workload, make power-watch-RUN, stops after
+# POWER_WATCH_NS and fails on any unknown at a partition's ports after the
+# power-up reset. POWER_WATCH_NETLISTS may name other netlists, top first.
+POWER_WATCH_NS ?= 1500
+POWER_WATCH_NETLISTS ?= $(POWER_NETLISTS)
+POWER_WATCH_BENCH = $(filter-out %/power_wrapper.sv,$(POWER_BENCH)) $(POWER_ROOT)/tb/unknown_watch.sv
+
+power-watch-%: $(POWER_MODELS) $(POWER_WATCH_NETLISTS) $(POWER_WATCH_BENCH)
+	mkdir -p $(POWER_BUILD)/watch/$*
+	$(PYTHON) $(POWER_ROOT)/scripts/scan_shift_sim.py --flavours-only --top rast_top \
+		$(addprefix --netlist ,$(POWER_WATCH_NETLISTS)) \
+		--models $(POWER_MODELS) $(addprefix $(POWER_ROOT)/,sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ser_lane_model.sv) \
+		--out $(POWER_BUILD)/watch/$* > $(POWER_BUILD)/watch/$*/flavours.log 2>&1 || { cat $(POWER_BUILD)/watch/$*/flavours.log; exit 1; }
+	cd $(POWER_ROOT) && $(POWER_TIME) -o $(POWER_BUILD)/watch/$*/time.txt $(POPPY) sim --threads $(POWER_THREADS) --top unknown_watch \
+		$(POWER_MODELS) $(POWER_BUILD)/watch/$*/flavours.v $(POWER_WATCH_NETLISTS) $(POWER_WATCH_BENCH) \
+		+test=$* +period_ns=$(POWER_PERIOD_NS) +stop_ns=$(POWER_WATCH_NS) > $(POWER_BUILD)/watch/$*/sim.log 2>&1; \
+	status=$$?; \
+	grep '^unknown' $(POWER_BUILD)/watch/$*/sim.log | head -n 20; \
+	grep -e '^stopped' -e '^UNKNOWN WATCH' $(POWER_BUILD)/watch/$*/sim.log; \
+	echo "$*: exit $$status, $$(cat $(POWER_BUILD)/watch/$*/time.txt)"; \
+	[ $$status -eq 0 ] && tail -n 1 $(POWER_BUILD)/watch/$*/sim.log | grep -qx 'UNKNOWN WATCH PASS'
+
+# The bad case joins the tie of u_part_2's part_id[2] to the scan_out[0] port
+# again, as netlists written before the top's ECO renamed that tie's net. It
+# must fail on that partition's part_id.
+POWER_WATCH_BAD = $(POWER_BUILD)/watch/bad/rast_top.v
+
+.PHONY: power-watch-bad
+power-watch-bad: $(POWER_NETLISTS)
+	mkdir -p $(dir $(POWER_WATCH_BAD))
+	grep -q '^ *wire scan_out_0_tie;$$' $(POWER_BUILD)/netlist/rast_top.v || { echo "power-watch-bad: no net scan_out_0_tie"; exit 1; }
+	sed -e '/^ *wire scan_out_0_tie;$$/d' -e 's/scan_out_0_tie/scan_out[0]/g' $(POWER_BUILD)/netlist/rast_top.v > $(POWER_WATCH_BAD)
+	! $(MAKE) --no-print-directory -f $(POWER_ROOT)/tools/power.mk power-watch-partial_load POWER_WATCH_NS=1200 \
+		POWER_BUILD=$(POWER_BUILD)/watch/bad POWER_WATCH_NETLISTS="$(POWER_WATCH_BAD) $(POWER_BUILD)/netlist/rast_part.v" \
+		> $(POWER_BUILD)/watch/bad.log 2>&1
+	grep -q '^unknown part_id at .* in unknown_watch\.bench\.dut\.u_part_2\.watch$$' $(POWER_BUILD)/watch/bad.log
+	grep -q '^UNKNOWN WATCH FAIL' $(POWER_BUILD)/watch/bad.log
+	@echo "power-watch-bad: failed as it must"; grep -m 3 '^unknown' $(POWER_BUILD)/watch/bad.log
