@@ -25,6 +25,7 @@
   "rtl/top/apb_regs.sv",
   "rtl/top/perf.sv",
   "rtl/top/bist_ctl.sv",
+  "rtl/top/core_wake.sv",
   "rtl/top/ser_lane.sv",
   "rtl/top/rast_top.sv"
  ],

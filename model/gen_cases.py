@@ -21,6 +21,9 @@ MAX_BEATS = 65536
 MAX_TILES = 64
 MAX_PHASES = 4
 
+# Culled triangles of the clock_gate run, each offered around a gate closing
+CLOSE_TRIALS = 12
+
 RUN_ORDER = ("full_load", "partial_load", "idle", "random", "fill_rule", "overflow",
              "backpressure", "resets", "apb", "errors", "mbist", "clock_gate")
 
@@ -569,7 +572,30 @@ def run_clock_gate():
     phase1 = Stream(rm.identity_table())
     phase1.group(2, 0, [small_triangle(rng, 6), small_triangle(rng, 3)])
     phase1.group(3, 0, [small_triangle(rng, 0)])
-    return [Phase(phase0, commit=False), Phase(phase1, commit=False)]
+
+    # Top gate, identity table: a group whose first vertex is offered with
+    # the gate closed, an empty group whose close is, then culled triangles
+    # behind an open each, one die apiece, and a reserved beat
+    top = random.Random(2202)
+    phase2 = Stream(rm.identity_table())
+    phase2.group(4, 0, [small_triangle(top, 2), small_triangle(top, 5)])
+    phase2.group(5, 0, [])
+    for trial in range(CLOSE_TRIALS):
+        phase2.open(0, 0)
+        phase2.triangle(trial % rm.DIES, [(200 + 37 * trial, -3000), (700, -2900), (400, -2400)])
+    phase2.reserved(0x0C10_5ED0)
+
+    # Top gate, a committed table after rst_n alone: vertices at the origin
+    # first, larger triangles for partition 5, and group (0, 0) last, so that the
+    # phase can be sent again with the same result
+    phase3 = Stream(small_rotation_table(2203))
+    phase3.triangle(*small_triangle(top, 0))
+    phase3.triangle(*small_triangle(top, 4))
+    phase3.close()
+    phase3.group(1, 0, tile_triangles(top, 5, 6) + [small_triangle(top, 2)])
+    phase3.group(0, 0, [small_triangle(top, 3)])
+    return [Phase(phase0, commit=False), Phase(phase1, commit=False), Phase(phase2, commit=False),
+            Phase(phase3, commit=True, reset_before=True)]
 
 
 RUNS = {
@@ -664,6 +690,10 @@ def check_run(name, results):
         assert first.counters["DROP_ORPHAN"] == 3
     elif name == "clock_gate":
         assert not first.tiles[3][0].blank and first.tiles[3][1].blank
+        gate = results[2]
+        assert gate.counters["CULLED"] == CLOSE_TRIALS and gate.counters["TRIANGLES"] == 2
+        assert gate.error == rm.ERROR_BAD_KIND
+        assert [tile.blank for tile in results[3].tiles[5]] == [True, False, True]
 
 
 # Files
@@ -782,7 +812,15 @@ RUN_NOTES = {
     "mbist": "Phase 0 traffic, during which BIST_START is refused, and phase 1 "
              "traffic after MBIST with the same table.",
     "clock_gate": "Partition 3 has a dense tile in group 0, followed by an empty "
-                  "group. Phase 1 follows a pause and sends to partitions 6, 3 and 0.",
+                  "group. Phase 1 follows a pause and sends to partitions 6, 3 and 0. "
+                  "Phases 2 and 3 are for the top's clock gate. Phase 2 has a group of "
+                  "two small triangles and an empty group, then %d culled triangles, each behind an "
+                  "open of group (0, 0) and each on its own die, and a reserved beat at "
+                  "the end. Phase 3 follows rst_n alone and commits a table with small "
+                  "rotations. It begins with two triangles at the origin (0, 0) before "
+                  "its first close, has six larger triangles for partition 5 in group (1, 0), "
+                  "and ends with group (0, 0), so that it can be sent again with the "
+                  "same tiles." % CLOSE_TRIALS,
 }
 
 

@@ -16,6 +16,7 @@ rtl/part/walker.sv
 rtl/top/apb_regs.sv
 rtl/top/binner.sv
 rtl/top/bist_ctl.sv
+rtl/top/core_wake.sv
 rtl/top/die_table.sv
 rtl/top/perf.sv
 rtl/top/rast_top.sv
@@ -29,3 +30,4 @@ sim/fakeregfile_64x64.sv
 sim/ser_lane_model.sv
 tb/lane_pkg.sv
 tb/rast_tb.sv
+tb/top_gate_probe.sv

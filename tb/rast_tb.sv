@@ -2,6 +2,28 @@
 
 `timescale 1ns/1ps
 
+// Filled in by tb/top_gate_probe.sv where it is bound into the design. The
+// heartbeat tells the testbench whether it is.
+package top_gate_probe_pkg;
+
+    bit armed;
+    longint unsigned heartbeat;
+    longint unsigned core_edges;
+    logic enable_now;
+    logic open_now;
+    int unsigned errors;
+    string first_error;
+
+    function automatic void probe_error(string text);
+        if (errors == 0)
+            first_error = text;
+        if (errors < 10)
+            $display("ERROR top gate probe: %s", text);
+        errors++;
+    endfunction
+
+endpackage
+
 module rast_tb;
 
     import lane_pkg::*;
@@ -58,7 +80,10 @@ module rast_tb;
     localparam int APB_WAIT_LIMIT = 2000;
     localparam int POLL_LIMIT = 400;
     localparam int STALL_LIMIT = 60000;
-    localparam real WATCHDOG_CYCLES = 4.0e5;
+    // The errors run reads core registers in a loop while the counters
+    // change, and each such read waits for a refresh, so it takes about
+    // 590,000 cycles.
+    localparam real WATCHDOG_CYCLES = 1.0e6;
 
     // Oldest core state that a register read can show: 16 pclk cycles of
     // refresh and the access itself
@@ -154,10 +179,13 @@ module rast_tb;
         $display("%0d tiles compared, %0d of them with coverage", compared_tiles, compared_full);
         if (failures == 0 && error_count != 0)
             first_failure = first_error;
-        if (failures == 0 && error_count == 0) begin
+        if (failures == 0 && error_count == 0 && top_gate_probe_pkg::errors != 0)
+            first_failure = {"top gate probe: ", top_gate_probe_pkg::first_error};
+        if (failures == 0 && error_count == 0 && top_gate_probe_pkg::errors == 0) begin
             $display("BENCH PASS");
         end else begin
-            $display("%0d bench errors, %0d lane errors", failures, error_count);
+            $display("%0d bench errors, %0d lane errors, %0d probe errors", failures, error_count,
+                     top_gate_probe_pkg::errors);
             $display("BENCH FAIL %s: %s", test, first_failure);
         end
         $finish;
@@ -715,9 +743,16 @@ module rast_tb;
     endtask
 
     // Resets
+
+    // Set at power-up when the top gate probe is bound into the design
+    bit probe_bound = 1'b0;
+
     task automatic power_up();
         init_lanes();
         clear_faults();
+        top_gate_probe_pkg::armed = 1'b0;
+        top_gate_probe_pkg::heartbeat = 0;
+        top_gate_probe_pkg::errors = 0;
         foreach (queue_length[lane]) begin
             queue_length[lane] = 0;
             checked[lane] = 0;
@@ -733,6 +768,8 @@ module rast_tb;
         presetn = 1'b1;
         compare_on = 1'b1;
         wait_pclk(4);
+        probe_bound = top_gate_probe_pkg::heartbeat != 0;
+        top_gate_probe_pkg::armed = probe_bound;
     endtask
 
     // rst_n is asserted just after a rising edge, so the falling-edge
@@ -1499,6 +1536,529 @@ module rast_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Top clock gate
+
+    // Longest wait for the gate to close after the last event: the 16-cycle
+    // clk_en hold, the busy return, a snapshot refresh round trip and the
+    // gate's own hold, with room to spare
+    localparam int CLOSE_LIMIT = 3000;
+    localparam int QUIET_CYCLES = 300;
+
+    // A quarter period after the rising edge, where vtx_ready shows this
+    // cycle's value and a beat offered now goes out on this cycle's falling edge
+    task automatic next_cycle();
+        @(posedge clk);
+        #(period_ns / 4.0);
+    endtask
+
+    // Cycles in which vtx_ready is not low while the gate must stay closed
+    bit closed_watch = 1'b0;
+    int unsigned closed_ready_cycles = 0;
+
+    always @(negedge clk)
+        if (closed_watch && vtx_ready !== 1'b0)
+            closed_ready_cycles++;
+
+    task automatic watch_closed();
+        closed_ready_cycles = 0;
+        closed_watch = 1'b1;
+    endtask
+
+    task automatic check_closed(string what, longint unsigned edges_before);
+        closed_watch = 1'b0;
+        if (closed_ready_cycles != 0)
+            fail($sformatf("%s: vtx_ready high in %0d cycles while the top clock gate had to stay closed", what,
+                           closed_ready_cycles));
+        if (probe_bound && top_gate_probe_pkg::core_edges != edges_before)
+            fail($sformatf("%s: %0d core_clk edges while the top clock gate had to stay closed", what,
+                           top_gate_probe_pkg::core_edges - edges_before));
+    endtask
+
+    // At idle vtx_ready is high exactly while the gate is open, so its fall
+    // shows the gate closing. It must then stay closed.
+    task automatic wait_gate_closed(string what);
+        int cycles;
+        longint unsigned edges;
+        cycles = 0;
+        next_cycle();
+        while (vtx_ready !== 1'b0) begin
+            if (++cycles > CLOSE_LIMIT) begin
+                fail($sformatf("%s: top clock gate still open after %0d idle cycles", what, CLOSE_LIMIT));
+                finish_run();
+            end
+            next_cycle();
+        end
+        if (probe_bound && top_gate_probe_pkg::open_now !== 1'b0)
+            fail($sformatf("%s: vtx_ready low at idle with gate_open %b", what, top_gate_probe_pkg::open_now));
+        edges = top_gate_probe_pkg::core_edges;
+        watch_closed();
+        repeat (QUIET_CYCLES)
+            next_cycle();
+        check_closed({what, ", idle"}, edges);
+        if (probe_bound && top_gate_probe_pkg::enable_now !== 1'b0)
+            fail($sformatf("%s: core_clock_enable %b at idle", what, top_gate_probe_pkg::enable_now));
+        $display("%s: top clock gate closed after %0d cycles, at %0.1f ns", what, cycles, $realtime);
+    endtask
+
+    // A read of a fresh snapshot is served at once and leaves the core stopped
+    task automatic quiet_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+        logic [31:0] value;
+        bit error;
+        int waits;
+        longint unsigned edges;
+        edges = top_gate_probe_pkg::core_edges;
+        watch_closed();
+        apb_access(0, address, 32'd0, value, error, waits);
+        wait_pclk(2);
+        check_closed({what, " read"}, edges);
+        if (error || value !== expected)
+            fail($sformatf("%s: read %h (pslverr %0d), expected %h", what, value, error, expected));
+        if (waits != 0)
+            fail($sformatf("%s: %0d wait states on a fresh snapshot", what, waits));
+    endtask
+
+    // Offers beat index on this cycle's falling edge
+    function automatic void offer_now(int unsigned index);
+        if (vtx_next != index)
+            fail($sformatf("beat %0d offered out of turn, the link is at beat %0d", index, vtx_next));
+        vtx_end = index + 1;
+    endfunction
+
+    task automatic wait_taken(input int unsigned count, input string what, output int cycles);
+        cycles = 0;
+        while (vtx_accepted < count) begin
+            next_cycle();
+            if (++cycles > STALL_LIMIT) begin
+                fail($sformatf("%s: beat %0d not taken after %0d cycles", what, count - 1, STALL_LIMIT));
+                finish_run();
+            end
+        end
+    endtask
+
+    // A beat offered to a stopped core in cycle k sees vtx_ready low in
+    // cycle k + 1 and high in cycle k + 2, so it is taken at the third rising
+    // edge. Call in cycle k + 1.
+    function automatic void check_wake_ready(int cycle, string what);
+        if (cycle == 1 && vtx_ready !== 1'b0)
+            fail($sformatf("%s: vtx_ready %b in the cycle after a beat was offered to the stopped core", what,
+                           vtx_ready));
+        if (cycle == 2 && vtx_ready !== 1'b1)
+            fail($sformatf("%s: vtx_ready %b two cycles after a beat was offered to the stopped core", what,
+                           vtx_ready));
+    endfunction
+
+    // One beat offered with the gate closed and held until the link takes it
+    task automatic send_across_wake(int unsigned index, string what);
+        int cycles;
+        wait_gate_closed({what, ", before"});
+        next_cycle();
+        offer_now(index);
+        next_cycle();
+        check_wake_ready(1, what);
+        next_cycle();
+        check_wake_ready(2, what);
+        wait_taken(index + 1, what, cycles);
+        $display("%s: beat %0d taken", what, index);
+    endtask
+
+    // Vertices offered around the cycle in which the gate closes. Each trial
+    // opens a group, which wakes the core, and offers the first vertex of a
+    // culled triangle some cycles after the open was taken. Even trials offer
+    // it in the first cycle in which vtx_ready reads low, and odd trials a few
+    // cycles before or after the cycle that the trial before them found. The
+    // open follows a pclk edge, so that the refresh behind it starts at the
+    // same point in every trial.
+    task automatic run_close_sweep(int unsigned first);
+        static int offsets [6] = '{-1, 1, -2, 2, -3, 0};
+        int unsigned trials;
+        int unsigned index;
+        int cycles;
+        int found;
+        int target;
+        int count;
+        logic [31:0] culled;
+        logic ready_before;
+        logic ready_now;
+        longint unsigned edges_before;
+        longint unsigned edges_now;
+        int high_offers;
+        int first_low_offers;
+        int low_offers;
+        int closing_offers;
+        string what;
+
+        trials = (meta[2][META_BEATS] - 1 - first) / 4;
+        for (int i = first; i < meta[2][META_BEATS] - 1; i++)
+            if (beats[2][i][63:62] != ((i - first) % 4 == 0 ? 2'd1 : 2'd0)) begin
+                fail($sformatf("phase 2 beat %0d does not fit the closing trials", i));
+                finish_run();
+            end
+
+        wait_gate_closed("closing trials");
+        apb_read(REG_CULLED, culled);
+        high_offers = 0;
+        first_low_offers = 0;
+        low_offers = 0;
+        closing_offers = 0;
+        found = 0;
+        index = first;
+        for (int trial = 0; trial < trials; trial++) begin
+            what = $sformatf("closing trial %0d", trial);
+            @(posedge pclk);
+            next_cycle();
+            offer_now(index);
+            wait_taken(index + 1, what, cycles);
+
+            // The vertex
+            target = trial % 2 == 0 ? CLOSE_LIMIT : found + offsets[(trial / 2) % 6];
+            ready_before = 1'b1;
+            edges_before = top_gate_probe_pkg::core_edges;
+            count = 0;
+            next_cycle();
+            while (!(trial % 2 == 0 && vtx_ready === 1'b0) && count < target) begin
+                ready_before = vtx_ready;
+                edges_before = top_gate_probe_pkg::core_edges;
+                next_cycle();
+                count++;
+            end
+            ready_now = vtx_ready;
+            edges_now = top_gate_probe_pkg::core_edges;
+            if (trial % 2 == 0 && ready_now !== 1'b0) begin
+                fail($sformatf("%s: vtx_ready still high %0d cycles after the open", what, count));
+                finish_run();
+            end
+            offer_now(index + 1);
+            if (trial % 2 == 0)
+                found = count;
+
+            // What the cycle of the offer was. With the probe, the closing
+            // cycle is the one whose opening edge reached core_clk and whose
+            // closing edge does not.
+            if (ready_now === 1'b1)
+                high_offers++;
+            else if (ready_before === 1'b1)
+                first_low_offers++;
+            else
+                low_offers++;
+            next_cycle();
+            if (probe_bound && edges_now != edges_before && top_gate_probe_pkg::core_edges == edges_now)
+                closing_offers++;
+            if (ready_now === 1'b0) begin
+                check_wake_ready(1, what);
+                next_cycle();
+                check_wake_ready(2, what);
+            end
+            $display("%s: vertex offered %0d cycles after the open, vtx_ready %b then %b", what, count,
+                     ready_before, ready_now);
+
+            // The rest of the triangle, then the count with the gate closed
+            vtx_end = index + 4;
+            wait_taken(index + 4, what, cycles);
+            wait_gate_closed(what);
+            quiet_read(REG_CULLED, culled + trial + 1, {what, " CULLED"});
+            index += 4;
+        end
+
+        $display("closing trials: %0d offers with vtx_ready high, %0d in its first low cycle, %0d later, %0d in the probe's closing cycle",
+                 high_offers, first_low_offers, low_offers, closing_offers);
+        if (high_offers == 0 || first_low_offers == 0 || low_offers == 0)
+            fail("closing trials: the offers did not cover the cycles before, at and after the close");
+        if (probe_bound && closing_offers == 0)
+            fail("closing trials: no vertex was offered in the cycle whose closing edge the gate held back");
+    endtask
+
+    // rst_n alone with the gate closed. The reset itself has to open it, or
+    // the core's synchronous resets never see an edge.
+    task automatic core_reset_closed(string what);
+        longint unsigned edges;
+        wait_gate_closed({"before ", what});
+        assert_core_reset();
+        edges = top_gate_probe_pkg::core_edges;
+        wait_pclk(4);
+        expect_error(0, REG_TRIANGLES, {"core register during ", what});
+        wait_clk(100);
+        if (probe_bound && top_gate_probe_pkg::core_edges - edges < 100)
+            fail($sformatf("%s: only %0d core_clk edges in the first 100 cycles or more of the reset", what,
+                           top_gate_probe_pkg::core_edges - edges));
+        clear_expected_counts();
+    endtask
+
+    // Twice: first with only an APB read after the reset, then with phase 3
+    // offered from the first cycle after it
+    task automatic core_resets_closed();
+        logic [31:0] value;
+        bit error;
+        int waits;
+
+        core_reset_closed("rst_n alone");
+        @(negedge clk);
+        rst_n = 1'b1;
+        apb_access(0, REG_TRIANGLES, 32'd0, value, error, waits);
+        if (value !== 32'd0)
+            fail($sformatf("TRIANGLES read right after rst_n alone with the gate closed: %0d (pslverr %0d)", value,
+                           error));
+        $display("read after rst_n alone with the gate closed: pslverr %0d, %0d wait states, value %0d", error, waits,
+                 value);
+        wait_core_up("rst_n alone with the gate closed");
+        check_counters("after rst_n alone with the gate closed");
+        wait_gate_closed("after rst_n alone");
+
+        core_reset_closed("rst_n alone before phase 3");
+        queue_phase_tiles(3);
+        add_phase_counts(3);
+        @(negedge clk);
+        vtx_phase = 3;
+        vtx_next = 1;
+        vtx_end = meta[3][META_BEATS];
+        vtx_accepted = 0;
+        vtx_data = beats[3][0];
+        vtx_valid = 1'b1;
+        vtx_ready_seen = 1'b0;
+        rst_n = 1'b1;
+        vtx_run = 1'b1;
+        apb_access(0, REG_TRIANGLES, 32'd0, value, error, waits);
+        if (error ? value !== 32'd0 : value > vtx_accepted / 3)
+            fail($sformatf("TRIANGLES read right after rst_n with the gate closed: %0d (pslverr %0d) with %0d beats taken",
+                           value, error, vtx_accepted));
+        $display("read after rst_n and a vertex with the gate closed: pslverr %0d, %0d wait states, value %0d", error,
+                 waits, value);
+        end_phase(3);
+    endtask
+
+    // presetn alone with the gate closed. The read in the first pclk cycle
+    // after it waits for a refresh, which must wake the core.
+    task automatic apb_reset_closed();
+        logic [31:0] value;
+        bit error;
+        int waits;
+        longint unsigned edges;
+
+        wait_gate_closed("before presetn");
+        edges = top_gate_probe_pkg::core_edges;
+        watch_closed();
+        assert_apb_reset();
+        wait_pclk(5);
+        check_closed("presetn", edges);
+        release_apb_reset_with_read(REG_TRIANGLES, value, error, waits);
+        if (error || waits == 0 || value !== expected_counts[4])
+            fail($sformatf("TRIANGLES right after presetn with the gate closed: %0d (pslverr %0d, %0d wait states), expected %0d",
+                           value, error, waits, expected_counts[4]));
+        $display("read after presetn with the gate closed: %0d wait states, value %0d", waits, value);
+        apb_read(REG_STATUS, value);
+        if (value[5:0] !== 6'd0 || value[STATUS_TABLE_VALID] !== 1'b1)
+            fail($sformatf("STATUS after presetn with the gate closed: %h", value));
+        wait_gate_closed("after presetn");
+    endtask
+
+    // CTRL writes about 1 us apart, each with the gate closed: COMMIT of the
+    // table that is already valid, the same again, then CLEAR. The repeated
+    // COMMIT changes no STATUS bit, so nothing but the handshake keeps the
+    // core awake until its acknowledge has fallen.
+    task automatic ctrl_writes_closed();
+        static logic [31:0] writes [3] = '{CTRL_COMMIT, CTRL_COMMIT, CTRL_CLEAR};
+        static int pending [3] = '{STATUS_COMMIT_PENDING, STATUS_COMMIT_PENDING, STATUS_CLEAR_PENDING};
+        logic [31:0] unused;
+        bit error;
+        int waits;
+        realtime last;
+        string what;
+
+        last = 0.0;
+        for (int i = 0; i < 3; i++) begin
+            what = $sformatf("CTRL write %0d at idle (%h)", i, writes[i]);
+            wait_gate_closed({"before ", what});
+            while ($realtime < last + 1000.0)
+                @(negedge clk);
+            if (vtx_ready !== 1'b0)
+                fail($sformatf("%s: the top clock gate was open", what));
+            last = $realtime;
+            apb_access(1, REG_CTRL, writes[i], unused, error, waits);
+            if (error)
+                fail($sformatf("%s: pslverr", what));
+            poll_status(pending[i], 0, what);
+            $display("%s: %0d wait states", what, waits);
+        end
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+        wait_gate_closed("after the CTRL writes");
+        check_counters("after CLEAR at idle");
+    endtask
+
+    // Lane 5 holds cov_ready low for 1,500 cycles in its tile of phase 3.
+    // Its partition stays busy, so clk_en and the top's gate must stay up.
+    task automatic lane_stall_closed();
+        localparam int LANE = 5;
+        localparam int STALL_CYCLES = 1500;
+        longint unsigned started;
+        int unsigned window;
+        int unsigned open_cycles;
+
+        wait_gate_closed("before the lane stall");
+        stall_armed[LANE] = 1'b1;
+        stall_word[LANE] = 10;
+        stall_length[LANE] = STALL_CYCLES;
+        queue_phase_tiles(3);
+        add_phase_counts(3);
+        start_stream(3, meta[3][META_BEATS]);
+        for (int cycles = 0; stall_armed[LANE]; cycles++) begin
+            if (cycles > STALL_LIMIT) begin
+                fail("lane 5 never reached the stall word of its tile");
+                finish_run();
+            end
+            @(negedge clk);
+        end
+        started = clk_cycles;
+        wait_stream("phase 3 with lane 5 stalled");
+
+        // The window leaves 200 cycles at either end of the stall
+        while (clk_cycles < started + 200)
+            next_cycle();
+        window = 0;
+        open_cycles = 0;
+        while (clk_cycles < started + STALL_CYCLES - 200) begin
+            next_cycle();
+            window++;
+            if (vtx_ready === 1'b1)
+                open_cycles++;
+        end
+        if (window < STALL_CYCLES / 2)
+            fail($sformatf("lane stall: only %0d cycles of the stall were left after the stream", window));
+        if (open_cycles != window)
+            fail($sformatf("vtx_ready low in %0d of %0d cycles while lane 5 held its partition busy",
+                           window - open_cycles, window));
+        if (tile_count[LANE] >= queue_length[LANE])
+            fail("lane 5 had every tile before its stall ended");
+        end_phase(3);
+        if (stall_count[LANE] < STALL_CYCLES)
+            fail($sformatf("lane 5 stalled only %0d cycles", stall_count[LANE]));
+        wait_gate_closed("after the lane stall");
+    endtask
+
+    // test_mode forces the gate open. Phase 3 is sent again from idle, where
+    // gate_open is low while the clock already runs.
+    task automatic test_mode_closed();
+        longint unsigned edges;
+        int unsigned low;
+
+        wait_gate_closed("before test_mode");
+        @(negedge clk);
+        test_mode = 1'b1;
+        edges = top_gate_probe_pkg::core_edges;
+        low = 0;
+        for (int cycles = 0; cycles < 64; cycles++) begin
+            next_cycle();
+            if (top_gate_probe_pkg::enable_now === 1'b0)
+                low++;
+        end
+        if (probe_bound && (top_gate_probe_pkg::core_edges - edges != 64 || low == 0))
+            fail($sformatf("test_mode at idle: %0d core_clk edges in 64 cycles, enable low in %0d",
+                           top_gate_probe_pkg::core_edges - edges, low));
+        queue_phase_tiles(3);
+        add_phase_counts(3);
+        start_stream(3, meta[3][META_BEATS]);
+        end_phase(3);
+        @(negedge clk);
+        test_mode = 1'b0;
+        wait_gate_closed("after test_mode");
+    endtask
+
+    // scan_en alone also opens the gate. A netlist with its chains stitched
+    // would shift, so this runs only where the probe can see core_clk.
+    task automatic scan_enable_closed();
+        longint unsigned edges;
+        int unsigned low;
+
+        if (!probe_bound) begin
+            $display("NOTE scan_en case skipped: the top gate probe is not bound, and a gate-level netlist would shift");
+            return;
+        end
+        wait_gate_closed("before scan_en");
+        @(negedge clk);
+        scan_en = 1'b1;
+        edges = top_gate_probe_pkg::core_edges;
+        low = 0;
+        for (int cycles = 0; cycles < 64; cycles++) begin
+            next_cycle();
+            if (top_gate_probe_pkg::enable_now === 1'b0)
+                low++;
+        end
+        @(negedge clk);
+        scan_en = 1'b0;
+        if (top_gate_probe_pkg::core_edges - edges < 64 || low == 0)
+            fail($sformatf("scan_en at idle: %0d core_clk edges in 64 cycles, enable low in %0d",
+                           top_gate_probe_pkg::core_edges - edges, low));
+        wait_gate_closed("after scan_en");
+    endtask
+
+    task automatic run_top_gate();
+        logic [31:0] value;
+        int unsigned reserved;
+        longint unsigned edges;
+
+        if (!probe_bound)
+            $display("NOTE top gate probe not bound: core_clk, gate_open and the lane clocks are not checked");
+
+        // Closed at idle, and fresh reads leave it closed
+        wait_gate_closed("idle after phase 1");
+        quiet_read(REG_ERROR, 32'd0, "ERROR at idle");
+        quiet_read(REG_TRIANGLES, expected_counts[4], "TRIANGLES at idle");
+        apb_read(REG_STATUS, value);
+        quiet_read(REG_STATUS, value, "STATUS at idle");
+        if (value[STATUS_TABLE_VALID] !== 1'b0)
+            fail($sformatf("STATUS %h: TABLE_VALID set before any commit", value));
+
+        // Phase 2: a vertex and then a close held across a wake, the
+        // closing trials, and a reserved beat at idle. A partition holding
+        // triangles keeps the gate open, so the close ends an empty group.
+        begin_phase(2);
+        start_stream(2, 1);
+        wait_stream("phase 2 open");
+        send_across_wake(1, "vertex held across a wake");
+        vtx_end = after_close(2, 1) + 1;
+        wait_stream("phase 2 group 0");
+        send_across_wake(after_close(2, 2) - 1, "close held across a wake");
+        run_close_sweep(after_close(2, 2));
+
+        reserved = meta[2][META_BEATS] - 1;
+        send_across_wake(reserved, "reserved beat at idle");
+        wait_clk(200);
+        apb_read(REG_ERROR, value);
+        if (value !== {28'd0, expected_error})
+            fail($sformatf("ERROR 200 cycles after a reserved beat at idle: %h, expected %h", value, expected_error));
+        wait_gate_closed("after the reserved beat");
+        quiet_read(REG_ERROR, {28'd0, expected_error}, "ERROR with the gate closed");
+        end_phase(2);
+
+        // COMMIT at idle, then rst_n alone, after which the core must reload
+        // the committed table
+        wait_gate_closed("before COMMIT");
+        edges = top_gate_probe_pkg::core_edges;
+        watch_closed();
+        write_table(3, 0);
+        check_closed("table writes", edges);
+        commit_table("COMMIT at idle");
+        wait_gate_closed("after COMMIT");
+        apb_read(REG_STATUS, value);
+        if (value[STATUS_TABLE_VALID] !== 1'b1)
+            fail($sformatf("STATUS %h after COMMIT at idle: TABLE_VALID clear", value));
+        core_resets_closed();
+
+        apb_reset_closed();
+        ctrl_writes_closed();
+
+        // MBIST from idle, and STATUS with the gate closed afterwards
+        wait_gate_closed("before MBIST");
+        run_bist("MBIST at idle", 8'h00);
+        wait_gate_closed("after MBIST");
+        quiet_read(REG_STATUS, 32'h0000_00C8, "STATUS after MBIST at idle");
+
+        lane_stall_closed();
+        test_mode_closed();
+        scan_enable_closed();
+    endtask
+
+    // ------------------------------------------------------------------
 
     initial begin
         #(period_ns * WATCHDOG_CYCLES);
@@ -1514,9 +2074,9 @@ module rast_tb;
         case (test)
             "full_load", "partial_load", "idle", "random", "fill_rule", "overflow", "backpressure", "errors":
                 load_case(1);
-            "apb", "mbist", "clock_gate":
+            "apb", "mbist":
                 load_case(2);
-            "resets":
+            "resets", "clock_gate":
                 load_case(4);
             default: begin
                 fail($sformatf("unknown run %s", test));
@@ -1530,7 +2090,10 @@ module rast_tb;
             "idle":         run_idle();
             "random":       run_random();
             "backpressure": run_backpressure();
-            "clock_gate":   run_clock_gate();
+            "clock_gate": begin
+                run_clock_gate();
+                run_top_gate();
+            end
             "resets":       run_resets();
             "apb":          run_apb();
             "errors":       run_errors();

@@ -7,6 +7,9 @@
 // src_busy stays high until the old ack has fallen, so the next request is
 // never mistaken for the old one. A destination reset drops ack while req is
 // still high, so the destination sees the same request again after its reset.
+// The request synchronizer has a clock input of its own, so that it can stay
+// on a free-running clock while the acknowledge runs on a gated one. Its
+// output and the acknowledge are brought out for the gate's wake logic.
 
 module cdc_handshake (
     input  logic src_clk,
@@ -16,9 +19,12 @@ module cdc_handshake (
     output logic src_done,
 
     input  logic dst_clk,
+    input  logic dst_sync_clk,
     input  logic dst_rst_n,
     output logic dst_request,
-    input  logic dst_accept
+    input  logic dst_accept,
+    output logic dst_request_seen,
+    output logic dst_acknowledge
 );
 
     logic req;
@@ -48,7 +54,7 @@ module cdc_handshake (
 
     // destination side
     cdc_sync u_req_sync (
-        .clk      (dst_clk),
+        .clk      (dst_sync_clk),
         .data_in  (req),
         .data_out (req_synced)
     );
@@ -64,5 +70,7 @@ module cdc_handshake (
     end
 
     assign dst_request = req_synced & ~ack & dst_rst_n;
+    assign dst_request_seen = req_synced;
+    assign dst_acknowledge = ack;
 
 endmodule

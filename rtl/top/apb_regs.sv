@@ -1,8 +1,9 @@
 // APB slave in the pclk domain. It holds the die table shadow, sends CTRL
 // requests to the core over one handshake, and keeps a snapshot of the core
-// registers that a second handshake refreshes without pause. Every response
-// is registered in the setup cycle or in a wait cycle, so a read without
-// waits completes in its first access cycle.
+// registers that a second handshake refreshes whenever the core reports it
+// stale. A core read that finds it stale waits for the next refresh. Every
+// response is registered in the setup cycle or in a wait cycle, so a read
+// without waits completes in its first access cycle.
 
 module apb_regs (
     input  logic                  pclk,
@@ -21,6 +22,7 @@ module apb_regs (
     output logic [735:0]          shadow_table,
 
     input  logic                  clk,
+    input  logic                  core_clk,
     input  logic                  core_rst_n,
 
     output logic                  command_request,
@@ -29,8 +31,13 @@ module apb_regs (
     output logic                  command_bist,
     input  logic                  command_accept,
     input  logic                  command_refused,
+    output logic                  command_request_seen,
+    output logic                  command_acknowledge,
 
     output logic                  refresh,
+    output logic                  refresh_request_seen,
+    output logic                  refresh_acknowledge,
+    input  logic                  snapshot_stale,
     input  logic [3:0]            hold_error,
     input  logic [4:0][31:0]      hold_drop,
     input  logic [7:0][2:0][31:0] hold_part,
@@ -60,6 +67,13 @@ module apb_regs (
     );
 
     // snapshot refresh
+    // A refresh starts while the core reports the snapshot stale, once after
+    // either reset, and for a read that waits on a stale snapshot. The last
+    // one covers a read that saw the flag just before the refresh that
+    // cleared it had finished, and would otherwise wait for the next change.
+    logic                  stale_seen;
+    logic                  read_waiting;
+    logic                  refresh_wanted;
     logic                  refresh_busy;
     logic                  refresh_done;
     logic                  snapshot_valid;
@@ -68,16 +82,27 @@ module apb_regs (
     logic [7:0][2:0][31:0] snap_part;
     logic [20:0]           snap_status;
 
+    cdc_sync u_stale_sync (
+        .clk      (pclk),
+        .data_in  (snapshot_stale),
+        .data_out (stale_seen)
+    );
+
+    assign refresh_wanted = !snapshot_valid || stale_seen || read_waiting;
+
     cdc_handshake u_refresh (
-        .src_clk     (pclk),
-        .src_rst_n   (prst_n),
-        .src_start   (core_up && !refresh_busy),
-        .src_busy    (refresh_busy),
-        .src_done    (refresh_done),
-        .dst_clk     (clk),
-        .dst_rst_n   (core_rst_n),
-        .dst_request (refresh),
-        .dst_accept  (refresh)
+        .src_clk          (pclk),
+        .src_rst_n        (prst_n),
+        .src_start        (core_up && !refresh_busy && refresh_wanted),
+        .src_busy         (refresh_busy),
+        .src_done         (refresh_done),
+        .dst_clk          (core_clk),
+        .dst_sync_clk     (clk),
+        .dst_rst_n        (core_rst_n),
+        .dst_request      (refresh),
+        .dst_accept       (refresh),
+        .dst_request_seen (refresh_request_seen),
+        .dst_acknowledge  (refresh_acknowledge)
     );
 
     always_ff @(posedge pclk) begin
@@ -106,15 +131,18 @@ module apb_regs (
     logic bist_refused;
 
     cdc_handshake u_command (
-        .src_clk     (pclk),
-        .src_rst_n   (prst_n),
-        .src_start   (command_start),
-        .src_busy    (command_busy),
-        .src_done    (command_done),
-        .dst_clk     (clk),
-        .dst_rst_n   (core_rst_n),
-        .dst_request (command_request),
-        .dst_accept  (command_accept)
+        .src_clk          (pclk),
+        .src_rst_n        (prst_n),
+        .src_start        (command_start),
+        .src_busy         (command_busy),
+        .src_done         (command_done),
+        .dst_clk          (core_clk),
+        .dst_sync_clk     (clk),
+        .dst_rst_n        (core_rst_n),
+        .dst_request      (command_request),
+        .dst_accept       (command_accept),
+        .dst_request_seen (command_request_seen),
+        .dst_acknowledge  (command_acknowledge)
     );
 
     // decode
@@ -136,6 +164,7 @@ module apb_regs (
     logic [2:0]  table_die;
     logic [1:0]  table_field;
     logic        ctrl_issued;
+    logic        read_refreshed;
     logic        pready_q;
 
     assign setup_phase = psel && !penable;
@@ -205,6 +234,7 @@ module apb_regs (
     logic error;
     logic table_write;
     logic ctrl_issue;
+    logic core_read;
 
     always_comb begin
         complete = 1'b1;
@@ -215,7 +245,7 @@ module apb_regs (
             if (is_core) begin
                 if (!core_up) begin
                     error = 1'b1;
-                end else if (!snapshot_valid) begin
+                end else if (refresh_wanted && !read_refreshed) begin
                     complete = 1'b0;
                 end
             end else if (!(is_id || is_ctrl || is_table)) begin
@@ -259,6 +289,23 @@ module apb_regs (
     end
 
     assign command_start = evaluate && ctrl_issue;
+
+    // core reads waiting for a refresh
+    // A core read that finds the snapshot stale, or not yet valid after a
+    // reset, waits for the first refresh that completes in or after its first
+    // cycle and is then served from it. The refresh in progress and one more
+    // round trip bound the wait, however often the core counts.
+    assign core_read = evaluate && !pwrite && is_core && core_up;
+
+    always_ff @(posedge pclk) begin
+        if (!prst_n || !core_read) begin
+            read_waiting <= 1'b0;
+            read_refreshed <= 1'b0;
+        end else if (refresh_wanted && !read_refreshed) begin
+            read_waiting <= !refresh_done;
+            read_refreshed <= refresh_done;
+        end
+    end
 
     always_ff @(posedge pclk) begin
         if (!prst_n) begin

@@ -5,6 +5,9 @@
 // core is idle. The hold copy has no reset and loads only on a refresh, so
 // its outputs never change while the APB side may be sampling them, core
 // reset included.
+// The snapshot_stale flag is set by any change of a counter, ERROR or a
+// core STATUS bit and cleared by the refresh that copies it, so the APB side
+// refreshes only while it reads stale and an idle core can stay stopped.
 
 module perf (
     input  logic                  clk,
@@ -26,6 +29,7 @@ module perf (
     input  logic [20:0]           status_core,
 
     input  logic                  refresh,
+    output logic                  snapshot_stale,
     output logic [3:0]            hold_error,
     output logic [4:0][31:0]      hold_drop,
     output logic [7:0][2:0][31:0] hold_part,
@@ -124,6 +128,37 @@ module perf (
             hold_drop <= drop_seen;
             hold_part <= part_seen;
             hold_status <= status_core;
+        end
+    end
+
+    // snapshot staleness
+    // Every register above loads on its own event only, so a change is
+    // known from the events. STATUS is compared with its value of the last
+    // cycle, because its bits come from many units.
+    logic [20:0] status_last;
+    logic        counter_change;
+    logic        error_change;
+    logic        status_change;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || status_last != status_core) begin
+            status_last <= status_core;
+        end
+    end
+
+    assign counter_change = cleared || (drop_event != 5'd0) || (part_event != '0);
+    assign error_change = (error_new & ~error) != 4'd0;
+    assign status_change = (status_core != status_last);
+
+    // The hold copy has no reset and still holds values from before a core
+    // reset, so the flag comes out of reset set
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            snapshot_stale <= 1'b1;
+        end else if (counter_change || error_change || status_change) begin
+            snapshot_stale <= 1'b1;
+        end else if (refresh) begin
+            snapshot_stale <= 1'b0;
         end
     end
 

@@ -3,8 +3,11 @@
 // partitions, whose coverage leaves through the serializer lanes. APB reaches
 // the core only through the two handshakes in apb_regs. The core reset from
 // the rst_n synchronizer asserts the partitions' and lanes' resets at once,
-// and releases them two clk cycles later, through a register at the spine
-// root and one in each column stage.
+// and releases them two core clock cycles later, through a register at the
+// spine root and one in each column stage. Everything but the wake unit, the
+// reset and request synchronizers and the lanes runs on core_clk, from a root
+// gate that opens for the vertex port, an APB request, a reset or work still
+// held in the core.
 
 module rast_top (
     input  logic        clk,
@@ -34,17 +37,56 @@ module rast_top (
     output logic [17:0] scan_out
 );
 
-    // resets
+    // core reset and clock gate
     logic core_rst_n;
-    logic apb_rst_n;
-    logic apb_up_seen;
+    logic core_clk;
+    logic core_clock_enable;
+    logic gate_open;
+    logic core_busy_wake;
+    logic command_request_seen;
+    logic refresh_request_seen;
+
+    // The wake unit has a reset synchronizer of its own on clk, so that
+    // rst_n starts a stopped core. The core's own synchronizer runs on
+    // core_clk beside the registers that it resets, and the wake keeps the
+    // gate open until it has released.
+    logic wake_rst_n;
+
+    rst_sync u_wake_reset (
+        .clk       (clk),
+        .arst_n    (rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (wake_rst_n)
+    );
 
     rst_sync u_core_reset (
-        .clk       (clk),
+        .clk       (core_clk),
         .arst_n    (rst_n),
         .test_mode (test_mode),
         .rst_n_out (core_rst_n)
     );
+
+    clk_gate u_core_gate (
+        .clk         (clk),
+        .enable      (core_clock_enable),
+        .test_enable (test_mode | scan_en),
+        .gated_clk   (core_clk)
+    );
+
+    core_wake u_wake (
+        .clk                  (clk),
+        .core_rst_n           (wake_rst_n),
+        .vtx_valid            (vtx_valid),
+        .command_request_seen (command_request_seen),
+        .refresh_request_seen (refresh_request_seen),
+        .core_busy_wake       (core_busy_wake),
+        .core_clock_enable    (core_clock_enable),
+        .gate_open            (gate_open)
+    );
+
+    // APB reset
+    logic apb_rst_n;
+    logic apb_up_seen;
 
     rst_sync u_apb_reset (
         .clk       (pclk),
@@ -54,7 +96,7 @@ module rast_top (
     );
 
     cdc_sync u_apb_reset_seen (
-        .clk      (clk),
+        .clk      (core_clk),
         .data_in  (apb_rst_n),
         .data_out (apb_up_seen)
     );
@@ -67,38 +109,47 @@ module rast_top (
     logic                  command_bist;
     logic                  command_accept;
     logic                  command_refused;
+    logic                  command_acknowledge;
     logic                  refresh;
+    logic                  refresh_acknowledge;
+    logic                  snapshot_stale;
     logic [3:0]            hold_error;
     logic [4:0][31:0]      hold_drop;
     logic [7:0][2:0][31:0] hold_part;
     logic [20:0]           hold_status;
 
     apb_regs u_apb_regs (
-        .pclk            (pclk),
-        .prst_n          (apb_rst_n),
-        .test_mode       (test_mode),
-        .paddr           (apb_paddr),
-        .psel            (apb_psel),
-        .penable         (apb_penable),
-        .pwrite          (apb_pwrite),
-        .pwdata          (apb_pwdata),
-        .prdata          (apb_prdata),
-        .pready          (apb_pready),
-        .pslverr         (apb_pslverr),
-        .shadow_table    (shadow_table),
-        .clk             (clk),
-        .core_rst_n      (core_rst_n),
-        .command_request (command_request),
-        .command_commit  (command_commit),
-        .command_clear   (command_clear),
-        .command_bist    (command_bist),
-        .command_accept  (command_accept),
-        .command_refused (command_refused),
-        .refresh         (refresh),
-        .hold_error      (hold_error),
-        .hold_drop       (hold_drop),
-        .hold_part       (hold_part),
-        .hold_status     (hold_status)
+        .pclk                 (pclk),
+        .prst_n               (apb_rst_n),
+        .test_mode            (test_mode),
+        .paddr                (apb_paddr),
+        .psel                 (apb_psel),
+        .penable              (apb_penable),
+        .pwrite               (apb_pwrite),
+        .pwdata               (apb_pwdata),
+        .prdata               (apb_prdata),
+        .pready               (apb_pready),
+        .pslverr              (apb_pslverr),
+        .shadow_table         (shadow_table),
+        .clk                  (clk),
+        .core_clk             (core_clk),
+        .core_rst_n           (core_rst_n),
+        .command_request      (command_request),
+        .command_commit       (command_commit),
+        .command_clear        (command_clear),
+        .command_bist         (command_bist),
+        .command_accept       (command_accept),
+        .command_refused      (command_refused),
+        .command_request_seen (command_request_seen),
+        .command_acknowledge  (command_acknowledge),
+        .refresh              (refresh),
+        .refresh_request_seen (refresh_request_seen),
+        .refresh_acknowledge  (refresh_acknowledge),
+        .snapshot_stale       (snapshot_stale),
+        .hold_error           (hold_error),
+        .hold_drop            (hold_drop),
+        .hold_part            (hold_part),
+        .hold_status          (hold_status)
     );
 
     // requests and MBIST
@@ -115,7 +166,7 @@ module rast_top (
     logic [7:0] bist_fail_part;
 
     bist_ctl u_bist_ctl (
-        .clk             (clk),
+        .clk             (core_clk),
         .rst_n           (core_rst_n),
         .command_request (command_request),
         .command_commit  (command_commit),
@@ -144,7 +195,7 @@ module rast_top (
     logic         table_loaded;
 
     die_table u_die_table (
-        .clk          (clk),
+        .clk          (core_clk),
         .rst_n        (core_rst_n),
         .apb_in_reset (!apb_up_seen),
         .shadow_table (shadow_table),
@@ -164,7 +215,7 @@ module rast_top (
     logic        head_pop;
     logic        link_empty;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             partitions_up <= 1'b0;
         end else if (ready_seen == 8'hFF) begin
@@ -173,9 +224,10 @@ module rast_top (
     end
 
     vtx_in u_vtx_in (
-        .clk           (clk),
+        .clk           (core_clk),
         .rst_n         (core_rst_n),
         .accept_enable (table_loaded && partitions_up && !bist_hold),
+        .gate_open     (gate_open),
         .vtx_valid     (vtx_valid),
         .vtx_ready     (vtx_ready),
         .vtx_data      (vtx_data),
@@ -196,7 +248,7 @@ module rast_top (
     logic [28:0] xform_y;
 
     xform u_xform (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .head_valid     (head_valid),
         .head_data      (head_data),
@@ -226,7 +278,7 @@ module rast_top (
     logic             assembly_busy;
 
     tri_asm u_tri_asm (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
         .in_valid         (xform_valid),
         .in_kind          (xform_kind),
@@ -257,7 +309,7 @@ module rast_top (
     logic        partitions_held;
 
     binner u_binner (
-        .clk             (clk),
+        .clk             (core_clk),
         .rst_n           (core_rst_n),
         .in_valid        (triangle_valid),
         .in_close        (triangle_close),
@@ -296,10 +348,12 @@ module rast_top (
     logic [7:0]       stat_active_seen;
     logic [7:0]       stat_stall_seen;
     logic             spine_beats_held;
+    logic             spine_awake;
 
     spine u_spine (
-        .clk              (clk),
+        .clk              (core_clk),
         .rst_n            (core_rst_n),
+        .reset_pin_n      (rst_n),
         .test_mode        (test_mode),
         .tri_valid        (bin_tri_valid),
         .tri_data         (bin_tri_data),
@@ -324,11 +378,12 @@ module rast_top (
         .stat_stall_seen  (stat_stall_seen),
         .bist_done_seen   (bist_done_seen),
         .bist_fail_seen   (bist_fail_seen),
-        .beats_held       (spine_beats_held)
+        .beats_held       (spine_beats_held),
+        .column_awake     (spine_awake)
     );
 
     // idle
-    always_ff @(posedge clk) begin
+    always_ff @(posedge core_clk) begin
         if (!core_rst_n) begin
             core_idle <= 1'b0;
         end else begin
@@ -339,7 +394,7 @@ module rast_top (
 
     // counters
     perf u_perf (
-        .clk            (clk),
+        .clk            (core_clk),
         .rst_n          (core_rst_n),
         .clear          (clear),
         .count_oversize (count_oversize),
@@ -354,11 +409,28 @@ module rast_top (
         .stat_stall     (stat_stall_seen),
         .status_core    ({bist_fail_part, busy_seen, table_valid, core_idle, bist_fail, bist_done, bist_running}),
         .refresh        (refresh),
+        .snapshot_stale (snapshot_stale),
         .hold_error     (hold_error),
         .hold_drop      (hold_drop),
         .hold_part      (hold_part),
         .hold_status    (hold_status)
     );
+
+    // wake terms from the core
+    // Each term that can still change the core without a wake from the ports
+    // must be here, and the hold count of the wake unit covers the few
+    // registers that change after the last of them falls. The register runs
+    // on clk, where the layout gives it half a cycle to the gate's
+    // falling-edge register. Its inputs are core_clk registers, which hold
+    // while the gate is shut, so it reads the same value as a core_clk
+    // register would.
+    always_ff @(posedge clk) begin
+        core_busy_wake <= !core_rst_n || !table_loaded
+                          || (clk_en_request != 8'h00) || spine_awake
+                          || !link_empty || xform_busy || assembly_busy || vertices_pending
+                          || binner_beats_held || partitions_held
+                          || bist_hold || command_acknowledge || refresh_acknowledge || snapshot_stale;
+    end
 
     // partitions and lanes
     logic [7:0]        cov_valid;
@@ -371,7 +443,7 @@ module rast_top (
     assign scan_out[1:0] = 2'b00;
 
     rast_part u_part_0 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[0]),
         .tri_valid   (part_tri_valid[0]),
         .tri_ready   (part_tri_ready[0]),
@@ -409,7 +481,7 @@ module rast_top (
     );
 
     rast_part u_part_1 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[1]),
         .tri_valid   (part_tri_valid[1]),
         .tri_ready   (part_tri_ready[1]),
@@ -447,7 +519,7 @@ module rast_top (
     );
 
     rast_part u_part_2 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[2]),
         .tri_valid   (part_tri_valid[2]),
         .tri_ready   (part_tri_ready[2]),
@@ -485,7 +557,7 @@ module rast_top (
     );
 
     rast_part u_part_3 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[3]),
         .tri_valid   (part_tri_valid[3]),
         .tri_ready   (part_tri_ready[3]),
@@ -523,7 +595,7 @@ module rast_top (
     );
 
     rast_part u_part_4 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[4]),
         .tri_valid   (part_tri_valid[4]),
         .tri_ready   (part_tri_ready[4]),
@@ -561,7 +633,7 @@ module rast_top (
     );
 
     rast_part u_part_5 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[5]),
         .tri_valid   (part_tri_valid[5]),
         .tri_ready   (part_tri_ready[5]),
@@ -599,7 +671,7 @@ module rast_top (
     );
 
     rast_part u_part_6 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[6]),
         .tri_valid   (part_tri_valid[6]),
         .tri_ready   (part_tri_ready[6]),
@@ -637,7 +709,7 @@ module rast_top (
     );
 
     rast_part u_part_7 (
-        .clk         (clk),
+        .clk         (core_clk),
         .rst_n       (part_rst_n[7]),
         .tri_valid   (part_tri_valid[7]),
         .tri_ready   (part_tri_ready[7]),

@@ -2,12 +2,14 @@
 // stage beside each partition column, so partition p (column p % 4) sees them
 // after p % 4 + 1 stages, all with the same delay. Partition outputs come back
 // through one register in their column stage and one in each stage nearer the
-// binner. The partition reset is asserted with the core reset and released
-// through two registers, one at the spine root and one in the column stage.
+// binner. The partition reset is asserted with the rst_n pin and released
+// through two registers behind the core reset, one at the spine root and one
+// in the column stage.
 
 module spine (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              reset_pin_n,
     input  logic              test_mode,
 
     input  logic [7:0]        tri_valid,
@@ -37,7 +39,8 @@ module spine (
     output logic [7:0]        bist_done_seen,
     output logic [7:0]        bist_fail_seen,
 
-    output logic              beats_held
+    output logic              beats_held,
+    output logic              column_awake
 );
 
     // forward stages
@@ -95,22 +98,28 @@ module spine (
     end
 
     // partition reset
+    // Both stages clear at once from the rst_n pin, as the reset synchronizers
+    // do, so the partitions and lanes are in reset from power-up on, before
+    // any clock edge, and the release still follows the core reset by two
+    // cycles. A reset taken from the core reset through a gate to every
+    // partition would instead cross the die within one cycle.
     logic       reset_root;
     logic [3:0] reset_column;
 
-    always_ff @(posedge clk) begin
-        reset_root <= rst_n;
-        reset_column <= {4{reset_root}};
+    always_ff @(posedge clk or negedge reset_pin_n) begin
+        if (!reset_pin_n) begin
+            reset_root <= 1'b0;
+            reset_column <= 4'h0;
+        end else begin
+            reset_root <= rst_n;
+            reset_column <= {4{reset_root}};
+        end
     end
 
-    // The core reset asserts the partition resets at once and the two stages
-    // above only delay the release. The stages have no reset, so from power-up
-    // they may hold 1 before the first edges and would otherwise let the
-    // partitions run unreset. Scan controls the partition resets directly, as
-    // it does the synchronizers.
+    // Scan controls the partition resets directly, as it does the synchronizers
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            part_rst_n[p] = rst_n & (test_mode | reset_column[p % 4]);
+            part_rst_n[p] = test_mode ? rst_n : reset_column[p % 4];
         end
     end
 
@@ -163,5 +172,18 @@ module spine (
     end
 
     assign beats_held = (stage_valid != '0);
+
+    // Wake term of the top's clock gate, registered in each column so that
+    // the far columns reach the gate within a cycle. It reads one cycle
+    // late, which only keeps the gate open a cycle longer.
+    logic [3:0] column_busy;
+
+    always_ff @(posedge clk) begin
+        for (int column = 0; column < 4; column++) begin
+            column_busy[column] <= (stage_valid[column] != 8'h00) || (stage_clk_en[column] != 8'h00);
+        end
+    end
+
+    assign column_awake = (column_busy != 4'h0);
 
 endmodule

@@ -4,6 +4,7 @@ module vtx_in (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        accept_enable,
+    input  logic        gate_open,
 
     input  logic        vtx_valid,
     output logic        vtx_ready,
@@ -20,11 +21,18 @@ module vtx_in (
     logic        read_pointer;
     logic [1:0]  count;
     logic        ready_q;
+    logic        ready;
     logic        push;
     logic        pop;
     logic [1:0]  count_next;
 
-    assign push = vtx_valid & ready_q;
+    // The port and the write take the same ready, qualified by the core
+    // clock gate, so a beat held across a stopped edge is written only once.
+    // A core reset asserted while the gate is shut opens it, and gate_open
+    // can rise one edge before the first core edge clears ready_q, so the
+    // reset also takes the ready down directly.
+    assign ready = ready_q & gate_open & rst_n;
+    assign push = vtx_valid & ready;
     assign pop = head_pop & head_valid;
     assign count_next = count + {1'b0, push} - {1'b0, pop};
 
@@ -52,7 +60,7 @@ module vtx_in (
         end
     end
 
-    assign vtx_ready = ready_q;
+    assign vtx_ready = ready;
 
     assign head_valid = (count != 2'd0);
     assign head_data = entry[read_pointer];

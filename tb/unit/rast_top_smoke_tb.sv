@@ -339,17 +339,19 @@ module rast_top_smoke_tb;
         check(error, "write to TRIANGLES");
         expect_read(ADDR_TRIANGLES, 32'd0, "TRIANGLES unchanged by a refused write");
 
-        // vtx_ready rises once every partition is ready
+        // The ready register rises once every partition is ready. The port
+        // shows it only while the core clock gate is open.
         fork
             begin
-                wait (vtx_ready === 1'b1);
+                wait (dut.u_vtx_in.ready_q === 1'b1);
             end
             begin
                 wait_clk(5000);
             end
         join_any
         disable fork;
-        check(vtx_ready === 1'b1, "vtx_ready after power-up");
+        check(dut.u_vtx_in.ready_q === 1'b1, "ready register after power-up");
+        check(vtx_ready === dut.gate_open, "vtx_ready follows gate_open at idle");
         wait_status(6, 1'b1, "CORE_IDLE after power-up");
         expect_read(ADDR_STATUS, 32'h0000_0040, "STATUS idle, no table");
 

@@ -1,0 +1,116 @@
+// Probe of the top's root clock gate, bound into rast_top for RTL runs only
+
+module top_gate_probe (
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic       core_clk,
+    input  logic       core_clock_enable,
+    input  logic       gate_open,
+    input  logic       snapshot_stale,
+    input  logic       vtx_ready,
+    input  logic [7:0] part_clk_en,
+    input  logic [7:0] lane_clk,
+    input  logic       test_mode,
+    input  logic       scan_en
+);
+
+    import top_gate_probe_pkg::*;
+
+    // Edge counts
+    always @(posedge core_clk)
+        core_edges++;
+
+    longint unsigned lane_edges [8];
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        always @(posedge lane_clk[lane])
+            lane_edges[lane]++;
+    end
+
+    // The enable and the test enable at the latch, as the rising edge sees them
+    logic enable_at_edge;
+    logic test_at_edge;
+
+    always @(posedge clk) begin
+        heartbeat++;
+        enable_at_edge = core_clock_enable;
+        test_at_edge = test_mode | scan_en;
+    end
+
+    // Each falling edge checks the rising edge before it against what was
+    // seen at the falling edge one cycle earlier. A stopped core must never
+    // show vtx_ready, gate_open, a clk_en or a stale snapshot. gate_open may
+    // read low for one cycle whose closing edge is passed, as at a wake, but
+    // never for two such cycles in a row outside test mode and reset.
+    longint unsigned edges_then = 0;
+    longint unsigned lane_then [8];
+    bit sampled = 1'b0;
+    logic ready_then;
+    logic open_then;
+    logic [7:0] clk_en_then;
+    logic stale_then;
+    logic test_then;
+    logic reset_then;
+    bit passed;
+    bit held_back = 1'b0;
+    bit held_back_then = 1'b0;
+
+    always @(negedge clk) begin
+        passed = core_edges != edges_then;
+        if (armed && sampled) begin
+            if (ready_then === 1'b1 && !passed)
+                probe_error("vtx_ready was high in a cycle whose closing edge did not reach core_clk");
+            if (open_then === 1'b1 && !passed)
+                probe_error("gate_open was high in a cycle whose closing edge did not reach core_clk");
+            held_back = open_then !== 1'b1 && passed && !test_then && reset_then === 1'b1 && rst_n === 1'b1;
+            if (held_back && held_back_then)
+                probe_error($sformatf("gate_open was %b in two cycles in a row whose closing edges reached core_clk",
+                                      open_then));
+            held_back_then = held_back;
+            if (clk_en_then !== 8'd0 && !passed)
+                probe_error($sformatf("core_clk stopped with clk_en %b", clk_en_then));
+            if (stale_then === 1'b1 && !passed)
+                probe_error("core_clk stopped with the snapshot stale");
+            if (passed !== (enable_at_edge === 1'b1 || test_at_edge === 1'b1))
+                probe_error($sformatf("core_clk edge %0d with enable %b and test enable %b", passed, enable_at_edge,
+                                      test_at_edge));
+            for (int lane = 0; lane < 8; lane++)
+                if (lane_edges[lane] != lane_then[lane] + 1)
+                    probe_error($sformatf("u_lane_%0d.clk had %0d edges in one clk cycle", lane,
+                                          lane_edges[lane] - lane_then[lane]));
+        end
+        edges_then = core_edges;
+        lane_then = lane_edges;
+        ready_then = vtx_ready;
+        open_then = gate_open;
+        clk_en_then = part_clk_en;
+        stale_then = snapshot_stale;
+        test_then = test_mode | scan_en;
+        reset_then = rst_n;
+        sampled = 1'b1;
+    end
+
+    // Present values for the testbench
+    always @(core_clock_enable)
+        enable_now = core_clock_enable;
+
+    always @(gate_open)
+        open_now = gate_open;
+
+endmodule
+
+bind rast_top top_gate_probe u_top_gate_probe (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .core_clk          (core_clk),
+    .core_clock_enable (core_clock_enable),
+    .gate_open         (u_wake.gate_open),
+    .snapshot_stale    (u_perf.snapshot_stale),
+    .vtx_ready         (vtx_ready),
+    .part_clk_en       ({u_part_7.clk_en, u_part_6.clk_en, u_part_5.clk_en, u_part_4.clk_en,
+                         u_part_3.clk_en, u_part_2.clk_en, u_part_1.clk_en, u_part_0.clk_en}),
+    .lane_clk          ({u_lane_7.clk, u_lane_6.clk, u_lane_5.clk, u_lane_4.clk,
+                         u_lane_3.clk, u_lane_2.clk, u_lane_1.clk, u_lane_0.clk}),
+    .test_mode         (test_mode),
+    .scan_en           (scan_en)
+);
