@@ -13,6 +13,7 @@ include tools/ci.mk
 include tools/scan.mk
 include tools/power.mk
 include tools/flat.mk
+include tools/handoff.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early signoff
 
@@ -138,3 +139,76 @@ top-handoff: top-views
 	mkdir -p build/top/views
 	for kind in $(HANDOFF_KINDS); do cp $(TOP_FINAL).$$kind build/top/views/rast_top.$$kind; done
 	cp constraints/rast_top_func.sdc constraints/rast_top_shift.sdc build/top/views/
+
+# The views as make views would copy them, read from the final databases
+# before it has run
+VIEWS_FINAL = VIEWS_PART_GDS=$(CURDIR)/$(PART_FINAL).gds VIEWS_PART_NETLIST=$(CURDIR)/$(PART_FINAL).v \
+	VIEWS_PART_SPEF=$(CURDIR)/$(PART_FINAL).spef VIEWS_PART_SDC_written=$(CURDIR)/$(PART_FINAL).sdc \
+	VIEWS_PART_SDC_func=$(CURDIR)/constraints/rast_part_func.sdc VIEWS_PART_SDC_shift=$(CURDIR)/constraints/rast_part_shift.sdc \
+	VIEWS_TOP_GDS=$(CURDIR)/$(TOP_FINAL).gds VIEWS_TOP_NETLIST=$(CURDIR)/$(TOP_FINAL).v \
+	VIEWS_TOP_SPEF=$(CURDIR)/$(TOP_FINAL).spef VIEWS_TOP_SDC_written=$(CURDIR)/$(TOP_FINAL).sdc \
+	VIEWS_TOP_SDC_func=$(CURDIR)/constraints/rast_top_func.sdc VIEWS_TOP_SDC_shift=$(CURDIR)/constraints/rast_top_shift.sdc
+
+.PHONY: views-check-final
+views-check-final:
+	$(MAKE) --no-print-directory views-check $(VIEWS_FINAL)
+
+# Timing exceptions of the top by endpoint: setup at SS and hold at FF in both
+# modes, with each exception taken out alone in turn. The functional sessions
+# also need a timed path from the spine's column reset stages to every partition
+# and lane reset pin. TOP_EXCEPTIONS_NETLIST times a synthesized netlist with
+# ideal clocks in place of the routed layout. Every session runs, and the
+# target fails at the end if one of them failed.
+TOP_EXCEPTIONS ?= $(TOP_BUILD)/exceptions
+TOP_EXCEPTIONS_DEF ?= $(TOP_BUILD)/final/rast_top.def
+TOP_EXCEPTIONS_SPEF ?= $(TOP_BUILD)/final/rast_top.spef
+TOP_EXCEPTIONS_NETLIST ?=
+TOP_EXCEPTIONS_THREADS ?= 2
+TOP_EXCEPTIONS_RESET = EXCEPTIONS_RESET_FROM='u_spine.reset_column*' EXCEPTIONS_RESET_TO='u_part_*/rst_n u_lane_*/rst_n'
+
+# top_exceptions_run MODE, CORNER, OUTPUT FOLDER, SDC FILES, NETLIST, more settings
+define top_exceptions_run
+	@mkdir -p $(3)
+	@echo "exceptions $(1) $(2) into $(3)"
+	@EXCEPTIONS_OUT=$(3) EXCEPTIONS_TAG=$(1)_$(2) EXCEPTIONS_SDC="$(4)" \
+	EXCEPTIONS_LIBS="$(call flat_view_libs,$(2))" EXCEPTIONS_LEFS="$(TOP_LEFS)" \
+	EXCEPTIONS_DEF="$(if $(5),,$(TOP_EXCEPTIONS_DEF))" EXCEPTIONS_SPEF="$(TOP_EXCEPTIONS_SPEF)" EXCEPTIONS_NETLIST="$(5)" $(6) \
+	$(OPENROAD) -threads $(TOP_EXCEPTIONS_THREADS) -exit -no_splash scripts/top_exceptions.tcl > $(3)/$(1)_$(2).log 2>&1 || true
+	@grep '^top_exceptions' $(3)/$(1)_$(2).log
+endef
+
+define top_exceptions_session
+.PHONY: top-exceptions-$(1)-$(2)
+top-exceptions-$(1)-$(2): $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,$(2)))
+	$(call top_exceptions_run,$(1),$(2),$(TOP_EXCEPTIONS),constraints/rast_top_$(1).sdc,$(TOP_EXCEPTIONS_NETLIST),$(3))
+	@tail -1 $(TOP_EXCEPTIONS)/$(1)_$(2).log | grep -q '^top_exceptions done$$$$'
+endef
+
+$(eval $(call top_exceptions_session,func,SS,$(TOP_EXCEPTIONS_RESET)))
+$(eval $(call top_exceptions_session,func,FF,$(TOP_EXCEPTIONS_RESET)))
+$(eval $(call top_exceptions_session,shift,SS,))
+$(eval $(call top_exceptions_session,shift,FF,))
+
+.PHONY: top-exceptions top-exceptions-bad
+top-exceptions:
+	@failed=0; \
+	for session in func-SS func-FF shift-SS shift-FF; do \
+		echo "== $$session"; \
+		$(MAKE) --no-print-directory top-exceptions-$$session || { echo "FAILED: $$session"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$failed exception sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# Bad input: the synthesized netlist under the functional constraints and two
+# more exceptions, one that hides partition 3's reset and one that covers
+# nothing. The session must fail, and name both.
+TOP_EXCEPTIONS_BAD = $(TOP_EXCEPTIONS)/bad
+top-exceptions-bad: $(TOP_NETLIST) $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,SS))
+	mkdir -p $(TOP_EXCEPTIONS_BAD)
+	printf '%s\n' 'set_false_path -to [get_pins u_part_3/rst_n]' \
+		'set_false_path -from [get_ports scan_en] -to [get_ports vtx_ready]' > $(TOP_EXCEPTIONS_BAD)/extra.sdc
+	$(call top_exceptions_run,func,SS,$(TOP_EXCEPTIONS_BAD),constraints/rast_top_func.sdc $(TOP_EXCEPTIONS_BAD)/extra.sdc,$(TOP_NETLIST),$(TOP_EXCEPTIONS_RESET))
+	! tail -1 $(TOP_EXCEPTIONS_BAD)/func_SS.log | grep -q '^top_exceptions done$$'
+	grep -q 'FAIL reset check: no timed max path .* to u_part_3/rst_n' $(TOP_EXCEPTIONS_BAD)/func_SS.log
+	grep -q 'FAIL extra.sdc:2 covers no endpoint' $(TOP_EXCEPTIONS_BAD)/func_SS.log
+	@echo "top-exceptions-bad: the session failed on both added exceptions"

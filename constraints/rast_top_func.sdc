@@ -70,9 +70,14 @@ set_output_delay {*}$apb -max 400 [get_ports {scan_out[1]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[1]}]
 
 # Crossings between clk and pclk
-# The clocks are asynchronous. Every crossing is qualified by a two-flop
-# synchronizer, so one clk period bounds the data and the first stage, and
-# hold across the boundary has no meaning.
+# The clocks are asynchronous, and a signal crosses only into the first stage
+# of a synchronizer wrapper, into the pclk side's reset catcher, or as a
+# payload that a synchronized request or acknowledge qualifies: the command
+# and the die table shadow toward clk, the counters' hold copy and the command
+# reply toward pclk. One clk period bounds each of these, and hold across the
+# boundary has no meaning. The exceptions stay between whole clocks because
+# synthesis leaves a register ungated once an exception names it, and the
+# payloads are the largest clock-gated banks of the top.
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

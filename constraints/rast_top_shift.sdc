@@ -41,9 +41,10 @@ set_output_delay {*}$apb -max 5000 $apb_out
 set_output_delay {*}$apb -min 0 $apb_out
 
 # Crossings between clk and pclk
-# The tester runs both clocks without a fixed phase. The chains never cross
-# domains, so the only crossings are the synchronizers, bounded here by one
-# shift period with no hold check.
+# The tester runs both clocks without a fixed phase, and the chains never
+# cross domains. The crossings are those of the functional mode (synchronizer
+# first stages, the pclk side's reset catcher and the qualified payloads),
+# bounded here by one shift period with no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
