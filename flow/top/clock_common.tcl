@@ -413,6 +413,13 @@ proc clock_tree::report_structure {file} {
                 $boundary_mean $boundary_low $boundary_high $lane $logic]
         }
         puts $out [format "partition pin skew %.1f" [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]]
+        foreach {tap name} {0 wake 1 vertex} {
+            set wake_net [$block findNet clk_wake_$tap]
+            if {$wake_net ne "NULL"} {
+                lassign [sinks_below $wake_net] registers macros
+                puts $out [format "%s tap %.1f (%.1f to %.1f), %d registers" $name {*}[spread $registers $corner] [llength $registers]]
+            }
+        }
         puts $out [format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \
             [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
             [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]

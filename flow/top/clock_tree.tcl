@@ -15,12 +15,42 @@ foreach {name master} [list CLOCK_TRUNK_CELL $trunk_cell CLOCK_TAP_CELL $tap_cel
     }
 }
 
-# Clock port, partitions and lanes
+# Clock port, root gate, partitions and lanes
 set clock_port [$block findBTerm clk]
 if {$clock_port eq "NULL"} {
     error "clock_tree: the design has no port clk"
 }
 set clock_net [$clock_port getNet]
+
+# The root gate is the clock gate on the port's net whose gated net reaches
+# the partitions' clock pins. Everything on that net is the core clock.
+set root_gate ""
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach out [$inst getITerms] {
+        if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+        foreach sink [[$out getNet] getITerms] {
+            if {[[[$sink getInst] getMaster] getName] eq "rast_part"} {
+                set root_gate $inst
+                set core_net [$out getNet]
+            }
+        }
+    }
+}
+if {$root_gate eq ""} {
+    error "clock_tree: no clock gate on clk drives the partitions' clock pins"
+}
+
+# The clock-gate wrapper holds the smallest gate, which drove the first
+# trunk buffer with a 354 ps edge and put 200 ps into the core clock's
+# insertion. The root gate takes the strongest one.
+set gate_master [$db findMaster $::env(CLOCK_GATE_CELL)]
+if {$gate_master eq "NULL"} {
+    error "clock_tree: CLOCK_GATE_CELL names $::env(CLOCK_GATE_CELL), which no library holds"
+}
+$root_gate swapMaster $gate_master
+puts "clock_tree: root gate [$root_gate getName] drives [$core_net getName]"
 
 set partitions [clock_tree::instances_of_master rast_part u_part_]
 set lanes [clock_tree::instances_of_master ser_lane u_lane_]
@@ -34,12 +64,12 @@ set pins {}
 dict for {p part} $partitions {
     set found {}
     foreach iterm [$part getITerms] {
-        if {[$iterm getNet] eq $clock_net} {
+        if {[$iterm getNet] eq $core_net} {
             lappend found $iterm
         }
     }
     if {[llength $found] != 1} {
-        error "clock_tree: [$part getName] has [llength $found] pins on clk"
+        error "clock_tree: [$part getName] has [llength $found] pins on [$core_net getName]"
     }
     dict set pins $p [lindex $found 0]
 }
@@ -81,33 +111,51 @@ if {abs($left_branch - $right_branch) > 0.5} {
     error "clock_tree: column branches of $left_branch and $right_branch um, so the H-tree would not be balanced"
 }
 
-# Trunk
-# clk runs from its port on the left edge along the spine to the H-tree root,
-# with a buffer at least every CLOCK_TRUNK_SPACING um.
+# Port buffer and root gate
+# The root gate stands beside the port buffer at the start of the trunk.
 set spacing $::env(CLOCK_TRUNK_SPACING)
 lassign [clock_tree::port_location $clock_port] port_x port_y
 set port_buffer [clock_tree::clock_buffer $trunk_cell clock_port [list [expr {$port_x + 1.0}] $port_y] $clock_net clk_port]
-set trunk_start [list [expr {$port_x + 1.0}] $port_y]
-set root_net [clock_tree::clock_wire [[$port_buffer findITerm [clock_tree::output_pin $trunk_cell]] getNet] \
-    $trunk_cell clk_trunk $trunk_start [list $root_x $spine_y] $spacing]
-puts [format "clock_tree: trunk from %.2f to %.2f at y %.2f, halves at %s, columns at %s" $port_x $root_x $spine_y \
+set port_net [[$port_buffer findITerm [clock_tree::output_pin $trunk_cell]] getNet]
+set gate_clock [clock_tree::clock_input $root_gate]
+$gate_clock disconnect
+$gate_clock connect $port_net
+clock_tree::place_near $root_gate [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET)}] $port_y]
+set trunk_start [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET) + 2.0}] $port_y]
+
+# Trunk and H-tree, gated and ungated
+# The core clock runs from the gate along the spine to the H-tree root, with
+# a buffer at least every CLOCK_TRUNK_SPACING um, and on to the partition
+# taps. The lanes keep serializing while the core is stopped, so their clock
+# takes a second trunk and H-tree of the same shape from the port buffer, one
+# row off the first.
+set row_height [clock_tree::microns [[$tap_cell getSite] getHeight]]
+set lane_offset [expr {2 * $row_height}]
+set root_net [clock_tree::clock_wire $core_net $trunk_cell clk_trunk $trunk_start [list $root_x $spine_y] $spacing]
+set lane_root_net [clock_tree::clock_wire $port_net $trunk_cell clk_trunk_lane \
+    [list [lindex $trunk_start 0] [expr {$port_y + $lane_offset}]] [list $root_x [expr {$spine_y + $lane_offset}]] $spacing]
+puts [format "clock_tree: trunks from %.2f to %.2f at y %.2f, halves at %s, columns at %s" $port_x $root_x $spine_y \
     [lmap x $half_x { format %.2f $x }] $column_x]
 
-# H-tree
 set column_nets {}
+set lane_column_nets {}
 foreach half {0 1} {
     set half_point [list [lindex $half_x $half] $spine_y]
     set half_net [clock_tree::clock_wire $root_net $trunk_cell clk_half_$half [list $root_x $spine_y] $half_point $spacing]
+    set lane_half_point [list [lindex $half_x $half] [expr {$spine_y + $lane_offset}]]
+    set lane_half_net [clock_tree::clock_wire $lane_root_net $trunk_cell clk_half_lane_$half \
+        [list $root_x [expr {$spine_y + $lane_offset}]] $lane_half_point $spacing]
     foreach index [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
         dict set column_nets $index [clock_tree::clock_wire $half_net $trunk_cell clk_column_$index \
             $half_point [list [lindex $column_x $index] $spine_y] $spacing]
+        dict set lane_column_nets $index [clock_tree::clock_wire $lane_half_net $trunk_cell clk_column_lane_$index \
+            $lane_half_point [list [lindex $column_x $index] [expr {$spine_y + $lane_offset}]] $spacing]
     }
 }
 
 # Partition taps
 # Each tap buffer stands in the spine row next to its partition's clock pin
 # and drives that pin and the partition's clk_en register only.
-set row_height [clock_tree::microns [[$tap_cell getSite] getHeight]]
 set tap_nets {}
 set tap_places {}
 dict for {index column_net} $column_nets {
@@ -151,7 +199,7 @@ dict for {p part} $partitions {
         }
         foreach register $registers {
             dict lappend boundary_pins $register [clock_tree::pin_location $iterm]
-            set sink [clock_tree::sink_on $register $clock_net]
+            set sink [clock_tree::sink_on $register $core_net]
             if {$sink ne ""} {
                 dict set boundary $sink $p 1
             }
@@ -171,7 +219,7 @@ dict for {register locations} $boundary_pins {
     set y [expr {[tcl::mathop::+ {*}[lmap location $locations { lindex $location 1 }]] / [llength $locations]}]
     set y [expr {$y + ($y > $spine_y + 1 ? -2 : ($y < $spine_y - 1 ? 2 : 0)) * $row_height}]
     clock_tree::place_near $register [list $x $y]
-    set sink [clock_tree::sink_on $register $clock_net]
+    set sink [clock_tree::sink_on $register $core_net]
     if {$sink ne "" && $sink ne $register} {
         dict lappend gated $sink [list $x $y]
     }
@@ -196,11 +244,11 @@ dict for {p register} $clock_enable {
 
 # Delayed taps
 # Registers that talk to a partition are to be clocked when the partition's
-# own registers are, so that hold into it needs no buffers, and so is its
-# lane. Each partition gets three delayed taps: two from its tap, for its
-# boundary registers and for its lane, which stands far from the spine, and
-# one from the column buffer for the other top registers nearest to it, whose
-# deeper tree must start earlier. Each chain starts as one strong buffer that
+# own registers are, so that hold into it needs no buffers. Each partition
+# gets two delayed taps on the core clock: one from its tap for its boundary
+# registers, and one from the column buffer for the other top registers
+# nearest to it, whose deeper tree must start earlier. Its lane gets a tap
+# of its own on the lane branch. Each chain starts as one strong buffer that
 # drives the tree, and the post-tree step adds delay stages in front of it.
 set boundary_nets {}
 set lane_nets {}
@@ -212,7 +260,7 @@ dict for {index column_net} $column_nets {
             [list [expr {$x - 1.0}] [expr {$y + $inward * $row_height}]] [dict get $tap_nets $p] clk_boundary_$p]
         dict set boundary_nets $p [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
         set buffer [clock_tree::clock_buffer $tap_cell clock_lane_${p}_0 \
-            [list [expr {$x - 3.0}] [expr {$y + 2 * $inward * $row_height}]] [dict get $tap_nets $p] clk_lane_$p]
+            [list [expr {$x - 3.0}] [expr {$y + 2 * $inward * $row_height}]] [dict get $lane_column_nets $index] clk_lane_$p]
         dict set lane_nets $p [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
         set buffer [clock_tree::clock_buffer $tap_cell clock_logic_${p}_0 \
             [list [expr {$x + 2.0}] [expr {$y + 2 * $inward * $row_height}]] $column_net clk_logic_$p]
@@ -220,14 +268,71 @@ dict for {index column_net} $column_nets {
     }
 }
 
-# Sinks onto the delayed taps
-# Boundary registers and gates go to their partition's boundary tap, or to
-# the nearer one where two partitions share them. Every other clk sink goes
-# to the logic tap of the nearest partition pin.
-set moved {}
+# Ungated registers
+# The wake logic and the request synchronizers stay on the port's clock, so
+# that a request or a vertex can start the core, on a delayed tap of their
+# own near the gate, the wake tap. The falling-edge register that drives the
+# gate's enable is on the wake tap too, beside the gate, so that it has half
+# a cycle from the other wake registers, and half a cycle less the wake
+# tap's delay to the gate's latch, which closes at the next rising edge at
+# the port. The register that takes the vertex link's valid must wait for
+# it, since the port budgets count from the mean clock arrival of the port
+# registers, so it has a later tap of its own, the vertex tap, which runs on
+# from the wake tap.
+set ungated {}
+set negative_edge {}
+set vertex_registers {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || $inst eq $port_buffer} continue
+    if {![$iterm isInputSignal] || $inst eq $port_buffer || $inst eq $root_gate} continue
+    set master [$inst getMaster]
+    if {[$master getName] eq "ser_lane"} continue
+    if {[string match $::env(CLOCK_VERTEX_REGISTERS) [$inst getName]]} {
+        lappend vertex_registers $iterm
+        continue
+    }
+    lappend ungated $iterm
+    if {[$master isSequential] && [string match DFFL* [$master getName]]} {
+        lappend negative_edge $inst
+    }
+}
+if {![llength $negative_edge]} {
+    error "clock_tree: no falling-edge register on clk for the root gate's enable"
+}
+if {![llength $vertex_registers]} {
+    error "clock_tree: no register on clk matches CLOCK_VERTEX_REGISTERS ($::env(CLOCK_VERTEX_REGISTERS))"
+}
+foreach inst $negative_edge {
+    clock_tree::place_near $inst [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET)}] [expr {$port_y + $row_height}]]
+    lappend held_registers $inst
+}
+set wake_place [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET) + 3.0}] [expr {$port_y + $row_height}]]
+set buffer [clock_tree::clock_buffer $tap_cell clock_wake_0_0 $wake_place $port_net clk_wake_0]
+set wake_net [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
+foreach iterm $ungated {
+    $iterm disconnect
+    $iterm connect $wake_net
+}
+set vertex_place [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET) + 5.0}] [expr {$port_y + $row_height}]]
+set buffer [clock_tree::clock_buffer $tap_cell clock_wake_1_0 $vertex_place $wake_net clk_wake_1]
+set vertex_net [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
+foreach iterm $vertex_registers {
+    $iterm disconnect
+    $iterm connect $vertex_net
+}
+puts [format "clock_tree: %d sinks on the wake tap, %d of them on the falling edge beside the gate, %d on the vertex tap" \
+    [llength $ungated] [llength $negative_edge] [llength $vertex_registers]]
+
+# Sinks onto the delayed taps
+# Boundary registers and gates go to their partition's boundary tap, or to
+# the nearer one where two partitions share them. Every other core clock
+# sink goes to the logic tap of the nearest partition pin, and each lane to
+# its own tap.
+set moved {}
+foreach iterm [concat [$core_net getITerms] [$clock_net getITerms]] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || $inst in [list $port_buffer $root_gate]} continue
+    if {[string match clock_clk_trunk* [$inst getName]]} continue
     set taps $boundary_nets
     if {[[$inst getMaster] getName] eq "ser_lane" && [regexp {u_lane_(\d+)$} [$inst getName] -> p]} {
         set owners [list $p]
@@ -252,6 +357,21 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
     $iterm connect $net
     dict incr moved [$net getName]
+}
+set stray {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $port_buffer} {
+        lappend stray [clock_tree::pin_name $iterm]
+    }
+}
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clock_clk_trunk* [$inst getName]]} {
+        lappend stray [clock_tree::pin_name $iterm]
+    }
+}
+if {[llength $stray]} {
+    error "clock_tree: sinks left on the port or gate nets: [lrange $stray 0 9]"
 }
 
 # Delayed taps without sinks
@@ -312,7 +432,7 @@ if {$pclk_port eq "NULL"} {
     error "clock_tree: the design has no port pclk"
 }
 set tree_nets [concat [dict values $boundary_nets] [dict values $lane_nets] [dict values $logic_nets] \
-    [list [$pclk_port getNet]]]
+    [list $wake_net $vertex_net [$pclk_port getNet]]]
 set gated_nets [clock_tree::gated_clock_nets $tree_nets]
 set_dont_use $::env(DONT_USE_CELLS)
 clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] \

@@ -44,6 +44,11 @@ DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + $(GA
 export DIE_AREA = 0 0 $(DIE_SIZE)
 export CORE_AREA = 0 0 $(DIE_SIZE)
 
+# The top's well taps are the partitions' own master, so that one tap cell
+# ties every n-well of the merged die and sign-off's well count, which
+# takes only the top's tap master as a tap, sees the partitions' taps too.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5
@@ -113,6 +118,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
 export PART_TIMING_VIEW = $(PART_VIEWS)/rast_part_ss.lib
 export PART_TIMING_VIEW_FAST = $(PART_VIEWS)/rast_part_ff.lib
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
+# The root gate and the wake registers stand this far (um) inside the die
+# edge. At 3 um, beside the host pins, the global route overflowed by a
+# track above the spine.
+export CLOCK_GATE_OFFSET = 10
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
@@ -120,13 +130,23 @@ export CLOCK_TRUNK_SPACING = 120
 export CLOCK_TREE_MAX_SKEW = 25
 export CLOCK_TRIM_CORNER = slow
 export CLOCK_TRIM_ROUNDS = 4
-export CLOCK_DELAY_STAGE = 15
-# The lanes are clocked ahead of the partitions, which spares the hold
-# buffers on their cov_ nets. Those buffers find no room in the 1 um
-# clearance round a lane, so each one stood in a channel and drew its net
-# along the clearance. The lead is bounded by rst_n into the lanes, the
-# tightest setup there.
-export CLOCK_LANE_LEAD = 80
+# A BUFx2 stage on a chain takes 19 ps at SS. With 15 ps assumed, the logic
+# taps with few sinks took up to 80 ps too much delay in their first round,
+# which they cannot shed, and the others were aligned to them.
+export CLOCK_DELAY_STAGE = 19
+# Mean clock arrivals (ps at CLOCK_TRIM_CORNER) of the ungated taps. The
+# wake tap also clocks the gate's falling-edge register, whose output must
+# reach the gate's latch before the next rising edge at the port, so it
+# stays early. The register that takes vtx_valid needs at least about 295 ps
+# for the port's input budget, and at most the wake tap plus about 200 ps
+# to reach the falling-edge register (specification, top clock gating).
+export CLOCK_WAKE_TARGET = 200
+export CLOCK_VERTEX_TARGET = 350
+export CLOCK_VERTEX_REGISTERS = u_wake.vertex_wake*
+# Delay stages on each lane's tap. Without them the lane led its partition
+# by 292 ps at SS, and the lane reset from the spine missed its 310 ps setup
+# by up to 28 ps at the clock tree step.
+export CLOCK_LANE_STAGES = 2
 # The logic taps are all delayed to the latest of them, because paths between
 # their trees would otherwise see that spread as skew.
 export CLOCK_ALIGN_LOGIC = 1

@@ -14,19 +14,29 @@ foreach iterm [[$block findNet clk_part_0] getITerms] {
 set insertion [dict get [clock_tree::partition_insertion $::env(PART_TIMING_VIEW) $clock_pin_name] mean]
 
 # Trim the chains
-# Each chain gets stages until the mean clock arrival of its registers (or
-# lane) meets its partition pin's arrival plus the partition's insertion at
+# Each chain gets stages until the mean clock arrival of its registers meets
+# its partition pin's arrival plus the partition's insertion at
 # CLOCK_TRIM_CORNER. A chain never gets shorter than its first buffer, so a
 # tap that comes out late stays so and shows in the report. A logic tap gets
 # no stage that would take it past its target, because it cannot lose one
 # again. Until a chain has an added stage to measure, a stage is taken to be
 # CLOCK_DELAY_STAGE.
 #
-# A lane aims CLOCK_LANE_LEAD ahead of the partition. Clocked with the
-# partition's mean, its hold on the cov_ nets was met by only about 2 ps at
-# the fast corner, and repair to HOLD_SLACK_MARGIN put 848 buffers on them.
-# Setup into the lanes then keeps 40 ps or more at the slow corner, but for
-# paths that the partition's view passes from rst_n to cov_valid.
+# The lanes sit on the ungated branch without delay stages, so that little
+# clock runs while the core is stopped. They lead the partitions by about
+# the partitions' insertion, which the partition's coverage budgets allow
+# for. The wake tap aims at CLOCK_WAKE_TARGET and the vertex tap, which runs
+# on from it, at CLOCK_VERTEX_TARGET.
+# Each lane's tap gets CLOCK_LANE_STAGES delay stages, which the lane reset
+# from the spine needs (its setup into the lane is 310 ps), and which the
+# coverage budgets allow for.
+foreach p [lsort -integer [dict keys $partitions]] {
+    for {set stage 0} {$stage < $::env(CLOCK_LANE_STAGES)} {incr stage} {
+        clock_tree::add_stage lane $p
+    }
+}
+detailed_placement
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set stage_delay {}
@@ -34,24 +44,30 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     set changes 0
     set means {}
     foreach p [lsort -integer [dict keys $partitions]] {
-        foreach kind {boundary lane logic} {
+        foreach kind {boundary logic} {
             set net [$block findNet clk_${kind}_$p]
             if {$net eq "NULL"} continue
             lassign [clock_tree::sinks_below $net] registers macros
             dict set means $kind $p [clock_tree::spread [concat $registers $macros] $corner]
         }
     }
+    lassign [clock_tree::sinks_below [$block findNet clk_wake_1]] vertex_registers macros
+    lassign [clock_tree::sinks_below [$block findNet clk_wake_0]] registers macros
+    set registers [lmap iterm $registers { expr {$iterm in $vertex_registers ? [continue] : $iterm} }]
+    dict set means wake 0 [clock_tree::spread $registers $corner]
+    dict set means wake 1 [clock_tree::spread $vertex_registers $corner]
     set latest_logic [tcl::mathfunc::max {*}[lmap {p spread} [dict get $means logic] { lindex $spread 0 }]]
-    foreach p [lsort -integer [dict keys $partitions]] {
-        set target [expr {[clock_tree::arrival [get_pins u_part_$p/$clock_pin_name] $corner] + $insertion}]
-        foreach kind {boundary lane logic} {
-            if {![dict exists $means $kind $p]} continue
+    foreach kind {boundary logic wake} {
+        foreach p [lsort -integer [dict keys [dict get $means $kind]]] {
             lassign [clock_tree::chain $kind $p] buffers source
             lassign [dict get $means $kind $p] mean low high
+            if {$kind eq "wake"} {
+                set target [lindex [list $::env(CLOCK_WAKE_TARGET) $::env(CLOCK_VERTEX_TARGET)] $p]
+            } else {
+                set target [expr {[clock_tree::arrival [get_pins u_part_$p/$clock_pin_name] $corner] + $insertion}]
+            }
             if {$kind eq "logic" && $::env(CLOCK_ALIGN_LOGIC)} {
                 set target [expr {max($target, $latest_logic)}]
-            } elseif {$kind eq "lane"} {
-                set target [expr {$target - $::env(CLOCK_LANE_LEAD)}]
             }
             if {[llength $buffers] > 1} {
                 dict set stage_delay $kind [clock_tree::cell_delay [lindex $buffers 0] $corner]
@@ -90,7 +106,7 @@ foreach inst [$block getInsts] {
 set_dont_touch $built
 set wires {}
 foreach net [$block getNets] {
-    if {[regexp {^clk_(port|trunk|half|column|part|boundary_\d+_|lane_\d+_|logic_\d+_)} [$net getName]]} {
+    if {[regexp {^clk_(port|trunk|half|column|part|boundary_\d+_|lane_\d+_|logic_\d+_|wake_\d+_)} [$net getName]]} {
         lappend wires [$net getName]
     }
 }

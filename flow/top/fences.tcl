@@ -83,7 +83,7 @@ set fence_boxes [dict create west [list \
     [list 0 $clear_bottom [expr {$margin_right - 2.4}] $clear_top] \
     [list 0 $clear_top $margin_right $die_height]]]
 set fence_units [dict create west {u_vtx_in u_xform u_tri_asm u_binner u_apb_regs u_apb_shadow \
-    u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync}]
+    u_apb_snapshot u_perf u_die_table u_bist_ctl u_sync u_wake u_core_gate}]
 
 # Units of the cells
 set units [top_units::assign]

@@ -47,9 +47,10 @@ if {[llength $strips] != 8} {
 }
 
 # The host pins on the left die edge take M4 tracks themselves, so M4 is not
-# derated in a 3 um strip along that edge either. Derated, two gcells there
-# were a track short after the repairs.
-lappend strips [list 0.0 0.0 3.0 $die_top]
+# derated in a 6 um strip along that edge either. Derated, two gcells there
+# were a track short after the repairs, in a 3 um strip, and with the root
+# clock gate beside the pins one more at 4.6 um, above the spine.
+lappend strips [list 0.0 0.0 6.0 $die_top]
 
 # Spine band
 # Every east-west wire of the top passes through the spine, whose rows hold

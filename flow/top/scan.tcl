@@ -232,6 +232,13 @@ proc stitch_chains {} {
             drop_dangling $tied
         }
 
+        # A tie net that other tied pins share keeps the port's name, which
+        # a Verilog netlist would read as the port with a second driver.
+        set leftover [$block findNet "scan_out\[$k\]"]
+        if {$leftover ne "NULL"} {
+            $leftover rename scan_out_${k}_tie
+        }
+
         set previous [port_net scan_in\[$k\]]
         foreach inst $chain {
             [$inst findITerm SI] connect $previous

@@ -10,7 +10,7 @@ namespace eval top_units {}
 # talks mostly to one other unit.
 proc top_units::unit_of_name {name} {
     set name [string map {\\ {}} $name]
-    set widths {stage_data 98 stage_valid 8 stage_clk_en 8 stage_bist_start 1 reset_column 1}
+    set widths {stage_data 98 stage_valid 8 stage_clk_en 8 stage_bist_start 1 reset_column 1 column_busy 1}
     if {[regexp {^u_spine\.([a-z_]+)\[(\d+)\]} $name -> kind index]} {
         if {$kind eq "return_stage"} {
             return spine_$index
@@ -26,7 +26,7 @@ proc top_units::unit_of_name {name} {
         return u_apb_snapshot
     }
     if {[regexp {^(u_[a-z_]+)\.} $name -> unit]} {
-        if {$unit in {u_core_reset u_apb_reset u_apb_reset_seen}} {
+        if {$unit in {u_core_reset u_wake_reset u_apb_reset u_apb_reset_seen}} {
             return u_sync
         }
         if {$unit eq "u_spine"} {
