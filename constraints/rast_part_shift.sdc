@@ -41,8 +41,10 @@ set_output_delay {*}$outside -max 5000 [get_ports tri_ready]
 set_output_delay {*}$outside -min 0 [get_ports tri_ready]
 
 # coverage link
+# The lane's early clock does not depend on the period, so cov_ready keeps
+# its functional minimum.
 set_input_delay {*}$outside -max 5000 [get_ports cov_ready]
-set_input_delay {*}$outside -min 0 [get_ports cov_ready]
+set_input_delay {*}$outside -min -190 [get_ports cov_ready]
 set_output_delay {*}$outside -max 5000 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
 set_output_delay {*}$outside -min 0 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
 

@@ -34,17 +34,19 @@ output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The lane leads the partition's mean clock arrival by 143 to 300 ps on its own
+# ungated branch (specification, "Lane clock and coverage budgets").
 [[timing.port]]
 name = "cov_ready"
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [-0.19, 0.01]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cov_*"
 modes = ["func"]
-output_ns = [0.0, 0.40]
+output_ns = [0.10, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
