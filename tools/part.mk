@@ -182,27 +182,37 @@ part-image-routed:
 	QT_QPA_PLATFORM=offscreen PART_DEF=$(PART_BUILD)/final/rast_part.def PART_IMAGE=$(PART_ROOT)/runs/rast_part_routed.png \
 		openroad -exit $(PART_ROOT)/flow/part/image.tcl > $(PART_BUILD)/image_routed.log 2>&1 || (tail -20 $(PART_BUILD)/image_routed.log; exit 1)
 
-# eqcheck: RTL against the placed netlist, with the scan outputs removed and
-# scan_en held at 0. eqcheck refuses paths through links, so it runs in the
-# real folder behind build/.
+# eqcheck in two steps, each with the scan outputs removed and scan_en held
+# at 0: the RTL against the synthesized netlist, with synthesis's stages as
+# hints, then the synthesized netlist against the placed one. eqcheck refuses
+# paths through links, so it runs in the real folder behind build/.
 PART_EQ = $(shell mkdir -p $(PART_BUILD) && readlink -f $(PART_BUILD))/eqcheck
 PART_EQ_LIBS := $(PART_SYNTH_LIBS) $(PART_SRAM_LIBS)
 comma := ,
 empty :=
 space := $(empty) $(empty)
-
-.PHONY: part-eqcheck
-part-eqcheck: $(PART_PLACED) $(PART_BUILD)/synth/rast_part.v
-	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/in
-	gatesyn ref --top rast_part $(addprefix --lib ,$(PART_EQ_LIBS)) -G BLOCK_COLS=8 --remove-port scan_out \
-		--findings $(PART_EQ)/ref.findings -o $(PART_EQ)/in/ref.v $(PART_RTL) > $(PART_EQ)/ref.log 2>&1 || (tail -20 $(PART_EQ)/ref.log; exit 1)
-	printf '%s\n' 'read_db $(PART_PLACED)' \
+part_eq_job = sed -e 's|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(PART_EQ_LIBS),"$(lib)")))]|' \
+	-e 's|@GOLDEN@|$(1)|' -e 's|@CANDIDATE@|$(2)|' -e 's|@COARSE@|$(3)|' -e 's|@HINTS@|$(4)|' \
+	$(PART_ROOT)/tools/eqcheck_part.yaml > $(5)
+part_eq_netlist = printf '%s\n' 'read_db $(1)' \
 		'set block [ord::get_db_block]' \
 		'foreach name {scan_out[0] scan_out[1]} { odb::dbBTerm_destroy [$$block findBTerm $$name] }' \
-		'write_verilog -remove_cells {TAPCELL*} $(PART_EQ)/in/placed.v' > $(PART_EQ)/netlist.tcl
-	laypnr -exit $(PART_EQ)/netlist.tcl > $(PART_EQ)/netlist.log 2>&1 || (tail -20 $(PART_EQ)/netlist.log; exit 1)
-	cp -r $(PART_BUILD)/synth/stages $(PART_EQ)/in/stages
-	sed 's|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(foreach lib,$(PART_EQ_LIBS),"$(lib)")))]|' \
-		$(PART_ROOT)/tools/eqcheck_part.yaml > $(PART_EQ)/job.yaml
-	cd $(PART_EQ) && eqcheck --config job.yaml; status=$$?; \
-		tail -5 $(PART_EQ)/eqcheck.log; echo "eqcheck exit $$status"; exit $$status
+		'write_verilog -remove_cells {TAPCELL*} $(2)' > $(2).tcl && laypnr -exit $(2).tcl > $(2).log 2>&1 \
+		|| (tail -20 $(2).log; exit 1)
+
+.PHONY: part-eqcheck
+part-eqcheck: $(PART_PLACED) $(PART_RESULTS)/1_synth.odb $(PART_BUILD)/synth/rast_part.v
+	rm -rf $(PART_EQ) && mkdir -p $(PART_EQ)/synth/in $(PART_EQ)/layout/in
+	gatesyn ref --top rast_part $(addprefix --lib ,$(PART_EQ_LIBS)) -G BLOCK_COLS=8 --remove-port scan_out \
+		--findings $(PART_EQ)/ref.findings -o $(PART_EQ)/synth/in/ref.v $(PART_RTL) > $(PART_EQ)/ref.log 2>&1 || (tail -20 $(PART_EQ)/ref.log; exit 1)
+	$(call part_eq_netlist,$(PART_RESULTS)/1_synth.odb,$(PART_EQ)/synth/in/synth.v)
+	$(call part_eq_netlist,$(PART_PLACED),$(PART_EQ)/layout/in/placed.v)
+	cp -r $(PART_BUILD)/synth/stages $(PART_EQ)/synth/in/stages
+	cp $(PART_EQ)/synth/in/synth.v $(PART_EQ)/synth/in/ref.v.boxes $(PART_EQ)/layout/in/
+	$(call part_eq_job,in/ref.v,in/synth.v,true,['in/stages'],$(PART_EQ)/synth/job.yaml)
+	$(call part_eq_job,in/synth.v,in/placed.v,false,[],$(PART_EQ)/layout/job.yaml)
+	for step in synth layout; do \
+		(cd $(PART_EQ)/$$step && eqcheck --config job.yaml); status=$$?; \
+		tail -1 $(PART_EQ)/$$step/eqcheck.log; echo "eqcheck $$step exit $$status"; \
+		[ $$status -eq 0 ] || exit $$status; \
+	done
