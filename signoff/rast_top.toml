@@ -51,6 +51,11 @@ reason = "request and acknowledge of the command and refresh handshakes, each th
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_perf.snapshot_stale"]
+reason = "the core's snapshot-stale flag, read by the APB side through a two-flop synchronizer to start a refresh"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["presetn"]
 to = ["u_apb_reset_seen.stages"]
 reason = "the core sees the APB reset through a synchronizer of its own"

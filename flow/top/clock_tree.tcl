@@ -408,10 +408,12 @@ foreach inst [concat $clock_tree::built_instances $held_registers] {
 
 # Trunk and H-tree wires
 # The tap nets end on the partitions' narrow clock pins and keep the
-# default rule.
+# default rule. So does the lane branch: with its trunk and H-tree also at
+# double width and spacing, the global route in the spine beside column 1
+# was a track short.
 set fixed_nets {}
 foreach net $clock_tree::built_nets {
-    if {[regexp {^clk_(port|trunk|half|column)} [$net getName]]} {
+    if {[regexp {^clk_(port|trunk|half|column)} [$net getName]] && ![string match *_lane* [$net getName]]} {
         lappend fixed_nets $net
     }
 }
