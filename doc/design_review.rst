@@ -7,7 +7,9 @@ concrete cases through it, recomputed its budgets, and reported only faults
 they could show with a failing case. The findings fall into ordinary
 operation (R-O), limits, errors and mode changes (R-L), and budgets (R-B).
 The plan was fixed as the table says, and the fixed plan then went through a
-second review, whose four cases are R2-1 to R2-4.
+second review, whose four cases are R2-1 to R2-4. After the first full pass
+the plan gained the top's own clock gate (Amendment A), and the amended plan
+was reviewed once more in the same way. Its five cases are RA-1 to RA-5.
 
 The last column names the bench run, unit bench or flow run that covers each
 case. A case counts as covered only once that run has passed, and the state of
@@ -227,6 +229,82 @@ every run is kept in ``runs/``.
        return ``apb_pslverr`` while the core is in reset.
      - ``resets`` run (core register read in the first ``pclk`` cycle after
        ``presetn``)
+   * - RA-1
+     - The gate closes with ``vtx_in``'s ready register at 1 and the port
+       held at 0 by the gate-open flag. The host keeps v0 on the link across
+       the wake. At the first core edge ``vtx_in`` writes v0 while the port
+       still reads 0, and the host transfers v0 again a cycle later.
+       ``tri_asm`` forms (v0, v0, v1), every later triangle of the group is
+       wrong, and a close taken twice puts all eight lanes a tile out of
+       step.
+     - High
+     - ``vtx_in`` writes only with the qualified ready that the port shows,
+       its ready register ANDed with ``gate_open``, and ``gate_open`` is 1
+       only when the next edge reaches the core.
+     - ``clock_gate`` run (a vertex and a close held across a wake, vertices
+       offered around the cycle in which the gate closes), result pending
+   * - RA-2
+     - With the acknowledge on the ungated side, a COMMIT at idle is
+       acknowledged at the wake edge before the first core edge, the staging
+       copy is never captured, and the commit is lost without an error, as
+       is a CLEAR. With the acknowledge gated but the wake term dropped at
+       accept, the hold count runs out before the request returns to zero 25
+       to 37 cycles later, the acknowledge stays at 1, and the next CTRL
+       write waits forever.
+     - High
+     - Acknowledge and accept stay on ``core_clk``, and only the request
+       synchronizers are ungated. The wake covers each handshake from its
+       synchronized request until its acknowledge has fallen.
+     - ``clock_gate`` run (COMMIT, CLEAR and a core register read with the
+       core stopped, two CTRL writes about 1 us apart), result pending
+   * - RA-3
+     - The port budgets count from the mean clock arrival, 498 ps at SS on
+       the final layout and about 533 ps behind the gate. A wake register
+       clocked at the pin then sees ``vtx_valid`` at about 1,040 ps against
+       about 860 ps required, near -180 ps (the review's estimate of the
+       mean gave -280 ps), and the gate-open flag into ``vtx_ready`` misses
+       hold at FF by about 330 ps.
+     - High
+     - The wake registers stand on an ungated wake tap at about 250 ps at SS,
+       inside a window of 220 to 305 ps, and hand the enable to the gate
+       through a falling-edge register beside it. Registers crossing between
+       the wake tap and ``core_clk`` are padded for hold at FF.
+     - Top setup at SS and hold at FF in both modes, and flat timing, on the
+       first layout with the gate, result pending
+   * - RA-4
+     - Without a delay, a lane leads its partition's mean arrival by 254 ps
+       at SS and 143 ps at FF. ``cov_ready`` then reaches the partition 104
+       ps (SS) and 48 ps (FF) before the mean, against the 0 ps minimum
+       input delay that the partition closed hold with. Coverage setup
+       leaves about 0.17 ns inside the partition instead of 0.46 ns, and the
+       lane's reset from the spine loses as much.
+     - Medium
+     - The lanes get an ungated trunk and H-tree of their own without a
+       chain. The partition's coverage budgets are derived with the lead,
+       the gate's delay and OCV on both whole paths (outputs 0.65 and
+       0.10 ns, ``cov_ready`` -0.025 and -0.19 ns), and the partition is
+       signed off again with them.
+     - Partition sign-off with the new budgets (runs/part-route-2.rst), flat
+       timing across the lane pins at SS and FF, and the ``clock_gate`` run
+       (a lane drains a stalled tile while the core is stopped), result
+       pending
+   * - RA-5
+     - A reserved beat at idle sets ERROR.BAD_KIND without moving a counter,
+       so a refresh started only by counters never runs and every later poll
+       of ERROR reads 0. BIST_DONE, TABLE_VALID, BUSY and CORE_IDLE go stale
+       the same way.
+     - Medium
+     - ``snapshot_stale`` is set by any change of a counter, ERROR or a core
+       STATUS bit, and keeps the gate open until a refresh has copied it.
+       Reads are served from the snapshot, and a read that finds it stale
+       waits for the next refresh.
+     - ``clock_gate`` run (a reserved beat at idle with ERROR read 200
+       cycles later, STATUS after MBIST from idle and after a COMMIT at
+       idle), result pending
+
+The ``clock_gate`` run also takes ``rst_n`` alone and ``presetn`` alone with
+the gate shut, each with an access in the first cycle after it, and scan
+shift and test mode with the gate's enable low. No finding names these cases.
 
 The first review also noted that the platform's behavioral models of both
 SRAMs don't match their LEF and Liberty. The 64 x 64 model is single-port

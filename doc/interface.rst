@@ -32,7 +32,7 @@ port                         dir    width   function
 ``pclk``                     in     1       APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``                  in     1       APB reset, active low, asynchronous assert
 ``vtx_valid``                in     1       vertex link valid
-``vtx_ready``                out    1       vertex link ready (registered)
+``vtx_ready``                out    1       vertex link ready (registered, low while the core is stopped)
 ``vtx_data``                 in     64      vertex or command beat
 ``apb_paddr``                in     12      APB byte address
 ``apb_psel``                 in     1       APB select
@@ -52,6 +52,29 @@ port                         dir    width   function
 A transfer on the vertex link happens on a rising ``clk`` edge with both
 ``vtx_valid`` and ``vtx_ready`` high. The host must hold ``vtx_data`` stable
 while ``vtx_valid`` is high and not yet accepted.
+
+Core clock stop
+---------------
+
+The core stops its own clock when it has nothing to do: no beat held
+anywhere, no partition enabled, no APB request in progress, no MBIST, and
+every core register unchanged since the last snapshot refresh. Its clock
+runs on for 4 edges after the last of these has ended, and then stops. The
+lanes keep running, and the APB side is not affected.
+
+While the core is stopped, ``vtx_ready`` is low. It is also low in the cycle
+in which the core stops, so a transfer never falls on an edge that the core
+doesn't see. A beat offered to a stopped core starts it, and is taken
+exactly once. With ``vtx_valid`` rising in cycle k, ``vtx_ready`` is low in
+cycles k and k + 1 and, unless something else holds it low, high from cycle
+k + 2, so the beat is transferred at the third rising edge after
+``vtx_valid`` rose. ``vtx_ready`` can also read 0 in one more cycle at the
+start of a wake that something else caused. The host holds the beat as for
+any other cycle with ``vtx_ready`` low.
+
+An APB request (COMMIT, CLEAR, BIST_START) and a ``rst_n`` assertion start
+the core too, and behave as described in their sections, with a few cycles of
+``clk`` added to their latency.
 
 Vertex link beats
 -----------------
@@ -254,8 +277,9 @@ APB registers
 The APB slave follows the AMBA APB protocol with wait states and error
 responses. Addresses are byte addresses, and every register is 32 bits wide at
 a word address. A register marked core is kept in the ``clk`` domain and read
-from a ``pclk`` copy that the core refreshes continuously. A core event is
-visible in its register no later than 16 ``pclk`` cycles after it happened.
+from a ``pclk`` copy, the snapshot, that is refreshed whenever a core register
+has changed since the last refresh. A core event is visible in its register
+no later than 16 ``pclk`` cycles after it happened.
 
 ============== ============= ====== ====== =============================================================
 address        name          access domain function
@@ -310,7 +334,18 @@ Reads of core registers and of the core bits of STATUS:
   ``apb_pready`` low until the first complete refresh from the core after that
   reset has arrived (about 10 ``pclk`` cycles). It never returns a value from
   before the reset.
-* Otherwise it completes without wait states.
+* When the snapshot is stale, because some core register has changed since
+  the last refresh, such a read waits with ``apb_pready`` low for the first
+  refresh that completes in or after its first cycle, and returns the value
+  of that refresh. The wait is about 5 ``pclk`` cycles, and never longer than
+  the refresh in progress and one more, about 10 ``pclk`` cycles, however
+  often the core counts meanwhile.
+* Otherwise it completes without wait states, from the snapshot, and does
+  not start a stopped core.
+
+An event that happens a few ``pclk`` cycles before a read may not have made
+the snapshot stale yet, and the read then returns the value from before it,
+within the 16-cycle bound above.
 
 Die table commit
 ----------------
@@ -409,6 +444,10 @@ lane backpressure                          the partition keeps rasterizing into 
 BIST_START against traffic                 refused with ``apb_pslverr`` unless CORE_IDLE
 APB read of a core register during
 ``rst_n``                                  ``apb_pslverr``, read data zero
+vertex offered in the cycle in which the   ``vtx_ready`` is low in that cycle. The core starts again and takes
+core stops                                 the beat exactly once
+core register read against counting        served from the first refresh that completes in or after the read's
+                                           first cycle. Counting never holds it longer than two refreshes
 CLEAR against counting                     an event in the cycle of the clear may be counted or lost
 ========================================== ===============================================================
 

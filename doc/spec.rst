@@ -53,6 +53,11 @@ Levels, clocks and modes
    * - Core clock
      - ``clk``
      - 0.888 ns in ``func``, 10 ns in ``shift``
+   * - Gated core clock
+     - ``core_clk``
+     - ``clk`` through the top's root gate ``u_core_gate``. Clocks every top
+       register except the wake logic with its reset synchronizer and the
+       request synchronizers, and every partition. The lanes take ``clk``
    * - APB clock
      - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -137,6 +142,9 @@ Top level
    * - ``bist_ctl``
      - Starts MBIST only while the core is idle, holds ``vtx_ready`` low
        while it runs, and collects done and fail
+   * - ``core_wake``
+     - Wake logic of the top's root clock gate ``u_core_gate``, on the
+       ungated clock (section "Top clock gating")
    * - ``rst_sync``, ``cdc_sync``, ``cdc_handshake``
      - Reset, bit and four-phase handshake synchronizers, each behind its own
        wrapper
@@ -154,9 +162,9 @@ kept. A close goes to all eight partitions at once.
 ``tri_ready`` is registered at the partition and falls while its input FIFO
 still has room for 12 beats. The spine allows at most 10 beats in flight
 toward a partition, so no combinational handshake crosses the hierarchy.
-The core reset leaves its synchronizer and reaches the partitions and lanes
-two cycles later, through a register at the spine root and one in each
-column stage.
+The ``rst_n`` pin asserts the partitions' and lanes' resets at once, and the
+core reset releases them two cycles after its synchronizer does, through a
+register at the spine root and one in each column stage.
 
 ``vtx_ready`` and ``apb_pready`` are ANDed with their domain's synchronized
 reset after the register. The synchronizer output asserts asynchronously, so
@@ -164,9 +172,10 @@ neither port can accept a transfer at the first clock edge after its reset
 is asserted.
 
 APB reads of core registers use ``pclk`` snapshots that the core refreshes
-continuously through the handshake synchronizer. The snapshot-valid flag is
-cleared by ``presetn`` and by the core reset, and is set again by the first
-complete refresh. A read waits while the flag is clear, and returns
+through the handshake synchronizer whenever one of them has changed (section
+"Top clock gating"). The snapshot-valid flag is cleared by ``presetn`` and by
+the core reset, and is set again by the first complete refresh. A read waits
+while the flag is clear or the snapshot is stale, and returns
 ``apb_pslverr`` while the core is in reset. Clearing the flag on the core
 reset as well keeps a read in the first ``pclk`` cycle after ``rst_n`` from
 returning a counter value from before the reset.
@@ -357,15 +366,516 @@ outputs come back through as many. For column 3 this makes 4 + 1 + 1 + 4 = 10
 cycles, which leaves 6 cycles of margin.
 
 
+Top clock gating
+----------------
+
+The top has a root clock gate of its own, ``u_core_gate`` (the ``clk_gate``
+wrapper), at the start of the trunk beside the clock pin. Its output is
+``core_clk``, its enable ``core_clock_enable`` and its test enable
+``test_mode | scan_en``. ``core_clk`` feeds the trunk, the H-tree, the
+partition taps and every delayed tap, so when the core has nothing to do the
+top's clock tree stops together with the partitions. The top's full load
+moves only about one vertex every 17 cycles, so whatever clock keeps running
+at idle weighs heavily against its 15% idle target.
+
+A few things stay on the ungated ``clk``, each because it has to work while
+the core is stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - On ``clk``
+     - Reason
+   * - ``u_core_gate``
+     - The gate itself
+   * - ``u_wake`` (``core_wake``)
+     - Decides the gate, so it must see a vertex, a request or a reset while
+       the core is stopped
+   * - ``u_wake_reset``
+     - The wake logic's own reset synchronizer. A reset must start a stopped
+       core, so it is a wake term. The core's synchronizer ``u_core_reset``
+       runs on ``core_clk`` beside the registers that it resets, and the
+       wake keeps the gate open until it has released
+   * - The request synchronizers of the command and refresh handshakes
+     - A request from APB must reach the wake logic. ``cdc_handshake`` takes
+       them on its ``dst_sync_clk`` input, and any other user ties that to
+       ``dst_clk``
+   * - The lanes ``u_lane_0`` to ``u_lane_7``
+     - A lane can still be serializing a tile that its partition has finished
+
+Everything else in the ``clk`` domain runs on ``core_clk``: every top unit,
+the spine with the ``clk_en`` registers, the acknowledge registers and accept
+logic of both handshakes, ``u_apb_reset_seen`` and the partitions' clock
+pins. A request is thus acknowledged only by a core that is running.
+
+Wake terms
+~~~~~~~~~~
+
+The gate's enable is the OR of five terms, ``wake_any``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Term
+     - Source
+   * - ``vertex_wake``
+     - ``vtx_valid`` registered on the wake tap, a delayed ungated tap
+       described below
+   * - Command request
+     - Output of the command handshake's request synchronizer
+   * - Refresh request
+     - Output of the refresh handshake's request synchronizer
+   * - Reset
+     - ``!wake_rst_n`` from ``u_wake_reset``, which asserts with ``rst_n``
+       without waiting for a clock
+   * - ``core_busy_wake``
+     - One register on the wake tap that holds the OR of the core's own reasons
+       to run: the core reset and the table reload after it
+       (``!table_loaded``), any ``clk_en_request`` bit, a beat anywhere in
+       the top (``vtx_in`` not empty, ``xform`` busy, ``tri_asm`` busy or
+       holding vertices, beats in the binner, the binner's hold counts),
+       ``column_awake`` from the spine, ``bist_hold``, either handshake's
+       acknowledge, and ``snapshot_stale``. ``column_awake`` is the OR of a
+       register in each column stage that is 1 while that stage holds a beat
+       or a ``clk_en`` bit, so the far columns reach the gate in one cycle,
+       one cycle late
+
+``core_busy_wake`` is clocked from the wake tap. Its inputs are ``core_clk``
+registers, which hold while the gate is shut, so it reads what a
+``core_clk`` register would, and the path from the core's taps to the wake
+tap gives its inputs most of a cycle. Since it covers every ``clk_en`` bit, the gate never closes while a
+partition is enabled, and a stopped partition can't be left with ``clk_en``
+high. A handshake is covered
+from its synchronized request until its acknowledge has fallen again, first by
+the request term and then by the acknowledge in ``core_busy_wake``.
+
+Hold count and falling stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_wake`` keeps ``hold_count`` on the wake tap. It loads
+``GATE_HOLD_CYCLES`` (3) in every cycle in which ``wake_any`` is 1 and
+counts down to 0 otherwise. The gate's enable comes from the only
+falling-edge register of the design, ``enable_fall``, which stands beside
+the gate and loads ``wake_any | (hold_count != 0)``. The gate's latch then
+passes or holds back the next rising edge.
+
+``gate_open`` is a rising-edge register on the wake tap that loads
+``hold_count``'s next value ``!= 0``. A nonzero count in a cycle means that
+``enable_fall`` is 1 at its falling edge, so ``gate_open`` is 1 only when the
+edge that ends the cycle reaches the core. At a wake it is pessimistic by one
+cycle: the first edge of a wake passes while the count is still 0, and
+``gate_open`` follows one cycle later.
+
+``GATE_HOLD_CYCLES`` has to bridge the cycles in which ``wake_any`` is 0
+although the core will still change, because a term's effect lands a cycle
+or two after the term has fallen. Every beat, handshake and partition is a
+term of its own, so these gaps are short. The longest is an open beat at
+idle, which leaves no counter behind. Its last term is ``tri_asm``'s stage A,
+and the change that follows is CORE_IDLE:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 14 10 20
+
+   * - Cycle
+     - Core
+     - ``core_busy_wake``
+     - ``hold_count``
+     - Edge at the end
+   * - t
+     - Stage A holds the open beat, the last term
+     - 1
+     - 3
+     - Passed
+   * - t + 1
+     - No term. ``core_idle`` still 0
+     - 1
+     - 3
+     - Passed
+   * - t + 2
+     - ``core_idle`` rises, so STATUS differs from its last value
+     - 0
+     - 3
+     - Passed
+   * - t + 3
+     - ``snapshot_stale`` set
+     - 0
+     - 2
+     - Passed
+   * - t + 4
+     - Refresh pending
+     - 1
+     - 1
+     - Passed
+
+The term comes back two cycles after ``core_busy_wake`` fell, so the count
+must be at least 2, and we keep one cycle spare. A dropped or culled triangle
+leaves a gap of one cycle (``count_die`` or ``count_culled``, then the
+counter and ``snapshot_stale`` at the same edge). A reserved beat that sets
+BAD_KIND leaves none, because ERROR and ``snapshot_stale`` change at the edge
+that takes it, and one that finds BAD_KIND already set behaves like the open
+beat.
+
+The spine and the partitions' ``busy`` need nothing from this count. A beat
+for partition p passes p % 4 + 1 spine stages, the partition's input and busy
+registers, and p % 4 + 1 return stages, 10 cycles for column 3, but all that
+time the binner's ``clk_en_request`` is a term, and it falls only after its
+own 16-cycle hold and two cycles of ``busy`` low (section "Clock gating and
+``clk_en``"). The BUSY bits of STATUS change while it is still high. After
+it falls, ``clk_en`` takes up to four more cycles down the spine, and every
+column stage that still holds a 1 keeps ``column_awake`` up, one cycle
+late. When the last term has fallen, the gate passes 4 more edges
+(``GATE_HOLD_CYCLES`` + 1), which also gives a partition whose ``clk_en`` has
+just fallen the edge at which its own gate closes.
+
+A change of the core's state at one edge enters ``core_busy_wake`` at the
+next, the falling stage sees it half a cycle later, and the gate's latch acts
+on the edge after that, two edges after the change.
+
+Vertex port and reads
+~~~~~~~~~~~~~~~~~~~~~
+
+``vtx_ready`` at the port is ``vtx_in``'s ready register ANDed with
+``gate_open``, and ``vtx_in`` writes a beat only with ``vtx_valid`` and that
+same qualified ready. The port therefore reads 0 whenever the next edge will
+not reach the core. A stopped register would otherwise keep showing 1, and a
+beat held on the link across a wake would be taken twice. Here is a vertex
+offered to a stopped core in cycle k:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 56 32
+
+   * - Cycle
+     - Wake unit and core
+     - ``vtx_ready``
+   * - k
+     - ``vtx_valid`` rises, the gate is shut
+     - 0
+   * - k + 1
+     - ``vertex_wake`` is 1, so ``enable_fall`` rises at the falling edge
+     - 0 (``hold_count`` still 0)
+   * - k + 2
+     - First core edge at the start of the cycle. ``hold_count`` is 3
+     - 1
+   * - k + 3
+     - The beat is written at the edge that starts this cycle
+     -
+
+The core keeps ``snapshot_stale`` in ``perf``. It is set at the edge at which
+a counter, ERROR or a core STATUS bit changes, and cleared by the refresh
+that loads the hold copy, unless a change falls in the same cycle. It comes
+out of the core reset set, because the hold copy has no reset. The ``pclk``
+side reads it through a bit synchronizer and starts a refresh while it reads
+stale, once after either reset before ``snapshot_valid`` is set, and for a
+read that is waiting. A core read that finds the snapshot fresh is served at
+once and leaves the core stopped. One that finds it stale waits for the
+first refresh that completes in or after its first cycle, and is served from
+it. The refresh in progress and one more round trip bound that wait however
+fast the core counts, so the read can't be starved.
+
+The ``pclk`` register banks (the die table shadow, the command payload and
+the snapshots) are clock-gated by their write enables. Synthesis infers
+these gates for enable registers of 3 to 32 flops, and the final netlist of
+runs/top-route-2.rst had 1,692 of its 1,743 ``pclk`` registers behind them.
+The other 51 (``prdata``, ``pready``, ``pslverr``, single control flags and
+the synchronizers) are the APB interface and stay clocked. With the
+refresh running only on a change, the gated banks stop at idle.
+
+In ``test_mode`` the test enable holds the gate open, so the wake unit's
+outputs don't matter there. ``scan_en`` does the same during shift.
+
+Wake path timing
+~~~~~~~~~~~~~~~~
+
+The arrivals below come from the final top layout of runs/top-route-2.rst:
+the clock structure report of its tree for the taps and pins, and its timing
+with extracted parasitics for the port buffer and the mean arrival. The port
+budgets count from that mean arrival. The root gate's delay is taken from the
+ICGs of the same layout (estimate), and every register behind the gate moves
+by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Point
+     - SS (ps)
+     - FF (ps)
+   * - Port buffer output (its falling edge comes 444 ps later)
+     - 28
+     - 15
+   * - Partition clock pins
+     - 230.6
+     - 144.3
+   * - Mean arrival inside a partition
+     - 525.6
+     - 310.1
+   * - Boundary taps
+     - 517 to 534
+     - 304 to 313
+   * - Lane pins on their delay chains
+     - 449
+     - 276
+   * - Logic taps
+     - 470 to 488
+     - 278 to 301
+   * - Mean arrival at the top's registers
+     - 498
+     - 314
+   * - Root gate delay (estimate)
+     - 35
+     - 22
+   * - Mean arrival at the top's registers behind the gate (estimate)
+     - 533
+     - 336
+
+The rising-edge registers of ``u_wake`` with ``core_busy_wake``, the request
+synchronizers and ``u_wake_reset`` are clocked from the wake tap, a short delay chain off the
+port buffer. Its arrival W has to lie inside a window. It must be late enough
+for ``vtx_valid``, which arrives 400 ps after the mean arrival, and early
+enough that the wake registers reach ``enable_fall`` before the falling edge
+of the same cycle. W shrinks at FF while the half cycle stays 444 ps, so a
+tap that meets the second bound at SS meets it at every corner, and the
+layout then behaves as the RTL does, with ``enable_fall`` seeing the wake
+registers of its own cycle. A tap at the mean arrival would not do: at SS it
+lies after the falling edge and at FF before it, so the falling stage would
+see a different cycle at each corner.
+
+The figures are at SS with 5% OCV on the parts of the clock paths that are
+not shared, clock-to-output about 50 ps and setup about 30 ps (estimates).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Path
+     - Budget
+     - Slack at W = 250 ps
+   * - ``vtx_valid`` into ``vertex_wake``
+     - Arrives at 573 (mean, late) + 400 + 56 (port and input buffer) + 10
+       = 1,039. Required 888 + W early - 27 - 32, so W must be at least
+       about 220
+     - +29 ps
+   * - Wake tap into ``enable_fall``
+     - W late + 50 + 45 (the OR and the count test) + 10, against 444 + 28 -
+       20 - 27 = 424. W must be at most about 305
+     - +58 ps
+   * - ``core_busy_wake`` into ``enable_fall``
+     - On the wake tap, as the row above
+     - +58 ps
+   * - ``enable_fall`` into the gate's enable
+     - 474 + 45 + 5 = 524 against 888 + 28 - 25 - 27 = 864
+     - +340 ps
+   * - ``gate_open`` into ``vtx_ready``
+     - 261 + 50 + 20 (AND) + 35 (output buffer) = 366 against
+       888 + 506 (mean, early) - 400 - 27 = 967
+     - +600 ps, +260 ps after the hold padding below
+   * - Core registers into ``core_busy_wake``
+     - 888 + 250 - 27 - 32 - 573 - 50 = 456 ps for the wires and the OR. The
+       spine's column 3 stage is about 425 um from the wake tap
+     - About +180 ps for column 3 (estimate)
+
+We aim the wake tap at 250 ps at SS, which is about 150 ps at FF. Clocked
+there, ``core_busy_wake`` takes its inputs from the core's late taps with
+most of a cycle to spare, and reaches the falling stage in the same half
+cycle as the other wake registers.
+
+With the wake tap early, registers on it that drive registers behind the
+gate launch well before those capture, and need hold padding at FF. The
+core's registers into ``core_busy_wake`` launch late and need none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 44 22
+
+   * - From
+     - To
+     - Padding at FF
+   * - ``gate_open`` (wake tap)
+     - ``vtx_in`` and the ``vtx_ready`` port (the port's hold counts from
+       the mean arrival, 373 late)
+     - About 210 ps
+   * - Request synchronizers (wake tap)
+     - Acknowledge registers, accept logic and the hold copy's enables
+     - About 200 ps
+   * - ``u_wake_reset`` (wake tap)
+     - ``hold_count`` and ``enable_fall`` only
+     - None
+
+Lane clock and coverage budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes keep their clock when the top's gate closes. Each lane's clock pin
+is fed from a second trunk and H-tree of the same shape as the first, taken
+from the port buffer, with no delay chain. The lane then leads its
+partition's mean arrival by the partition's insertion plus the gate's delay,
+less the lane tap's own buffer and its wire to the lane in the notch. The
+two paths part at the clock pin, so 5% OCV applies to each of them whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15 20
+
+   * - Quantity
+     - SS (ps)
+     - FF (ps)
+     - Source
+   * - A, H-tree arrival at the partition pin
+     - 230.6
+     - 144.3
+     - Clock structure report
+   * - I, partition insertion
+     - 295.0
+     - 165.8
+     - Mean inside less pin
+   * - g, root gate
+     - 35
+     - 22
+     - Estimate
+   * - b, lane tap buffer and wire past A
+     - 41
+     - 23
+     - I less the undelayed lead of the review (254 and 143)
+   * - Lead L = I + g - b
+     - 289
+     - 165
+     -
+   * - Lead range used for the budgets
+     - 254 to 300
+     - 143 to 170
+     -
+   * - OCV, 0.05 (2A + L)
+     - 36 to 38
+     - 22 to 23
+     -
+
+The partition's coverage ports get these budgets, counted from its mean
+clock arrival. One SDC serves every corner, so each figure is the worse of SS
+and FF, rounded to the safe side. The lane view gives 310 ps setup, 25 ps
+hold and 150 ps clock-to-output at SS, and 190, 15 and 95 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 48
+
+   * - Ports
+     - Max (ns)
+     - Min (ns)
+     - Derivation
+   * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank`` (output)
+     - 0.65
+     - 0.10
+     - Max: setup 310 + L 300 + OCV 38 = 648 at SS (383 at FF). Min: L 143 -
+       hold 15 - OCV 22 = 106 at FF (193 at SS)
+   * - ``cov_ready`` (input)
+     - -0.025
+     - -0.19
+     - Max: -L 143 + 95 + OCV 22 = -26 at FF (-68 at SS). Min: -L 300 + 150 -
+       OCV 38 = -188 at SS (-98 at FF)
+
+Our own lead of 289 ps at SS and 165 ps at FF lies inside the range, and
+gives 637 and 127 ps for the outputs and -47 and -177 ps for ``cov_ready``.
+The range holds while the lane's own tap and wire add at least about 30 ps
+at SS. A lane branch that reached the lanes as early as the H-tree reaches the
+partition pins would lead by 330 ps and need 680 and -220 ps. The output
+budget leaves 888 - 27 - 650 = 211 ps inside the partition for the
+``stream_out`` registers and their wires to the pins. If the partition can't
+close that, the lane branch gets a short delay chain, and each picosecond of
+it lowers the output budget and raises ``cov_ready``'s minimum by about a
+picosecond. The partition is signed off with these budgets
+(runs/part-route-2.rst, result pending).
+
+The lane's reset comes from the spine as ``part_rst_n``, and the lane view
+gives it the same 310 ps setup and 25 ps hold. From ``reset_column`` on the
+boundary tap, at the partition's mean arrival, the path has
+888 - 27 - 310 - 289 - 37 = 225 ps at SS for the register, the AND and the
+wire from the column stage out to the lane, about 170 ps (estimate), so
+about +55 ps. At FF the lane's lead works for hold, at least +120 ps.
+``u_core_reset`` stands on a logic tap like the registers that it resets, so
+its release needs no padding.
+
+Idle power budget
+~~~~~~~~~~~~~~~~~
+
+The top's idle target is 15% of its full-load standard-cell power,
+0.15 x 4.705 = 0.706 mW (runs/power-2.rst). Before any layout we estimate
+what is left at idle from the per-cell report of power-2's idle run, grouped
+by clock branch with the final netlist. The window of that run starts after
+its four empty groups, and neither ``clk_en`` nor CORE_IDLE changes inside
+it, so the gate can stay shut for the whole window. All figures are at TT
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Idle, power-2 (mW)
+     - Idle with the gate (mW)
+     - Note
+   * - Port buffer
+     - 0.017
+     - 0.017
+     - Ungated, drives both trunks and the wake tap
+   * - Trunk and H-tree
+     - 0.157
+     - 0
+     - Behind the gate
+   * - Partition taps and ``clk_en`` registers
+     - 0.085
+     - 0
+     - Behind the gate
+   * - Boundary taps (chains, trees, gates, registers)
+     - 0.453
+     - 0
+     - Behind the gate
+   * - Logic taps (chains, trees, gates, registers)
+     - 1.747
+     - 0
+     - Behind the gate
+   * - Lane taps
+     - 0.283
+     - 0.332
+     - Second trunk and H-tree (0.157), the eight lane tap buffers (0.124)
+       and their tree buffers (0.050), without the delay stages
+   * - Wake tap and ungated registers
+     - 0
+     - 0.042
+     - About ten delay cells and a driver (0.026), 11 registers (0.016)
+   * - ``pclk`` tree, gates and interface registers
+     - 0.085
+     - 0.047
+     - The gated banks stop once the refresh runs only on a change
+   * - Data and hold cells
+     - 0.003
+     - 0.003
+     -
+   * - Leakage of all the top's cells
+     - 0.104
+     - 0.105
+     -
+   * - Total
+     - 2.934
+     - 0.546
+     - 11.6% of full load, against 15%
+
+The lane branch is the largest part of what remains, so its buffers are the
+first place to look if the measured figure comes out higher. Every 1% of the
+idle window with the gate open adds about 0.024 mW.
+
+
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously through
 one synchronizer per domain at the top. ASAP7 scan flops have no asynchronous
 reset, so every register other than the synchronizers is reset synchronously.
-Synchronous resets need clocks, which is why ``clk_en`` resets to 1 and the
-root gate stays open during reset. ``test_mode`` bypasses both
-synchronizers. What each reset does alone is given in the interface
+Synchronous resets need clocks, which is why ``clk_en`` resets to 1, the
+partitions' root gates stay open during reset, and the core reset is a wake
+term of the top's gate. ``test_mode`` bypasses both synchronizers. What each reset does alone is given in the interface
 specification (section "Resets"). The rules that shape the design are these:
 
 * After ``rst_n`` alone, the active table is reloaded from the staging copy
@@ -376,6 +886,18 @@ specification (section "Resets"). The rules that shape the design are these:
   table is loaded and every partition is ready.
 * ``presetn`` alone leaves the core untouched. The shadow keeps its contents,
   and reads of core registers wait for the first complete refresh.
+
+The spine's partition reset is asserted by the ``rst_n`` pin and only its
+release goes through the spine. Each partition and its lane get
+``reset_column[p % 4]``, where ``reset_root`` and ``reset_column`` are the two
+pipeline registers, one at the spine root and one in the column stage. Both
+clear asynchronously from the pin, as the reset synchronizers do, so from
+power-up the partitions are in reset before any clock edge, and they load
+the core reset in turn, so the release reaches every column two cycles after
+the synchronizer's. Asserting from the core reset through a gate beside
+each partition was tried first, but it put a path from the synchronizer in
+the left margin to every partition and lane pin within one cycle, which
+missed setup into the far lanes by 320 ps.
 
 
 Scan
@@ -389,7 +911,8 @@ ports with ``scan_out`` tied low. The layout flow swaps the flops for scan
 flops after the floorplan and stitches the chains by location after a first
 global placement. ASAP7's scan flop has only an inverted output, so a chain
 can invert, and the chain flush accounts for that. Shift runs at 100 MHz with
-``scan_en`` and ``test_mode`` high. Scan adds 11 to 13% to the cell area
+``scan_en`` and ``test_mode`` high, and both open the top's root gate
+through its test enable. Scan adds 11 to 13% to the cell area
 (estimate), which the floorplan allows for.
 
 
@@ -566,26 +1089,27 @@ and its global route closed with no overflow (runs/top-route-2.rst).
 Clocking
 --------
 
-``clk`` enters on the left die edge at the spine and runs along a trunk to
-the spine's midpoint, 200 um in the first floorplan. From there a three-level
+``clk`` enters on the left die edge at the spine, passes the port buffer
+and the root gate, and runs as ``core_clk`` along a trunk to the spine's
+midpoint, 200 um in the first floorplan. From there a three-level
 H-tree reaches the eight partition clock pins. The first level splits left
 and right to the quarter points of the spine, the second level to the centres
 of the four partition columns, and the third level up and down to the clock
 pins of the upper and lower partition, which sit at the middle of their
-spine edges. All eight branches are the same length by construction.
+spine edges. All eight branches are the same length by construction. A second trunk and
+H-tree of the same shape, ungated, carries ``clk`` to the lanes (section "Top
+clock gating").
 
 Each ``clk_en`` register sits beside its partition's clock pin on the same
 tap, so the enable path into the root ICG is short and sees little skew.
-The spine's other boundary registers, and the serializer lanes, are clocked
-from taps delayed by the partition's insertion delay, read from its timing
-view (about 300 ps, estimate). The partition's port budgets count from the
-mean clock arrival at its registers, and these delayed taps line the top's
-launching and capturing registers up with that arrival. Without them, hold
-into the partition at the fast corner would need thousands of delay cells in
-a 12 um spine. The lane must be on a delayed tap as well. Its 310 ps setup
-counts from its own clock pin, and with the partition's 0.40 ns output budget
-and about 50 ps of wire, the lane's clock may arrive no more than 40 ps ahead
-of the partition's mean arrival.
+The spine's other boundary registers are clocked from taps delayed by the
+partition's insertion delay, read from its timing view (about 300 ps,
+estimate). The partition's port budgets count from the mean clock arrival at
+its registers, and these delayed taps line the top's launching and capturing
+registers up with that arrival. Without them, hold into the partition at the
+fast corner would need thousands of delay cells in a 12 um spine. The lanes
+have no delay chain. Each leads its partition by about 290 ps at SS, and the
+partition's coverage budgets are derived with that lead.
 
 Inside the partition, the clock tree is built below the root ICG. The SRAM
 clock pins are taken off the tree before clock tree synthesis and
@@ -596,8 +1120,9 @@ own at the left end of the spine.
 Signals cross between ``clk`` and ``pclk`` only through the synchronizer
 wrappers. In the constraints these crossings are bounded by a maximum delay
 with the hold check removed, each with its reason. No multicycle or false
-path inside one clock is planned. One added later needs a proof or a
-testbench assertion that shows it is safe.
+path inside one clock is planned. The falling-edge stage of the top's gate is
+timed as the half-cycle path it is. An exception added later needs a proof or
+a testbench assertion that shows it is safe.
 
 
 Power grid and bumps
@@ -675,17 +1200,20 @@ Budgets
    * - Idle power
      - Standard cells at most 15% of full load, at each level
      - In idle every root gate is closed, so a partition draws leakage and
-       the clock up to its ICG. At the top, units gate on valid, and what
-       remains is leakage, the trunk and H-tree, and the snapshot refresh
+       the clock up to its ICG. The top's own gate stops its trunk, H-tree
+       and taps, and what remains is leakage, the lanes' branch, the wake
+       logic and the APB interface, about 0.55 mW or 11.6% (estimate,
+       section "Top clock gating")
    * - Two busy, six idle
      - At most 42% of full load
-     - Two busy partitions take at most 2/8 = 25% of full load. That leaves
-       17% for the top and six idle partitions. The top is held under about
-       15% and the six idle partitions under 2% together. An idle partition
-       wakes only for the blank tile of each group. That takes about 30
-       cycles (the close's way to its blank beat, the 16-cycle hold and the
-       busy test) against several hundred cycles for a dense group
-       (estimate)
+     - The target names no level, so it is judged on the whole design, and
+       the top's own ratio is recorded. Two busy partitions take at most
+       2/8 = 25% of full load, which leaves 17% for the top and six idle
+       partitions. An idle partition wakes only for the blank tile of each
+       group. That takes about 30 cycles (the close's way to its blank beat,
+       the 16-cycle hold and the busy test) against several hundred cycles
+       for a dense group (estimate). The top's gate stays open while any
+       partition is busy
    * - SLVT
      - At most 32% of cells, at each level
      - The tester's 192 sign tests and 24 row sums come first. At about 30
@@ -694,10 +1222,71 @@ Budgets
        budget, so SLVT is kept to paths that miss in LVT. The share is
        measured on each level's final netlist
    * - Cells
-     - Partition about 27,000, top about 17,000 (estimate)
-     - Counted at the first synthesis, which also settles ``BLOCK_COLS``.
-       Sign-off's size check allows 1.5 times the planned sizes in the
-       limits files (54,000 and 34,000)
+     - Partition about 27,000 (estimate), top 26,272 at synthesis
+     - The partition was counted at the first synthesis, which also settled
+       ``BLOCK_COLS`` (22,936 cells, runs/sizing.rst). The top was planned at
+       about 17,000 and is given by unit below. The limits files set twice
+       the first estimates (54,000 and 34,000 cells), and sign-off's size
+       check allows synthesized cells up to 1.5 times those
+
+Top size by unit
+~~~~~~~~~~~~~~~~
+
+The top's synthesized netlist of runs/top-signoff-1.rst has 26,272 cells,
+8,709 of them registers, against the 17,000 first estimated. The netlist is
+flat, so registers are counted by their instance names, and each logic cell is
+shared out among the units whose registers it feeds, in proportion to the
+registers it reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``xform``
+     - 6,823
+     - 1,150
+   * - ``perf``
+     - 5,915
+     - 1,886
+   * - ``apb_regs``
+     - 3,955
+     - 1,747
+   * - ``binner``
+     - 3,637
+     - 1,378
+   * - ``die_table``
+     - 3,376
+     - 1,476
+   * - ``spine``
+     - 1,456
+     - 593
+   * - ``tri_asm``
+     - 680
+     - 332
+   * - ``vtx_in``
+     - 131
+     - 111
+   * - ``bist_ctl``
+     - 107
+     - 28
+   * - Reset synchronizers
+     - 9
+     - 6
+   * - Top-level registers, port and tie cells
+     - 183
+     - 2
+   * - Total
+     - 26,272
+     - 8,709
+
+Most of the difference from the estimate is storage that the interface
+requires: three copies of the die table, the ``pclk`` snapshot of the core
+registers with its core-side hold copy, the counters and the binner queue
+(runs/sizing.rst). The wake unit and the stale flag of the top's clock gating
+add a few dozen cells, not yet counted.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -738,15 +1327,16 @@ last column is the time left inside the partition for setup
        inputs are static in functional mode, but they get a budget so that no
        input is unconstrained
    * - ``cov_ready``
-     - 0.25
-     - 0
-     - 611
-     - The lane's clock-to-output of 150 ps at SS, and up to 100 ps of wire
+     - -0.025
+     - -0.19
+     - 886
+     - The lane leads the partition's mean arrival by 143 to 300 ps, on its
+       own ungated branch (section "Top clock gating")
    * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank``
-     - 0.40
-     - 0
-     - 461
-     - The lane's 310 ps setup, about 50 ps of wire and 40 ps of margin. They
+     - 0.65
+     - 0.10
+     - 211
+     - The lane's 310 ps setup, its lead and OCV on both clock paths. They
        come straight from the ``stream_out`` registers
    * - ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
        ``stat_stall``, ``bist_done``, ``bist_fail``
@@ -823,7 +1413,19 @@ together.
    * - ``clock_gate``
      - Partition 3 streams the last words of a tile under backpressure when
        the close of an empty group arrives. A partition left without beats
-       must see ``clk_en`` fall and rise again before its next beat
+       must see ``clk_en`` fall and rise again before its next beat. Then the
+       top's gate: it must close at idle, and fresh reads must leave it
+       closed. A vertex and a close are held across a wake and taken once
+       each, vertices are offered in the cycles around the one in which the
+       gate closes, and a reserved beat at idle must show in ERROR 200 cycles
+       later. COMMIT, CLEAR and core reads are made with the core stopped,
+       and two CTRL writes about 1 us apart. ``rst_n`` alone and ``presetn``
+       alone come with the gate shut, each with an access in the first cycle
+       after it. MBIST starts from idle and STATUS is read after it, a lane
+       drains a stalled tile while the core is stopped, and scan shift and
+       test mode must pass the clock with the enable low. A probe checks at
+       every edge that ``vtx_ready`` and ``gate_open`` were never high before
+       an edge that the gate held back
 
 Unit benches check the hardest units against the rule before the top
 exists. The raster unit bench drives items through setup, walker and tester
@@ -890,6 +1492,9 @@ partition (runs/part-signoff-2.rst) and 99.8% of lines and 99.4% of branches
 in the top (``signoff run --only coverage`` on the top), above the 90%
 required. From freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and the commit that makes it names that reason.
+Two such changes followed: the spine's partition reset, for the gate-level
+runs that failed from a drawn start, and the top's clock gating, for the
+top's idle power (runs/power-2.rst) and review rows RA-1 to RA-5.
 
 
 Open points
@@ -902,12 +1507,10 @@ These are known from reasoning and are not yet settled by a run.
   eight overlaps at the top. The partition abstract carries obstructions
   over the L only, and the project's lane check holds every lane clear of
   them (runs/top-signoff-1.rst).
-* The spine's partition reset pipeline (``reset_root``, ``reset_column``)
-  has no reset of its own. From a drawn start state the partitions can leave
-  reset for the first two cycles, and the gate-level runs of sign-off fail
-  on cov_buf's protocol assertion in the first cycle. The partitions' resets
-  should be asserted straight from the ``rst_n`` pin and released through
-  the pipeline. This is the first RTL change due after freeze.
+* The spine asserts the partition resets from the ``rst_n`` pin (section
+  "Resets") because, released through its pipeline alone, they let the
+  gate-level runs of sign-off fail on cov_buf's protocol assertion in the
+  first cycle from a drawn start. Those runs have not been repeated since.
 * The IR split has no margin at 1.25 times full load. Any drop above 0.4% in
   the partition or 2.0% at the top is a miss.
 * The fill figure includes the first tile's fill time, so it depends on the
@@ -916,17 +1519,19 @@ These are known from reasoning and are not yet settled by a run.
   expected to reach 60 to 65% when routed. It is meant for the first
   synthesis only, and every placement uses the width derived from the scan
   netlist.
-* The top's own idle power is mostly its clock tree, which must keep running
-  for the partitions' ``clk_en`` registers and the APB crossing, and the
-  top's full load moves only one vertex every 17 cycles or so. With the
-  counters, staging copy and return stages gated, the whole design meets
-  both power targets (6.9% and 38.7%), but the top alone does not (62.4% and
-  87.2%, runs/power-2.rst). Of its 2.93 mW at idle, 2.63 mW is clock,
-  mostly the trunk, the H-tree and the delay chains of the boundary and lane
-  taps. A 15% figure at the top alone may be out of reach with this clock
-  structure.
-* The four-state gate-level runs of ``partial_load`` and ``full_load`` on
-  the final netlists report ``cov_valid`` unknown on lane 2 after reset,
-  where the two-state runs and sign-off's gate-level runs of the final
-  netlist pass. Whether this is a real unknown or the simulator's pessimism
-  at a gated clock is not yet traced.
+* The top alone missed its idle target on the final layouts (62.4%,
+  runs/power-2.rst), 2.63 of its 2.93 mW being clock. The top's gate is
+  estimated to leave about 0.55 mW (11.6%), but no layout or power run of it
+  exists yet. The lane branch is most of that figure.
+* The wake tap has a window of about 220 to 305 ps at SS, and at 250 ps
+  ``vtx_valid`` keeps only about 29 ps. This rests on estimates from the
+  previous layout.
+* The partition's coverage outputs keep 211 ps inside the partition at the
+  0.65 ns budget, and ``cov_ready``'s minimum of -0.19 ns asks for hold delay
+  on its way in. Whether the partition closes them, or the lane branch needs
+  a short chain, follows from its next run.
+* The unknown ``cov_valid`` of lane 2 in the four-state power runs was
+  traced to a top netlist written before a tie net that shared the name of
+  the ``scan_out[0]`` port was renamed, not to the design
+  (runs/xtrace-1.rst). The scan stitch now renames that net, and all three
+  workloads run clean in four states on the final netlists.
