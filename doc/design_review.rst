@@ -1,19 +1,21 @@
 Cerussite-RAST design review
 ============================
 
-Before design work started, the plan was reviewed by reviewers who had no
-part in it and worked from the requirements and the plan alone. They worked
-concrete cases through it, recomputed its budgets, and reported only faults
-they could show with a failing case. The findings fall into ordinary
-operation (R-O), limits, errors and mode changes (R-L), and budgets (R-B).
-The plan was fixed as the table says, and the fixed plan then went through a
-second review, whose four cases are R2-1 to R2-4. After the first full pass
-the plan gained the top's own clock gate (Amendment A), and the amended plan
-was reviewed once more in the same way. Its five cases are RA-1 to RA-5.
+The plan of Cerussite-RAST was reviewed before design work started, by
+reviewers who had no part in it and who worked from the requirements and the
+plan alone. They worked concrete cases through it, recomputed its budgets,
+and reported only faults that they could show with a failing case. The plan
+was fixed as the table below says, and the fixed plan then went through a
+second review. After the first full pass the plan gained a root clock gate
+for the top (Amendment A), and the amended plan was reviewed once more in the
+same way.
 
-The last column names the bench run, unit bench or flow run that covers each
-case. A case counts as covered only once that run has passed, and the state of
-every run is kept in ``runs/``.
+The first review grouped its findings into ordinary operation (R-O), limits,
+errors and mode changes (R-L), and budgets (R-B). The second review gave four
+cases, R2-1 to R2-4, and the review of Amendment A five, RA-1 to RA-5. The
+last column names the test, unit testbench or flow run that covers each case.
+A case counts as covered only once that run has passed, and the state of all
+runs is kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +32,12 @@ every run is kept in ``runs/``.
        x = 4 px facing left, against a T2 edge facing right, covers all eight
        columns instead of four.
      - Medium
-     - Every offset that a tester stage uses belongs to the block in that
-       stage. The walker hands each block to the tester with its own A and
-       B, and the tester forms the offsets in registers of its own stages.
-     - ``fill_rule`` run (back-to-back one-block triangles with opposite edge
-       directions), raster unit bench
+     - Each offset that a tester stage uses belongs to the block in that
+       stage. The walker hands each block to the tester together with A and
+       B of its triangle, and the tester forms the offsets in registers of
+       its stages.
+     - ``fill_rule`` test (back-to-back one-block triangles with opposite
+       edge directions), raster unit testbench
    * - R-O2
      - The lane holds ``cov_ready`` low for 200 cycles after word 5 of tile
        N-1 in buffer Y. Tile N+1's triangles, also for Y, OR into words 6 to
@@ -44,16 +47,17 @@ every run is kept in ``runs/``.
      - A buffer is free when the clear of its word 63 has landed. The walker
        holds an item whose buffer is not free, and setup and list reads stall
        behind it.
-     - ``backpressure`` run
+     - ``backpressure`` test
    * - R-O3
      - A redistribution trace 2,000 px long and 3 px wide arrives as two long
        triangles and is dropped, and so is a 150 px triangle across three
        tiles, because the 120 px limit came only from holding E in 24 bits.
      - High
-     - E is exact in 31 bits in setup and walker and saturated to plus or
-       minus 2^22 before the tester. The extent limit is 1,024 px.
-     - ``fill_rule`` run (1,000 px sliver exact, 1,024 px kept, 1,025 px
-       dropped), ``random`` run
+     - E is exact in setup and walker and saturated before the tester, with
+       the widths derived in the Cerussite-RAST design specification
+       (section "Budgets"). The extent limit is 1,024 px.
+     - ``fill_rule`` test (1,000 px sliver exact, 1,024 px kept, 1,025 px
+       dropped), ``random`` test
    * - R-O4
      - In the partial load every starved partition takes each close, swaps
        buffers and streams 64 zero words. It is awake about half the time
@@ -61,8 +65,8 @@ every run is kept in ``runs/``.
      - Medium
      - A tile with no writes goes to the lane as one beat with ``cov_blank``
        and ``cov_last``, and its SRAM stays disabled.
-     - ``partial_load`` and ``idle`` runs, partial-load and idle power, first
-       full pass
+     - ``partial_load`` and ``idle`` tests, partial-load and idle power,
+       first full pass
    * - R-O5
      - Counting only the cycles in which the read list holds triangles, two
        64-block triangles read in 2 cycles add 128 blocks over 2 cycles, so
@@ -70,7 +74,7 @@ every run is kept in ``runs/``.
      - Medium
      - A cycle is active while a triangle of the partition is in its list,
        setup or walker. Lane stalls are counted apart in STALL.
-     - ``full_load`` run, ``FIGURE fill_blocks_per_cycle`` with the lane
+     - ``full_load`` test, ``FIGURE fill_blocks_per_cycle`` with the lane
        always ready
    * - R-L1
      - ``clk_en`` reset to 0 and rose only ahead of a beat, but a beat waited
@@ -78,10 +82,10 @@ every run is kept in ``runs/``.
        power-up ``tri_ready`` stays unknown, ``rst_n`` alone deadlocks the
        block, and MBIST on an idle partition never ends.
      - High
-     - The root gate's enable includes the partition's reset, clear and
-       MBIST. ``clk_en`` resets to 1, ``busy`` is high through reset, clear
-       and MBIST, and unit gates are open during reset.
-     - Four-state reset simulation, ``resets`` run, ``mbist`` run
+     - The enable of the root gate includes the partition reset, the clear
+       and MBIST. ``clk_en`` resets to 1, ``busy`` is high through reset,
+       clear and MBIST, and unit gates are open during reset.
+     - Four-state reset simulation, ``resets`` test, ``mbist`` test
    * - R-L2
      - A partition with no triangles in a group, or a tile of exactly 256
        triangles whose close arrives alone after a pass, claims a buffer
@@ -89,10 +93,10 @@ every run is kept in ``runs/``.
        place off, and within three groups the block deadlocks.
      - High
      - A close travels the pipeline as a tile-end token with its buffer, a
-       pass handover sends a pass-end token, and every close gives the lane
-       exactly one tile.
-     - ``overflow`` run (256, 257 and 512 triangles, empty group),
-       ``partial_load`` run
+       pass handover sends a pass-end token, and each close gives the lane
+       one tile.
+     - ``overflow`` test (256, 257 and 512 triangles, empty group),
+       ``partial_load`` test
    * - R-L3
      - A start arrives while partition 2 streams tile T-1 and reads list A.
        The lane gets garbage, list A's 200 triangles are overwritten, and
@@ -103,21 +107,21 @@ every run is kept in ``runs/``.
        the root gates open. Afterwards the list, input and stream logic
        restart empty and both coverage buffers are cleared before
        ``tri_ready`` rises.
-     - ``mbist`` run
+     - ``mbist`` test
    * - R-L4
      - A commit that waits for a triangle boundary while the host pauses can
        copy a shadow that APB is rewriting, or one that ``presetn`` alone has
        just cleared, so vertices collapse onto their offsets with no error.
-       After ``rst_n`` alone the core's copy was cleared while APB showed it
-       loaded.
+       After ``rst_n`` alone the copy in the core was cleared while APB
+       showed it loaded.
      - Medium
      - The shadow has no reset. The core captures it into a staging copy
        within 8 cycles of the request and applies it at the next triangle
        boundary, and table writes wait while a capture is pending.
-       ``presetn`` alone leaves the core's table unchanged, and after
+       ``presetn`` alone leaves the table of the core unchanged, and after
        ``rst_n`` alone the core reloads the committed table before
        ``vtx_ready`` rises.
-     - ``apb`` run (commit during traffic), ``resets`` run (first vertex
+     - ``apb`` test (commit during traffic), ``resets`` test (first vertex
        after ``rst_n``, commit interrupted by ``presetn``)
    * - R-L5
      - Eight dropped triangles 2.7 ns apart, sampled every 10 ns in the APB
@@ -128,24 +132,24 @@ every run is kept in ``runs/``.
      - Counters and sticky bits live in the core domain. APB reads ``pclk``
        snapshots carried by a handshake synchronizer, and core registers
        return ``apb_pslverr`` while the core is in reset.
-     - ``errors`` run (eight drops counted exactly), ``resets`` run (core
+     - ``errors`` test (eight drops, each counted), ``resets`` test (core
        register read while ``rst_n`` is asserted)
    * - R-B1
-     - With one feed point per bump, each bump's current enters M9 at a
+     - With one feed point per bump, the current of each bump enters M9 at a
        single node. With 96 mW of SRAM on 0.149 mm2 and the cells on top, the
        top's share of the drop at full load fails.
      - High
      - Each bump is given to sign-off as points spread over its pad on the
        M9 straps, with bumps on a 50 um grid and VDD and VSS in a
-       checkerboard. The split is 0.4% for the partition and 2.0% for the
-       top, together 2.4% at full load and 3% at 1.25 times. M8 and M9 straps
-       are widened
-       where the first layout's power needs it.
-     - Partition ir check (0.40%, runs/part-signoff-2.rst) and top ir check
+       checkerboard. The drop is split between the partition and the top as
+       in the Cerussite-RAST design specification (section "Budgets"). M8
+       and M9 straps are widened where the power of the first layout needs
+       it.
+     - Partition IR check (0.40%, runs/part-signoff-2.rst) and top IR check
        with the 63 bumps as 315 feed points (1.91% against 2.0%,
        runs/top-signoff-1.rst)
    * - R-B2
-     - The kit's SRAM Liberty files charge 1.345 pJ on each clock edge,
+     - The SRAM Liberty files of the kit charge 1.345 pJ on each clock edge,
        about 3 mW a clock pin at 1.125 GHz, and the SRAM figures are added on
        top. A partition then reads about 30 mW of SRAM instead of 12 mW.
      - High
@@ -178,22 +182,23 @@ every run is kept in ``runs/``.
        later at FF. Some 816 bits miss hold by about 100 ps, which needs
        3,000 to 4,000 delay cells in a 12 um spine.
      - Medium
-     - The spine's boundary registers are clocked from taps delayed by the
-       partition's insertion delay, read from its timing view. Only
+     - The boundary registers of the spine are clocked from taps delayed by
+       the partition insertion delay, read from its timing view. Only
        ``clk_en`` stays on the pin tap.
      - Top hold at FF +9.4 ps in both modes (runs/top-signoff-1.rst), 1,561
        hold buffers at global route, and flat hold at FF +9.8 ps
        (runs/top-route-2.rst)
    * - R2-1
      - Two closes go to an idle partition three cycles apart. ``busy`` rises
-       and falls for the first close's blank tile, the binner takes that as
-       the answer to both beats, and it lowers ``clk_en`` while the second
-       close is still in the spine, so its tile is lost.
+       and falls for the blank tile of the first close, the binner takes
+       that as the answer to both beats, and it lowers ``clk_en`` while the
+       second close is still in the spine, so its tile is lost.
      - High
-     - The binner holds ``clk_en`` for a fixed 16 cycles after every beat to
-       a partition, and only then applies the two-cycle busy-low test.
-       ``busy`` never acknowledges single beats.
-     - ``clock_gate`` run, ``idle`` run
+     - The binner holds ``clk_en`` for a fixed number of cycles after each
+       beat to a partition (Cerussite-RAST design specification, section
+       "Clock gating and ``clk_en``"), and only then applies the two-cycle
+       busy-low test. ``busy`` is not used to acknowledge single beats.
+     - ``clock_gate`` test, ``idle`` test
    * - R2-2
      - Before ``rst_n`` alone, software writes part of a new table without
        committing. A reload from the shadow would make those values active,
@@ -202,9 +207,9 @@ every run is kept in ``runs/``.
        off by the reset would also be lost.
      - High
      - The staging copy has no reset, and after ``rst_n`` alone the active
-       table is reloaded from it, never from the shadow. An interrupted
-       commit request stays pending and is captured again after the reset.
-     - ``resets`` run (vertex in the first cycle after ``rst_n``, table
+       table is reloaded from it, not from the shadow. An interrupted commit
+       request stays pending and is captured again after the reset.
+     - ``resets`` test (vertex in the first cycle after ``rst_n``, table
        committed before the first phase expected)
    * - R2-3
      - Partition 3 streams the last words of a tile from buffer Y under
@@ -216,21 +221,21 @@ every run is kept in ``runs/``.
      - The walker holds the first item of each tile, triangle or tile-end
        token, until its buffer is free. The buffer of an empty tile is freed
        when its ``cov_blank`` beat is accepted.
-     - ``clock_gate`` run, ``backpressure`` run (three empty groups under a
-       stalled lane), ``overflow`` run (empty group)
+     - ``clock_gate`` test, ``backpressure`` test (three empty groups under
+       a stalled lane), ``overflow`` test (empty group)
    * - R2-4
      - ``presetn`` alone resets the ``pclk`` snapshots. A core register read
        in the first ``pclk`` cycle after the reset ends returns the
-       snapshot's reset value instead of the core's count, because reads
-       completed without waiting.
+       reset value of the snapshot instead of the count of the core, because
+       reads completed without waiting.
      - Medium
      - A snapshot-valid flag is set by the first complete refresh, and reads
        of core registers wait with ``apb_pready`` low until then. They
        return ``apb_pslverr`` while the core is in reset.
-     - ``resets`` run (core register read in the first ``pclk`` cycle after
-       ``presetn``)
+     - ``resets`` test (core register read in the first ``pclk`` cycle
+       after ``presetn``)
    * - RA-1
-     - The gate closes with ``vtx_in``'s ready register at 1 and the port
+     - The gate closes with the ready register of ``vtx_in`` at 1 and the port
        held at 0 by the gate-open flag. The host keeps v0 on the link across
        the wake. At the first core edge ``vtx_in`` writes v0 while the port
        still reads 0, and the host transfers v0 again a cycle later.
@@ -239,9 +244,9 @@ every run is kept in ``runs/``.
        step.
      - High
      - ``vtx_in`` writes only with the qualified ready that the port shows,
-       its ready register ANDed with ``gate_open``, and ``gate_open`` is 1
-       only when the next edge reaches the core.
-     - ``clock_gate`` run (a vertex and a close held across a wake, vertices
+       which is its ready register ANDed with ``gate_open``. ``gate_open`` is
+       1 only when the next edge reaches the core.
+     - ``clock_gate`` test (a vertex and a close held across a wake, vertices
        offered around the cycle in which the gate closes), result pending
    * - RA-2
      - With the acknowledge on the ungated side, a COMMIT at idle is
@@ -255,7 +260,7 @@ every run is kept in ``runs/``.
      - Acknowledge and accept stay on ``core_clk``, and only the request
        synchronizers are ungated. The wake covers each handshake from its
        synchronized request until its acknowledge has fallen.
-     - ``clock_gate`` run (COMMIT, CLEAR and a core register read with the
+     - ``clock_gate`` test (COMMIT, CLEAR and a core register read with the
        core stopped, two CTRL writes about 1 us apart), result pending
    * - RA-3
      - The port budgets count from the mean clock arrival, 498 ps at SS on
@@ -265,27 +270,28 @@ every run is kept in ``runs/``.
        mean gave -280 ps), and the gate-open flag into ``vtx_ready`` misses
        hold at FF by about 330 ps.
      - High
-     - The wake registers stand on an ungated wake tap at about 250 ps at SS,
-       inside a window of 220 to 305 ps, and hand the enable to the gate
-       through a falling-edge register beside it. Registers crossing between
-       the wake tap and ``core_clk`` are padded for hold at FF.
+     - The wake registers stand on an ungated wake tap inside the window
+       derived in the Cerussite-RAST design specification (section "Wake
+       path timing"), and hand the enable to the gate through a falling-edge
+       register beside it. Registers crossing between the wake tap and
+       ``core_clk`` are padded for hold at FF.
      - Top setup at SS and hold at FF in both modes, and flat timing, on the
        first layout with the gate, result pending
    * - RA-4
-     - Without a delay, a lane leads its partition's mean arrival by 254 ps
-       at SS and 143 ps at FF. ``cov_ready`` then reaches the partition 104
+     - Without a delay, a lane leads the mean arrival of its partition by
+       254 ps at SS and 143 ps at FF. ``cov_ready`` then reaches the partition 104
        ps (SS) and 48 ps (FF) before the mean, against the 0 ps minimum
        input delay that the partition closed hold with. Coverage setup
        leaves about 0.17 ns inside the partition instead of 0.46 ns, and the
-       lane's reset from the spine loses as much.
+       lane reset from the spine loses as much.
      - Medium
-     - The lanes get an ungated trunk and H-tree of their own without a
-       chain. The partition's coverage budgets are derived with the lead,
-       the gate's delay and OCV on both whole paths (outputs 0.65 and
-       0.10 ns, ``cov_ready`` -0.025 and -0.19 ns), and the partition is
-       signed off again with them.
+     - The lanes get a separate ungated trunk and H-tree without a delay
+       chain. The coverage budgets of the partition are derived with the
+       lead, the gate delay and OCV on both whole paths (Cerussite-RAST
+       design specification, section "Lane clock and coverage budgets"), and
+       the partition is signed off again with them.
      - Partition sign-off with the new budgets (runs/part-route-2.rst), flat
-       timing across the lane pins at SS and FF, and the ``clock_gate`` run
+       timing across the lane pins at SS and FF, and the ``clock_gate`` test
        (a lane drains a stalled tile while the core is stopped), result
        pending
    * - RA-5
@@ -298,15 +304,15 @@ every run is kept in ``runs/``.
        STATUS bit, and keeps the gate open until a refresh has copied it.
        Reads are served from the snapshot, and a read that finds it stale
        waits for the next refresh.
-     - ``clock_gate`` run (a reserved beat at idle with ERROR read 200
+     - ``clock_gate`` test (a reserved beat at idle with ERROR read 200
        cycles later, STATUS after MBIST from idle and after a COMMIT at
        idle), result pending
 
-The ``clock_gate`` run also takes ``rst_n`` alone and ``presetn`` alone with
+The ``clock_gate`` test also takes ``rst_n`` alone and ``presetn`` alone with
 the gate shut, each with an access in the first cycle after it, and scan
-shift and test mode with the gate's enable low. No finding names these cases.
+shift and test mode with the gate enable low. No finding names these cases.
 
-The first review also noted that the platform's behavioral models of both
-SRAMs don't match their LEF and Liberty. The 64 x 64 model is single-port
-with OR-only writes, so it can't clear a word. The project writes its own
-models of both, which every bench run and the partition smoke bench use.
+The first review also noted that the behavioral models of both SRAMs in the
+platform don't match their LEF and Liberty. The 64 x 64 model is single-port
+with OR-only writes, and it can't clear a word. The project writes its own
+models of both, which all tests and the partition smoke testbench use.

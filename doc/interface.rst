@@ -4,18 +4,17 @@ Cerussite-RAST interface specification
 Cerussite-RAST takes die-relative triangle vertices from the host on a 64-bit
 valid/ready link, moves each vertex into panel coordinates with its die's
 offset and rotation, and returns a 1-bit coverage image tile by tile on eight
-serializer lanes. This document gives everything that can be seen at the top
+serializer lanes. This specification defines what can be seen at the top
 ports, at the partition ports and in the APB registers. The reference model in
-``model/`` follows it exactly, and the testbench checks the design against
-that model.
+``model/`` follows it, and the testbench checks the design against that model.
 
 Numbers
 -------
 
-Coordinates are two's complement fixed point with four fraction bits, so one
+Coordinates are two's complement fixed point with four fraction bits, and one
 unit is 1/16 pixel. A tile is 64 x 64 pixels (1,024 units on a side). Pixel
 ``(i, j)`` of a tile is sampled at its centre, 8 units right of and 8 units
-below its top-left corner. The y axis points down, so pixel row 0 is the top
+below its top-left corner. The y axis points down, and pixel row 0 is the top
 row of a tile.
 
 Top-level ports
@@ -51,30 +50,7 @@ port                         dir    width   function
 
 A transfer on the vertex link happens on a rising ``clk`` edge with both
 ``vtx_valid`` and ``vtx_ready`` high. The host must hold ``vtx_data`` stable
-while ``vtx_valid`` is high and not yet accepted.
-
-Core clock stop
----------------
-
-The core stops its own clock when it has nothing to do: no beat held
-anywhere, no partition enabled, no APB request in progress, no MBIST, and
-every core register unchanged since the last snapshot refresh. Its clock
-runs on for 4 edges after the last of these has ended, and then stops. The
-lanes keep running, and the APB side is not affected.
-
-While the core is stopped, ``vtx_ready`` is low. It is also low in the cycle
-in which the core stops, so a transfer never falls on an edge that the core
-doesn't see. A beat offered to a stopped core starts it, and is taken
-exactly once. With ``vtx_valid`` rising in cycle k, ``vtx_ready`` is low in
-cycles k and k + 1 and, unless something else holds it low, high from cycle
-k + 2, so the beat is transferred at the third rising edge after
-``vtx_valid`` rose. ``vtx_ready`` can also read 0 in one more cycle at the
-start of a wake that something else caused. The host holds the beat as for
-any other cycle with ``vtx_ready`` low.
-
-An APB request (COMMIT, CLEAR, BIST_START) and a ``rst_n`` assertion start
-the core too, and behave as described in their sections, with a few cycles of
-``clk`` added to their latency.
+while ``vtx_valid`` is high and the beat is not yet accepted.
 
 Vertex link beats
 -----------------
@@ -92,29 +68,29 @@ kind   name     fields
 ====== ======== =============================================================
 
 Bits not listed are ignored. Three consecutive vertex beats form one
-triangle. An open beat starts tile group (G, R), which is one tile row of
-eight adjacent tile columns. Its origin in panel coordinates is
-``(8192 G, 1024 R)``, and partition p owns the tile whose top-left corner is
-``(8192 G + 1024 p, 1024 R)``. A close beat ends the group and makes every
-partition send exactly one tile to its lane. The host sends each group's
-triangles between its open and close beats. A triangle that touches several
+triangle. An open beat starts tile group (G, R), one tile row of eight
+adjacent tile columns, with its origin at ``(8192 G, 1024 R)`` in panel
+coordinates. Partition p owns the tile whose top-left corner is
+``(8192 G + 1024 p, 1024 R)``. A close beat ends the group, and each
+partition then sends one tile to its lane. The host sends the triangles of a
+group between its open and close beats, and a triangle that touches several
 groups is sent once in each. Vertices that arrive before the first open beat
 after reset use the origin (0, 0).
 
 Transform
 ---------
 
-Each vertex of die d is moved with the active die table entry d:
+Each vertex of die d is moved with entry d of the active die table:
 
 * ``x' = ((c * x - s * y + 32768) >>> 16) + ox``
 * ``y' = ((s * x + c * y + 32768) >>> 16) + oy``
 
-Here c and s are 18-bit signed Q2.16 numbers, ox and oy 28-bit signed numbers
-in 1/16 pixel, ``>>>`` is an arithmetic shift and every sum is exact. The
-results are 29-bit signed panel coordinates. The group-relative coordinates are
-``gx = x' - 8192 G`` and ``gy = y' - 1024 R``.
+Here c and s are 18-bit signed Q2.16 numbers, and ox and oy are 28-bit signed
+numbers in 1/16 pixel. ``>>>`` is an arithmetic shift, and all sums are exact.
+The results are 29-bit signed panel coordinates, and the group-relative
+coordinates are ``gx = x' - 8192 G`` and ``gy = y' - 1024 R``.
 
-After power-up the active table holds the identity for every die (c = 65536,
+After power-up the active table holds the identity for all dies (c = 65536,
 s = 0, ox = oy = 0). A new table is written into the APB shadow and made active
 by a commit (see `Die table commit`_).
 
@@ -131,21 +107,23 @@ For each triangle the top applies these rules in order.
    ERROR.OVERSIZE is set. A triangle of exactly 1,024 pixels is kept.
 3. Partition p is in the triangle's mask when ``xmax >= 1024 p``,
    ``xmin <= 1024 p + 1023``, ``ymax >= 0`` and ``ymin <= 1023``. A triangle
-   with an empty mask is discarded and counted in CULLED. This is not an error.
-4. Otherwise the triangle is sent once to every partition in its mask and
+   with an empty mask is discarded and counted in CULLED, which is not an
+   error.
+4. Otherwise the triangle is sent once to each partition in its mask and
    counted in TRIANGLES.
 
 An open or close beat that arrives while one or two vertices are pending
 discards them, adds their number to DROP_ORPHAN and sets ERROR.ORPHAN. The
 command itself is then processed normally. Triangles leave the top in the
-order in which their last vertices arrived, and every close reaches each
+order in which their last vertices arrived, and a close reaches each
 partition after all triangles sent before it.
 
-Triangle bus (partition input)
-------------------------------
+Triangle bus
+------------
 
-``tri_data[97:0]`` is one broadcast bus with a ``tri_valid`` for each
-partition. The partition returns a registered ``tri_ready``.
+The triangle bus is the partition input. ``tri_data[97:0]`` is one broadcast
+bus with a ``tri_valid`` for each partition, and the partition returns a
+registered ``tri_ready``.
 
 =========== ===================================================================
 bits        field
@@ -159,16 +137,16 @@ bits        field
 ``[95:80]`` y2
 =========== ===================================================================
 
-A close beat carries zero coordinates. Rule 2 and rule 3 of the binner
-guarantee that every coordinate of a sent triangle fits 16 bits.
+A close beat carries zero coordinates. Rules 2 and 3 of the binner guarantee
+that all coordinates of a sent triangle fit 16 bits.
 
 ``tri_ready`` is not a combinational handshake. The partition lowers it when
-its input FIFO has room for 12 beats or fewer, and it accepts every beat with
-``tri_valid`` high, including up to 12 beats that arrive after ``tri_ready`` was
-seen low at its pin. The top sends a beat only while the partition's ready, as
-seen through the spine, is high, and has at most 10 beats in flight toward a
-partition. ``tri_ready`` is low while the partition is in reset, clears its
-coverage buffers or runs MBIST.
+its input FIFO has room for 12 beats or fewer, and it accepts all beats with
+``tri_valid`` high, including up to 12 beats that arrive after ``tri_ready``
+was seen low at its pin. The top sends a beat only while the ready of the
+partition, as seen through the spine, is high, and it has at most 10 beats in
+flight toward a partition. ``tri_ready`` is low while the partition is in
+reset, clears its coverage buffers or runs MBIST.
 
 Rasterization
 -------------
@@ -191,21 +169,23 @@ This is the edge function and top-left rule of the reference on tile-based
 triangle scan (Tile型三角形多向并行扫描算法的设计, section 2.1), written with
 positive values inside and y pointing down.
 
-The walker visits the blocks of the bounding box clipped to the tile. With
-``i_lo = max(0, ceil((xmin - 8) / 16))`` and
-``i_hi = min(63, floor((xmax - 8) / 16))``, so that the range ``i_lo..i_hi``
-is clipped to the tile, and likewise ``j_lo`` and ``j_hi`` for y, the triangle
-walks no block when ``i_lo > i_hi`` or ``j_lo > j_hi``. Otherwise it walks every
-block that holds a pixel column in ``i_lo..i_hi`` and a pixel row in
-``j_lo..j_hi``. A block is ``BLOCK_COLS`` pixels wide and 8 pixels tall, and
-blocks are walked row by row, left to right. Each walked block counts once in
-the partition's BLOCKS counter, whatever its coverage.
+The walker visits the blocks of the bounding box clipped to the tile. The
+pixel columns of the box run from ``i_lo = max(0, ceil((xmin - 8) / 16))`` to
+``i_hi = min(63, floor((xmax - 8) / 16))``, clipped to the tile, and ``j_lo``
+and ``j_hi`` are formed likewise for y. The triangle walks each block that
+holds a pixel column in ``i_lo..i_hi`` and a pixel row in ``j_lo..j_hi``. A
+block is ``BLOCK_COLS`` pixels wide and 8 pixels tall, and blocks are walked
+row by row, left to right. The triangle walks no block when ``i_lo > i_hi`` or
+``j_lo > j_hi``. Each walked block counts once in the BLOCKS counter of the
+partition, whatever its coverage.
 
 Coverage accumulates by OR over all triangles of the tile, so the order of
 triangles within a tile does not change the result.
 
-Coverage link (partition output, lane input)
----------------------------------------------
+Coverage link
+-------------
+
+The coverage link runs from the partition output to the lane input.
 
 ============== ===== ===================================================
 port           width function
@@ -218,15 +198,15 @@ port           width function
 ============== ===== ===================================================
 
 A beat is transferred on a rising ``clk`` edge with ``cov_valid`` and
-``cov_ready`` both high. The partition holds every output stable while
+``cov_ready`` both high. The partition holds all outputs stable while
 ``cov_valid`` is high and the beat is not accepted.
 
-Every close beat that a partition receives gives exactly one tile on its lane,
-in the order of the close beats. A tile in which some pixel is covered is sent
+Each close beat that a partition receives gives one tile on its lane, in the
+order of the close beats. A tile in which some pixel is covered is sent
 as 64 beats. Beat k carries the 8 x 8 word at block row ``k / 8`` and block
 column ``k % 8`` of the tile, and bit ``8 r + c`` of ``cov_data`` is pixel
-``(8 (k % 8) + c, 8 (k / 8) + r)``. ``cov_last`` is high on beat 63 and
-``cov_blank`` low on all 64. A tile with no covered pixel is sent as a single
+``(8 (k % 8) + c, 8 (k / 8) + r)``. ``cov_last`` is high on beat 63, and
+``cov_blank`` is low on all 64. A tile with no covered pixel is sent as a single
 beat with ``cov_blank`` and ``cov_last`` high and ``cov_data`` zero.
 
 The lane may hold ``cov_ready`` low for any number of cycles. The partition
@@ -242,10 +222,10 @@ port            dir   width function
 =============== ===== ===== ================================================================
 ``clk_en``      in    1     enable of the partition's root clock gate
 ``busy``        out   1     the partition holds work, or is in reset, clearing or MBIST
-``stat_block``  out   1     one-cycle pulse for every block walked
-``stat_active`` out   1     high in every cycle in which a triangle of the partition is in
+``stat_block``  out   1     one-cycle pulse for each block walked
+``stat_active`` out   1     high in each cycle in which a triangle of the partition is in
                             its list, setup or walker
-``stat_stall``  out   1     high in every cycle with ``cov_valid`` high and ``cov_ready`` low
+``stat_stall``  out   1     high in each cycle with ``cov_valid`` high and ``cov_ready`` low
 ``bist_start``  in    1     one-cycle pulse that starts MBIST
 ``bist_done``   out   1     MBIST finished, held until the next ``bist_start`` or reset
 ``bist_fail``   out   1     MBIST found a fault, valid while ``bist_done`` is high
@@ -256,28 +236,28 @@ port            dir   width function
 ``scan_out``    out   2     scan chain outputs
 =============== ===== ===== ================================================================
 
-The root clock gate passes the clock while ``clk_en`` is high, or the
-partition's reset is asserted, or it clears its coverage buffers or runs
-MBIST. ``busy`` is high through reset, the clear and MBIST, and whenever a beat
-is in the input FIFO, a list, the pipeline, a coverage buffer or the stream
-output. The three ``stat_`` outputs are registered, and the top counts them in
-the ``clk`` domain.
+The root clock gate passes the clock while ``clk_en`` is high, while the
+partition reset is asserted, and while the partition clears its coverage
+buffers or runs MBIST. ``busy`` is high through reset, the clear and MBIST,
+and whenever a beat is in the input FIFO, a list, the pipeline, a coverage
+buffer or the stream output. The three ``stat_`` outputs are registered, and
+the top counts them in the ``clk`` domain.
 
 The top raises ``clk_en`` at least two cycles before it sends the first beat
 to a stopped partition. It lowers ``clk_en`` only after a fixed hold of 16
 cycles since the last beat sent to that partition, and then only once ``busy``
 has been low for two consecutive cycles. The hold covers the spine stages, the
-partition's input FIFO and the return path of ``busy``, so a beat that was just
-sent is always seen as busy before the test starts. ``clk_en`` is 1 after
+input FIFO of the partition and the return path of ``busy``, so that a beat
+that was just sent is seen as busy before the test starts. ``clk_en`` is 1 after
 reset.
 
 APB registers
 -------------
 
 The APB slave follows the AMBA APB protocol with wait states and error
-responses. Addresses are byte addresses, and every register is 32 bits wide at
+responses. Addresses are byte addresses, and each register is 32 bits wide at
 a word address. A register marked core is kept in the ``clk`` domain and read
-from a ``pclk`` copy, the snapshot, that is refreshed whenever a core register
+from a ``pclk`` copy, the snapshot, which is refreshed whenever a core register
 has changed since the last refresh. A core event is visible in its register
 no later than 16 ``pclk`` cycles after it happened.
 
@@ -325,32 +305,32 @@ bit   name              domain meaning
 23:16 BIST_FAIL_PART    core   fail of partition p in bit 16 + p
 ===== ================= ====== =================================================
 
-Reads of core registers and of the core bits of STATUS:
+Reads of core registers and of the core bits of STATUS are served as follows.
 
-* While the core is in reset (``rst_n`` asserted, or its synchronizer not yet
-  released, as seen in the ``pclk`` domain), such a read completes at once with
-  ``apb_pslverr`` high.
-* After ``presetn`` or ``rst_n`` is released, such a read waits with
+* Normally such a read completes without wait states from the snapshot, and
+  it does not start a stopped core.
+* When the snapshot is stale, because some core register has changed since
+  the last refresh, the read waits with ``apb_pready`` low for the first
+  refresh that completes in or after its first cycle, and returns the value
+  of that refresh. The wait is about 5 ``pclk`` cycles. It is no longer than
+  the refresh in progress and one more, about 10 ``pclk`` cycles, however
+  often the core counts meanwhile.
+* After ``presetn`` or ``rst_n`` is released, the read waits with
   ``apb_pready`` low until the first complete refresh from the core after that
   reset has arrived (about 10 ``pclk`` cycles). It never returns a value from
   before the reset.
-* When the snapshot is stale, because some core register has changed since
-  the last refresh, such a read waits with ``apb_pready`` low for the first
-  refresh that completes in or after its first cycle, and returns the value
-  of that refresh. The wait is about 5 ``pclk`` cycles, and never longer than
-  the refresh in progress and one more, about 10 ``pclk`` cycles, however
-  often the core counts meanwhile.
-* Otherwise it completes without wait states, from the snapshot, and does
-  not start a stopped core.
+* While the core is in reset (``rst_n`` asserted, or its synchronizer not yet
+  released, as seen in the ``pclk`` domain), the read completes at once with
+  ``apb_pslverr`` high, whatever the state of the snapshot.
 
 An event that happens a few ``pclk`` cycles before a read may not have made
-the snapshot stale yet, and the read then returns the value from before it,
-within the 16-cycle bound above.
+the snapshot stale yet. The read then returns the value from before the
+event, within the 16-cycle bound above.
 
 Die table commit
 ----------------
 
-The die table has three copies: the APB shadow in the ``pclk`` domain, the
+The die table has three copies: the APB shadow in the ``pclk`` domain, and the
 staging copy and the active copy in the ``clk`` domain. The shadow and the
 staging copy have no reset.
 
@@ -361,14 +341,14 @@ staging copy have no reset.
    COMMIT_PENDING is high from the write until the capture has been
    acknowledged in the ``pclk`` domain.
 3. The staging copy becomes the active copy before the first vertex of the
-   next triangle enters the transform. A triangle is never transformed partly
-   with the old table and partly with the new one.
+   next triangle enters the transform. A triangle is thus not transformed
+   partly with the old table and partly with the new one.
 
 A write to a die table register while COMMIT_PENDING is high waits with
-``apb_pready`` low until the capture is acknowledged, so the captured table is
-exactly the one that was committed. If the core is in reset at that time, the
+``apb_pready`` low until the capture is acknowledged, so that the captured
+table is the one that was committed. If the core is in reset at that time, the
 write completes with ``apb_pslverr`` high and changes nothing. A read of the
-table never waits.
+table does not wait.
 
 CLEAR and BIST_START go through the same request crossing. A write of 1 to
 BIST_START waits with ``apb_pready`` low until the core has decided. The core
@@ -377,19 +357,41 @@ starts MBIST only when CORE_IDLE is set. Otherwise the write completes with
 While MBIST runs, ``vtx_ready`` is low. Writing several CTRL bits at once
 performs them in the order COMMIT, CLEAR, BIST_START.
 
+Core clock stop
+---------------
+
+The core stops its clock when it has nothing to do: no beat held anywhere, no
+partition enabled, no APB request in progress, no MBIST, and no core register
+changed since the last snapshot refresh. The clock runs on for 4 edges after
+the last of these has ended, and then stops. The lanes keep running, and the
+APB side is not affected.
+
+While the core is stopped, ``vtx_ready`` is low. It is also low in the cycle
+in which the core stops, so that no transfer falls on an edge that the core
+doesn't see. A beat offered to a stopped core starts it and is taken once.
+With ``vtx_valid`` rising in cycle k, ``vtx_ready`` is low in cycles k and
+k + 1 and, unless something else holds it low, high from cycle k + 2. The
+beat is then transferred at the third rising edge after ``vtx_valid`` rose.
+``vtx_ready`` can also read 0 in one more cycle at the start of a wake with
+another cause. The host holds the beat as in any other cycle with
+``vtx_ready`` low.
+
+An APB request (COMMIT, CLEAR, BIST_START) and an assertion of ``rst_n`` start
+the core too. They behave as described in their sections, with a few cycles
+of ``clk`` added to their latency.
+
 Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously, through
-one synchronizer in each domain at the top. ASAP7 scan flip-flops have no
-asynchronous reset, so every register but the synchronizers is reset
-synchronously from the synchronized reset. ``test_mode`` bypasses both
-synchronizers.
+one synchronizer in each domain at the top. All registers except the
+synchronizers are reset synchronously from the synchronized reset.
+``test_mode`` bypasses both synchronizers.
 
-Power-up asserts both resets together. The core then holds the identity table
-and TABLE_VALID is 0. The core distinguishes power-up from a core reset alone
-by seeing ``presetn`` asserted (through its own synchronizer) during its
-reset.
+Power-up asserts both resets together. The core then holds the identity table,
+and TABLE_VALID is 0. The core tells power-up from a core reset alone by
+seeing ``presetn`` asserted during its reset, through a synchronizer on the
+core side.
 
 ``rst_n`` alone
   The whole ``clk`` domain, the eight partitions included, returns to its
@@ -399,30 +401,29 @@ reset.
   staging copy before ``vtx_ready`` rises (from the identity if TABLE_VALID is
   0). A commit request that was pending is captured again after the reset. Each
   partition clears both coverage buffers (64 cycles) before its ``tri_ready``
-  rises, and ``vtx_ready`` rises only when the table is loaded and every
-  partition is ready. Reads of core registers return ``apb_pslverr`` until the
+  rises, and ``vtx_ready`` rises only when the table is loaded and all
+  partitions are ready. Reads of core registers return ``apb_pslverr`` until the
   reset has ended. Registers in the ``pclk`` domain and the shadow are
   unchanged.
 
 ``presetn`` alone
   The ``pclk`` domain returns to its reset state except for the shadow, which
-  keeps its contents. ``apb_pready`` is low while ``presetn`` is asserted, so no
-  access is accepted. A pending commit, CLEAR or BIST_START request is
-  abandoned. The core has captured either the whole shadow or none of it, so
-  software must write COMMIT again, which captures the unchanged shadow once
-  more. The core domain, its
-  counters, ERROR and its tables are unchanged, and traffic continues. Reads of
-  core registers wait until the first refresh after the reset.
+  keeps its contents. ``apb_pready`` is low while ``presetn`` is asserted, and
+  no access is accepted. A pending commit, CLEAR or BIST_START request is
+  abandoned. The core has captured either the whole shadow or none of it.
+  Software must write COMMIT again, which captures the unchanged shadow once
+  more. The core domain with its counters, ERROR and tables is unchanged, and
+  traffic continues. Reads of core registers wait until the first refresh
+  after the reset.
 
-No port accepts a transfer while the logic behind it is in reset. Every
-register is reset synchronously, so ``vtx_ready`` is low from the first ``clk``
-edge after ``rst_n`` is asserted until the end of the reload, and
-``apb_pready`` from the first ``pclk`` edge after ``presetn`` is asserted. The
-core reset reaches the partitions and lanes through a two-stage reset pipeline,
-so ``tri_ready`` and ``cov_valid`` fall within three ``clk`` edges of the
-assertion and stay low until the reset has ended and the clear is done. A
-transfer in the cycles between the assertion of ``rst_n`` and the fall of a
-ready is lost with the rest of the traffic.
+No port accepts a transfer while the logic behind it is in reset.
+``vtx_ready`` is low from the first ``clk`` edge after ``rst_n`` is asserted
+until the end of the reload, and ``apb_pready`` from the first ``pclk`` edge
+after ``presetn`` is asserted. The core reset reaches the partitions and lanes
+through a two-stage reset pipeline, so ``tri_ready`` and ``cov_valid`` fall
+within three ``clk`` edges of the assertion and stay low until the reset has
+ended and the clear is done. A transfer in the cycles between the assertion of
+``rst_n`` and the fall of a ready is lost with the rest of the traffic.
 
 Requests that meet
 ------------------
@@ -436,26 +437,26 @@ commit against traffic                     the new table applies from the first 
 two commits in a row                       the second is captured after the first. Both apply in order
 close against a full list                  the close waits in the input FIFO. The full list is handed over
                                            as a pass and the same coverage buffer is kept for the next pass
-triangle for several partitions            sent once, in one cycle, when every partition in the mask has
-against a busy partition                   room. Beats behind it wait. Order toward every partition is kept
+triangle for several partitions            sent once, in one cycle, when all partitions in the mask have
+against a busy partition                   room. Beats behind it wait, and the order toward each partition
+                                           is kept
 close against a busy partition             sent to all eight partitions at once when all have room
 lane backpressure                          the partition keeps rasterizing into the other buffer. When both
                                            buffers hold finished tiles, the walker holds the next item
 BIST_START against traffic                 refused with ``apb_pslverr`` unless CORE_IDLE
-APB read of a core register during
-``rst_n``                                  ``apb_pslverr``, read data zero
+core register read during ``rst_n``        ``apb_pslverr``, read data zero
 vertex offered in the cycle in which the   ``vtx_ready`` is low in that cycle. The core starts again and takes
-core stops                                 the beat exactly once
+core stops                                 the beat once
 core register read against counting        served from the first refresh that completes in or after the read's
-                                           first cycle. Counting never holds it longer than two refreshes
+                                           first cycle. Counting holds it no longer than two refreshes
 CLEAR against counting                     an event in the cycle of the clear may be counted or lost
 ========================================== ===============================================================
 
 MBIST
 -----
 
-MBIST runs March C- over both list SRAMs and both coverage SRAMs of every
-partition at once. It is destructive. Afterwards each partition restarts with
+MBIST runs March C- over both list SRAMs and both coverage SRAMs of all
+partitions at once, and it is destructive. Afterwards each partition restarts with
 empty FIFO, lists and stream output, clears both coverage buffers, and then
 raises ``tri_ready``. STATUS.BIST_DONE and BIST_FAIL give the result, with the
 failing partitions in BIST_FAIL_PART.
@@ -463,6 +464,6 @@ failing partitions in BIST_FAIL_PART.
 Errors
 ------
 
-No error stops the rasterizer. Every error drops data, counts it in a
-``DROP_`` counter and sets a sticky ERROR bit, as the binning rules above say.
+No error stops the rasterizer. An error drops data, counts it in a ``DROP_``
+counter and sets a sticky ERROR bit, as the binning rules above say.
 The ERROR bits are cleared by ``rst_n`` and by CTRL.CLEAR.

@@ -4,13 +4,13 @@ Cerussite-RAST design specification
 Cerussite-RAST is the rasterizer of the panel writer. The host streams
 die-relative triangle vertices, and the rasterizer returns a 1-bit coverage
 image, tile by tile, on eight serializer lanes that drive the modulator. The
-top level moves each vertex into panel coordinates with its die's measured
-offset and rotation, assembles triangles and bins them to eight identical
+top level moves each vertex into panel coordinates with the measured offset
+and rotation of its die, assembles triangles and bins them to eight identical
 partitions. Each partition owns every eighth 64 x 64 pixel tile column. It
-keeps the triangles of its current tile in a ping-pong list, walks each
-triangle's bounding box one 8 x 8 pixel block per cycle, ORs the coverage into
-a buffer, and streams the finished tile to its lane while the next tile fills
-the other buffer.
+keeps the triangles of its current tile in a ping-pong list and walks the
+bounding box of each triangle one 8 x 8 pixel block per cycle. The coverage
+is ORed into a buffer, and the finished tile is streamed to the lane while
+the next tile fills the other buffer.
 
 The design is built in ASAP7 for 1.125 GHz (0.888 ns) at the slow corner (SS,
 0.63 V, 100 C). It has one top level and eight copies of one hardened
@@ -21,12 +21,12 @@ repeat. The edge function, the top-left rule and incremental stepping come
 from the reference on tile-based triangle scan (Tile型三角形多向并行扫描算法的设计,
 "Design of a tile-based multi-direction parallel triangle scan algorithm",
 Computer Engineering and Design, 2020, issue 8), sections 2.1 and 2.2. We
-don't use its two-direction scan. A plain left-to-right walk of the clipped
-box keeps our block step a single-cycle recurrence.
+don't use its two-direction scan, because a plain left-to-right walk of the
+clipped box keeps our block step a single-cycle recurrence.
 
-Figures marked (estimate) are first estimates. Measured figures go into
-``runs/`` with the run that made them, and replace the estimates here under
-the same names.
+Figures marked (estimate) are first estimates. Measured figures are recorded
+in ``runs/`` with the run that made them, and they replace the estimates here
+under the same names.
 
 
 Levels, clocks and modes
@@ -55,52 +55,50 @@ Levels, clocks and modes
      - 0.888 ns in ``func``, 10 ns in ``shift``
    * - Gated core clock
      - ``core_clk``
-     - ``clk`` through the top's root gate ``u_core_gate``. Clocks every top
-       register except the wake logic with its reset synchronizer and the
-       request synchronizers, and every partition. The lanes take ``clk``
+     - ``clk`` through the top's root gate ``u_core_gate``. It clocks
+       the partitions and all top registers except the wake logic, its reset
+       synchronizer and the request synchronizers. The lanes take ``clk``
    * - APB clock
      - ``pclk``
      - 10 ns, asynchronous to ``clk``
    * - Modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1, with every clock at
-       10 ns
+     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs all clocks
+       at 10 ns
    * - Resets
      - ``rst_n``, ``presetn``
      - Asynchronous assert, synchronous release, one synchronizer per domain
        at the top
    * - Block width
      - ``BLOCK_COLS``
-     - Pixel columns per block, 8 planned. 4 is also legal, because a block
-       must tile the 64-pixel tile
+     - Pixel columns per block, 8. The value 4 is also legal, because a
+       block must tile the 64-pixel tile
 
-Partition p sits in column p % 4 of the floorplan, in the upper row for
-p < 4. The limits of both levels are in ``signoff/rast_part.limits.toml`` and
-``signoff/rast_top.limits.toml``. They are locked and are the specification's
-limits.
+Partition p is placed in column p % 4 of the floorplan, in the upper row for
+p < 4. The limits of both levels are locked in
+``signoff/rast_part.limits.toml`` and ``signoff/rast_top.limits.toml``, and
+they are the limits of this specification.
 
 
 Data formats
 ------------
 
-Coordinates are two's complement fixed point with four fraction bits, so one
-unit is 1/16 pixel and a tile is 1,024 units on a side. The vertex and command
-beats, the transform, the triangle bus and the coverage beats are defined in
-the interface specification (sections "Vertex link beats", "Transform",
-"Triangle bus" and "Coverage link").
+The number format, the vertex and command beats, the transform, the triangle
+bus and the coverage beats are defined in the interface specification
+(sections "Numbers", "Vertex link beats", "Transform", "Triangle bus" and
+"Coverage link").
 
 Inside the top, panel coordinates are 29 bits wide. A group origin
-``8192 G`` spans 33 bits, because G is a 20-bit signed number, so the binner
-forms group-relative coordinates at 34 bits and applies its range checks to
-those. A narrower subtraction could wrap a triangle from a distant group into
-the current tile row. Once rules 2 and 3 of the binner have passed, every
-coordinate lies between -16,384 and 24,575 and fits the 16-bit fields of the
-triangle bus.
+``8192 G`` spans 33 bits because G is a 20-bit signed number. The binner
+therefore forms group-relative coordinates at 34 bits and applies its range
+checks to those, because a narrower subtraction could wrap a triangle from a
+distant group into the current tile row. Once rules 2 and 3 of the binner
+have passed, the coordinates fit the 16-bit fields of the triangle bus
+(section "Budgets").
 
-Edge values are exact 31-bit numbers in setup and in the walker. Before the
-tester the block value is saturated to plus or minus 2^22, and the tester
-works on 24-bit values. The budget table below shows why no pixel's sign
-changes.
+Edge values are exact in setup and in the walker. Before the tester the
+block value is saturated, and the tester works on narrower values. Section
+"Budgets" gives the widths and shows that no pixel changes sign.
 
 
 Top level
@@ -116,18 +114,18 @@ Top level
      - Two-entry skid buffer on the vertex link with a registered
        ``vtx_ready``
    * - ``die_table``
-     - Staging and active copies of the eight-entry table (cos and sin as
-       18-bit Q2.16, offsets as 28-bit numbers). The staging copy has no
-       reset. A commit request is captured from the APB shadow within 8
-       cycles, and the staging copy becomes active between triangles
+     - Staging and active copies of the eight-entry die table. The staging
+       copy has no reset. It captures the APB shadow on a commit request,
+       and it becomes active between triangles (interface specification,
+       section "Die table commit")
    * - ``xform``
      - Four 24 x 18 signed multipliers over three pipeline stages, one vertex
        per cycle
    * - ``tri_asm``
      - Groups three vertices into a triangle and checks their die indices
    * - ``binner``
-     - Group-relative box, extent check, partition mask, close to all eight
-       partitions, and the eight ``clk_en`` controls
+     - Group-relative box, extent check and partition mask. Sends a close to
+       all eight partitions, and drives the eight ``clk_en`` controls
    * - ``spine``
      - Registered triangle bus with one stage beside each partition column,
        the ``clk_en`` registers, and the registered return of ``tri_ready``
@@ -137,55 +135,46 @@ Top level
        and the ``pclk`` snapshots of core registers with their snapshot-valid
        flag
    * - ``perf``
-     - Sticky errors, drop counters and the per-partition BLOCKS, ACTIVE and
-       STALL counters, all in the ``clk`` domain
+     - Sticky errors, drop counters and the BLOCKS, ACTIVE and STALL counters
+       of each partition, all in the ``clk`` domain
    * - ``bist_ctl``
      - Starts MBIST only while the core is idle, holds ``vtx_ready`` low
        while it runs, and collects done and fail
    * - ``core_wake``
-     - Wake logic of the top's root clock gate ``u_core_gate``, on the
-       ungated clock (section "Top clock gating")
+     - Wake logic of the root clock gate ``u_core_gate``, on the ungated
+       clock (section "Top clock gating")
    * - ``rst_sync``, ``cdc_sync``, ``cdc_handshake``
-     - Reset, bit and four-phase handshake synchronizers, each behind its own
+     - Reset, bit and four-phase handshake synchronizers, each behind a
        wrapper
 
 Here is one vertex on its way through. Die 3 has c = 65,536, s = 66 (a
 rotation of about 1 mrad), ox = 200 (12.5 pixels) and oy = 0. The vertex
 (x, y) = (1,600, 0) leaves the transform at x' = 1,800 and
-y' = (105,600 + 32,768) >>> 16 = 2. In group (G, R) = (0, 0) a triangle whose
-box runs from x = 1,800 to x = 2,600 touches tiles 1 and 2, so the binner
-sends it once on the triangle bus with ``tri_valid`` raised for partitions 1
-and 2. A triangle goes out in the cycle in which every partition in its mask
-has room, and beats behind it wait, so the order toward each partition is
-kept. A close goes to all eight partitions at once.
+y' = (105,600 + 32,768) >>> 16 = 2. In group (G, R) = (0, 0), a triangle
+whose box runs from x = 1,800 to x = 2,600 touches tiles 1 and 2. The binner
+sends it once on the triangle bus, with ``tri_valid`` raised for partitions 1
+and 2, in the first cycle in which both partitions have room. Beats behind it
+wait, which keeps the order toward each partition.
 
-``tri_ready`` is registered at the partition and falls while its input FIFO
-still has room for 12 beats. The spine allows at most 10 beats in flight
-toward a partition, so no combinational handshake crosses the hierarchy.
-The ``rst_n`` pin asserts the partitions' and lanes' resets at once, and the
-core reset releases them two cycles after its synchronizer does, through a
-register at the spine root and one in each column stage.
+No combinational handshake crosses the hierarchy. ``tri_ready`` is registered
+at the partition, and it falls while the input FIFO can still take all beats
+that the spine may have in flight toward it (section "Budgets").
 
-``vtx_ready`` and ``apb_pready`` are ANDed with their domain's synchronized
-reset after the register. The synchronizer output asserts asynchronously, so
-neither port can accept a transfer at the first clock edge after its reset
-is asserted.
-
-APB reads of core registers use ``pclk`` snapshots that the core refreshes
-through the handshake synchronizer whenever one of them has changed (section
-"Top clock gating"). The snapshot-valid flag is cleared by ``presetn`` and by
-the core reset, and is set again by the first complete refresh. A read waits
-while the flag is clear or the snapshot is stale, and returns
-``apb_pslverr`` while the core is in reset. Clearing the flag on the core
-reset as well keeps a read in the first ``pclk`` cycle after ``rst_n`` from
-returning a counter value from before the reset.
+APB reads of core registers are served from ``pclk`` snapshots, which the
+core refreshes through the handshake synchronizer whenever one of them has
+changed (section "Top clock gating"). The snapshot-valid flag is cleared by
+``presetn`` and by the core reset, and it is set again by the first complete
+refresh. A read waits while the flag is clear or the snapshot is stale, and
+it returns ``apb_pslverr`` while the core is in reset. We clear the flag on
+the core reset as well to keep a read in the first ``pclk`` cycle after
+``rst_n`` from returning a counter value from before the reset.
 
 MBIST is started from CTRL.BIST_START. ``bist_ctl`` first lowers
 ``vtx_ready`` and lets the vertex pipeline drain, and only then tests
-CORE_IDLE, so a vertex accepted in the same cycle as the request can't slip
-in behind the decision. Before it pulses ``bist_start`` it raises every
-``clk_en`` for at least two cycles, as it would before a beat, because a
-partition whose root clock gate is closed would miss the pulse.
+CORE_IDLE. A vertex accepted in the same cycle as the request therefore can't
+slip in behind the decision. Before ``bist_ctl`` pulses ``bist_start``, it
+raises all ``clk_en`` bits as it would before a beat, because a partition
+whose root clock gate is closed would miss the pulse.
 
 
 Partition
@@ -198,15 +187,15 @@ Partition
    * - Unit
      - Function
    * - ``tri_in``
-     - Input FIFO behind the spine register with a registered ``tri_ready``.
-       It accepts 12 beats after ``tri_ready`` falls
+     - Input FIFO behind the spine register, with a registered ``tri_ready``
+       and room for the beats in flight (section "Budgets")
    * - ``list_ctl``
      - Two 256 x 128 lists in single-port SRAMs, one filled while the other
        is read. Issues the item stream with tile-end and pass-end tokens
    * - ``tri_setup``
-     - One triangle per cycle over three stages. Orientation, A and B of the
-       three edges, the top-left bias, the clipped box in blocks and the
-       31-bit edge values at the first block
+     - One triangle per cycle over three stages. Forms the orientation, A and
+       B of the three edges, the top-left bias, the clipped box in blocks and
+       the edge values at the first block
    * - ``walker``
      - Holds the first item of each tile until its buffer is free, then
        steps the three edge values one block per cycle
@@ -217,7 +206,7 @@ Partition
      - Two 64 x 64 two-port SRAMs. Masked OR writes, streaming reads with
        clear through the write port, and blank tiles
    * - ``stream_out``
-     - ``cov_`` valid/ready toward the lane through a two-entry skid
+     - ``cov_`` valid/ready toward the lane through a two-entry skid buffer
    * - ``mbist``
      - March C- engine for all four SRAMs through the muxes in the SRAM
        wrappers
@@ -227,17 +216,17 @@ Partition
 Pipeline
 ~~~~~~~~
 
-``list_ctl`` issues items from its read list: triangles, tile-end tokens
-(from a close) and pass-end tokens (from a full list handed over as a pass).
-Each item carries the coverage buffer of its tile. Tiles alternate between
-buffers 0 and 1, and all passes of one tile keep the same buffer. Because the
-buffer travels with the item, the next list can be read right after the last
-read of the previous one.
+``list_ctl`` issues three kinds of item from its read list: triangles,
+tile-end tokens (from a close) and pass-end tokens (from a full list handed
+over as a pass). Each item carries the coverage buffer of its tile. Tiles
+alternate between buffers 0 and 1, and all passes of one tile keep the same
+buffer. Because the buffer travels with the item, the next list can be read
+right after the last read of the previous one.
 
 ``tri_setup`` works in tile coordinates ``xt = x - 1024 p``. It orders the
-vertices, forms A and B for the three edges and folds the top-left rule into
-the constant as a bias of -1 on every edge that is not top-left, so the
-tester only has to check that each sum is not negative. It clips the box to
+vertices, forms A and B for the three edges, and folds the top-left rule into
+the constant as a bias of -1 on each edge that is not top-left. The tester
+then only has to check that each sum is not negative. Setup clips the box to
 the tile and converts it to blocks by the block rule of the interface
 specification (section "Rasterization"). A triangle of zero area, or one
 whose clipped box holds no pixel sample, walks no block and writes nothing.
@@ -246,14 +235,15 @@ The walker visits the blocks row by row, left to right. It steps right by
 ``A * 16 * BLOCK_COLS`` and down by ``B * 16 * 8`` on a copy of the value at
 the row start. This update is a single-cycle recurrence, and the walker loads
 the next triangle with no bubble. The walker hands each block to the tester
-with its own A and B, and the tester forms the offsets from them. It adds the
-row offsets ``B * 16 * r`` to the saturated block value, then the column
-offsets ``A * 16 * c``, and ANDs the three sign tests. Every offset is a
-multiple of 16, so the sums are formed on bits [23:4] only. The plan's
-broadcast of 3 x (BLOCK_COLS + 8) x 24 = 1,152 offset bits from the walker is
-thus replaced by 3 x (17 + 17) bits of A and B a block, and the tester's own
-registers carry the offsets of the block in each of its stages, so a triangle
-switch never mixes two triangles.
+together with A and B of its triangle, and the tester forms the offsets from
+them. It adds the row offsets ``B * 16 * r`` to the saturated block value,
+then the column offsets ``A * 16 * c``, and ANDs the three sign tests. All
+offsets are multiples of 16, and the sums are formed on bits [23:4] only.
+
+Broadcasting the offsets themselves from the walker would take
+3 x (BLOCK_COLS + 8) x 24 = 1,152 bits a block, against 3 x (17 + 17) bits of
+A and B. The tester registers carry the offsets of the block in each of its
+stages, and a triangle switch can't mix two triangles.
 
 .. list-table:: Stages from list read to coverage write
    :header-rows: 1
@@ -284,102 +274,107 @@ switch never mixes two triangles.
      - 10
      - At most 11 are allowed
 
-The limit of 11 exists because the drain from the last list read to the
-last coverage write sits in every tile turnaround.
+The limit matters because the drain from the last list read to the last
+coverage write is part of each tile turnaround.
 
 Lists and passes
 ~~~~~~~~~~~~~~~~
 
-A close completes the fill list, and the list then waits to be read. When the
-fill list reaches 256 triangles before its close, it is handed over as a pass
-as soon as the read side is free. Its pass-end token keeps the tile's buffer,
-and the next pass of the same tile fills the other list. The binner is held
-back only while both lists are taken. For example, a tile of 257 triangles
-reads as 256 triangles, a pass-end token, one triangle and a tile-end token,
-all with the same buffer. A tile of exactly 256 triangles ends with a
-tile-end token that has no triangle in front of it in its list.
+A close completes the fill list, which then waits to be read. When the fill
+list reaches 256 triangles before its close, it is handed over as a pass as
+soon as the read side is free. Its pass-end token keeps the buffer of the
+tile, and the next pass of the same tile fills the other list. The binner is
+held back only while both lists are taken.
+
+For example, a tile of 257 triangles reads as 256 triangles, a pass-end
+token, one triangle and a tile-end token, all with the same buffer. A tile of
+256 triangles ends with a tile-end token that has no triangle in front of it
+in its list.
 
 Buffers and tokens
 ~~~~~~~~~~~~~~~~~~
 
 ``cov_buf`` keeps ``buf_busy[1:0]``, set while a buffer holds a claimed or
-unstreamed tile. The walker keeps ``owned[1:0]``. An item for buffer b passes
-the walker's load point only if ``owned[b]`` is set or ``buf_busy[b]`` is
-clear. In the second case the walker pulses ``claim[b]``, which sets
-``buf_busy[b]``, and sets ``owned[b]``. A tile-end token that passes the
-walker clears ``owned[b]``. So the first item of every tile, triangle or
-token, waits until its buffer is free, and setup and the list read stall
-behind it.
+unstreamed tile, and the walker keeps ``owned[1:0]``. An item for buffer b
+passes the load point of the walker only if ``owned[b]`` is set or
+``buf_busy[b]`` is clear. In the second case the walker pulses ``claim[b]``,
+which sets ``buf_busy[b]``, and sets ``owned[b]``. A tile-end token that
+passes the walker clears ``owned[b]``. The first item of each tile, triangle
+or token, thus waits until its buffer is free, and setup and the list read
+stall behind it.
 
-The write stage never stalls. A tile's buffer is owned for as long as its
-triangles are being written, and only the other buffer can be streaming.
-Tokens leave the write stage in order behind every write of earlier
+The write stage does not stall. The buffer of a tile is owned for as long as
+its triangles are being written, and only the other buffer can be streaming.
+Tokens leave the write stage in order, behind all writes of earlier
 triangles. A tile-end token for buffer b starts streaming b. If some write
 with a nonzero mask landed in b since it was claimed, the tile goes out as 64
-beats and each word is cleared through the write port as it is read.
-Otherwise it goes out as one ``cov_blank`` beat with ``cov_last``, and the
-SRAM stays disabled, because its contents are already zero. Buffer b is free
-again when the clear of word 63 has landed, or when the blank beat has been
-accepted. Pass-end tokens do nothing at the write stage.
+beats, and each word is cleared through the write port as it is read.
+Otherwise the tile goes out as one ``cov_blank`` beat with ``cov_last``, and
+the SRAM stays disabled because its contents are already zero. Buffer b is
+free again when the clear of word 63 has landed, or when the blank beat has
+been accepted. Pass-end tokens do nothing at the write stage.
 
-Here is a group in which partition 2 gets two triangles and partition 6
-none. Partition 2 reads T1, T2 and a tile-end token, all for buffer 0. T1
-claims buffer 0, T2 passes because buffer 0 is owned, and the token releases
-it and starts a 64-beat stream. Partition 6 reads only a tile-end token for
-its next buffer. The walker holds it until that buffer is free. The token claims
-the buffer and, being the tile's last item, releases it at once, and
-``cov_buf`` sends one blank beat. Each
-close gives the lane exactly one tile.
+As an example, take a group in which partition 2 gets two triangles and
+partition 6 none. Partition 2 reads T1, T2 and a tile-end token, all for
+buffer 0. T1 claims buffer 0, T2 passes because buffer 0 is owned, and the
+token releases it and starts a 64-beat stream. Partition 6 reads only a
+tile-end token for its next buffer, and the walker holds it until that buffer
+is free. The token claims the buffer and, as the last item of the tile,
+releases it at once, and ``cov_buf`` sends one blank beat. Each close thus
+gives the lane one tile.
 
 Statistics
 ~~~~~~~~~~
 
 The walker pulses once per block walked, and the datapath reports whether a
-triangle is in setup or in the walker. ``rast_part`` registers three outputs
-from these: ``stat_block``, ``stat_active`` (a list holds a triangle, or the
-datapath is active) and ``stat_stall`` (``cov_valid`` high and ``cov_ready``
-low). The top counts them in BLOCKS, ACTIVE and STALL.
+triangle is in setup or in the walker. From these, ``rast_part`` registers
+``stat_block``, ``stat_active`` and ``stat_stall`` (interface specification,
+section "Partition control ports"). The top counts them in BLOCKS, ACTIVE and
+STALL.
 
 
 Clock gating and ``clk_en``
 ---------------------------
 
-Each partition has one ICG at its clock pin. Its enable is
-``clk_en | ~rst_n | clearing | mbist_running``, and its test enable is
-``test_mode | scan_en``. The partition's own reset, its clear of the coverage
-buffers and MBIST thus keep the clock running whatever ``clk_en`` does, and
-``clk_en`` is 1 after reset, so every partition gets clocks for its reset and
-clear. Gates that synthesis infers below the root are open during reset.
-Two more terms keep the gate open: ``bist_start``, so that a start pulse
-reaches a stopped partition, and one settling cycle after the reset, the
-clear or MBIST ends, so that ``busy`` and ``tri_ready`` take their final values
-before the clock can stop.
+Each partition has one ICG at its clock pin, with ``test_mode | scan_en`` as
+its test enable. Its enable contains ``clk_en | ~rst_n | clearing |
+mbist_running``. The partition reset, the clear of the coverage buffers and
+MBIST thus keep the clock running whatever ``clk_en`` does. ``clk_en`` is 1
+after reset, and all partitions get clocks for their reset and clear. Gates
+that synthesis infers below the root are open during reset. Two more terms
+keep the gate open. ``bist_start`` lets a start pulse reach a stopped
+partition, and one settling cycle after the reset, the clear or MBIST ends
+lets ``busy`` and ``tri_ready`` take their final values before the clock can
+stop.
 
-The binner raises ``clk_en`` at least two cycles before the first beat to a
-stopped partition. After every beat to a partition it holds ``clk_en`` high
-for a fixed 16 cycles, and only then applies its test, which lowers
-``clk_en`` once ``busy`` has been low for two consecutive cycles. ``busy`` is
-never used to acknowledge a single beat. The hold has to cover the way out
-through the spine, the partition's input register and ``busy`` register, and
-the way back. Partition p sees a beat after p % 4 + 1 spine stages, and its
-outputs come back through as many. For column 3 this makes 4 + 1 + 1 + 4 = 10
-cycles, which leaves 6 cycles of margin.
+The binner raises ``clk_en`` ahead of the first beat to a stopped partition
+(interface specification, section "Partition control ports"). After each
+beat to a partition it holds ``clk_en`` high for a fixed 16 cycles, and only
+then applies its test, which lowers ``clk_en`` once ``busy`` has been low for
+two consecutive cycles. ``busy`` is not used to acknowledge a single beat.
+
+The hold has to cover the way out through the spine, the input register and
+the ``busy`` register of the partition, and the way back. Partition p sees a
+beat after p % 4 + 1 spine stages, and its outputs come back through as many.
+For column 3 this makes 4 + 1 + 1 + 4 = 10 cycles, which leaves 6 cycles of
+margin.
 
 
 Top clock gating
 ----------------
 
-The top has a root clock gate of its own, ``u_core_gate`` (the ``clk_gate``
-wrapper), at the start of the trunk beside the clock pin. Its output is
-``core_clk``, its enable ``core_clock_enable`` and its test enable
+The top has a root clock gate, ``u_core_gate`` (an instance of the
+``clk_gate`` wrapper), at the start of the trunk beside the clock pin. Its
+output is ``core_clk``, its enable ``core_clock_enable`` and its test enable
 ``test_mode | scan_en``. ``core_clk`` feeds the trunk, the H-tree, the
-partition taps and every delayed tap, so when the core has nothing to do the
-top's clock tree stops together with the partitions. The top's full load
-moves only about one vertex every 17 cycles, so whatever clock keeps running
-at idle weighs heavily against its 15% idle target.
+partition taps and all delayed taps. When the core has nothing to do, the
+top's clock tree therefore stops together with the partitions. At full
+load the top moves only about one vertex every 17 cycles, and any clock that
+keeps running at idle weighs heavily against its idle target (section "Idle
+power budget").
 
-A few things stay on the ungated ``clk``, each because it has to work while
-the core is stopped.
+A few things stay on the ungated ``clk`` because they have to work while the
+core is stopped.
 
 .. list-table::
    :header-rows: 1
@@ -390,29 +385,29 @@ the core is stopped.
    * - ``u_core_gate``
      - The gate itself
    * - ``u_wake`` (``core_wake``)
-     - Decides the gate, so it must see a vertex, a request or a reset while
+     - Decides the gate, and must see a vertex, a request or a reset while
        the core is stopped
    * - ``u_wake_reset``
-     - The wake logic's own reset synchronizer. A reset must start a stopped
-       core, so it is a wake term. The core's synchronizer ``u_core_reset``
-       runs on ``core_clk`` beside the registers that it resets, and the
-       wake keeps the gate open until it has released
+     - Reset synchronizer of the wake logic. A reset must start a stopped
+       core and is therefore a wake term. The core synchronizer
+       ``u_core_reset`` runs on ``core_clk`` beside the registers that it
+       resets, and the wake logic keeps the gate open until it has released
    * - The request synchronizers of the command and refresh handshakes
      - A request from APB must reach the wake logic. ``cdc_handshake`` takes
-       them on its ``dst_sync_clk`` input, and any other user ties that to
+       them on its ``dst_sync_clk`` input, and other users tie that input to
        ``dst_clk``
    * - The lanes ``u_lane_0`` to ``u_lane_7``
      - A lane can still be serializing a tile that its partition has finished
 
-Everything else in the ``clk`` domain runs on ``core_clk``: every top unit,
-the spine with the ``clk_en`` registers, the acknowledge registers and accept
-logic of both handshakes, ``u_apb_reset_seen`` and the partitions' clock
-pins. A request is thus acknowledged only by a core that is running.
+All other logic in the ``clk`` domain runs on ``core_clk``. This includes the
+top units, the spine with the ``clk_en`` registers, the acknowledge registers
+and accept logic of both handshakes, ``u_apb_reset_seen`` and the clock pins
+of the partitions. A request is thus acknowledged only by a running core.
 
 Wake terms
 ~~~~~~~~~~
 
-The gate's enable is the OR of five terms, ``wake_any``.
+The wake logic has five terms, and their OR is ``wake_any``.
 
 .. list-table::
    :header-rows: 1
@@ -422,58 +417,66 @@ The gate's enable is the OR of five terms, ``wake_any``.
      - Source
    * - ``vertex_wake``
      - ``vtx_valid`` registered on the wake tap, a delayed ungated tap
-       described below
+       described in section "Wake path timing"
    * - Command request
-     - Output of the command handshake's request synchronizer
+     - Output of the request synchronizer of the command handshake
    * - Refresh request
-     - Output of the refresh handshake's request synchronizer
+     - Output of the request synchronizer of the refresh handshake
    * - Reset
      - ``!wake_rst_n`` from ``u_wake_reset``, which asserts with ``rst_n``
        without waiting for a clock
    * - ``core_busy_wake``
-     - One register on the wake tap that holds the OR of the core's own reasons
-       to run: the core reset and the table reload after it
-       (``!table_loaded``), any ``clk_en_request`` bit, a beat anywhere in
-       the top (``vtx_in`` not empty, ``xform`` busy, ``tri_asm`` busy or
-       holding vertices, beats in the binner, the binner's hold counts),
-       ``column_awake`` from the spine, ``bist_hold``, either handshake's
-       acknowledge, and ``snapshot_stale``. ``column_awake`` is the OR of a
-       register in each column stage that is 1 while that stage holds a beat
-       or a ``clk_en`` bit, so the far columns reach the gate in one cycle,
-       one cycle late
+     - A register on the wake tap that holds the OR of the reasons of the
+       core to run, listed below
+
+``core_busy_wake`` collects these reasons:
+
+* the core reset and the table reload after it (``!table_loaded``)
+* any ``clk_en_request`` bit
+* a beat anywhere in the top (``vtx_in`` not empty, ``xform`` busy,
+  ``tri_asm`` busy or holding vertices, beats in the binner, the hold counts
+  of the binner)
+* ``column_awake`` from the spine
+* ``bist_hold``
+* the acknowledge of either handshake
+* ``snapshot_stale``
+
+``column_awake`` is the OR of one register in each column stage, which is 1
+while that stage holds a beat or a ``clk_en`` bit. The far columns thus reach
+the gate through a single register, one cycle late.
 
 ``core_busy_wake`` is clocked from the wake tap. Its inputs are ``core_clk``
-registers, which hold while the gate is shut, so it reads what a
-``core_clk`` register would, and the path from the core's taps to the wake
-tap gives its inputs most of a cycle. Since it covers every ``clk_en`` bit, the gate never closes while a
-partition is enabled, and a stopped partition can't be left with ``clk_en``
-high. A handshake is covered
-from its synchronized request until its acknowledge has fallen again, first by
-the request term and then by the acknowledge in ``core_busy_wake``.
+registers, which hold their values while the gate is shut, and it reads what
+a ``core_clk`` register would. The path from the taps of the core to the wake
+tap gives its inputs most of a cycle. Because it covers all ``clk_en`` bits,
+the gate stays open while a partition is enabled, and a stopped partition
+can't be left with ``clk_en`` high. A handshake is covered from its
+synchronized request until its acknowledge has fallen again, first by the
+request term and then by the acknowledge in ``core_busy_wake``.
 
 Hold count and falling stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``u_wake`` keeps ``hold_count`` on the wake tap. It loads
-``GATE_HOLD_CYCLES`` (3) in every cycle in which ``wake_any`` is 1 and
-counts down to 0 otherwise. The gate's enable comes from the only
-falling-edge register of the design, ``enable_fall``, which stands beside
-the gate and loads ``wake_any | (hold_count != 0)``. The gate's latch then
-passes or holds back the next rising edge.
+``u_wake`` keeps ``hold_count`` on the wake tap. The count loads
+``GATE_HOLD_CYCLES`` (3) in each cycle in which ``wake_any`` is 1, and counts
+down to 0 otherwise. The gate enable comes from ``enable_fall``, the only
+falling-edge register of the design, which stands beside the gate and loads
+``wake_any | (hold_count != 0)``. The latch of the gate then passes or holds
+back the next rising edge.
 
-``gate_open`` is a rising-edge register on the wake tap that loads
-``hold_count``'s next value ``!= 0``. A nonzero count in a cycle means that
-``enable_fall`` is 1 at its falling edge, so ``gate_open`` is 1 only when the
-edge that ends the cycle reaches the core. At a wake it is pessimistic by one
-cycle: the first edge of a wake passes while the count is still 0, and
-``gate_open`` follows one cycle later.
+``gate_open`` is a rising-edge register on the wake tap that loads 1 when the
+next value of ``hold_count`` is nonzero. A nonzero count in a cycle means that
+``enable_fall`` is 1 at its falling edge. ``gate_open`` is therefore 1 only
+when the edge that ends the cycle reaches the core. At a wake it is
+pessimistic by one cycle. The first edge of a wake passes while the count is
+still 0, and ``gate_open`` follows one cycle later.
 
 ``GATE_HOLD_CYCLES`` has to bridge the cycles in which ``wake_any`` is 0
-although the core will still change, because a term's effect lands a cycle
-or two after the term has fallen. Every beat, handshake and partition is a
-term of its own, so these gaps are short. The longest is an open beat at
-idle, which leaves no counter behind. Its last term is ``tri_asm``'s stage A,
-and the change that follows is CORE_IDLE:
+although the core will still change, because the effect of a term lands a
+cycle or two after the term has fallen. Each beat, handshake and partition is
+a separate term, which keeps these gaps short. The longest gap follows an
+open beat at idle, which leaves no counter behind. Its last term is stage A
+of ``tri_asm``, and the change that follows is CORE_IDLE, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +498,7 @@ and the change that follows is CORE_IDLE:
      - 3
      - Passed
    * - t + 2
-     - ``core_idle`` rises, so STATUS differs from its last value
+     - ``core_idle`` rises, and STATUS differs from its last value
      - 0
      - 3
      - Passed
@@ -510,39 +513,39 @@ and the change that follows is CORE_IDLE:
      - 1
      - Passed
 
-The term comes back two cycles after ``core_busy_wake`` fell, so the count
-must be at least 2, and we keep one cycle spare. A dropped or culled triangle
-leaves a gap of one cycle (``count_die`` or ``count_culled``, then the
-counter and ``snapshot_stale`` at the same edge). A reserved beat that sets
-BAD_KIND leaves none, because ERROR and ``snapshot_stale`` change at the edge
-that takes it, and one that finds BAD_KIND already set behaves like the open
-beat.
+The term comes back two cycles after ``core_busy_wake`` fell. The count must
+therefore be at least 2, and we keep one cycle spare. A dropped or culled
+triangle leaves a gap of one cycle (``count_die`` or ``count_culled``, then
+the counter and ``snapshot_stale`` at the same edge). A reserved beat that
+sets BAD_KIND leaves none, because ERROR and ``snapshot_stale`` change at the
+edge that takes it. A reserved beat that finds BAD_KIND already set behaves
+like the open beat.
 
-The spine and the partitions' ``busy`` need nothing from this count. A beat
-for partition p passes p % 4 + 1 spine stages, the partition's input and busy
-registers, and p % 4 + 1 return stages, 10 cycles for column 3, but all that
-time the binner's ``clk_en_request`` is a term, and it falls only after its
-own 16-cycle hold and two cycles of ``busy`` low (section "Clock gating and
-``clk_en``"). The BUSY bits of STATUS change while it is still high. After
-it falls, ``clk_en`` takes up to four more cycles down the spine, and every
-column stage that still holds a 1 keeps ``column_awake`` up, one cycle
-late. When the last term has fallen, the gate passes 4 more edges
-(``GATE_HOLD_CYCLES`` + 1), which also gives a partition whose ``clk_en`` has
-just fallen the edge at which its own gate closes.
+The spine and the ``busy`` outputs of the partitions need nothing from this
+count. A beat for partition p takes the spine stages, the input and ``busy``
+registers of the partition and the return stages (section "Clock gating and
+``clk_en``"). During all that time the ``clk_en_request`` of the binner is a
+term, and it falls only after its hold and two cycles of ``busy`` low. The
+BUSY bits of STATUS change while it is still high. After it falls,
+``clk_en`` takes up to four more cycles down the spine, and each column stage
+that still holds a 1 keeps ``column_awake`` up, one cycle late. When the last
+term has fallen, the gate passes 4 more edges (``GATE_HOLD_CYCLES`` + 1).
+These also give a partition whose ``clk_en`` has just fallen the edge at
+which its gate closes.
 
-A change of the core's state at one edge enters ``core_busy_wake`` at the
-next, the falling stage sees it half a cycle later, and the gate's latch acts
+A change of the core state at one edge enters ``core_busy_wake`` at the next
+edge. The falling stage sees it half a cycle later, and the gate latch acts
 on the edge after that, two edges after the change.
 
 Vertex port and reads
 ~~~~~~~~~~~~~~~~~~~~~
 
-``vtx_ready`` at the port is ``vtx_in``'s ready register ANDed with
+The ``vtx_ready`` port is the ready register of ``vtx_in`` ANDed with
 ``gate_open``, and ``vtx_in`` writes a beat only with ``vtx_valid`` and that
 same qualified ready. The port therefore reads 0 whenever the next edge will
-not reach the core. A stopped register would otherwise keep showing 1, and a
-beat held on the link across a wake would be taken twice. Here is a vertex
-offered to a stopped core in cycle k:
+not reach the core. Otherwise a stopped register would keep showing 1, and a
+beat held on the link across a wake would be taken twice. The table follows
+a vertex offered to a stopped core in cycle k.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +558,7 @@ offered to a stopped core in cycle k:
      - ``vtx_valid`` rises, the gate is shut
      - 0
    * - k + 1
-     - ``vertex_wake`` is 1, so ``enable_fall`` rises at the falling edge
+     - ``vertex_wake`` is 1, and ``enable_fall`` rises at the falling edge
      - 0 (``hold_count`` still 0)
    * - k + 2
      - First core edge at the start of the cycle. ``hold_count`` is 3
@@ -564,38 +567,39 @@ offered to a stopped core in cycle k:
      - The beat is written at the edge that starts this cycle
      -
 
-The core keeps ``snapshot_stale`` in ``perf``. It is set at the edge at which
-a counter, ERROR or a core STATUS bit changes, and cleared by the refresh
-that loads the hold copy, unless a change falls in the same cycle. It comes
-out of the core reset set, because the hold copy has no reset. The ``pclk``
-side reads it through a bit synchronizer and starts a refresh while it reads
-stale, once after either reset before ``snapshot_valid`` is set, and for a
-read that is waiting. A core read that finds the snapshot fresh is served at
-once and leaves the core stopped. One that finds it stale waits for the
-first refresh that completes in or after its first cycle, and is served from
-it. The refresh in progress and one more round trip bound that wait however
-fast the core counts, so the read can't be starved.
+The core keeps ``snapshot_stale`` in ``perf``. The flag is set at the edge at
+which a counter, ERROR or a core STATUS bit changes. It is cleared by the
+refresh that loads the hold copy, unless a change falls in the same cycle.
+The flag comes out of the core reset set, because the hold copy has no reset.
+The ``pclk`` side reads the flag through a bit synchronizer and starts a
+refresh in three cases: while the flag reads stale, once after either reset
+before ``snapshot_valid`` is set, and for a read that is waiting. A core read
+that finds the snapshot fresh is served at once and leaves the core stopped.
+A read that finds it stale waits for the first refresh that completes in or
+after its first cycle, and is served from that refresh. The refresh in
+progress and one more round trip bound the wait however fast the core
+counts, and the read can't be starved.
 
 The ``pclk`` register banks (the die table shadow, the command payload and
-the snapshots) are clock-gated by their write enables. Synthesis infers
-these gates for enable registers of 3 to 32 flops, and the final netlist of
+the snapshots) are clock-gated by their write enables. Synthesis infers these
+gates for enable registers of 3 to 32 flops, and the final netlist of
 runs/top-route-2.rst had 1,692 of its 1,743 ``pclk`` registers behind them.
 The other 51 (``prdata``, ``pready``, ``pslverr``, single control flags and
-the synchronizers) are the APB interface and stay clocked. With the
-refresh running only on a change, the gated banks stop at idle.
+the synchronizers) form the APB interface and stay clocked. With the refresh
+running only on a change, the gated banks stop at idle.
 
-In ``test_mode`` the test enable holds the gate open, so the wake unit's
-outputs don't matter there. ``scan_en`` does the same during shift.
+In ``test_mode`` the test enable holds the gate open, and the outputs of the
+wake unit don't matter. ``scan_en`` does the same during shift.
 
 Wake path timing
 ~~~~~~~~~~~~~~~~
 
-The arrivals below come from the final top layout of runs/top-route-2.rst:
-the clock structure report of its tree for the taps and pins, and its timing
-with extracted parasitics for the port buffer and the mean arrival. The port
-budgets count from that mean arrival. The root gate's delay is taken from the
-ICGs of the same layout (estimate), and every register behind the gate moves
-by it.
+The arrivals below come from the final top layout of runs/top-route-2.rst.
+The taps and pins are taken from the clock structure report of its tree, and
+the port buffer and the mean arrival from its timing with extracted
+parasitics. The port budgets count from that mean arrival. The delay of the
+root gate is taken from the ICGs of the same layout (estimate), and all
+registers behind the gate move by it.
 
 .. list-table::
    :header-rows: 1
@@ -622,30 +626,30 @@ by it.
    * - Logic taps
      - 470 to 488
      - 278 to 301
-   * - Mean arrival at the top's registers
+   * - Mean arrival at the top registers
      - 498
      - 314
    * - Root gate delay (estimate)
      - 35
      - 22
-   * - Mean arrival at the top's registers behind the gate (estimate)
+   * - Mean arrival at the top registers behind the gate (estimate)
      - 533
      - 336
 
-The rising-edge registers of ``u_wake`` with ``core_busy_wake``, the request
-synchronizers and ``u_wake_reset`` are clocked from the wake tap, a short delay chain off the
-port buffer. Its arrival W has to lie inside a window. It must be late enough
-for ``vtx_valid``, which arrives 400 ps after the mean arrival, and early
-enough that the wake registers reach ``enable_fall`` before the falling edge
-of the same cycle. W shrinks at FF while the half cycle stays 444 ps, so a
-tap that meets the second bound at SS meets it at every corner, and the
-layout then behaves as the RTL does, with ``enable_fall`` seeing the wake
-registers of its own cycle. A tap at the mean arrival would not do: at SS it
-lies after the falling edge and at FF before it, so the falling stage would
-see a different cycle at each corner.
+The rising-edge registers of ``u_wake``, with ``core_busy_wake``, the request
+synchronizers and ``u_wake_reset``, are clocked from the wake tap, a short
+delay chain off the port buffer. Its arrival W has to lie inside a window. It
+must be late enough for ``vtx_valid``, which arrives 400 ps after the mean
+arrival, and early enough for the wake registers to reach ``enable_fall``
+before the falling edge of the same cycle. W shrinks at FF while the half
+cycle stays 444 ps. A tap that meets the second bound at SS therefore meets
+it at all corners, and the layout then behaves as the RTL does, with
+``enable_fall`` seeing the wake registers of its own cycle. A tap at the mean
+arrival would not do. At SS it lies after the falling edge and at FF before
+it, and the falling stage would see a different cycle at each corner.
 
-The figures are at SS with 5% OCV on the parts of the clock paths that are
-not shared, clock-to-output about 50 ps and setup about 30 ps (estimates).
+The figures are at SS with 5% OCV on the unshared parts of the clock paths,
+about 50 ps of clock-to-output and about 30 ps of setup (estimates).
 
 .. list-table::
    :header-rows: 1
@@ -666,7 +670,7 @@ not shared, clock-to-output about 50 ps and setup about 30 ps (estimates).
    * - ``core_busy_wake`` into ``enable_fall``
      - On the wake tap, as the row above
      - +58 ps
-   * - ``enable_fall`` into the gate's enable
+   * - ``enable_fall`` into the gate enable
      - 474 + 45 + 5 = 524 against 888 + 28 - 25 - 27 = 864
      - +340 ps
    * - ``gate_open`` into ``vtx_ready``
@@ -675,17 +679,17 @@ not shared, clock-to-output about 50 ps and setup about 30 ps (estimates).
      - +600 ps, +260 ps after the hold padding below
    * - Core registers into ``core_busy_wake``
      - 888 + 250 - 27 - 32 - 573 - 50 = 456 ps for the wires and the OR. The
-       spine's column 3 stage is about 425 um from the wake tap
+       column 3 stage of the spine is about 425 um from the wake tap
      - About +180 ps for column 3 (estimate)
 
 We aim the wake tap at 250 ps at SS, which is about 150 ps at FF. Clocked
-there, ``core_busy_wake`` takes its inputs from the core's late taps with
-most of a cycle to spare, and reaches the falling stage in the same half
-cycle as the other wake registers.
+there, ``core_busy_wake`` takes its inputs from the late taps of the core
+with most of a cycle to spare, and it reaches the falling stage in the same
+half cycle as the other wake registers.
 
-With the wake tap early, registers on it that drive registers behind the
-gate launch well before those capture, and need hold padding at FF. The
-core's registers into ``core_busy_wake`` launch late and need none.
+Because the wake tap is early, registers on it that drive registers behind
+the gate launch well before those capture, and they need hold padding at FF.
+The core registers into ``core_busy_wake`` launch late and need none.
 
 .. list-table::
    :header-rows: 1
@@ -695,11 +699,11 @@ core's registers into ``core_busy_wake`` launch late and need none.
      - To
      - Padding at FF
    * - ``gate_open`` (wake tap)
-     - ``vtx_in`` and the ``vtx_ready`` port (the port's hold counts from
-       the mean arrival, 373 late)
+     - ``vtx_in`` and the ``vtx_ready`` port (the hold of the port counts
+       from the mean arrival, 373 late)
      - About 210 ps
    * - Request synchronizers (wake tap)
-     - Acknowledge registers, accept logic and the hold copy's enables
+     - Acknowledge registers, accept logic and the enables of the hold copy
      - About 200 ps
    * - ``u_wake_reset`` (wake tap)
      - ``hold_count`` and ``enable_fall`` only
@@ -708,12 +712,12 @@ core's registers into ``core_busy_wake`` launch late and need none.
 Lane clock and coverage budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lanes keep their clock when the top's gate closes. Each lane's clock pin
-is fed from a second trunk and H-tree of the same shape as the first, taken
-from the port buffer, with no delay chain. The lane then leads its
-partition's mean arrival by the partition's insertion plus the gate's delay,
-less the lane tap's own buffer and its wire to the lane in the notch. The
-two paths part at the clock pin, so 5% OCV applies to each of them whole.
+The lanes keep their clock when the top gate closes. The clock pin of
+each lane is fed from a second trunk and H-tree of the same shape as the
+first, taken from the port buffer, with no delay chain. The lane thus leads
+the mean arrival of its partition by the partition insertion plus the gate
+delay, less the lane tap buffer and its wire to the lane in the notch. The
+two paths part at the clock pin, and 5% OCV applies to each of them whole.
 
 .. list-table::
    :header-rows: 1
@@ -738,7 +742,8 @@ two paths part at the clock pin, so 5% OCV applies to each of them whole.
    * - b, lane tap buffer and wire past A
      - 41
      - 23
-     - I less the undelayed lead of the review (254 and 143)
+     - I less the undelayed lead in the Cerussite-RAST design review, row
+       RA-4 (254 and 143)
    * - Lead L = I + g - b
      - 289
      - 165
@@ -752,61 +757,66 @@ two paths part at the clock pin, so 5% OCV applies to each of them whole.
      - 22 to 23
      -
 
-The partition's coverage ports get these budgets, counted from its mean
-clock arrival. One SDC serves every corner, so each figure is the worse of SS
-and FF, rounded to the safe side. The lane view gives 310 ps setup, 25 ps
-hold and 150 ps clock-to-output at SS, and 190, 15 and 95 ps at FF.
+The coverage ports of the partition get the budgets below, counted from its
+mean clock arrival. Because one SDC serves all corners, each figure is the
+worse of SS and FF, rounded to the safe side. The lane view gives 310 ps setup,
+25 ps hold and 150 ps clock-to-output at SS, and 190, 15 and 95 ps at FF. As
+in section "Partition port budgets", the Inside column is the time left
+inside the partition for setup (888 - 27 - budget).
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 10 10 48
+   :widths: 28 9 9 9 45
 
    * - Ports
      - Max (ns)
      - Min (ns)
+     - Inside (ps)
      - Derivation
    * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank`` (output)
      - 0.65
      - 0.10
+     - 211
      - Max: setup 310 + L 300 + OCV 38 = 648 at SS (383 at FF). Min: L 143 -
-       hold 15 - OCV 22 = 106 at FF (193 at SS)
+       hold 15 - OCV 22 = 106 at FF (193 at SS). The outputs come straight
+       from the ``stream_out`` registers
    * - ``cov_ready`` (input)
      - -0.025
      - -0.19
+     - 886
      - Max: -L 143 + 95 + OCV 22 = -26 at FF (-68 at SS). Min: -L 300 + 150 -
        OCV 38 = -188 at SS (-98 at FF)
 
-Our own lead of 289 ps at SS and 165 ps at FF lies inside the range, and
-gives 637 and 127 ps for the outputs and -47 and -177 ps for ``cov_ready``.
-The range holds while the lane's own tap and wire add at least about 30 ps
-at SS. A lane branch that reached the lanes as early as the H-tree reaches the
-partition pins would lead by 330 ps and need 680 and -220 ps. The output
-budget leaves 888 - 27 - 650 = 211 ps inside the partition for the
-``stream_out`` registers and their wires to the pins. If the partition can't
-close that, the lane branch gets a short delay chain, and each picosecond of
-it lowers the output budget and raises ``cov_ready``'s minimum by about a
-picosecond. The partition is signed off with these budgets
-(runs/part-route-2.rst, result pending).
+The computed lead L lies inside the range. It gives 637 and 127 ps for the
+outputs and -47 and -177 ps for ``cov_ready``. The range holds while the lane
+tap and its wire add at least about 30 ps at SS. A lane branch that reached
+the lanes as early as the H-tree reaches the partition pins would lead by
+330 ps and need 680 and -220 ps. The output budget leaves only the Inside time
+above (888 - 27 - 650 ps) for the ``stream_out`` registers and their wires to
+the pins. If the partition can't close that, the lane branch gets a short
+delay chain. Each picosecond of it lowers the output budget and raises the
+minimum of ``cov_ready`` by about a picosecond. The partition is signed off
+with these budgets (runs/part-route-2.rst, result pending).
 
-The lane's reset comes from the spine as ``part_rst_n``, and the lane view
-gives it the same 310 ps setup and 25 ps hold. From ``reset_column`` on the
-boundary tap, at the partition's mean arrival, the path has
-888 - 27 - 310 - 289 - 37 = 225 ps at SS for the register, the AND and the
-wire from the column stage out to the lane, about 170 ps (estimate), so
-about +55 ps. At FF the lane's lead works for hold, at least +120 ps.
-``u_core_reset`` stands on a logic tap like the registers that it resets, so
-its release needs no padding.
+The lane reset comes from the spine as ``part_rst_n``, and the lane view
+gives it the same setup and hold as the coverage inputs. From
+``reset_column`` on the boundary tap, at the mean arrival of the partition,
+the path has 888 - 27 - 310 - 289 - 37 = 225 ps at SS for the register, the
+AND and the wire from the column stage out to the lane. These take about
+170 ps (estimate), which leaves about +55 ps. At FF the lead of the lane
+works for hold, with at least +120 ps. ``u_core_reset`` stands on a logic tap
+like the registers that it resets, and its release needs no padding.
 
 Idle power budget
 ~~~~~~~~~~~~~~~~~
 
 The top's idle target is 15% of its full-load standard-cell power,
 0.15 x 4.705 = 0.706 mW (runs/power-2.rst). Before any layout we estimate
-what is left at idle from the per-cell report of power-2's idle run, grouped
-by clock branch with the final netlist. The window of that run starts after
-its four empty groups, and neither ``clk_en`` nor CORE_IDLE changes inside
-it, so the gate can stay shut for the whole window. All figures are at TT
-and are estimates.
+what is left at idle from the per-cell report of the idle run of power-2,
+grouped by clock branch with the final netlist. The window of that run starts
+after its four empty groups. Neither ``clk_en`` nor CORE_IDLE changes inside
+it, and the gate can stay shut for the whole window. All figures are at
+TT and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -853,7 +863,7 @@ and are estimates.
      - 0.003
      - 0.003
      -
-   * - Leakage of all the top's cells
+   * - Leakage of all top cells
      - 0.104
      - 0.105
      -
@@ -862,8 +872,8 @@ and are estimates.
      - 0.546
      - 11.6% of full load, against 15%
 
-The lane branch is the largest part of what remains, so its buffers are the
-first place to look if the measured figure comes out higher. Every 1% of the
+The lane branch is the largest part of what remains, and its buffers are the
+first place to look if the measured figure comes out higher. Each 1% of the
 idle window with the gate open adds about 0.024 mW.
 
 
@@ -872,60 +882,68 @@ Resets
 
 Both resets are asserted asynchronously and released synchronously through
 one synchronizer per domain at the top. ASAP7 scan flops have no asynchronous
-reset, so every register other than the synchronizers is reset synchronously.
-Synchronous resets need clocks, which is why ``clk_en`` resets to 1, the
-partitions' root gates stay open during reset, and the core reset is a wake
-term of the top's gate. ``test_mode`` bypasses both synchronizers. What each reset does alone is given in the interface
-specification (section "Resets"). The rules that shape the design are these:
+reset, so all registers other than the synchronizers are reset
+synchronously. Synchronous resets need clocks. This is why ``clk_en`` resets
+to 1, the root gates of the partitions stay open during reset, and the core
+reset is a wake term of the top gate. ``test_mode`` bypasses both
+synchronizers.
+
+What each reset does alone is given in the interface specification (section
+"Resets"). These rules shape the design:
 
 * After ``rst_n`` alone, the active table is reloaded from the staging copy
-  and never from the shadow. A commit request that was pending is captured
+  and not from the shadow. A commit request that was pending is captured
   again after the reset.
-* After ``rst_n`` alone, every partition clears both coverage buffers (64
-  cycles) before ``tri_ready`` rises, and ``vtx_ready`` rises only when the
-  table is loaded and every partition is ready.
+* After ``rst_n`` alone, each partition clears both coverage buffers before
+  ``tri_ready`` rises, and ``vtx_ready`` rises only when the table is loaded
+  and all partitions are ready.
 * ``presetn`` alone leaves the core untouched. The shadow keeps its contents,
   and reads of core registers wait for the first complete refresh.
 
-The spine's partition reset is asserted by the ``rst_n`` pin and only its
-release goes through the spine. Each partition and its lane get
-``reset_column[p % 4]``, where ``reset_root`` and ``reset_column`` are the two
-pipeline registers, one at the spine root and one in the column stage. Both
-clear asynchronously from the pin, as the reset synchronizers do, so from
-power-up the partitions are in reset before any clock edge, and they load
-the core reset in turn, so the release reaches every column two cycles after
-the synchronizer's. Asserting from the core reset through a gate beside
-each partition was tried first, but it put a path from the synchronizer in
-the left margin to every partition and lane pin within one cycle, which
-missed setup into the far lanes by 320 ps.
+``vtx_ready`` and ``apb_pready`` are ANDed with the synchronized reset of
+their domain after the register. The synchronizer output asserts
+asynchronously, and neither port can accept a transfer at the first clock
+edge after its reset is asserted.
+
+The partition reset of the spine is asserted by the ``rst_n`` pin, and only
+its release goes through the spine. Each partition and its lane get
+``reset_column[p % 4]``, where ``reset_root`` and ``reset_column`` are the
+two pipeline registers, one at the spine root and one in the column stage.
+Both clear asynchronously from the pin, as the reset synchronizers do. From
+power-up the partitions are thus in reset before any clock edge. The two
+registers then load the core reset in turn, and the release reaches each
+column two cycles after the synchronizer releases. Asserting the reset from
+the core reset through a gate beside each partition was tried first. It put a
+path from the synchronizer in the left margin to all partition and lane pins
+within one cycle, which missed setup into the far lanes by 320 ps.
 
 
 Scan
 ----
 
 Each partition has two chains on ``scan_in[1:0]`` and ``scan_out[1:0]``, and
-the top has one chain for each clock domain, which makes 18 chains on the
-top's ports. Chains never cross a clock domain or a partition boundary, and
-no chain ends on the first stage of a synchronizer. The RTL carries the scan
-ports with ``scan_out`` tied low. The layout flow swaps the flops for scan
-flops after the floorplan and stitches the chains by location after a first
-global placement. ASAP7's scan flop has only an inverted output, so a chain
-can invert, and the chain flush accounts for that. Shift runs at 100 MHz with
-``scan_en`` and ``test_mode`` high, and both open the top's root gate
-through its test enable. Scan adds 11 to 13% to the cell area
-(estimate), which the floorplan allows for.
+the top has one chain for each clock domain, which makes 18 chains on the top
+ports. Chains don't cross a clock domain or a partition boundary, and no chain
+ends on the first stage of a synchronizer. The RTL carries the scan ports with
+``scan_out`` tied low. The layout flow swaps the flops for scan flops after
+the floorplan and stitches the chains by location after a first global
+placement. The ASAP7 scan flop has only an inverted output. A chain can
+therefore invert, and the chain flush allows for that. Shift runs with
+``scan_en`` and ``test_mode`` high (section "Levels, clocks and modes"), and
+both open the top gate through its test enable. Scan adds cell area, which the
+floorplan allows for (section "Utilization").
 
 
 MBIST
 -----
 
-MBIST runs March C- over both list SRAMs and both coverage SRAMs of every
-partition at once, through muxes in the SRAM wrappers. March C- makes ten
-accesses to every word, so the 256-word lists take about 2,560 cycles, or
+MBIST runs March C- over both list SRAMs and both coverage SRAMs of all
+partitions at once, through muxes in the SRAM wrappers. March C- makes ten
+accesses to each word, so the 256-word lists take about 2,560 cycles, or
 2.3 us at 1.125 GHz (estimate), and set the run time. MBIST is destructive.
-Afterwards ``list_ctl``, ``tri_in`` and ``stream_out`` restart empty and both
-coverage buffers are cleared before ``tri_ready`` rises. ``busy`` stays high
-throughout. The start rules and the registers are in the interface
+Afterwards ``list_ctl``, ``tri_in`` and ``stream_out`` restart empty, and
+both coverage buffers are cleared before ``tri_ready`` rises. ``busy`` stays
+high throughout. The start rules and the registers are in the interface
 specification (sections "APB registers" and "MBIST").
 
 
@@ -934,15 +952,15 @@ Floorplan
 
 The die holds two rows of four partitions along a horizontal spine that
 carries all top logic. The upper row is placed R0 and the lower row MX, so
-the spine edge of every partition faces the spine and its notch lies at the
-die edge. Vertex, APB, clock and test pins are on the left die edge, within
-60 um of the spine.
+that the spine edge of each partition faces the spine and its notch lies at
+the die edge. Vertex, APB, clock and test pins are on the left die edge,
+within 60 um of the spine.
 
 Each partition is an L. In R0 its spine edge is the bottom edge, and the top
 right quarter of its rectangle is notched out for the serializer lane. The
 half next to the spine (the spine half) holds the two list SRAMs under the
 notch, with ``tri_in`` and setup beside them. The other half of the L (the
-leg) runs beside the notch and holds the walker, the tester and the two
+leg) runs beside the notch and contains the walker, the tester and the two
 coverage SRAMs.
 
 .. list-table::
@@ -959,15 +977,15 @@ coverage SRAMs.
    * - Notch
      - 46 x 88 at first
      - Half the width by half the height, a quarter of the rectangle at the
-       outer corner. Holds the lane with 1 um clearance, so the first lane
-       is 44 x 86
+       outer corner. Holds the lane with 1 um clearance, which makes the
+       first lane 44 x 86
    * - List SRAMs (256 x 128)
      - 16.72 x 84
      - In the spine half under the notch, one mirrored so that their pins
        face each other across a 12 um channel that holds ``list_ctl``
    * - Coverage SRAMs (64 x 64)
      - 8.36 x 28
-     - In the leg against the notch's inner edge, pins facing the tester
+     - In the leg against the inner edge of the notch, pins facing the tester
    * - Walker and tester
      - The leg
      - At the centre of the leg, with the offset expansion and broadcast
@@ -989,31 +1007,31 @@ coverage SRAMs.
 The fakeram pins all sit on one edge at M4. Two list SRAMs side by side with
 their channel need 2 x 16.72 + 12 = 45.44 um, which fits the 46 um half width
 of the first outline with 0.56 um to spare. The spine half is 88 um high for
-84 um SRAMs. The two coverage SRAMs take 56 um of the notch's 88 um inner
-edge, and the coverage pins use the rest of that edge beside them.
+84 um SRAMs. The two coverage SRAMs take 56 um of the 88 um inner edge of the
+notch, and the coverage pins use the rest of that edge beside them.
 
-Only the three edges' A and B and the block values (about 220 bits) cross
+Only A and B of the three edges and the block values (about 220 bits) cross
 from setup into the leg. The tester forms the column and row offsets from A
-and B in its own first stage, so no 1,152-bit offset broadcast leaves the
-walker at all, and the partition's global route showed no overflow in the
-leg (runs/part-route-1.rst).
+and B in its first stage (section "Pipeline"), and the global route of the
+partition showed no overflow in the leg (runs/part-route-1.rst).
 
 Triangle and control pins are on the spine edge. There are 119 of them
 (``tri_data`` and ``tri_valid`` 99, control, test and clock 20), and at a
 0.5 um pitch they take about 60 um of the 92 um edge. The 68 coverage pins,
-``cov_ready`` included, are on the notch's inner edge next to the coverage
-SRAMs, and the lane's serial pins are on the die edge. Partitions route on M2 to M6 with
-their power pins on M6. The top routes signals on M2 to M7, and M7 is its only
-layer over the partitions.
+``cov_ready`` included, are on the inner edge of the notch next to the
+coverage SRAMs, and the serial pins of the lane are on the die edge.
+Partitions route on M2 to M6 with their power pins on M6. The top routes
+signals on M2 to M7, and M7 is its only layer over the partitions.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is (standard cells, taps and macros) over the area of the L, and
-the project's floorplan check measures it on each database. Sign-off's own
-utilization figure divides by the bounding rectangle and reads lower. The
-lane's box lies inside its partition's bounding rectangle by design, so the
-floorplan check compares the lane with the L outline.
+the floorplan check of the project measures it on each database. The
+utilization figure of sign-off divides by the bounding rectangle and reads
+lower. Because the lane box lies inside the bounding rectangle of its
+partition by design, the floorplan check compares the lane with the L
+outline.
 
 The first outline gives these areas.
 
@@ -1041,109 +1059,112 @@ The first outline gives these areas.
      - About 27,000 cells at 0.12 um2 each
 
 With these the L is at (3,300 + 3,277) / 12,144 = 54% at synthesis. That
-figure does not last. The scan swap adds 11 to 13%, which brings the cells to
-3,729 um2 and the L to 58% at placement. Clock tree and repair add another 8
-to 24%, and the routed L would reach 60 to 65%.
+figure does not last. The scan swap adds 11 to 13% (estimate), which brings
+the cells to 3,729 um2 and the L to 58% at placement. Clock tree and repair
+add another 8 to 24%, and the routed L would reach 60 to 65%.
 
-We therefore size the outline from the scan netlist, with the middle of the
-tree and repair growth (16%) allowed. With 3,729 um2 of cells after scan,
-16% growth gives 4,326 um2 routed. The L then has to be
-(4,326 + 3,277) / 0.54 = 14,079 um2 for a routed L at 54%, and the rectangle
-4/3 of that, 18,773 um2. We keep the height at 176 um and widen the
-rectangle, because the list column is the part that is short of width. That
-gives a width of about 106.7 um on the 0.432 um grid of sites and M5
-tracks, a notch of about 53.4 x 88 um, and 7.9 um to spare around the list
-SRAMs (estimate). With 8% growth the routed L comes out at 52%, and with 24%
-at 56%. The first routed run replaces the 16% with its measured growth, and
-the outline is set again from that. Taps are small, and the floorplan script
-counts them too.
+We therefore size the outline from the scan netlist and allow for the middle
+of the tree and repair growth (16%). With 3,729 um2 of cells after scan, 16%
+growth gives 4,326 um2 routed. For a routed L at 54%, the L then has to be
+(4,326 + 3,277) / 0.54 = 14,079 um2, and the rectangle 4/3 of that,
+18,773 um2. We keep the height at 176 um and widen the rectangle, because the
+list column is the part that is short of width. That gives a width of about
+106.7 um on the 0.432 um grid of sites and M5 tracks, a notch of about
+53.4 x 88 um, and 7.9 um to spare around the list SRAMs (estimate). With 8%
+growth the routed L comes out at 52%, and with 24% at 56%. The first routed
+run replaces the 16% with its measured growth, and the outline is set again
+from that. Taps are small, but the floorplan script counts them too.
 
 The lane view follows the notch with its 1 um clearance, and the die follows
-the outline, to about 459 x 372 um for this estimate. Its height doesn't
-change, so neither does the spine.
+the outline, to about 459 x 372 um for this estimate. The die height doesn't
+change, and neither does the spine.
 
 The first routed run measured 6% growth from the scan netlist, not 16%, and
 the outline was set again from it. The routed partition is 106.704 x 176 um
 with a notch of 53.352 x 88 um and a lane of 51.352 x 86 um, and its L is
 54.0% used (runs/part-route-1.rst).
 
-The top's units are placed by fences that follow the data flow, because the
-top can run east and west only in the spine and the die-edge bands. All of
-the top's own logic (vertex path, APB registers, counters and snapshots, die
-table, BIST control and synchronizers) shares a 27.6 um left die margin
-beside the host pins, so the triangle bus runs east only once and the wide
-buses between these units (the 953-bit snapshot, the 736-bit shadow of the
-die table) stay inside the margin. Each spine stage sits under its own
-column's pins with its ``clk_en`` register and the scan bypass mux of its
-column's resets. The channels between the columns hold only buffers and are
-8 um wide, and the die is 480.7 x 371.8 um. A first layout put the register
-block in an 11.8 um channel between columns 0 and 1, where its buses ran
-along a strip one cell wide in x and the global route overflowed in every
-run (runs/top-route-1.rst, runs/top-route-2.rst). The left margin is a die
-margin, not a channel, so the 12 um limit on channels does not bind it.
+The top units are placed by fences that follow the data flow, because the top
+can run east and west only in the spine and the die-edge bands. All logic of
+the top (vertex path, APB registers, counters and snapshots, die table, BIST
+control and synchronizers) shares a 27.6 um left die margin beside the host
+pins. The triangle bus then runs east only once, and the wide buses between
+these units (the 953-bit snapshot, the 736-bit shadow of the die table) stay
+inside the margin. Each spine stage sits under the pins of its column, with
+its ``clk_en`` register and the scan bypass mux of the column resets. The
+channels between the columns hold only buffers and are 8 um wide, and the die
+is 480.7 x 371.8 um. A first layout put the register block in an 11.8 um
+channel between columns 0 and 1. Its buses ran along a strip one cell wide in
+x there, and the global route overflowed in each run (runs/top-route-1.rst,
+runs/top-route-2.rst). The 12 um limit on channels does not apply to the
+left margin, which is a die margin and not a channel.
 
-The top's cells took about 4,700 um2 after the scan swap, 46% of the margin,
-and its global route closed with no overflow (runs/top-route-2.rst).
+The top cells took about 4,700 um2 after the scan swap, 46% of the margin,
+and the top's global route closed with no overflow
+(runs/top-route-2.rst).
 
 
 Clocking
 --------
 
-``clk`` enters on the left die edge at the spine, passes the port buffer
-and the root gate, and runs as ``core_clk`` along a trunk to the spine's
-midpoint, 200 um in the first floorplan. From there a three-level
-H-tree reaches the eight partition clock pins. The first level splits left
-and right to the quarter points of the spine, the second level to the centres
-of the four partition columns, and the third level up and down to the clock
-pins of the upper and lower partition, which sit at the middle of their
-spine edges. All eight branches are the same length by construction. A second trunk and
-H-tree of the same shape, ungated, carries ``clk`` to the lanes (section "Top
-clock gating").
+``clk`` enters on the left die edge at the spine, passes the port buffer and
+the root gate, and runs as ``core_clk`` along a trunk to the midpoint of the
+spine, 200 um in the first floorplan. From there a three-level H-tree reaches
+the eight partition clock pins. The first level splits left and right to the
+quarter points of the spine, the second level to the centres of the four
+partition columns, and the third level up and down to the clock pins of the
+upper and lower partition, which sit at the middle of their spine edges. A
+second trunk and H-tree of the same shape, ungated, carries ``clk`` to the
+lanes (section "Lane clock and coverage budgets").
 
-Each ``clk_en`` register sits beside its partition's clock pin on the same
-tap, so the enable path into the root ICG is short and sees little skew.
-The spine's other boundary registers are clocked from taps delayed by the
-partition's insertion delay, read from its timing view (about 300 ps,
-estimate). The partition's port budgets count from the mean clock arrival at
-its registers, and these delayed taps line the top's launching and capturing
-registers up with that arrival. Without them, hold into the partition at the
-fast corner would need thousands of delay cells in a 12 um spine. The lanes
-have no delay chain. Each leads its partition by about 290 ps at SS, and the
-partition's coverage budgets are derived with that lead.
+Each ``clk_en`` register sits beside the clock pin of its partition on the
+same tap, so that the enable path into the root ICG is short and sees little
+skew. The other boundary registers of the spine are clocked from taps delayed
+by the partition insertion delay, read from its timing view (about 300 ps,
+estimate). The port budgets of the partition count from the mean clock
+arrival at its registers, and these delayed taps line the launching and
+capturing registers of the top up with that arrival. Without them, hold into
+the partition at the fast corner would need thousands of delay cells in a
+12 um spine. The lanes have no delay chain. Each lane leads its partition,
+and the coverage budgets of the partition are derived with that lead
+(section "Lane clock and coverage budgets").
 
 Inside the partition, the clock tree is built below the root ICG. The SRAM
-clock pins are taken off the tree before clock tree synthesis and
-hung on the register tree afterwards, so the SRAMs are not clocked far ahead
-of the flops. ``pclk`` enters beside the APB pins and has a small tree of its
-own at the left end of the spine.
+clock pins are taken off the tree before clock tree synthesis and hung on the
+register tree afterwards, so that the SRAMs are not clocked far ahead of the
+flops. ``pclk`` enters beside the APB pins and has a small tree at the left
+end of the spine.
 
 Signals cross between ``clk`` and ``pclk`` only through the synchronizer
 wrappers. In the constraints these crossings are bounded by a maximum delay
 with the hold check removed, each with its reason. No multicycle or false
-path inside one clock is planned. The falling-edge stage of the top's gate is
-timed as the half-cycle path it is. An exception added later needs a proof or
-a testbench assertion that shows it is safe.
+path inside one clock is planned. The falling-edge stage of the top gate is
+timed as a half-cycle path. An exception added later needs a proof or a
+testbench assertion that shows it is safe.
 
 
 Power grid and bumps
 --------------------
 
 The partition grid has M1 and M2 rails and M5 and M6 straps. The M5 straps
-cross the SRAMs' M4 supply pins, and the partition's power pins are on M6.
-The top grid adds M7 straps onto the partitions' M6 pins, and M8 and M9
-straps under the bumps.
+cross the M4 supply pins of the SRAMs, and the power pins of the partition
+are on M6. The top grid adds M7 straps onto the M6 pins of the partitions,
+and M8 and M9 straps under the bumps.
 
-Bumps are on a 50 um grid with VDD and VSS in a checkerboard, so each rail's
-nearest bump is 71 um away on the diagonal. The first die holds 8 x 7 = 56
-bump sites, 28 on each rail (estimate). One feed point per bump would
-concentrate the current on a single node of M9, which is thin. Each bump is
-therefore given to sign-off as feed points spread over its pad on the M9
-straps, for a pad of 16 x 16 um (estimate). Full-load power is estimated at
-the first layout, and the M8 and M9 straps are widened where it needs.
+Bumps are on a 50 um grid with VDD and VSS in a checkerboard, so the nearest
+bump of each rail is 71 um away on the diagonal. The first die holds
+8 x 7 = 56 bump sites, 28 on each rail (estimate). One feed point per bump
+would concentrate the current on a single node of M9, which is thin. Each
+bump is therefore given to sign-off as feed points spread over its pad on the
+M9 straps, for a pad of 16 x 16 um (estimate). Full-load power is estimated
+at the first layout, and the M8 and M9 straps are widened where it needs.
 
 
 Budgets
 -------
+
+The list-read-to-write depth is derived in section "Pipeline" and the
+``clk_en`` hold in section "Clock gating and ``clk_en``".
 
 .. list-table::
    :header-rows: 1
@@ -1160,83 +1181,76 @@ Budgets
        which is 541,065,216 at L = 1,024 and below 2^30. The offsets inside
        a block reach ``2 * 7 * 16 * 16L = 3,584L``, which is 3,670,016 and
        below 2^22. A block value saturated at plus or minus 2^22 therefore
-       keeps every pixel's sign, and never gives a false zero. Its sums
+       keeps the sign of each pixel and never gives a false zero. Its sums
        with the offsets stay below 2^23 and fit 24 bits
    * - Coordinates on the triangle bus
      - 16 bits
      - Rules 2 and 3 keep a sent triangle between -16,384 and 24,575
-   * - List read to coverage write
-     - 10 edges of 11
-     - Stage table above
    * - Fill rate
      - 0.98 block per cycle per partition or better
      - The walker takes one block a cycle, switches triangles without a
        bubble, and needs 6 cycles (list read, setup and load) to start after
-       an empty pipeline. ACTIVE also counts the cycles in which the first
-       tile's triangles wait in the list for its close. With F such cycles
-       and B blocks, B / (B + F + 6) >= 0.98 needs B >= 49 (F + 6). The
-       full-load run must therefore be long against its first group
+       an empty pipeline. ACTIVE also counts the cycles in which the
+       triangles of the first tile wait in the list for its close. With F
+       such cycles and B blocks, B / (B + F + 6) >= 0.98 needs
+       B >= 49 (F + 6). The full-load test must therefore be long against its
+       first group
    * - ``tri_ready`` slack
      - 12 beats accepted after ready falls, at most 10 in flight
      - 2 beats of margin
-   * - ``clk_en`` hold
-     - 16 cycles
-     - Round trip of at most 10 cycles through the spine and ``busy``
    * - IR drop at 1.0 x full load
      - Partition 0.4%, top 2.0%
-     - Static drop scales with current. 2.4% at full load is 3.0% at 1.25
-       times full load, which is the limit, with no margin left. The top
-       takes the larger share because it carries the current of all eight
-       partitions from the bumps
+     - The two shares add to 2.4% at full load, which is 3.0% at 1.25 times
+       full load. That is the limit, with no margin left. The top takes the
+       larger share because it carries the current of all eight partitions
+       from the bumps
    * - SRAM power (estimate)
      - 4.0 mW a 256 x 128, 2.0 mW a 64 x 64 when enabled, 0.2 mW each when
        disabled
-     - 12 mW a partition and 96 mW in all with every SRAM enabled. The kit's
-       SRAM Liberty files charge about 3 mW a clock pin on their own, so the
-       flow and sign-off read build-time copies without internal power and
-       add these figures. Sign-off's IR run charges every SRAM its enabled
-       figure, and the workload reports count enabled cycles. Every result
-       that includes SRAM power is an estimate
+     - 12 mW a partition and 96 mW in all with all SRAMs enabled. The SRAM
+       Liberty files of the kit charge about 3 mW a clock pin on their own,
+       so the flow and sign-off read build-time copies without internal
+       power and add these figures. The IR run of sign-off charges each SRAM
+       its enabled figure, and the workload reports count enabled cycles.
+       Any result that includes SRAM power is an estimate
    * - Idle power
      - Standard cells at most 15% of full load, at each level
-     - In idle every root gate is closed, so a partition draws leakage and
-       the clock up to its ICG. The top's own gate stops its trunk, H-tree
-       and taps, and what remains is leakage, the lanes' branch, the wake
-       logic and the APB interface, about 0.55 mW or 11.6% (estimate,
-       section "Top clock gating")
+     - At idle all root gates are closed, and a partition draws leakage and
+       the clock up to its ICG. The top gate stops its trunk, H-tree
+       and taps. The rest is estimated in section "Idle power budget"
    * - Two busy, six idle
      - At most 42% of full load
-     - The target names no level, so it is judged on the whole design, and
-       the top's own ratio is recorded. Two busy partitions take at most
-       2/8 = 25% of full load, which leaves 17% for the top and six idle
+     - Because the target names no level, it is judged on the whole design,
+       and the ratio of the top alone is recorded. Two busy partitions take at
+       most 2/8 = 25% of full load, which leaves 17% for the top and six idle
        partitions. An idle partition wakes only for the blank tile of each
-       group. That takes about 30 cycles (the close's way to its blank beat,
-       the 16-cycle hold and the busy test) against several hundred cycles
-       for a dense group (estimate). The top's gate stays open while any
-       partition is busy
+       group. That takes about 30 cycles (the way of the close to its blank
+       beat, the ``clk_en`` hold and the busy test) against several hundred
+       cycles for a dense group (estimate). The top gate stays open
+       while any partition is busy
    * - SLVT
      - At most 32% of cells, at each level
-     - The tester's 192 sign tests and 24 row sums come first. At about 30
-       cells a sign test and 60 a row sum they are about 7,200 cells, 27% of
-       the partition (estimate). All of them in SLVT would use most of the
-       budget, so SLVT is kept to paths that miss in LVT. The share is
-       measured on each level's final netlist
+     - The 192 sign tests and 24 row sums of the tester come first. At about
+       30 cells a sign test and 60 a row sum they are about 7,200 cells, 27%
+       of the partition (estimate). All of them in SLVT would use most of the
+       budget. SLVT is therefore kept to paths that miss in LVT. The share is
+       measured on the final netlist of each level
    * - Cells
-     - Partition about 27,000 (estimate), top 26,272 at synthesis
+     - Partition about 27,000 (estimate), top about 17,000 (estimate)
      - The partition was counted at the first synthesis, which also settled
-       ``BLOCK_COLS`` (22,936 cells, runs/sizing.rst). The top was planned at
-       about 17,000 and is given by unit below. The limits files set twice
-       the first estimates (54,000 and 34,000 cells), and sign-off's size
-       check allows synthesized cells up to 1.5 times those
+       ``BLOCK_COLS`` (22,936 cells, runs/sizing.rst). The synthesized top
+       is given by unit in section "Top size by unit". The limits files set
+       twice the first estimates (54,000 and 34,000 cells), and the size
+       check of sign-off allows synthesized cells up to 1.5 times those
 
 Top size by unit
 ~~~~~~~~~~~~~~~~
 
-The top's synthesized netlist of runs/top-signoff-1.rst has 26,272 cells,
-8,709 of them registers, against the 17,000 first estimated. The netlist is
-flat, so registers are counted by their instance names, and each logic cell is
-shared out among the units whose registers it feeds, in proportion to the
-registers it reaches.
+The top's synthesized netlist in runs/top-signoff-1.rst has 26,272
+cells, 8,709 of them registers, against the first estimate in section
+"Budgets". The netlist is flat. Registers are counted by their instance
+names, and each logic cell is shared out among the units whose registers it
+feeds, in proportion to the registers it reaches.
 
 .. list-table::
    :header-rows: 1
@@ -1285,16 +1299,17 @@ registers it reaches.
 Most of the difference from the estimate is storage that the interface
 requires: three copies of the die table, the ``pclk`` snapshot of the core
 registers with its core-side hold copy, the counters and the binner queue
-(runs/sizing.rst). The wake unit and the stale flag of the top's clock gating
-add a few dozen cells, not yet counted.
+(runs/sizing.rst). The wake unit and the stale flag of the top clock gating
+add a few dozen cells, which are not yet counted.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Budgets are at 0.888 ns at SS, counted from the mean clock arrival at the
-partition's registers, with 27 ps of setup and 8 ps of hold uncertainty. The
-last column is the time left inside the partition for setup
-(888 - 27 - budget).
+registers of the partition, with 27 ps of setup and 8 ps of hold uncertainty.
+The Inside column is the time left inside the partition for setup
+(888 - 27 - budget). The coverage ports are budgeted for the early lane clock
+in section "Lane clock and coverage budgets".
 
 .. list-table::
    :header-rows: 1
@@ -1315,10 +1330,10 @@ last column is the time left inside the partition for setup
      - 0.30
      - 0
      - 561
-     - The register sits on the partition pin's tap and feeds the root ICG.
-       The ICG is clocked about one insertion delay before the mean
+     - The register sits on the tap of the partition pin and feeds the root
+       ICG. The ICG is clocked about one insertion delay before the mean
        arrival, so the real path has about 561 ps less the insertion delay
-       and the ICG's setup, about 230 ps (estimate). Flat timing checks it
+       and the ICG setup, about 230 ps (estimate). Flat timing checks it
    * - ``bist_start``, ``rst_n``, ``part_id``, ``scan_en``, ``test_mode``
      - 0.30
      - 0
@@ -1326,50 +1341,37 @@ last column is the time left inside the partition for setup
      - Top registers on delayed taps. ``part_id`` is tied, and the test
        inputs are static in functional mode, but they get a budget so that no
        input is unconstrained
-   * - ``cov_ready``
-     - -0.025
-     - -0.19
-     - 886
-     - The lane leads the partition's mean arrival by 143 to 300 ps, on its
-       own ungated branch (section "Top clock gating")
-   * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank``
-     - 0.65
-     - 0.10
-     - 211
-     - The lane's 310 ps setup, its lead and OCV on both clock paths. They
-       come straight from the ``stream_out`` registers
    * - ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
        ``stat_stall``, ``bist_done``, ``bist_fail``
      - 0.30
      - 0
      - 561
-     - The wire to the spine register on its delayed tap and its setup. All
+     - The wire to the spine register on its delayed tap, and its setup. All
        are registered outputs
 
-In ``shift`` every clock is 10 ns, and ``scan_in`` and ``scan_out`` get 5 ns.
-The top's port budgets are locked in its limits file. The vertex link has
-0.4 ns, APB 5 ns and all other ports 0.4 ns in ``func``, and every port has
-5 ns in ``shift``.
+In ``shift``, ``scan_in`` and ``scan_out`` get 5 ns. The port budgets of the
+top are locked in its limits file. The vertex link has 0.4 ns, APB 5 ns and
+all other ports 0.4 ns in ``func``, and all ports have 5 ns in ``shift``.
 
 
 Verification
 ------------
 
 A Python reference model (``model/``) follows the interface specification
-and writes each bench run's stimulus and expected tiles into
-``tests/cases/``. The model has its own hand-worked tests. The self-checking
-testbench (``tb/``) is written from the specification, not from the RTL. It
-compares every beat on every lane with the expected tiles, reads the counters
-over APB, and performs the control between phases (commits, resets, MBIST,
-lane backpressure). The lane's behavioral model stands in for the black box.
-Each run is selected by ``+test=<run>``, and all twelve finish in under 40 s
-together.
+and writes the stimulus and expected tiles of each test into
+``tests/cases/``. The model is checked by hand-worked tests. The
+self-checking testbench (``tb/``) is written from the specification, not from
+the RTL. It compares each beat on each lane with the expected tiles, reads
+the counters over APB, and performs the control between phases (commits,
+resets, MBIST, lane backpressure). The behavioral model of the lane stands in
+for the black box. Each test is selected by ``+test=<name>``, and all twelve
+finish in under 40 s together.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - Run
+   * - Test
      - What it drives and checks
    * - ``full_load``
      - A committed table with small rotations and offsets, and 8 or more
@@ -1406,7 +1408,8 @@ together.
        traffic
    * - ``errors``
      - Die mismatch, commands after one and two vertices, oversize, a
-       reserved beat, and eight dropped triangles in a row counted exactly
+       reserved beat, and eight dropped triangles in a row, which must count
+       as eight
    * - ``mbist``
      - A refused start during traffic, MBIST on the idle core, and traffic
        after MBIST compared in full
@@ -1414,7 +1417,7 @@ together.
      - Partition 3 streams the last words of a tile under backpressure when
        the close of an empty group arrives. A partition left without beats
        must see ``clk_en`` fall and rise again before its next beat. Then the
-       top's gate: it must close at idle, and fresh reads must leave it
+       top gate must close at idle, and fresh reads must leave it
        closed. A vertex and a close are held across a wake and taken once
        each, vertices are offered in the cycles around the one in which the
        gate closes, and a reserved beat at idle must show in ERROR 200 cycles
@@ -1424,39 +1427,40 @@ together.
        after it. MBIST starts from idle and STATUS is read after it, a lane
        drains a stalled tile while the core is stopped, and scan shift and
        test mode must pass the clock with the enable low. A probe checks at
-       every edge that ``vtx_ready`` and ``gate_open`` were never high before
+       each edge that neither ``vtx_ready`` nor ``gate_open`` was high before
        an edge that the gate held back
 
-Unit benches check the hardest units against the rule before the top
-exists. The raster unit bench drives items through setup, walker and tester
-and compares every mask against the rule over a few thousand random and
-corner triangles, including buffer holds. Smoke benches of the partition and
-of the top cover tile counts, blank tiles, overflow, backpressure, reset,
-MBIST, the APB map and the transform. Each of these benches must be seen to
-fail once on a deliberately broken copy.
+Unit testbenches check the hardest units against the rule before the top
+exists. The raster unit testbench drives items through setup, walker and
+tester, and compares each mask against the rule over a few thousand random
+and corner triangles, including buffer holds. Smoke testbenches of the
+partition and of the top cover tile counts, blank tiles, overflow,
+backpressure, reset, MBIST, the APB map and the transform. Each of these
+testbenches must be seen to fail once on a deliberately broken copy.
 
-Sign-off adds the gate-level runs of every bench run on the synthesized and
+Sign-off adds gate-level simulations of all tests on the synthesized and
 final netlists, from random starts and from all ones, line and branch
 coverage of 90% from RTL freeze, and mutants (26 of 30 caught over all
 modules, 14 of 20 in control logic). A surviving mutant gets a better test.
 
-Our own scripts cover the rest:
+Our scripts cover the rest:
 
 * A scan shift simulation on the final netlists flushes a pattern through
-  every one of the 18 chains in ``shift`` mode, allowing for inverting flops.
-* A short four-state simulation (the simulator) applies both resets from an
-  unknown state and checks that no control output of either level is unknown
-  afterwards.
-* Flat timing reads both levels' final netlists and parasitics, every
+  all 18 chains in ``shift`` mode, allowing for inverting flops.
+* A short four-state simulation applies both resets from an unknown state
+  and checks that no control output of either level is unknown afterwards.
+* Flat timing reads the final netlists and parasitics of both levels, each
   partition copy by its instance path, and times setup at SS and hold at FF
   across the hierarchy. It checks the delayed taps, the lane clocking and
-  the ``clk_en`` path, which each level alone can't see.
-* Power on the ``partial_load`` and ``idle`` runs, at TT with the same
-  settings as sign-off's full-load power, gives the 42% and 15% ratios.
+  the ``clk_en`` path, which neither level can see alone.
+* Power on the ``partial_load`` and ``idle`` tests, at TT with the same
+  settings as the full-load power of sign-off, gives the two-busy and idle
+  ratios of section "Budgets".
 * The floorplan check holds the placed partition and the flow settings to
   the L utilization, keep-outs, pin sides, macro orientation, scan chains
-  and routing layers. The lane view check fails if any ``cov_`` input's setup
-  at SS is below 310 ps. The SLVT share is counted on each final netlist.
+  and routing layers. The lane view check fails if the setup of any ``cov_``
+  input at SS is below the lane setup of section "Lane clock and coverage
+  budgets". The SLVT share is counted on each final netlist.
 
 A check that the project writes must be seen to fail once on a bad input,
 and a check that can't run counts as failed. Which of these checks have run,
@@ -1466,35 +1470,39 @@ and with what result, is recorded in ``runs/``.
 Sign-off
 --------
 
-Each level is signed off by the installed ``signoff`` command with its own
+Each level is signed off by the installed ``signoff`` command with its
 configuration (``signoff/rast_part.toml`` and ``signoff/rast_top.toml``),
 which includes the locked limits. The partition runs whole first. The top
-then needs that run's PASS on the same GDS and RTL, and simulates the
+then needs the PASS of that run on the same GDS and RTL, and simulates the
 partitions as RTL. The design is signed off when one run of ``make signoff``
-from a clean checkout gives SIGNOFF PASS at both levels and our own scripts
-pass. Until then each miss stands in ``signoff/pending`` with its figure.
+from a clean checkout gives SIGNOFF PASS at both levels and our scripts pass.
+Until then each miss stands in ``signoff/pending`` with its figure.
 
-On every landing, CI runs ``signoff run --only lock,design,bench``, with
+On each landing, CI runs ``signoff run --only lock,design,bench``, with
 mutants from the first landing whose testbench passes and coverage from RTL
-freeze. It also runs the partition flow through global placement, failing
+freeze. It also runs the partition flow through global placement, and fails
 on an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an unconnected supply, then proves that netlist equal to the RTL,
-runs ``signoff run --early`` on every level, and runs the floorplan check.
+macro or an unconnected supply. It then proves that netlist equivalent to the
+RTL, runs ``signoff run --early`` on each level, and runs the floorplan
+check.
 
 
 RTL freeze
 ----------
 
-The RTL is frozen from commit fdfa16c, the last change to ``rtl/``, which
-gated the top's counters, staging copy and return stages for the idle power
-targets. At that point the bench covered 100% of lines and branches in the
-partition (runs/part-signoff-2.rst) and 99.8% of lines and 99.4% of branches
-in the top (``signoff run --only coverage`` on the top), above the 90%
-required. From freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and the commit that makes it names that reason.
-Two such changes followed: the spine's partition reset, for the gate-level
-runs that failed from a drawn start, and the top's clock gating, for the
-top's idle power (runs/power-2.rst) and review rows RA-1 to RA-5.
+The RTL is frozen from commit fdfa16c, the last change to ``rtl/`` before the
+freeze, which gated the counters, the staging copy and the return stages of
+the top for the idle power targets. At that point the testbench covered 100%
+of lines and branches in the partition (runs/part-signoff-2.rst) and 99.8% of
+lines and 99.4% of branches in the top (``signoff run --only coverage`` on
+the top), above the coverage required in section "Verification". From freeze
+on, an RTL change needs a reason from a report, a review or a failing test,
+and the commit that makes it names that reason. Two such changes followed:
+
+* the partition reset of the spine, for the gate-level simulations that
+  failed from a drawn start
+* the top clock gating, for the top's idle power (runs/power-2.rst) and
+  rows RA-1 to RA-5 of the design review
 
 
 Open points
@@ -1502,34 +1510,36 @@ Open points
 
 These are known from reasoning and are not yet settled by a run.
 
-* The lane's box lies inside the partition's bounding rectangle, and
-  sign-off's macro overlap check compares bounding boxes, so it reports
-  eight overlaps at the top. The partition abstract carries obstructions
-  over the L only, and the project's lane check holds every lane clear of
-  them (runs/top-signoff-1.rst).
+* The lane box lies inside the bounding rectangle of the partition, and the
+  macro overlap check of sign-off compares bounding boxes, so it reports
+  eight overlaps at the top. The partition abstract carries obstructions over
+  the L only, and the lane check of the project holds all lanes clear of them
+  (runs/top-signoff-1.rst).
 * The spine asserts the partition resets from the ``rst_n`` pin (section
-  "Resets") because, released through its pipeline alone, they let the
-  gate-level runs of sign-off fail on cov_buf's protocol assertion in the
-  first cycle from a drawn start. Those runs have not been repeated since.
-* The IR split has no margin at 1.25 times full load. Any drop above 0.4% in
-  the partition or 2.0% at the top is a miss.
-* The fill figure includes the first tile's fill time, so it depends on the
-  length of the full-load run as much as on the walker.
-* The first outline has only 0.56 um to spare around the list SRAMs and is
-  expected to reach 60 to 65% when routed. It is meant for the first
-  synthesis only, and every placement uses the width derived from the scan
-  netlist.
+  "Resets"). Released through its pipeline alone, they let the gate-level
+  simulations of sign-off fail on the protocol assertion of ``cov_buf`` in
+  the first cycle from a drawn start. Those simulations have not been
+  repeated since.
+* The IR split (section "Budgets") has no margin at 1.25 times full load.
+  Any drop above either share is a miss.
+* The fill figure includes the fill time of the first tile, and it depends
+  on the length of the full-load test as much as on the walker.
+* The first outline leaves little room around the list SRAMs and would
+  route fuller than the outline sized from the scan netlist (section
+  "Utilization"). It is meant for the first synthesis only, and all
+  placements use the width derived from the scan netlist.
 * The top alone missed its idle target on the final layouts (62.4%,
-  runs/power-2.rst), 2.63 of its 2.93 mW being clock. The top's gate is
-  estimated to leave about 0.55 mW (11.6%), but no layout or power run of it
-  exists yet. The lane branch is most of that figure.
-* The wake tap has a window of about 220 to 305 ps at SS, and at 250 ps
-  ``vtx_valid`` keeps only about 29 ps. This rests on estimates from the
+  runs/power-2.rst), and 2.63 mW of its 2.93 mW was clock. The estimate for
+  the top gate (section "Idle power budget") rests on no layout or
+  power run yet, and the lane branch is most of what it leaves.
+* The wake tap window (section "Wake path timing") leaves ``vtx_valid``
+  little slack at the chosen tap, and it rests on estimates from the
   previous layout.
-* The partition's coverage outputs keep 211 ps inside the partition at the
-  0.65 ns budget, and ``cov_ready``'s minimum of -0.19 ns asks for hold delay
-  on its way in. Whether the partition closes them, or the lane branch needs
-  a short chain, follows from its next run.
+* The coverage budgets (section "Lane clock and coverage budgets") leave
+  little time inside the partition for its outputs, and the minimum of
+  ``cov_ready`` asks for hold delay on its way in. Whether the partition
+  closes them, or the lane branch needs a short chain, follows from its next
+  run.
 * The unknown ``cov_valid`` of lane 2 in the four-state power runs was
   traced to a top netlist written before a tie net that shared the name of
   the ``scan_out[0]`` port was renamed, not to the design
