@@ -384,8 +384,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously, through
-one synchronizer in each domain at the top. All registers except the
-synchronizers are reset synchronously from the synchronized reset.
+the synchronizers at the top. All registers except the synchronizers and the
+spine's partition reset stages are reset synchronously from the synchronized
+reset.
 ``test_mode`` bypasses both synchronizers.
 
 Power-up asserts both resets together. The core then holds the identity table,
@@ -419,9 +420,11 @@ core side.
 No port accepts a transfer while the logic behind it is in reset.
 ``vtx_ready`` is low from the first ``clk`` edge after ``rst_n`` is asserted
 until the end of the reload, and ``apb_pready`` from the first ``pclk`` edge
-after ``presetn`` is asserted. The core reset reaches the partitions and lanes
-through a two-stage reset pipeline, so ``tri_ready`` and ``cov_valid`` fall
-within three ``clk`` edges of the assertion and stay low until the reset has
+after ``presetn`` is asserted (an access already in its last cycle at that
+edge completes). The reset of the partitions and lanes is asserted straight
+from the ``rst_n`` pin and released through a two-stage pipeline in the
+spine, so ``tri_ready`` and ``cov_valid`` fall within three ``clk`` edges of
+the assertion and stay low until the reset has
 ended and the clear is done. A transfer in the cycles between the assertion of
 ``rst_n`` and the fall of a ready is lost with the rest of the traffic.
 
@@ -464,6 +467,8 @@ failing partitions in BIST_FAIL_PART.
 Errors
 ------
 
-No error stops the rasterizer. An error drops data, counts it in a ``DROP_``
-counter and sets a sticky ERROR bit, as the binning rules above say.
+No error stops the rasterizer. An error drops data and sets a sticky ERROR
+bit, as the binning rules above say. The dropped triangles and orphan
+vertices are also counted in the ``DROP_`` counters. A reserved beat
+(BAD_KIND) has no counter.
 The ERROR bits are cleared by ``rst_n`` and by CTRL.CLEAR.

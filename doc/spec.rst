@@ -67,8 +67,8 @@ Levels, clocks and modes
        at 10 ns
    * - Resets
      - ``rst_n``, ``presetn``
-     - Asynchronous assert, synchronous release, one synchronizer per domain
-       at the top
+     - Asynchronous assert, synchronous release through the synchronizers
+       of the top, one on each of ``clk``, ``core_clk`` and ``pclk``
    * - Block width
      - ``BLOCK_COLS``
      - Pixel columns per block, 8. The value 4 is also legal, because a
@@ -173,8 +173,9 @@ MBIST is started from CTRL.BIST_START. ``bist_ctl`` first lowers
 ``vtx_ready`` and lets the vertex pipeline drain, and only then tests
 CORE_IDLE. A vertex accepted in the same cycle as the request therefore can't
 slip in behind the decision. Before ``bist_ctl`` pulses ``bist_start``, it
-raises all ``clk_en`` bits as it would before a beat, because a partition
-whose root clock gate is closed would miss the pulse.
+raises all ``clk_en`` bits as it would before a beat. The pulse itself also
+opens the root gate of a stopped partition (section "Clock gating and
+``clk_en``"), so either measure alone lets it arrive.
 
 
 Partition
@@ -881,9 +882,10 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released synchronously through
-one synchronizer per domain at the top. ASAP7 scan flops have no asynchronous
-reset, so all registers other than the synchronizers are reset
-synchronously. Synchronous resets need clocks. This is why ``clk_en`` resets
+the synchronizers of the top, one on each of ``clk`` (for the wake logic),
+``core_clk`` and ``pclk``. ASAP7 scan flops have no asynchronous reset, so
+all registers other than the synchronizers and the two reset pipeline
+registers of the spine (below) are reset synchronously. Synchronous resets need clocks. This is why ``clk_en`` resets
 to 1, the root gates of the partitions stay open during reset, and the core
 reset is a wake term of the top gate. ``test_mode`` bypasses both
 synchronizers.
@@ -900,10 +902,13 @@ What each reset does alone is given in the interface specification (section
 * ``presetn`` alone leaves the core untouched. The shadow keeps its contents,
   and reads of core registers wait for the first complete refresh.
 
-``vtx_ready`` and ``apb_pready`` are ANDed with the synchronized reset of
-their domain after the register. The synchronizer output asserts
-asynchronously, and neither port can accept a transfer at the first clock
-edge after its reset is asserted.
+``vtx_ready`` is ANDed with the synchronized core reset after its register.
+The synchronizer output asserts asynchronously, so the vertex port accepts
+no beat at the first clock edge after ``rst_n`` is asserted. ``apb_pready``
+comes straight from its register, which the synchronized ``presetn`` clears
+at the first ``pclk`` edge after the assertion. An access whose last cycle
+meets that edge still completes, as APB allows, because the requester must
+not drive ``apb_psel`` while it is in reset itself.
 
 The partition reset of the spine is asserted by the ``rst_n`` pin, and only
 its release goes through the spine. Each partition and its lane get
@@ -954,7 +959,9 @@ The die holds two rows of four partitions along a horizontal spine that
 carries all top logic. The upper row is placed R0 and the lower row MX, so
 that the spine edge of each partition faces the spine and its notch lies at
 the die edge. Vertex, APB, clock and test pins are on the left die edge,
-within 60 um of the spine.
+within 60 um of the spine. The exception is the scan ports of the partitions
+in columns 2 and 3, which are on the right die edge at the spine, so that
+those chains stay short.
 
 Each partition is an L. In R0 its spine edge is the bottom edge, and the top
 right quarter of its rectangle is notched out for the serializer lane. The
@@ -1082,7 +1089,10 @@ change, and neither does the spine.
 The first routed run measured 6% growth from the scan netlist, not 16%, and
 the outline was set again from it. The routed partition is 106.704 x 176 um
 with a notch of 53.352 x 88 um and a lane of 51.352 x 86 um, and its L is
-54.0% used (runs/part-route-1.rst).
+54.0% used (runs/part-route-1.rst). The first sign-off run
+(runs/part-signoff-1.rst) narrowed it to 106.272 x 176 um, with a notch of
+53.136 x 88 um and a lane of 51.136 x 86 um. That outline was frozen
+(18,704 um2, the locked outline goal) and is the one built since.
 
 The top units are placed by fences that follow the data flow, because the top
 can run east and west only in the spine and the die-edge bands. All logic of
@@ -1153,7 +1163,7 @@ and M8 and M9 straps under the bumps.
 
 Bumps are on a 50 um grid with VDD and VSS in a checkerboard, so the nearest
 bump of each rail is 71 um away on the diagonal. The first die holds
-8 x 7 = 56 bump sites, 28 on each rail (estimate). One feed point per bump
+9 x 7 = 63 bumps, 32 on VDD and 31 on VSS. One feed point per bump
 would concentrate the current on a single node of M9, which is thin. Each
 bump is therefore given to sign-off as feed points spread over its pad on the
 M9 straps, for a pad of 16 x 16 um (estimate). Full-load power is estimated
