@@ -73,9 +73,12 @@ module rast_top (
         .gated_clk   (core_clk)
     );
 
+    // In test mode the gate's test enable keeps core_clk running, and the
+    // wake logic is held out of reset, so that scan shift has no path from
+    // the rst_n port into its falling-edge stage.
     core_wake u_wake (
         .clk                  (clk),
-        .core_rst_n           (wake_rst_n),
+        .core_rst_n           (wake_rst_n | test_mode),
         .vtx_valid            (vtx_valid),
         .command_request_seen (command_request_seen),
         .refresh_request_seen (refresh_request_seen),
@@ -228,6 +231,7 @@ module rast_top (
         .rst_n         (core_rst_n),
         .accept_enable (table_loaded && partitions_up && !bist_hold),
         .gate_open     (gate_open),
+        .test_mode     (test_mode),
         .vtx_valid     (vtx_valid),
         .vtx_ready     (vtx_ready),
         .vtx_data      (vtx_data),
@@ -350,10 +354,12 @@ module rast_top (
     logic             spine_beats_held;
     logic             spine_awake;
 
+    // The partitions take rst_n straight from the pin in test mode, and the
+    // spine's column stages then get no clear from it.
     spine u_spine (
         .clk              (core_clk),
         .rst_n            (core_rst_n),
-        .reset_pin_n      (rst_n),
+        .reset_pin_n      (rst_n | test_mode),
         .test_mode        (test_mode),
         .tri_valid        (bin_tri_valid),
         .tri_data         (bin_tri_data),

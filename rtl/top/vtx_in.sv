@@ -5,6 +5,7 @@ module vtx_in (
     input  logic        rst_n,
     input  logic        accept_enable,
     input  logic        gate_open,
+    input  logic        test_mode,
 
     input  logic        vtx_valid,
     output logic        vtx_ready,
@@ -30,8 +31,10 @@ module vtx_in (
     // clock gate, so a beat held across a stopped edge is written only once.
     // A core reset asserted while the gate is shut opens it, and gate_open
     // can rise one edge before the first core edge clears ready_q, so the
-    // reset also takes the ready down directly.
-    assign ready = ready_q & gate_open & rst_n;
+    // reset also takes the ready down directly. In test mode rst_n comes
+    // straight from its pin, and that term is left out, so that scan shift
+    // has no path from the rst_n port to the vtx_ready port.
+    assign ready = ready_q & gate_open & (rst_n | test_mode);
     assign push = vtx_valid & ready;
     assign pop = head_pop & head_valid;
     assign count_next = count + {1'b0, push} - {1'b0, pop};
