@@ -49,7 +49,9 @@ module ser_lane (
             if (rst_n === 1'b0)
                 armed = 1;
             if (armed) begin
-                if (reset_cycles >= 1 && cov_valid !== 1'b0)
+                // cov_valid may fall as late as the third clk edge of the
+                // reset, since the core clock can be stopped when it arrives.
+                if (reset_cycles >= 3 && cov_valid !== 1'b0)
                     lane_error(lane, "cov_valid not low during reset");
                 reset_cycles++;
             end

@@ -114,3 +114,44 @@ bind rast_top top_gate_probe u_top_gate_probe (
     .test_mode         (test_mode),
     .scan_en           (scan_en)
 );
+
+// Release of the spine's partition reset stages
+// reset_root and reset_column are cleared straight from the rst_n pin, and
+// neither timing mode times that release (the functional mode holds rst_n
+// released, and so does scan shift). It is safe only because both stages
+// load 0 at the first core edge after the release: the core reset
+// synchronizer still holds its output low, and reset_root is still clear.
+// This probe fails the run if either stage holds anything but 0 after that
+// edge, at power-up and at every later release of the pin.
+
+module spine_reset_probe (
+    input logic       core_clk,
+    input logic       reset_pin_n,
+    input logic       reset_root,
+    input logic [3:0] reset_column,
+    input logic       test_mode
+);
+
+    import top_gate_probe_pkg::*;
+
+    logic pin_then = 1'b0;
+    bit released = 1'b0;
+
+    // Read at the next edge, the stages still show what the first edge loaded
+    always @(posedge core_clk) begin
+        if (released && (reset_root !== 1'b0 || reset_column !== 4'd0))
+            probe_error($sformatf("spine reset stages %b %b after the first edge of a release", reset_root,
+                                  reset_column));
+        released = !test_mode && pin_then === 1'b0 && reset_pin_n === 1'b1;
+        pin_then = reset_pin_n;
+    end
+
+endmodule
+
+bind rast_top spine_reset_probe u_spine_reset_probe (
+    .core_clk     (core_clk),
+    .reset_pin_n  (u_spine.reset_pin_n),
+    .reset_root   (u_spine.reset_root),
+    .reset_column (u_spine.reset_column),
+    .test_mode    (test_mode)
+);
