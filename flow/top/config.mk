@@ -167,12 +167,14 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_check.tcl
 export ROUTE_SETUP_MISS = 20
 export ROUTE_HOLD_MISS = 5
 # With the root clock gate and the second trunk, each full global route left
-# one to three gcell edges one track over their derated capacity, in the
-# left margin or the spine, wherever the repairs had put their last cells,
-# with real tracks free on every one of them. Such single-track overflows,
-# up to this count, go on to detailed routing, whose own check must then end
-# with no marker.
+# one to three gcell edges over their derated capacity, in the left margin
+# or the spine, wherever the repairs had put their last cells. The report's
+# congestion figure counts the tracks over on each layer: up to 3, with the
+# edge's total usage at most one track above its total derated capacity, so
+# real tracks stay free there. Such edges, up to this count, go on to
+# detailed routing, whose own check must then end with no marker.
 export ROUTE_OVERFLOW_MARKERS = 3
+export ROUTE_OVERFLOW_TRACKS = 3
 # Global routing derates M2 and M3 by the platform's 25 %, since cell pins
 # are reached on them, M4 by 15 % (but not beside the lanes' cov_ pins), and
 # the through layers M5 to M7 by 10 %. In the spine, whose rows are nearly

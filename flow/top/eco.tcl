@@ -1,10 +1,11 @@
 # rast_top ECO on the routed database: port buffers, slews and reset release
 #
-# The flow's own repairs leave three kinds of sign-off misses that are cheaper
+# The flow's own repairs leave four kinds of sign-off misses that are cheaper
 # to mend on the routed layout than to chase through another global route:
-# ports that meet logic with no buffer, a few pins over the 320 ps slew limit
-# on the reset nets, and the reset synchronizers' removal in shift mode. The
-# changed nets are routed again in an incremental session.
+# ports that meet logic with no buffer, a few setup paths that the estimates
+# saw a few picoseconds too short, a few pins over the 320 ps slew limit on
+# the reset and test nets, and the reset synchronizers' removal in shift
+# mode. The changed nets are routed again in an incremental session.
 
 foreach lib $::env(ECO_LIBS) { read_liberty $lib }
 read_db $::env(ECO_IN)
@@ -81,14 +82,34 @@ foreach {port sync} {rst_n u_core_reset presetn u_apb_reset} {
 # The routed wires are extracted first: on the routed database the global
 # routes are gone, and the estimate saw none of the six reset-net pins that
 # sign-off's extraction put at up to 493 ps.
-# The functional SDC holds rst_n released, which leaves its nets untimed,
-# but the shift mode times them, so that hold is lifted here.
 extract_parasitics -for_timing -ext_model_file $::env(ECO_PLATFORM)/rcx_patterns.rules
-unset_case_analysis [get_ports rst_n]
+# The functional SDC holds rst_n released and the test controls off, which
+# leaves their nets out of the repair, but sign-off checks slew on them in
+# both modes, so those holds are lifted here. The inverter of test_mode in
+# the left margin was at 380 ps with them in place.
+unset_case_analysis [get_ports {rst_n test_mode scan_en}]
 set_max_transition 320 [current_design]
 repair_design -slew_margin 10
 report_check_types -max_slew -violators
 
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC)
+
+# Setup
+# The flow's last estimate had vtx_valid into u_vtx_in.ready_q at -0.3 ps,
+# and sign-off read -28 ps, because the gate-open flag's hold buffers sit on
+# logic that the two paths share. The new port buffers' nets are open until
+# routed, so the repair waits for the wires and then takes one more
+# incremental route. The functional SDC's case analysis is back in place for
+# it.
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+extract_parasitics -for_timing -ext_model_file $::env(ECO_PLATFORM)/rcx_patterns.rules
+report_worst_slack -max
+repair_timing -setup -setup_margin 20
+report_worst_slack -max
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_DRC)

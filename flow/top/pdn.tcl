@@ -35,7 +35,11 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.30
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $pitch -offset $m8_offset
+# M8 pairs also run midway between the bump rows. The left margin holds all
+# top logic and lies west of the first bump column, so it is fed sideways
+# over M8 and then up and down M7. With pairs only under the rows its worst
+# static drop was 2.03% at full load, against the top's 2.0% share.
+add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch [expr {$pitch / 2.0}] -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $m9_offset
 
 # Vias

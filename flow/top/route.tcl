@@ -3,9 +3,9 @@
 # Figures from global routing
 # Detailed routing of the top takes long, so it starts only from a global
 # route with setup and hold within ROUTE_SETUP_MISS and ROUTE_HOLD_MISS, and
-# without overflow beyond ROUTE_OVERFLOW_MARKERS gcell edges that are each
-# one track over their derated capacity. A missing or unreadable figure stops
-# the step as well.
+# without overflow beyond ROUTE_OVERFLOW_MARKERS gcell edges, each at most
+# ROUTE_OVERFLOW_TRACKS tracks over on its layers. A missing or unreadable
+# figure stops the step as well.
 set gate $::env(REPORTS_DIR)/5_1_grt_gate.txt
 if {![file exists $gate]} {
     error "route: $gate is missing, so the global route was not judged"
@@ -26,7 +26,7 @@ if {![dict exists $figures overflow_markers]} {
     lappend faults "no overflow figure"
 } elseif {[dict get $figures overflow_markers] > $::env(ROUTE_OVERFLOW_MARKERS)} {
     lappend faults "[dict get $figures overflow_markers] overflow markers, more than $::env(ROUTE_OVERFLOW_MARKERS)"
-} elseif {[dict get $figures overflow_markers] > 0 && [dict get $figures overflow_tracks] > 1} {
+} elseif {[dict get $figures overflow_markers] > 0 && [dict get $figures overflow_tracks] > $::env(ROUTE_OVERFLOW_TRACKS)} {
     lappend faults "an overflow of [dict get $figures overflow_tracks] tracks on one gcell edge"
 }
 foreach {key limit} [list setup_wns_slow -$::env(ROUTE_SETUP_MISS) hold_wns_fast -$::env(ROUTE_HOLD_MISS)] {
