@@ -39,6 +39,10 @@ name = "fakeregfile_64x64"
 lib = { slow = "build/kit/fakeregfile_64x64_nopower.lib", typical = "build/kit/fakeregfile_64x64_nopower.lib", fast = "build/kit/fakeregfile_64x64_nopower.lib" }
 model = ["sim/fakeregfile_64x64.sv"]
 
+[[timing.offset]]
+name = ["u_wake.gate_open*", "u_wake.vertex_wake*"]
+reason = "wake registers on the ungated wake and vertex taps, clocked ahead of the mean arrival so that a vertex and the gate-open flag reach the gate's falling-edge stage and vtx_ready within the cycle (specification, Wake path timing)"
+
 [[timing.analog_port]]
 name = ["ser_p*", "ser_n*"]
 reason = "serial lane outputs go straight from the lane macro to the die edge"
