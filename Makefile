@@ -1,5 +1,6 @@
 # Cerussite-RAST
-# The tool-specific rules live in tools/*.mk; this file strings the stages together.
+# The tool-specific rules live in tools/*.mk, and this file strings the
+# stages together.
 
 .DEFAULT_GOAL := all
 SHELL := /bin/bash
@@ -153,12 +154,13 @@ VIEWS_FINAL = VIEWS_PART_GDS=$(CURDIR)/$(PART_FINAL).gds VIEWS_PART_NETLIST=$(CU
 views-check-final:
 	$(MAKE) --no-print-directory views-check $(VIEWS_FINAL)
 
-# Timing exceptions of the top by endpoint: setup at SS and hold at FF in both
-# modes, with each exception taken out alone in turn. The functional sessions
-# also need a timed path from the spine's column reset stages to every partition
-# and lane reset pin. TOP_EXCEPTIONS_NETLIST times a synthesized netlist with
-# ideal clocks in place of the routed layout. Every session runs, and the
-# target fails at the end if one of them failed.
+# Timing exceptions of the top by endpoint
+# Setup at SS and hold at FF are read in both modes, with each exception
+# taken out alone in turn. The functional sessions also need a timed path
+# from the spine's column reset stages to every partition and lane reset pin.
+# TOP_EXCEPTIONS_NETLIST times a synthesized netlist with ideal clocks in
+# place of the routed layout. Every session runs, and the target fails at the
+# end if one of them failed.
 TOP_EXCEPTIONS ?= $(TOP_BUILD)/exceptions
 TOP_EXCEPTIONS_DEF ?= $(TOP_BUILD)/final/rast_top.def
 TOP_EXCEPTIONS_SPEF ?= $(TOP_BUILD)/final/rast_top.spef
@@ -199,7 +201,8 @@ top-exceptions:
 	echo "$$failed exception sessions failed"; \
 	[ $$failed -eq 0 ]
 
-# Bad input: the synthesized netlist under the functional constraints and two
+# Bad input
+# The synthesized netlist is timed under the functional constraints and two
 # more exceptions, one that hides partition 3's reset and one that covers
 # nothing. The session must fail, and name both.
 TOP_EXCEPTIONS_BAD = $(TOP_EXCEPTIONS)/bad

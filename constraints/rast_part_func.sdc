@@ -17,7 +17,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port delays count from the mean clock arrival at the registers
+# Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -45,7 +45,9 @@ set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*
 set_output_delay {*}$outside -max 300 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
 
-# test ports, left free in this mode so that shift paths get hold repair too
+# test ports
+# scan_en and test_mode get no case analysis here, so that the shift paths
+# get hold repair too.
 set_input_delay {*}$outside -max 300 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]

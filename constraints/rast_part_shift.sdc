@@ -5,9 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift mode: scan flops take SI, and every clock gate is held open through its SE pin.
+# shift mode
+# The scan flops take SI, and every clock gate is held open through its SE pin.
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: test_mode opens the root clock gate whatever clk_en, reset or MBIST do.
+# test_mode opens the root clock gate whatever clk_en, reset or MBIST do.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -22,7 +23,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# port delays count from the mean clock arrival at the registers
+# Port delays count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -11,7 +11,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Shift mode holds scan_en and test_mode high: every scan flop takes its
+# Shift mode holds scan_en and test_mode high. Every scan flop then takes its
 # scan input, the clock gates are open and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]

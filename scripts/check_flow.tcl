@@ -1,9 +1,7 @@
-# Placed-design checks for CI: unconstrained endpoints, constraints that
-# match nothing, illegal macros and unconnected supply pins. Run inside the
-# stock flow's environment (its "run" target) so that the libraries load as
-# in the flow. CHECK_DB is the placed database, CHECK_SDC the project's SDC,
-# CHECK_EXTRA_SDC an optional second file (the bad case uses it).
+# Placed-design checks for CI
 
+# This runs inside the stock flow's environment (its "run" target), so that
+# the libraries load as in the flow.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

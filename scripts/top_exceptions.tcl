@@ -200,7 +200,8 @@ proc slack_moved {before after} {
 
 # {pin-to-pin edge {role arcs group}} for every edge that a constant
 # disables. Edges into registers, macros and ports are grouped as endpoints
-# are; edges through other cells by the cell's function, without its drive.
+# are, and edges through other cells by the cell's function, without its
+# drive.
 proc constant_edges {} {
     set result {}
     foreach edge [sta::disabled_edges_sorted] {

@@ -1,9 +1,10 @@
-# Read-back of abstracts and timing views: pins of each view, then a link of a netlist against them
+# Read-back of abstracts and timing views
 
 foreach lef $::env(VIEWS_LEFS) { read_lef $lef }
 
-# Pins as the abstracts declare them. Reading Liberty sets the abstract's pin
-# directions from the timing view, so they are listed first.
+# Pins as the abstracts declare them
+# Reading Liberty sets the abstract's pin directions from the timing view, so
+# they are listed first.
 set db [ord::get_db]
 set dbu [$db getDbuPerMicron]
 foreach name $::env(VIEWS_CELLS) {

@@ -458,7 +458,8 @@ module rast_tb;
         @(negedge clk);
     endtask
 
-    // Reset monitors: ports stay closed while their logic is in reset
+    // Reset monitors
+    // Ports stay closed while their logic is in reset.
     int unsigned core_reset_cycles = 0;
     int unsigned apb_reset_cycles = 0;
 
@@ -942,7 +943,7 @@ module rast_tb;
                  meta[0][META_TILES]);
         clear_expected_counts();
 
-        // Phase 1: a beat and an APB read in the first cycle after rst_n ends
+        // Phase 1, with a beat and an APB read in the first cycle after rst_n ends
         queue_phase_tiles(1);
         add_phase_counts(1);
         @(negedge clk);
@@ -962,7 +963,7 @@ module rast_tb;
         $display("read after rst_n: pslverr %0d, %0d wait states, value %0d", error, waits, value);
         end_phase(1);
 
-        // Phase 2: presetn alone in mid-traffic, then a core read in the first cycle after it
+        // Phase 2, cut by presetn alone in mid-traffic, then a core read in the first cycle after it
         begin_phase(2);
         register = 4;
         for (int i = 0; i < 5; i++)
@@ -1003,7 +1004,7 @@ module rast_tb;
                            expected_counts[4]));
         end_phase(2);
 
-        // Phase 3: a commit cut by presetn, then repeated
+        // Phase 3, with a commit cut by presetn and then repeated
         write_table(3, 0);
         apb_write(REG_CTRL, CTRL_COMMIT);
         presetn = 1'b0;
@@ -1509,9 +1510,10 @@ module rast_tb;
         run_bist("MBIST with a transition fault", 8'hFF);
         clear_faults();
 
-        // BIST_START cut by rst_n: the start is issued and the core goes into
-        // reset before it decides, so the write ends with pslverr as a table
-        // write against a pending commit does
+        // BIST_START cut by rst_n
+        // The start is issued and the core goes into reset before it decides,
+        // so the write ends with pslverr, as a table write against a pending
+        // commit does.
         fork
             apb_access(1, REG_CTRL, CTRL_BIST_START, value, error, waits);
             begin
@@ -2008,7 +2010,7 @@ module rast_tb;
         if (value[STATUS_TABLE_VALID] !== 1'b0)
             fail($sformatf("STATUS %h: TABLE_VALID set before any commit", value));
 
-        // Phase 2: a vertex and then a close held across a wake, the
+        // Phase 2, with a vertex and then a close held across a wake, the
         // closing trials, and a reserved beat at idle. A partition holding
         // triangles keeps the gate open, so the close ends an empty group.
         begin_phase(2);

@@ -1,10 +1,10 @@
-# rast_part LEF abstract, every layer closed over the die
-#
-# The notch is opened again by abstract_lef.py, so its obstructions are
-# dropped here and the abstract gets none there to begin with.
+# rast_part LEF abstract
 
 read_db $::env(PART_VIEW_DB)
 
+# Every layer is closed over the die, and abstract_lef.py opens the notch
+# again. The notch obstructions are dropped here, so that the abstract gets
+# none there to begin with.
 set block [ord::get_db_block]
 foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction

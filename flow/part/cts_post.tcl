@@ -1,4 +1,4 @@
-# rast_part after the clock tree: SRAM clocks onto the register tree, constraints again, repair
+# rast_part after the clock tree
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,4 +1,4 @@
-# rast_part before the clock tree: root gate, SRAM clock pins, clock wire values
+# rast_part before the clock tree
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -1,11 +1,4 @@
-# rast_part floorplan: the L outline, its notch, the SRAMs and the pins
-#
-# The partition is a rectangle with a notch at the top right corner, away
-# from the spine edge at the bottom. The notch is a quarter of the rectangle,
-# half its width by half its height. The top places the serializer lane in
-# the notch, so we keep it free of rows, cells and wires. The two list SRAMs
-# fill the spine half under the notch, and the two coverage SRAMs stand in the
-# leg against the notch's inner edge.
+# rast_part floorplan
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -40,10 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # Width of the rectangle
-# The routed L is to be at PART_UTILIZATION percent after PART_GROWTH percent
-# of growth from the tree and repair. The notch is a quarter of the rectangle,
-# so the L is three quarters of it. Each row gets two end caps and, at a tap
-# distance of 25 um in alternate rows, one tap every 50 um.
+# The partition is a rectangle with a notch at the top right corner, away
+# from the spine edge at the bottom. The routed L is to be at
+# PART_UTILIZATION percent after PART_GROWTH percent of growth from the tree
+# and repair. The notch is a quarter of the rectangle, so the L is three
+# quarters of it. Each row gets two end caps and, at a tap distance of 25 um
+# in alternate rows, one tap every 50 um.
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
@@ -82,7 +77,7 @@ if {$list_row > $notch_width - $margin} {
     utl::error FLW 9001 "the notch width of $notch_width um leaves no room for the list SRAMs and their channel ($list_row um)"
 }
 
-# Make the rows again for that width.
+# Rows for that width
 set die [list 0 0 $width $height]
 set core [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 initialize_floorplan -die_area $die -core_area $core -site $::env(PLACE_SITE)
@@ -112,6 +107,7 @@ foreach row [$block getRows] {
 }
 
 # Notch closed to cells and wires
+# The top places the serializer lane in the notch.
 set notch [list [to_dbu $notch_x] [to_dbu $notch_y] [to_dbu $width] [to_dbu $height]]
 odb::dbBlockage_create $block {*}$notch
 set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]

@@ -1,4 +1,4 @@
-# rast_part power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+# rast_part power grid
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power

@@ -1,5 +1,6 @@
-# rast_part pins: triangles and control on the spine edge, coverage on the notch's inner edge
-# Sourced by floorplan.tcl, which sets the outline, notch and SRAM figures used here.
+# rast_part pins
+# floorplan.tcl sources this file and sets the outline, notch and SRAM
+# figures that it uses.
 
 set block [ord::get_db_block]
 

@@ -1,10 +1,4 @@
-# rast_part scan: flop swap after the floorplan, two chains stitched after global placement
-#
-# The flow sources this file twice. After the floorplan every DFFHQN flop is
-# replaced by the SDFH flop of the same drive and flavour. After global
-# placement, once the flops have places, they are strung into two chains by
-# location, from scan_in[k] to scan_out[k]. SDFH has only QN, which stores
-# the complement of its input, so every flop on a chain inverts the shifted bit.
+# rast_part scan insertion
 
 set block [ord::get_db_block]
 
@@ -86,8 +80,11 @@ proc swap_flops {} {
 }
 
 # Stitch
-# The flops are visited column by column, up one column and down the next,
-# and the path is cut in half: the first half is chain 0, the second chain 1.
+# Once the flops have places, they are visited column by column, up one
+# column and down the next, and the path is cut in half. The first half is
+# chain 0 and the second chain 1, each from scan_in[k] to scan_out[k]. SDFH
+# has only QN, which stores the complement of its input, so every flop on a
+# chain inverts the shifted bit.
 proc stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -111,7 +108,7 @@ proc stitch_chains {} {
         if {[llength $chain] < 2} { utl::error FLW 9104 "scan chain $k has [llength $chain] flops" }
 
         # The chain ends on its flop nearest the scan_out pin, so that the
-        # path from the last flop to the port stays short: the path is
+        # path from the last flop to the port stays short. The path is
         # rotated to start just after that flop, and one hop joins its old
         # end to its old start. Both scan pins stand side by side, so the
         # first flop is then near scan_in too.
@@ -191,7 +188,8 @@ proc unstitched_flops {} {
     return $count
 }
 
-# Each call does the step that the design is ready for.
+# The flow sources this file after the floorplan and again after global
+# placement. Each call does the step that the design is ready for.
 if {[llength [instances_of DFFHQN*]] > 0} {
     swap_flops
 } elseif {[unstitched_flops] > 0} {

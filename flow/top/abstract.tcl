@@ -1,4 +1,4 @@
-# rast_top LEF abstract: pins on the die edge, every routing layer closed over the die
+# rast_top LEF abstract
 
 read_db $::env(TOP_VIEW_DB)
 write_abstract_lef -bloat_occupied_layers $::env(TOP_VIEW_LEF)

@@ -231,8 +231,9 @@ proc clock_tree::clock_buffer {master name location input_net output_name} {
     return $inst
 }
 
-# A straight run of buffers from one point to another, the last one at the
-# end, none further apart than spacing; returns the net of the last buffer
+# Straight run of buffers from one point to another
+# The last buffer stands at the end, none are further apart than spacing,
+# and the net of the last buffer is returned.
 proc clock_tree::clock_wire {input_net master name from to spacing} {
     lassign $from x0 y0
     lassign $to x1 y1
@@ -309,7 +310,7 @@ proc clock_tree::spread {iterms corner} {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
-# Chain of a delayed tap: its buffers from the source net on, and the source
+# Buffers of a delayed tap's chain from the source net on, and the source
 proc clock_tree::chain {kind p} {
     set block [ord::get_db_block]
     set last [$block findInst clock_${kind}_${p}_0]

@@ -408,7 +408,7 @@ foreach inst [concat $clock_tree::built_instances $held_registers] {
 
 # Trunk and H-tree wires
 # The tap nets end on the partitions' narrow clock pins and keep the
-# default rule. So does the lane branch: with its trunk and H-tree also at
+# default rule. So does the lane branch. With its trunk and H-tree also at
 # double width and spacing, the global route in the spine beside column 1
 # was a track short.
 set fixed_nets {}
@@ -423,7 +423,7 @@ foreach net $fixed_nets {
 }
 
 # Trees behind the clock gates
-# The nets behind the clock gates must be named, or they get no tree: left
+# The nets behind the clock gates must be named, or they get no tree. Left
 # out, their registers saw slews of up to 1.1 ns. Their trees are built here,
 # before those of the taps, so that the builder counts each gate's own tree
 # when it balances the taps. Built in one call with the taps, gated

@@ -108,7 +108,7 @@ export SKIP_REPORT_METRICS = 1
 # Clock tree
 # The trunk, the H-tree, the partition taps and the delayed taps are built by
 # hand before the stock builder, which then builds only below the delayed
-# taps, the clock gates and pclk. The fast corner joins here: the later
+# taps, the clock gates and pclk. The fast corner joins here, and the later
 # stages run with CORNERS = slow fast.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PART_VIEWS)/rast_part_ss.lib $(PROJECT_ROOT)/views/ser_lane_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PART_VIEWS)/rast_part_ff.lib $(PROJECT_ROOT)/views/ser_lane_ff.lib
@@ -169,10 +169,10 @@ export ROUTE_HOLD_MISS = 5
 # With the root clock gate and the second trunk, each full global route left
 # one to three gcell edges over their derated capacity, in the left margin
 # or the spine, wherever the repairs had put their last cells. The report's
-# congestion figure counts the tracks over on each layer: up to 3, with the
-# edge's total usage at most one track above its total derated capacity, so
-# real tracks stay free there. Such edges, up to this count, go on to
-# detailed routing, whose own check must then end with no marker.
+# congestion figure counts the tracks over on each layer. It was up to 3,
+# with the edge's total usage at most one track above its total derated
+# capacity, so real tracks stay free there. Such edges, up to this count, go
+# on to detailed routing, whose own check must then end with no marker.
 export ROUTE_OVERFLOW_MARKERS = 3
 export ROUTE_OVERFLOW_TRACKS = 3
 # Global routing derates M2 and M3 by the platform's 25 %, since cell pins

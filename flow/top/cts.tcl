@@ -1,4 +1,4 @@
-# rast_top after the stock tree: delayed taps trimmed, then timing repair
+# rast_top after the stock tree builder
 
 source [file join [file dirname [info script]] clock_common.tcl]
 
@@ -13,23 +13,12 @@ foreach iterm [[$block findNet clk_part_0] getITerms] {
 }
 set insertion [dict get [clock_tree::partition_insertion $::env(PART_TIMING_VIEW) $clock_pin_name] mean]
 
-# Trim the chains
-# Each chain gets stages until the mean clock arrival of its registers meets
-# its partition pin's arrival plus the partition's insertion at
-# CLOCK_TRIM_CORNER. A chain never gets shorter than its first buffer, so a
-# tap that comes out late stays so and shows in the report. A logic tap gets
-# no stage that would take it past its target, because it cannot lose one
-# again. Until a chain has an added stage to measure, a stage is taken to be
-# CLOCK_DELAY_STAGE.
-#
-# The lanes sit on the ungated branch without delay stages, so that little
-# clock runs while the core is stopped. They lead the partitions by about
-# the partitions' insertion, which the partition's coverage budgets allow
-# for. The wake tap aims at CLOCK_WAKE_TARGET and the vertex tap, which runs
-# on from it, at CLOCK_VERTEX_TARGET.
-# Each lane's tap gets CLOCK_LANE_STAGES delay stages, which the lane reset
-# from the spine needs (its setup into the lane is 310 ps), and which the
-# coverage budgets allow for.
+# Lane delay stages
+# The lanes sit on the ungated branch, so that little clock runs while the
+# core is stopped, and they lead their partitions. Each lane's tap gets
+# CLOCK_LANE_STAGES delay stages, which the lane reset from the spine needs
+# (its setup into the lane is 310 ps). The partition's coverage budgets allow
+# for both the lead and the stages.
 foreach p [lsort -integer [dict keys $partitions]] {
     for {set stage 0} {$stage < $::env(CLOCK_LANE_STAGES)} {incr stage} {
         clock_tree::add_stage lane $p
@@ -37,6 +26,15 @@ foreach p [lsort -integer [dict keys $partitions]] {
 }
 detailed_placement
 
+# Trim the chains
+# Each chain gets stages until the mean clock arrival of its registers meets
+# its partition pin's arrival plus the partition's insertion at
+# CLOCK_TRIM_CORNER. A chain never gets shorter than its first buffer, so a
+# tap that comes out late stays so and shows in the report. A logic tap gets
+# no stage that would take it past its target, because it cannot lose one
+# again. Until a chain has an added stage to measure, a stage is taken to be
+# CLOCK_DELAY_STAGE. The wake tap aims at CLOCK_WAKE_TARGET and the vertex
+# tap, which runs on from it, at CLOCK_VERTEX_TARGET.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set stage_delay {}

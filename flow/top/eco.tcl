@@ -1,11 +1,4 @@
-# rast_top ECO on the routed database: port buffers, slews and reset release
-#
-# The flow's own repairs leave four kinds of sign-off misses that are cheaper
-# to mend on the routed layout than to chase through another global route:
-# ports that meet logic with no buffer, a few setup paths that the estimates
-# saw a few picoseconds too short, a few pins over the 320 ps slew limit on
-# the reset and test nets, and the reset synchronizers' removal in shift
-# mode. The changed nets are routed again in an incremental session.
+# rast_top ECO on the routed database
 
 foreach lib $::env(ECO_LIBS) { read_liberty $lib }
 read_db $::env(ECO_IN)
@@ -15,6 +8,9 @@ source $::env(ECO_PLATFORM)/setRC.tcl
 set_extraction_rules_file $::env(ECO_PLATFORM)/rcx_patterns.rules
 set_dont_use $::env(ECO_DONT_USE)
 
+# The sign-off misses that the flow's own repairs leave are cheaper to mend
+# on the routed layout than to chase through another global route. The
+# changed nets are routed again in an incremental session.
 set block [ord::get_db_block]
 remove_fillers
 global_route -start_incremental
@@ -63,7 +59,7 @@ foreach bterm [$block getBTerms] {
 # Reset release into the synchronizers
 # The shift mode times rst_n and presetn at the port budget, and their
 # release reached the two stages of each reset synchronizer ahead of those
-# flops' delayed clocks: removal missed by 93 ps at SS and 52 ps at FF. Each
+# flops' delayed clocks, so removal missed by 93 ps at SS and 52 ps at FF. Each
 # port's wire into those reset pins gets three delay cells. The assertion is
 # asynchronous and only comes later by them, and the release has a whole
 # shift period.
@@ -79,7 +75,7 @@ foreach {port sync} {rst_n u_core_reset presetn u_apb_reset} {
 }
 
 # Slew
-# The routed wires are extracted first: on the routed database the global
+# The routed wires are extracted first. On the routed database the global
 # routes are gone, and the estimate saw none of the six reset-net pins that
 # sign-off's extraction put at up to 493 ps.
 extract_parasitics -for_timing -ext_model_file $::env(ECO_PLATFORM)/rcx_patterns.rules

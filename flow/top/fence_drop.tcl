@@ -1,10 +1,6 @@
-# rast_top: fences end with the legal placement
-#
-# The legalizer keeps every cell that belongs to no fence out of all fences,
-# so a clock or repair buffer added later would land outside them, up to
-# 190 um from its net. Once the placement is legal the fences have done their
-# part, and they are removed after checking that each member is inside.
+# rast_top fence removal after legal placement
 
+# Members inside their fences
 set block [ord::get_db_block]
 set outside 0
 set members 0
@@ -35,6 +31,11 @@ if {$outside > 0} {
     error "fence_drop: $outside of $members fenced cells lie outside their fence"
 }
 
+# Fence removal
+# The legalizer keeps every cell that belongs to no fence out of all fences,
+# so a clock or repair buffer added later would land outside them, up to
+# 190 um from its net. Once the placement is legal the fences have done their
+# part.
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group

@@ -1,10 +1,4 @@
-# rast_top fences: host units at the left of the die, each spine stage at its column
-#
-# Only the spine band and the die's edge bands carry east-west routes, since
-# the partitions leave the top nothing but M7, which is vertical. The units
-# that share wide buses (core-register snapshot, die table, binner queue) are
-# fenced into the left die margin, and each column's spine stage into the spine under its partitions' pins. Only the triangle
-# bus, the per-partition controls and the status pulses then cross the die.
+# rast_top placement fences
 
 source [file join [file dirname [info script]] units.tcl]
 
@@ -61,9 +55,11 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # Host box
-# Inside a band as narrow as the spine most of a unit's own wires would run
-# east-west, where the spine has the only tracks, so the host units stand in
-# the left die margin and leave the spine to the stages and the buses. The
+# The partitions leave the top nothing but M7, which is vertical, so only the
+# spine band and the die's edge bands carry east-west routes. Inside a band
+# as narrow as the spine most of a unit's own wires would run east-west,
+# where the spine has the only tracks, so the host units stand in the left
+# die margin and leave the spine to the stages and the buses. The
 # vertex path, the APB registers, counters, die table, BIST control and
 # synchronizers share it, so that the 953-bit snapshot, the 736-bit shadow of
 # the die table and the table's path into the transform stay inside it, and

@@ -1,10 +1,4 @@
-# rast_top floorplan: partitions in two rows on the spine, lanes in the notches
-#
-# Partition p sits in column p % 4, in the upper row (R0) for p < 4 and in the
-# lower row (MX) otherwise, so every spine edge faces the spine. The lane goes
-# into its partition's notch with LANE_CLEARANCE on every side. The notch
-# corner is found from the partition's own cov_ pins, which sit on the notch's
-# inner edges.
+# rast_top floorplan
 
 set here [file dirname [info script]]
 set block [ord::get_db_block]
@@ -119,7 +113,8 @@ foreach box [$part_master getObstructions] {
     }
 }
 
-# Lane frame: drawn for a top-right notch of an upper-row partition
+# Lane orientation by row and notch side
+# The lane view is drawn for the top-right notch of an upper-row partition.
 set lane_orient [dict create \
     upper,0 R0 upper,1 MY \
     lower,0 MX lower,1 R180]
@@ -139,6 +134,10 @@ set dbu [$block getDbUnitsPerMicron]
 set spine_bottom [expr {$edge + $part_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
+# Partitions and lanes
+# Partition p sits in column p % 4, in the upper row (R0) for p < 4 and in the
+# lower row (MX) otherwise, so every spine edge faces the spine. The lane goes
+# into its partition's notch with LANE_CLEARANCE on every side.
 for {set p 0} {$p < 8} {incr p} {
     set column [expr {$p % 4}]
     set row [expr {$p < 4 ? "upper" : "lower"}]
@@ -217,7 +216,7 @@ set spine_measured [expr {[microns [$upper yMin]] - [microns [$lower yMax]]}]
 puts [format "floorplan: die %.3f x %.3f, spine %.3f, edges and channels %s" $die_width $die_height $spine_measured \
     [lmap width $channels {format %.3f $width}]]
 # The channels between the columns and the spine may be 12 um wide at most.
-# The die margins are not channels: the left one holds the top's logic.
+# The die margins are not channels, and the left one holds the top's logic.
 foreach width [concat [lrange $channels 1 end-1] [list $spine_measured]] {
     if {$width > 12.0 + 1e-6} {
         error "floorplan: a channel of $width um is wider than 12 um"

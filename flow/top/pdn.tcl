@@ -1,5 +1,4 @@
-# rast_top power grid: rails and local straps in the spine and channels, M7
-# over everything, M8 and M9 under the bump rows and columns
+# rast_top power grid
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -1,4 +1,4 @@
-# rast_top pins: host and test pins at the spine ends, serial pairs over the lanes
+# rast_top pins
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,8 +10,9 @@ set lower [[$block findInst u_part_4] getBBox]
 set band_bottom [expr {double([$lower yMax]) / $dbu}]
 set band_top [expr {double([$upper yMin]) / $dbu}]
 
+# Pins at the spine ends
 # Scan chains 2 + 2p and 3 + 2p belong to partition p. Columns 2 and 3 take
-# theirs at the right end of the spine, everything else, the host and APB
+# theirs at the right end of the spine. Every other pin, the host and APB
 # ports included, is at the left end beside the top's logic.
 set left_pins {}
 set right_pins {}

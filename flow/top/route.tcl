@@ -1,4 +1,4 @@
-# rast_top before detailed routing: refuse a global route that overflows or misses timing
+# rast_top gate before detailed routing
 
 # Figures from global routing
 # Detailed routing of the top takes long, so it starts only from a global

@@ -1,10 +1,11 @@
-# rast_top after detailed routing: supply vias that break the cut rules
+# rast_top after detailed routing
 
+# Supply vias against the cut rules
 # Along the top edge of each upper notch the core grid's M6 stripe meets M7
 # straps where the blocks' grid also drops one-row V6 arrays onto thin slices
 # of the same stripe, 8 nm from the stripe's own arrays. The router left 266
 # cut-spacing markers on VSS there. Each one-row array that overlaps another
-# V6 array of its net is removed: the stripe keeps its own vias to M7.
+# V6 array of its net is removed, since the stripe keeps its own vias to M7.
 set block [ord::get_db_block]
 set removed 0
 foreach net_name {VDD VSS} {

@@ -1,4 +1,4 @@
-# rast_top after global routing: figures for the detailed routing gate
+# rast_top after global routing
 
 source [file join [file dirname [info script]] clock_common.tcl]
 

@@ -1,4 +1,4 @@
-# rast_top scan: flop swap after the floorplan, one chain per clock domain after global placement
+# rast_top scan insertion
 
 proc instances_of {pattern} {
     set found {}
@@ -157,20 +157,20 @@ proc swap_flops {} {
 }
 
 # Stitch
-# Each domain's flops are visited column by column, up one column and down
-# the next: clk from scan_in[0] to scan_out[0], pclk from scan_in[1] to
-# scan_out[1]. A chain runs to the right through the upper half of the die
-# and back through the lower half, so that it ends beside its scan_out pin
-# at the left die edge. The partitions' chains are wired in the RTL. SDFH has
-# only QN, so every flop on a chain inverts the shifted bit.
+# Each clock domain gets one chain, clk from scan_in[0] to scan_out[0] and
+# pclk from scan_in[1] to scan_out[1]. Its flops are visited column by
+# column, up one column and down the next. A chain runs to the right through
+# the upper half of the die and back through the lower half, so that it ends
+# beside its scan_out pin at the left die edge. The partitions' chains are
+# wired in the RTL. SDFH has only QN, so every flop on a chain inverts the
+# shifted bit.
 #
-# Inside each 10 um stretch of a column, the flops of one
-# clock gate follow each other. Between a gated and an ungated branch the
-# built tree left about 40 ps of skew at FF, so with the chains in plain
-# place order most of the top's 2,615 hold buffers went on SI pins in channel
-# 0/1. Keeping each gate's flops together over the whole die instead made
-# 455 scan nets longer than 50 um and overflowed the channel, so the grouping
-# stays local.
+# Inside each 10 um stretch of a column, the flops of one clock gate follow
+# each other. Between a gated and an ungated branch the built tree left about
+# 40 ps of skew at FF, so with the chains in plain place order most of the
+# top's 2,615 hold buffers went on SI pins in channel 0/1. Keeping each
+# gate's flops together over the whole die instead made 455 scan nets longer
+# than 50 um and overflowed the channel, so the grouping stays local.
 proc stitch_chains {} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -261,7 +261,8 @@ proc unstitched_flops {} {
     return $count
 }
 
-# Each call does the step that the design is ready for.
+# The flow sources this file after the floorplan and again after global
+# placement. Each call does the step that the design is ready for.
 if {[llength [instances_of DFFHQN*]] > 0} {
     swap_flops
 } elseif {[unstitched_flops] > 0} {

@@ -61,9 +61,9 @@ proc top_units::is_clock_net {net} {
 }
 
 # Unit of every standard cell
-# Registers with a unit in their name seed the units. An
-# unnamed cell takes the unit that most of its labelled neighbours have, one
-# ring of neighbours at a time, and the few that no ring reaches stay unnamed.
+# Registers with a unit in their name seed the units. An unnamed cell takes
+# the unit that most of its labelled neighbours have, one ring of neighbours
+# at a time, and the few that no ring reaches stay unnamed.
 proc top_units::assign {{limit 24}} {
     set block [ord::get_db_block]
     set units [dict create]
@@ -171,8 +171,8 @@ proc top_units::crossings {cuts} {
     return $counts
 }
 
-# Cut lines: the middle of every partition column and of every channel
-# between columns, and x = 240 um
+# Cut lines at the middle of every partition column and of every channel
+# between columns, and at x = 240 um
 proc top_units::cut_lines {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

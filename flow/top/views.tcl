@@ -1,13 +1,13 @@
-# rast_top timing view at one corner, in a session of its own
-#
-# Only this corner's libraries are loaded, so that a fast view does not take
-# the slow clock-to-output, and the SDC has no set_driving_cell, which would
-# add the clock port's driver to every arc.
+# rast_top timing view at one corner
 
+# Every corner gets a session of its own with only its libraries loaded, so
+# that a fast view does not take the slow clock-to-output.
 foreach lib $::env(TOP_VIEW_LIBS) { read_liberty $lib }
 read_db $::env(TOP_VIEW_DB)
 read_spef $::env(TOP_VIEW_SPEF)
 
+# The SDC has no set_driving_cell, which would add the clock port's driver
+# to every arc.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_VIEW_SDC)
 set_propagated_clock [all_clocks]

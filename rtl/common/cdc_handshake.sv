@@ -1,15 +1,9 @@
-// Four-phase request/acknowledge between two clock domains.
-// The source raises req on src_start and drops it when the synchronized ack
-// comes back. The destination raises ack on dst_accept and drops it when req
-// has fallen. Payloads ride beside the handshake: the source holds its payload
-// while src_busy is high, the destination holds its reply while ack is high.
-// Either side can be reset alone. A source reset abandons the request, but
-// src_busy stays high until the old ack has fallen, so the next request is
-// never mistaken for the old one. A destination reset drops ack while req is
-// still high, so the destination sees the same request again after its reset.
-// The request synchronizer has a clock input of its own, so that it can stay
-// on a free-running clock while the acknowledge runs on a gated one. Its
-// output and the acknowledge are brought out for the gate's wake logic.
+// Four-phase request and acknowledge between two clock domains. The source
+// raises req on src_start and drops it when the synchronized ack comes back,
+// and the destination raises ack on dst_accept and drops it when req has
+// fallen. The source holds its payload while src_busy is high, and the
+// destination holds its reply while ack is high. Either side can be reset
+// alone.
 
 module cdc_handshake (
     input  logic src_clk,
@@ -49,16 +43,23 @@ module cdc_handshake (
         end
     end
 
+    // A source reset abandons the request, but src_busy stays high until the
+    // old ack has fallen, so the next request is never mistaken for the old
+    // one.
     assign src_busy = req | ack_synced;
     assign src_done = req & ack_synced;
 
     // destination side
+    // The request synchronizer has a clock input of its own, so that it can
+    // stay on a free-running clock while the acknowledge runs on a gated one.
     cdc_sync u_req_sync (
         .clk      (dst_sync_clk),
         .data_in  (req),
         .data_out (req_synced)
     );
 
+    // A destination reset drops ack while req is still high, so the
+    // destination sees the same request again after its reset.
     always_ff @(posedge dst_clk) begin
         if (!dst_rst_n) begin
             ack <= 1'b0;
@@ -70,6 +71,8 @@ module cdc_handshake (
     end
 
     assign dst_request = req_synced & ~ack & dst_rst_n;
+
+    // for the clock gate's wake logic
     assign dst_request_seen = req_synced;
     assign dst_acknowledge = ack;
 

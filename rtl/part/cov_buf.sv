@@ -1,9 +1,7 @@
 // Two coverage buffers, one filled by the tester while the other streams.
 // Writes OR ones into a word through the bit write mask. A tile-end token
 // queues its buffer for streaming, which reads one word a cycle and writes
-// zeros into the same word a cycle later. A buffer with no nonzero write
-// since its claim goes out as a single blank beat and its SRAM stays idle.
-// After reset and after MBIST both buffers are cleared in 64 cycles.
+// zeros into the same word a cycle later.
 
 module cov_buf (
     input  logic              clk,
@@ -82,6 +80,8 @@ module cov_buf (
     end
 
     // Stream side
+    // A buffer with no nonzero write since its claim goes out as a single
+    // blank beat, and its SRAM stays idle.
     assign stream_go = ended[stream_sel] && room && !clearing;
     assign issue_read = stream_go && dirty[stream_sel];
     assign issue_blank = stream_go && !dirty[stream_sel];
@@ -95,6 +95,7 @@ module cov_buf (
     assign ram_read_addr = read_ptr;
 
     // Initial clear
+    // After reset and after MBIST both buffers are cleared in 64 cycles.
     always_ff @(posedge clk) begin
         if (!rst_n || flush) begin
             clearing <= 1'b1;

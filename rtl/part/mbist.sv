@@ -1,7 +1,6 @@
 // March C- memory test of both list SRAMs and both coverage SRAMs at once.
-// One address counter walks 0..255. The coverage SRAMs take part while the
-// address is below 64, which keeps each element's up or down order for them.
-// Reads are checked in the following cycle against the expected background.
+// One address counter walks 0..255, and reads are checked in the following
+// cycle against the expected background.
 // The test is destructive, so the partition flushes and clears after it.
 
 module mbist (
@@ -55,6 +54,8 @@ module mbist (
     assign last_addr = down ? (addr == 8'd0) : (addr == 8'd255);
 
     // SRAM pins
+    // The coverage SRAMs take part while the address is below 64, which keeps
+    // each element's up or down order for them.
     assign list_ce = read_op || write_op;
     assign list_we = write_op;
     assign list_write_data = {128{write_value}};

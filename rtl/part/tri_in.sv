@@ -18,8 +18,8 @@ module tri_in (
     output logic        not_empty
 );
 
-    // 16 entries: ready falls at 4 used, which leaves room for the 12 beats
-    // that the top may still have on their way
+    // Ready falls with 4 of the 16 entries used, which leaves room for the 12
+    // beats that the top may still have on their way.
     localparam int DEPTH = 16;
     localparam logic [4:0] READY_LIMIT = 5'd4;
 

@@ -1,8 +1,7 @@
 // Staging and active copies of the die table in the clk domain.
 // A commit copies the whole APB shadow into the staging copy in one cycle.
 // The staging copy becomes active at the next triangle boundary that the
-// transform reports. After a core reset the active copy is reloaded from the
-// staging copy, or starts as the identity when no table was ever committed.
+// transform reports.
 // Entry d holds {oy[27:0], ox[27:0], s[17:0], c[17:0]} at bits [92 d +: 92].
 
 module die_table (
@@ -70,6 +69,8 @@ module die_table (
 
     assign swap_now = swap_pending & boundary;
 
+    // After a core reset the active copy is reloaded from the staging copy, or
+    // starts as the identity when no table was ever committed.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             swap_pending <= table_valid_next;

@@ -2,12 +2,7 @@
 // with the hold copy that the APB side reads after each refresh handshake.
 // Every register here loads only on its own event, so synthesis puts each
 // counter and the hold copy behind a clock gate that stays shut while the
-// core is idle. The hold copy has no reset and loads only on a refresh, so
-// its outputs never change while the APB side may be sampling them, core
-// reset included.
-// The snapshot_stale flag is set by any change of a counter, ERROR or a
-// core STATUS bit and cleared by the refresh that copies it, so the APB side
-// refreshes only while it reads stale and an idle core can stay stopped.
+// core is idle.
 
 module perf (
     input  logic                  clk,
@@ -122,6 +117,8 @@ module perf (
     end
 
     // hold copy for the APB side
+    // It has no reset and loads only on a refresh, so its outputs never change
+    // while the APB side may be sampling them, core reset included.
     always_ff @(posedge clk) begin
         if (refresh) begin
             hold_error <= error_seen;
@@ -132,8 +129,11 @@ module perf (
     end
 
     // snapshot staleness
-    // Every register above loads on its own event only, so a change is
-    // known from the events. STATUS is compared with its value of the last
+    // The snapshot_stale flag is set by any change of a counter, ERROR or a
+    // core STATUS bit and cleared by the refresh that copies it, so the APB
+    // side refreshes only while it reads stale and an idle core can stay
+    // stopped. Every register above loads on its own event only, so a change
+    // is known from the events. STATUS is compared with its value of the last
     // cycle, because its bits come from many units.
     logic [20:0] status_last;
     logic        counter_change;

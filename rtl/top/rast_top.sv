@@ -1,13 +1,10 @@
 // Cerussite-RAST top level. Vertices pass the skid buffer, the transform and
 // triangle assembly, are binned and sent down the spine to the eight
 // partitions, whose coverage leaves through the serializer lanes. APB reaches
-// the core only through the two handshakes in apb_regs. The core reset from
-// the rst_n synchronizer asserts the partitions' and lanes' resets at once,
-// and releases them two core clock cycles later, through a register at the
-// spine root and one in each column stage. Everything but the wake unit, the
-// reset and request synchronizers and the lanes runs on core_clk, from a root
-// gate that opens for the vertex port, an APB request, a reset or work still
-// held in the core.
+// the core only through the two handshakes in apb_regs. Everything but the
+// wake unit, the reset and request synchronizers and the lanes runs on
+// core_clk, from a root gate that opens for the vertex port, an APB request,
+// a reset or work still held in the core.
 
 module rast_top (
     input  logic        clk,
@@ -354,7 +351,10 @@ module rast_top (
     logic             spine_beats_held;
     logic             spine_awake;
 
-    // The partitions take rst_n straight from the pin in test mode, and the
+    // The spine asserts the partitions' and lanes' resets at once from the
+    // rst_n pin, and releases them two core clock cycles after the core reset,
+    // through a register at the spine root and one in each column stage. The
+    // partitions take rst_n straight from the pin in test mode, and the
     // spine's column stages then get no clear from it.
     spine u_spine (
         .clk              (core_clk),
