@@ -38,7 +38,7 @@ $(FLAT_BUILD)/lib/%.lib: $(FLAT_PLATFORM)/lib/NLDM/%.lib
 	mkdir -p $(dir $@)
 	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
-# One session per corner and mode: setup at SS, hold at FF
+# One session per corner and mode, setup at SS and hold at FF
 # $(1) corner, $(2) output folder, $(3) top database, $(4) SDC, $(5) partition SPEF
 define flat_session
 $(2)/view_$(1).log: $(3) $(4) $(FLAT_SCRIPT) $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,$(1)))

@@ -30,8 +30,8 @@ handoff_flavours = mkdir -p $(dir $(1)) && $(PYTHON) $(HANDOFF_ROOT)/scripts/sca
 	--netlist $(2) --netlist $(3) --models $(HANDOFF_CELL_MODELS) $(filter %.sv,$(HANDOFF_MODELS)) --out $(dir $(1))
 
 # MBIST
-# The sign-off run's final netlists by default; any other pair can be given,
-# e.g. make bist-final BIST_TOP_NETLIST=... BIST_PART_NETLIST=...
+# The sign-off run's final netlists are the default. Any other pair can be
+# given, e.g. make bist-final BIST_TOP_NETLIST=... BIST_PART_NETLIST=...
 BIST_TOP_NETLIST ?= $(HANDOFF_ROOT)/build/signoff/rast_top/layout/final.v
 BIST_PART_NETLIST ?= $(HANDOFF_ROOT)/build/signoff/rast_part/layout/final.v
 BIST_FAULT ?= $(HANDOFF_ROOT)/tests/cases/bist/stuck_cell.txt

@@ -1,4 +1,4 @@
-# Power of the three bench workloads: poppy gives the gate-level activity, OpenROAD's report_power the figures
+# Power of the three bench workloads, with gate-level activity from poppy and figures from OpenROAD's report_power
 # Include from the project Makefile, or run as make -f tools/power.mk TARGET from the project root.
 
 POWER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -9,7 +9,7 @@ POPPY ?= poppy
 OPENROAD ?= openroad
 PYTHON ?= python3
 POWER_THREADS ?= 3
-# Four states by default; POWER_SIM_ARGS="--two-state=random:1 --two-state-module rast_top"
+# Four states by default. POWER_SIM_ARGS="--two-state=random:1 --two-state-module rast_top"
 # runs from a drawn start state in two states instead.
 POWER_SIM_ARGS ?=
 POWER_RUNS = full_load partial_load idle

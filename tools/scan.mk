@@ -1,4 +1,4 @@
-# Scan chain flush and four-state reset check: laypnr writes the netlists, poppy runs the benches
+# Scan chain flush and four-state reset check, with netlists from laypnr and benches in poppy
 
 SCAN_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SCAN_BUILD = $(SCAN_ROOT)/build/scan
@@ -85,7 +85,7 @@ scan-bad-run:
 	$(call scan_flush,bad/$(SCAN_BAD)_flush,rast_part,$(SCAN_BUILD)/bad/$(SCAN_BAD).v,--hold rst_n=1)
 
 # Four-state reset check
-# The RTL run takes the bench's own file list without its top; the netlist
+# The RTL run takes the bench's own file list without its top. The netlist
 # run puts the top and partition netlists in place of the RTL.
 XCHECK_BENCH = $(SCAN_ROOT)/tb/reset_xcheck_tb.sv
 XCHECK_MODELS = $(addprefix $(SCAN_ROOT)/,$(filter-out rtl/% tb/rast_tb.sv tb/top_gate_probe.sv,$(shell cat $(SCAN_ROOT)/tb/files.f)))
@@ -114,7 +114,7 @@ xcheck-netlist: $(XCHECK_NETLIST) $(XCHECK_PART_NETLIST)
 	$(call xcheck_run,xcheck_netlist,$(addprefix -v ,$(SCAN_CELL_MODELS)) $(SCAN_BUILD)/xcheck_netlist/flavours.v \
 		$(XCHECK_NETLIST) $(XCHECK_PART_NETLIST) $(XCHECK_MODELS))
 
-# rst_n never asserted: the run must fail on unknown outputs.
+# With rst_n never asserted, the run must fail on unknown outputs.
 xcheck-bad:
 	! $(MAKE) --no-print-directory -f $(SCAN_ROOT)/tools/scan.mk xcheck-rtl XCHECK_ARGS=+hold_off=rst_n \
 		SCAN_BUILD=$(SCAN_BUILD)/bad > $(SCAN_BUILD)/xcheck_bad.log 2>&1

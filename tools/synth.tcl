@@ -1,4 +1,5 @@
-# gatesyn script for either level; tools/part.mk sets the SYNTH_* variables
+# gatesyn script for either level
+# tools/part.mk and tools/top.mk set the SYNTH_* variables.
 
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT_DIR)
@@ -25,7 +26,7 @@ set_design_rules -same_polarity
 
 # unit clock gates
 # SYNTH_CLOCK_GATE_BITS, as "least most", bounds the registers behind one
-# gate; left out, the drive of the gate decides, which gave the top one gate
+# gate. Left out, the drive of the gate decides, which gave the top one gate
 # for every four to seven flops.
 set gate_bits {}
 if {[info exists ::env(SYNTH_CLOCK_GATE_BITS)] && $::env(SYNTH_CLOCK_GATE_BITS) ne ""} {

@@ -1,4 +1,4 @@
-# rast_top synthesis (gatesyn), floorplan and placement (laypnr running OpenROAD-flow-scripts)
+# rast_top synthesis in gatesyn and layout in laypnr running OpenROAD-flow-scripts
 
 ifndef TOP_ROOT
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -36,8 +36,8 @@ TOP_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
 
 # Clock gates hold 3 to 32 flops. With the gate's drive alone deciding,
 # synthesis gave the top 1,472 gates of four to seven flops, and each got a
-# clock buffer of its own: 680 um2 of gates and buffers in channel 0/1, a
-# fifth of it, which then overflowed the global route.
+# clock buffer of its own. That put 680 um2 of gates and buffers in channel
+# 0/1, a fifth of it, which then overflowed the global route.
 TOP_CLOCK_GATE_BITS = 3 32
 
 TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
@@ -69,10 +69,10 @@ $(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraint
 # the database keeps them for the later stages.
 TOP_REPAIR_SETTINGS = $(TOP_BUILD)/repair_settings.tcl
 # The platform bars every cell named *xp*, which takes the HB delay cells
-# with the weak gates. Hold repair at the top needs them: with buffers alone
-# it put 2,615 cells into the crowded channel 0/1. The weak gates stay barred,
-# by name, and the list is given on the command line because the platform
-# sets its own over the design's.
+# with the weak gates. Hold repair at the top needs them, since with buffers
+# alone it put 2,615 cells into the crowded channel 0/1. The weak gates stay
+# barred, by name, and the list is given on the command line because the
+# platform sets its own over the design's.
 TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG*
 TOP_FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -114,7 +114,7 @@ $(TOP_BUILD)/place/rast_top.odb: $(TOP_BUILD)/flow_inputs $(TOP_REPAIR_SETTINGS)
 # reach (RSZ-9960). The partitions' scan outputs are such ends, so the other
 # ends are closed first, and area is priced low because the top has room.
 # laypnr's repair also buffers nets over and beside hardened blocks against
-# crosstalk noise (RSZ-9972), which no sign-off limit asks for: at the first
+# crosstalk noise (RSZ-9972), which no sign-off limit asks for. At the first
 # global route that was 8,635 nets and 7,596 buffers, which packed channel
 # 0/1 and left the last overflow there. Its noise cures are turned off.
 TOP_REPAIR_LINES = 'set_opt_config -close_reachable 1 -area_per_period 20' 'set_signoff_parts -noise_cures 0'
@@ -189,8 +189,8 @@ $(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/rast_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $@
 
-# Hand-off views of the routed top: one laypnr session for each corner's
-# timing view, and one for the abstract
+# Hand-off views of the routed top
+# Each corner's timing view and the abstract get a laypnr session of their own.
 TOP_VIEWS = $(TOP_BUILD)/views
 top_corner_libs = $(foreach vt,$(TOP_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_$(1)_nldm_*.lib*))) \
 	$(PART_VIEWS)/rast_part_$(2).lib $(TOP_ROOT)/views/ser_lane_$(2).lib
