@@ -53,6 +53,7 @@ module mbist_tb;
     logic        apb_penable = 1'b0;
     logic        apb_pwrite = 1'b0;
     logic [31:0] apb_pwdata = '0;
+    logic        vtx_valid = 1'b0;
     wire         vtx_ready;
     wire  [31:0] apb_prdata;
     wire         apb_pready;
@@ -66,7 +67,7 @@ module mbist_tb;
         .rst_n       (rst_n),
         .pclk        (pclk),
         .presetn     (presetn),
-        .vtx_valid   (1'b0),
+        .vtx_valid   (vtx_valid),
         .vtx_ready   (vtx_ready),
         .vtx_data    (64'd0),
         .apb_paddr   (apb_paddr),
@@ -413,9 +414,20 @@ module mbist_tb;
 
         // Every partition restarts and clears after MBIST
         wait_idle("after MBIST", status);
-        if (vtx_ready !== 1'b1)
-            fail($sformatf("vtx_ready %b with the core idle after MBIST", vtx_ready));
         $display("core idle again at %0.1f ns, STATUS %h", $realtime, status);
+
+        // Vertex port after MBIST
+        // At idle the root gate is shut and vtx_ready is low. A beat offered
+        // now must wake the core and be taken within a few cycles.
+        @(negedge clk);
+        vtx_valid = 1'b1;
+        for (int cycle = 0; cycle < 16 && vtx_ready !== 1'b1; cycle++)
+            @(negedge clk);
+        if (vtx_ready !== 1'b1)
+            fail($sformatf("vtx_ready %b 16 cycles after a beat was offered at idle after MBIST", vtx_ready));
+        else
+            $display("vtx_ready rose at %0.1f ns after a beat was offered at idle", $realtime);
+        vtx_valid = 1'b0;
         finish_run();
     end
 
