@@ -248,6 +248,7 @@ top-image-routed: $(TOP_BUILD)/final/rast_top.gds
 		'foreach lef {$(TOP_LEFS)} { read_lef $$lef }' \
 		'read_def $(TOP_BUILD)/final/rast_top.def' \
 		'save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(TOP_ROOT)/runs/rast_top_routed.png' \
+		'save_image -resolution 0.65 -display_option {Nets/Power false} -display_option {Nets/Ground false} $(TOP_ROOT)/runs/rast_top_routed_small.png' \
 		'exit' > $(TOP_BUILD)/final/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(TOP_BUILD)/final/image.tcl > $(TOP_BUILD)/final/image.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/final/image.log; exit 1; }
