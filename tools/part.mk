@@ -5,7 +5,8 @@ PART_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 PART_BUILD ?= $(PART_ROOT)/build/part
 PART_KIT := $(PART_ROOT)/build/kit
 PART_CONFIG := $(PART_ROOT)/flow/part/config.mk
-PART_THREADS ?= 4
+# Layouts repeat exactly at a fixed thread count; the signed-off ones used 8
+PART_THREADS ?= 8
 include $(PART_ROOT)/flow/common/stamp.mk
 export FLOW_HOME ?= /opt/orfs/flow
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7

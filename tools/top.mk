@@ -7,7 +7,8 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
 GATESYN ?= gatesyn
 OPENROAD ?= openroad
-TOP_THREADS ?= 4
+# Layouts repeat exactly at a fixed thread count; the signed-off ones used 8
+TOP_THREADS ?= 8
 include $(TOP_ROOT)/flow/common/stamp.mk
 
 TOP_BUILD = $(TOP_ROOT)/build/top
