@@ -45,7 +45,7 @@ ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan par
 ci-checks: part-place
 	$(PYTHON) scripts/check_ser_lane.py views/ser_lane_ss.lib
 	! $(PYTHON) scripts/check_ser_lane.py tests/cases/ser_lane/ser_lane_ss_short_setup.lib
-	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad power-check-bad
+	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad power-check-bad vt-share-bad
 
 # The top is synthesized against the partition's views, so the partition
 # goes on from its placement to the finish stage first.
@@ -90,6 +90,17 @@ top-check-wells-bad:
 	$(TOP_WELL_CHECK) $(TOP_WELLS_BUILD)/no_part_cells.gds | tee $(TOP_WELLS_BUILD)/no_part_cells.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q 'u_part_5 (rast_part_no_cells) holds no n-well' $(TOP_WELLS_BUILD)/no_part_cells.log
 
+# SLVT share of the logic cells in each level's final netlist, at most 32%.
+# The bad case is a netlist with three SLVT cells of four.
+VT_SHARE = $(PYTHON) scripts/vt_share.py
+.PHONY: vt-share vt-share-bad
+vt-share:
+	$(VT_SHARE) build/part/results/asap7/rast_part/base/6_final.v --max-slvt-pct 32
+	$(VT_SHARE) build/top/orfs/results/asap7/rast_top/base/6_final.v --max-slvt-pct 32
+
+vt-share-bad:
+	$(VT_SHARE) tests/cases/floorplan/bad_vt_share.v --max-slvt-pct 32; test $$? -eq 1
+
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
 # end if any of them failed.
@@ -112,6 +123,7 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory top-check-wells" \
 	"$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory vt-share" \
 	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
 	"$(MAKE) --no-print-directory power-activity power-part power-top power-check $(POWER_FINAL)"
 
