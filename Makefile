@@ -112,6 +112,8 @@ POWER_FINAL = POWER_BUILD=$(CURDIR)/build/power/final \
 	POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_PART_SPEF=$(PART_FINAL_RESULTS)/6_final.spef \
 	POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def POWER_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef
 
+# The three workload simulations run side by side, about 6.5 GB each, once
+# every other step has ended.
 SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory part-final" \
 	"$(MAKE) --no-print-directory part-views" \
@@ -125,7 +127,8 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory vt-share" \
 	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
-	"$(MAKE) --no-print-directory power-activity power-part power-top power-check $(POWER_FINAL)"
+	"$(MAKE) --no-print-directory -j 3 power-activity power-part power-top $(POWER_FINAL)" \
+	"$(MAKE) --no-print-directory power-check $(POWER_FINAL)"
 
 signoff:
 	@failed=0; \
