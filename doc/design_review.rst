@@ -247,7 +247,9 @@ runs is kept in ``runs/``.
        which is its ready register ANDed with ``gate_open``. ``gate_open`` is
        1 only when the next edge reaches the core.
      - ``clock_gate`` test (a vertex and a close held across a wake, vertices
-       offered around the cycle in which the gate closes), result pending
+       offered around the cycle in which the gate closes). It failed on an
+       RTL copy without the fix (commit 7e22095) and passes in the
+       top's sign-off bench run of release 1.0 (runs/release-1.0.rst)
    * - RA-2
      - With the acknowledge on the ungated side, a COMMIT at idle is
        acknowledged at the wake edge before the first core edge, the staging
@@ -261,7 +263,9 @@ runs is kept in ``runs/``.
        synchronizers are ungated. The wake covers each handshake from its
        synchronized request until its acknowledge has fallen.
      - ``clock_gate`` test (COMMIT, CLEAR and a core register read with the
-       core stopped, two CTRL writes about 1 us apart), result pending
+       core stopped, two CTRL writes about 1 us apart). It failed on an
+       RTL copy without the fix (commit 7e22095), and passes in the top's
+       sign-off bench run of release 1.0 (runs/release-1.0.rst)
    * - RA-3
      - The port budgets count from the mean clock arrival, 498 ps at SS on
        the final layout and about 533 ps behind the gate. A wake register
@@ -276,7 +280,9 @@ runs is kept in ``runs/``.
        register beside it. Registers crossing between the wake tap and
        ``core_clk`` are padded for hold at FF.
      - Top setup at SS and hold at FF in both modes, and flat timing, on the
-       first layout with the gate, result pending
+       final layout. The top signs off with +7.7 ps of setup at SS and
+       +9.2 ps of hold at FF, and no wake path is among the worst
+       (runs/top-signoff-3.rst, runs/release-1.0.rst)
    * - RA-4
      - Without a delay, a lane leads the mean arrival of its partition by
        254 ps at SS and 143 ps at FF. ``cov_ready`` then reaches the partition 104
@@ -290,10 +296,14 @@ runs is kept in ``runs/``.
        lead, the gate delay and OCV on both whole paths (Cerussite-RAST
        design specification, section "Lane clock and coverage budgets"), and
        the partition is signed off again with them.
-     - Partition sign-off with the new budgets (runs/part-route-2.rst), flat
-       timing across the lane pins at SS and FF, and the ``clock_gate`` test
-       (a lane drains a stalled tile while the core is stopped), result
-       pending
+     - Partition sign-off with the new budgets, SIGNOFF PASS with +28.0 ps
+       of setup from ``cov_ready`` and +67.3 ps on the coverage outputs
+       (runs/part-signoff-3.rst). The top's sign-off times the coverage link
+       and the lane reset with the real arrivals of both clocks, and all of
+       them pass (runs/top-signoff-3.rst). The ``clock_gate`` test (a lane
+       drains a stalled tile while the core is stopped) passes in the top's
+       sign-off bench run of release 1.0 (runs/release-1.0.rst). Flat timing
+       covers the lane pins only through the lane's views
    * - RA-5
      - A reserved beat at idle sets ERROR.BAD_KIND without moving a counter,
        so a refresh started only by counters never runs and every later poll
@@ -306,7 +316,9 @@ runs is kept in ``runs/``.
        waits for the next refresh.
      - ``clock_gate`` test (a reserved beat at idle with ERROR read 200
        cycles later, STATUS after MBIST from idle and after a COMMIT at
-       idle), result pending
+       idle). It failed on an RTL copy without the fix (commit 7e22095),
+       and passes in the top's sign-off bench run of release 1.0
+       (runs/release-1.0.rst)
 
 The ``clock_gate`` test also takes ``rst_n`` alone and ``presetn`` alone with
 the gate shut, each with an access in the first cycle after it, and scan

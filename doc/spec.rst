@@ -710,6 +710,45 @@ The core registers into ``core_busy_wake`` launch late and need none.
      - ``hold_count`` and ``enable_fall`` only
      - None
 
+On the final layout (runs/top-signoff-3.rst) the wake registers stand on two
+taps. The vertex register alone is on a vertex tap aimed at 350 ps, because
+with the layout's port buffer and wire it needs at least about 295 ps for
+the 400 ps input budget, not the 220 ps above. The other wake registers, the
+request synchronizers and ``u_wake_reset`` are on the wake tap, aimed at
+200 ps so that the vertex register still reaches the falling stage in time,
+and the falling stage is clocked from the wake tap's falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Point on the final layout
+     - SS (ps)
+     - FF (ps)
+   * - Wake tap, 12 registers
+     - 211
+     - 120
+   * - Vertex tap, ``vertex_wake``
+     - 350
+     - 196
+   * - Root gate, port buffer output to gate output
+     - 30
+     - 17
+   * - Mean arrival at the top's port registers
+     - 557
+     - 350
+   * - Mean arrival inside a partition
+     - 590
+     - 350
+
+The top signs off with +7.7 ps of setup at SS and +9.2 ps of hold at FF in
+both modes, and none of the wake paths is among the worst. ``vtx_ready``
+from ``gate_open`` keeps +124 ps of output setup at SS, and ``vertex_wake``
+into the falling stage is the worst setup path at FF with +218 ps. Sign-off
+checks that registers on port paths are clocked within 44 ps of the mean
+arrival, so ``gate_open`` and ``vertex_wake`` are listed in its
+configuration as clocked apart for pin timing.
+
 Lane clock and coverage budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -796,8 +835,20 @@ the lanes as early as the H-tree reaches the partition pins would lead by
 above (888 - 27 - 650 ps) for the ``stream_out`` registers and their wires to
 the pins. If the partition can't close that, the lane branch gets a short
 delay chain. Each picosecond of it lowers the output budget and raises the
-minimum of ``cov_ready`` by about a picosecond. The partition is signed off
-with these budgets (runs/part-route-2.rst, result pending).
+minimum of ``cov_ready`` by about a picosecond. The partition signs off with
+these budgets (runs/part-signoff-3.rst). Its worst setup path at SS starts
+at ``cov_ready`` with +28.0 ps, and the coverage outputs keep +67.3 ps.
+
+The layout gives each lane tap two delay stages.
+Without them the lane led its partition by 292 ps at SS, and the lane reset
+from the spine, below, missed its setup by up to 28 ps at the clock tree
+step. On the final layout the lane clock pins are at 327 ps at SS and
+214 ps at FF, against a partition mean of 590 and 350 ps, which is a lead of
+263 ps at SS and 136 ps at FF. The FF lead lies 7 ps below the range used
+above. At 136 ps the derivation gives -19 ps for the maximum of
+``cov_ready`` and 99 ps for the minimum of the outputs, which are within a
+picosecond of the budgets. The top's sign-off times the link with the real
+arrivals of both clocks, and every path of it passes.
 
 The lane reset comes from the spine as ``part_rst_n``, and the lane view
 gives it the same setup and hold as the coverage inputs. From
@@ -806,7 +857,9 @@ the path has 888 - 27 - 310 - 289 - 37 = 225 ps at SS for the register, the
 AND and the wire from the column stage out to the lane. These take about
 170 ps (estimate), which leaves about +55 ps. At FF the lead of the lane
 works for hold, with at least +120 ps. ``u_core_reset`` stands on a logic tap
-like the registers that it resets, and its release needs no padding.
+like the registers that it resets, and its release needs no padding. The
+lane's two delay stages take 29 ps off the lead at SS (292 to 263 ps), which
+this path gains.
 
 Idle power budget
 ~~~~~~~~~~~~~~~~~
@@ -876,6 +929,13 @@ TT and are estimates.
 The lane branch is the largest part of what remains, and its buffers are the
 first place to look if the measured figure comes out higher. Each 1% of the
 idle window with the gate open adds about 0.024 mW.
+
+On the final layouts the top's cells take 0.668 mW at idle and 5.350 mW at
+full load, 12.5% against 15% (runs/power-3.rst, estimates). The clock that
+keeps running with the gate shut, the port buffer, the lane branch and the
+wake and vertex taps, takes 0.605 mW of it. The total lies 0.12 mW above
+the estimate, and full load rose from 4.705 to 5.350 mW with the gate,
+the wake logic and the lanes' own trunk.
 
 
 Resets
@@ -1518,40 +1578,66 @@ and the commit that makes it names that reason. Two such changes followed:
 Open points
 -----------
 
-These are known from reasoning and are not yet settled by a run.
+These are known from runs or from reasoning and are not settled.
 
-* The lane box lies inside the bounding rectangle of the partition, and the
-  macro overlap check of sign-off compares bounding boxes, so it reports
-  eight overlaps at the top. The partition abstract carries obstructions over
-  the L only, and the lane check of the project holds all lanes clear of them
-  (runs/top-signoff-1.rst).
-* The spine asserts the partition resets from the ``rst_n`` pin (section
-  "Resets"). Released through its pipeline alone, they let the gate-level
-  simulations of sign-off fail on the protocol assertion of ``cov_buf`` in
-  the first cycle from a drawn start. Those simulations have not been
-  repeated since.
-* The IR split (section "Budgets") has no margin at 1.25 times full load.
-  Any drop above either share is a miss.
+* The macro check of sign-off compares bounding boxes. Each lane lies
+  inside the bounding rectangle of its partition, in the notch that the
+  partition abstract leaves open, so the check reports eight overlaps at the
+  top. The project's lane check holds all eight lanes clear of the L's
+  obstructions, and the row stays on the pending list as a tool row
+  (runs/top-signoff-3.rst).
+* No capture mode is timed. The shift mode holds ``scan_en`` at 1 and the
+  functional mode holds ``test_mode`` and ``scan_en`` at 0, so capture
+  cycles at speed with ``test_mode`` at 1 have no constraint set of their
+  own.
+* The maximum delay and hold false path from ``presetn`` also cover 41
+  ``pclk`` register pairs through the APB reset synchronizer's bypass, a
+  false path inside one clock with no proof or bench assertion of its own
+  (runs/top-exceptions-1.rst).
+* The cross-clock exceptions between ``clk`` and ``pclk`` stand between
+  whole clocks, because synthesis leaves a register ungated once an
+  exception names it. Each crossing's payload is qualified by a
+  synchronized request, which the crossings check of sign-off reads, but the
+  exceptions themselves are wider than the payloads.
+* In the merged top GDS every cell that the partition's GDS defines again
+  (its 301 kit cells and 9 via cells) holds each of its shapes twice, since
+  the merge adds the second copy's shapes to the cell of the same name. The
+  copies coincide exactly, and no well, tap or wire is lost
+  (runs/top-wells-1.rst), but the file is larger and every shape count taken
+  from it is doubled.
+* Read back in a standalone timer (``make views-check``), the top's
+  netlist with its SPEF and shift SDC gives -153.5 ps of hold at SS from
+  ``vtx_valid`` to ``u_wake.vertex_wake`` and -30 ps of removal from
+  ``rst_n`` to ``u_wake_reset``. Both registers stand on the early vertex
+  and wake taps. Sign-off places the reference of the port budgets at the
+  mean clock arrival with its own SDC procedures, lists these registers as
+  clocked apart, and passes both modes. The read-back records slack without
+  judging it, and in shift mode the timer also leaves 15,776 registers
+  behind clock gates held open unconstrained. In that read the budgets of
+  these ports are referenced to the clock pin of a wake-tap register
+  (181 ps at SS) instead of the mean arrival. A chip that times the shift
+  mode in another timer sees these two misses unless it applies sign-off's
+  reference.
+* The hand-off views carry each level's SPEF from the layout flow, not the
+  SS, TT and FF SPEF of sign-off's extraction, and the top's GDS reaches
+  23 nm below its LEF outline (runs/release-1.0.rst).
+* Three mutants survive at each level in sign-off's draw: at the top a
+  reset value of one spine ``clk_en`` bit, the test enable of one
+  partition's root gate and the test-mode bypass of the core reset catcher;
+  in the partition the reset value of ``u_tester.t1_col_offset`` (stuck and
+  inverted) and ``flush`` in ``u_list_ctl`` (runs/release-1.0.rst). They
+  have no better test yet.
+* The MBIST bench on the final netlists plants its stuck bit by writing the
+  SRAM model's array directly, and starts the test over APB. The fault run
+  reports the failing partition, but the bench does not check which of its
+  four SRAMs failed.
+* The release of the spine's column stage into each lane pin may pulse
+  within a cycle when a short core reset ends on the edge that clears the
+  column stage. Every load samples ``rst_n`` on a clock edge with setup
+  and hold timed, so the pulse is not sampled. This rests on the partition
+  and lane views and has no simulation of its own.
+* The lane leads its partition by 136 ps at FF, 7 ps below the range used in
+  section "Lane clock and coverage budgets". The top's sign-off times the
+  link with the real arrivals and passes.
 * The fill figure includes the fill time of the first tile, and it depends
   on the length of the full-load test as much as on the walker.
-* The first outline leaves little room around the list SRAMs and would
-  route fuller than the outline sized from the scan netlist (section
-  "Utilization"). It is meant for the first synthesis only, and all
-  placements use the width derived from the scan netlist.
-* The top alone missed its idle target on the final layouts (62.4%,
-  runs/power-2.rst), and 2.63 mW of its 2.93 mW was clock. The estimate for
-  the top gate (section "Idle power budget") rests on no layout or
-  power run yet, and the lane branch is most of what it leaves.
-* The wake tap window (section "Wake path timing") leaves ``vtx_valid``
-  little slack at the chosen tap, and it rests on estimates from the
-  previous layout.
-* The coverage budgets (section "Lane clock and coverage budgets") leave
-  little time inside the partition for its outputs, and the minimum of
-  ``cov_ready`` asks for hold delay on its way in. Whether the partition
-  closes them, or the lane branch needs a short chain, follows from its next
-  run.
-* The unknown ``cov_valid`` of lane 2 in the four-state power runs was
-  traced to a top netlist written before a tie net that shared the name of
-  the ``scan_out[0]`` port was renamed, not to the design
-  (runs/xtrace-1.rst). The scan stitch now renames that net, and all three
-  workloads run clean in four states on the final netlists.

@@ -7,8 +7,9 @@ otherwise. SO marks slack from sign-off's own extraction and timing, the
 others come from the flow's reports. Figures that rest on the SRAMs'
 typical-only views or on an interim partition abstract are estimates. The
 records beside this file give the cause, the fix and the report lines.
-Workload power is recorded in `power-1`_ and `power-2`_, the fill rate in `fill-rate`_ and
-MBIST on the final netlist in `mbist-gates`_.
+Workload power is recorded in `power-1`_, `power-2`_ and `power-3`_, the fill rate in
+`fill-rate`_ and MBIST on the final netlist in `mbist-gates`_ and `release-1.0`_, the top's exceptions by
+endpoint in `top-exceptions-1`_ and `top-exceptions-2`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 date         run                          stage        WNS (ps)   TNS (ps)   hold     overflow  DRC   cells           record
@@ -35,6 +36,13 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-21   top route and ECO            routed       n/a        n/a        n/a      0         0     31,493          `top-route-2`_
 2026-12-21   flat timing, final layouts   routed       +12.2      0          +9.8 FF  n/a       n/a   n/a             `top-route-2`_
 2026-12-21   top sign-off 1               signed off   +55.1 SO   0          +9.4 FF  0         0     31,493          `top-signoff-1`_
+2026-12-21   part sign-off 4, lane budget signed off   +28.0 SO   0          +9.2 FF  0         0     27,468          `part-signoff-3`_
+2026-12-21   top sign-off 2, closing 1    sign-off run -670.9 SO  n/a        n/a      n/a       0     n/a             `top-signoff-2`_
+2026-12-21   flat timing, closing 1       routed       +15.7      0          +9.2 FF  n/a       n/a   n/a             `closing-1`_
+2026-12-21   top sign-off 3, figures      signed off   +7.7 SO    0          +9.2 FF  0         0     33,895          `top-signoff-3`_
+2026-12-21   release 1.0, partition       signed off   +28.0 SO   0          +9.2 FF  0         0     27,468          `release-1.0`_
+2026-12-21   release 1.0, top (OPEN)      sign-off run +7.7 SO    0          +9.2 FF  0         0     33,895          `release-1.0`_
+2026-12-21   release 1.0, flat timing     routed       +2.0       0          +8.9 FF  n/a       n/a   n/a             `release-1.0`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -50,3 +58,11 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _power-2: power-2.rst
 .. _fill-rate: fill-rate.rst
 .. _mbist-gates: mbist-gates.rst
+.. _power-3: power-3.rst
+.. _part-signoff-3: part-signoff-3.rst
+.. _top-signoff-2: top-signoff-2.rst
+.. _top-signoff-3: top-signoff-3.rst
+.. _closing-1: closing-1.rst
+.. _release-1.0: release-1.0.rst
+.. _top-exceptions-1: top-exceptions-1.rst
+.. _top-exceptions-2: top-exceptions-2.rst

@@ -11,7 +11,7 @@ ORs the coverage into one of two 64 x 64 two-port SRAMs, and streams finished
 tiles to its serializer lane, 64 pixels a cycle. The design has one top
 level, eight copies of the partition and 32 SRAMs.
 
-![routed top](runs/rast_top_routed.png)
+![routed top](runs/rast_top_routed_small.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review of the plan in
@@ -19,43 +19,63 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 integration in [doc/integration.rst](doc/integration.rst). The runs and their
 records are in [runs/](runs/README.rst).
 
+**Release 1.0** is commit f5d61c0, built and signed off from a clean
+checkout with an empty build folder as recorded in
+[runs/release-1.0.rst](runs/release-1.0.rst).
+
 ## Status
 
-**Not signed off.** The partition `rast_part` gives SIGNOFF PASS on its own
-(runs/part-signoff-2.rst). The top `rast_top` is routed, has its GDS with
-the eight partitions merged in, and has had its whole sign-off run in both
-modes (runs/top-signoff-1.rst). The recorded run passes 26 checks and leaves
-three open on the pending list: macros and lvs, where the sign-off command
-can't judge the lanes in their notches or the wells inside the partitions
-(tool rows, with the project's own checks standing in), and gatesim, where
-the partitions' reset pipeline needs an RTL fix. The misses, with their
-figures, are listed in [signoff/pending](signoff/pending). The RTL is
-frozen (doc/spec.rst, "RTL freeze"); the reset fix that the gate-level runs
-call for will be its first change after freeze.
+**Partition signed off; top open on one tool row.** Release 1.0 ran
+`make signoff` as one command from a clean checkout of commit f5d61c0
+(runs/release-1.0.rst). The partition `rast_part` gives SIGNOFF PASS. The
+top `rast_top` gives SIGNOFF OPEN with 28 checks passed: every check passes except the macro
+overlap check, which compares bounding boxes and so reports each lane inside
+its partition's rectangle, though the lanes stand in the notches that the
+partition abstract leaves open. That is the one row in
+[signoff/pending](signoff/pending), a tool row; the project's lane check,
+which stands in for it, passes (runs/top-signoff-3.rst). The project's own
+checks in `make signoff` (scan flush at both levels, lanes in their notches,
+wells of the merged GDS, four-state reset check, SLVT share, flat timing and
+the workload power targets) all pass. The hand-off views are built and read
+back, and MBIST passes on the final netlists and reports a planted fault.
+
+Open besides the tool row, as listed in the design specification (section
+"Open points"): no capture mode is timed; the `presetn` exceptions also
+cover 41 `pclk` register pairs, a false path inside one clock without a
+proof or bench assertion of its own (runs/top-exceptions-2.rst); the
+clock-crossing exceptions stand between whole clocks; three mutants
+survive at each level; the hand-off views carry the flow's SPEF rather
+than sign-off's per-corner extraction, and the top's GDS reaches 23 nm
+below its LEF outline; and all SRAM timing and power are estimates on the
+kit's typical-only views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +22.4 ps, hold +9.5 ps at FF; top setup +55.1 ps at SS, hold +9.4 ps at FF (func and shift) | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
-| flat timing | both levels at once | setup +12.2 ps at SS, hold +9.8 ps at FF; worst across a partition boundary +41.7 ps and +33.1 ps | runs/top-route-2.rst |
-| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/part-signoff-2.rst |
-| fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | bench `test=full_load` |
-| SLVT share | at most 32% of cells | partition 15.3%, top 6.8% (final layouts) | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
-| partition utilization of the L | 54% routed | 54.3% | runs/part-signoff-2.rst |
-| top channels | at most 12 um | 8 um between columns, spine 11.8 um; die 480.7 x 371.8 um with all top logic in a 27.6 um left margin | runs/top-route-2.rst |
-| static IR drop | split 0.4% partition and 2.0% top | partition 0.40%, top 1.91% with the 63 bumps as sources | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
-| standard-cell idle power | at most 15% of full load at each level | partition 1.3%, top 62.4% (missed), whole design 6.9%, estimates | runs/power-2.rst |
-| two busy, six idle | at most 42% of full load | partition 35.0%, top 87.2% (missed), whole design 38.7%, estimates | runs/power-2.rst |
-| partition cells | about 27,000 | 23,940 synthesized, 27,287 routed | runs/part-signoff-2.rst |
-| top cells | about 17,000 | 26,272 synthesized, 31,493 routed | runs/top-signoff-1.rst |
-| mutants | partition 85% / 70%, top likewise | partition 96.7% / 90.0%, top 29 of 30 / 20 of 20 | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
-| coverage | 90% of lines and branches | partition 100% / 100%, top 99.8% / 99.4% | runs/part-signoff-2.rst, runs/top-signoff-1.rst |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +28.0 ps at SS, hold +9.2 ps at FF; top setup +7.7 ps at SS, hold +9.2 ps at FF (func and shift) | runs/release-1.0.rst |
+| flat timing | both levels at once | setup +2.0 ps at SS; hold +8.9 ps at FF flat, +2.4 ps through the views; worst across a partition boundary +72.5 ps and +23.9 ps | runs/release-1.0.rst |
+| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/release-1.0.rst |
+| fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | runs/release-1.0.rst (bench `test=full_load`) |
+| SLVT share | at most 32% of cells | partition 13.2%, top 9.4% (final netlists) | runs/release-1.0.rst (`make vt-share`) |
+| partition utilization of the L | 54% routed | 54.3% | runs/release-1.0.rst |
+| partition outline | 18,704 um2 | 18,704 um2 (106.272 x 176 um) | runs/release-1.0.rst |
+| top outline | 178,800 um2 | 178,720 um2 (480.688 x 371.8 um) | runs/release-1.0.rst |
+| top channels | at most 12 um | 8 um between columns, spine 11.8 um, all top logic in a 27.6 um left margin | runs/top-route-2.rst |
+| static IR drop | split 0.4% partition and 2.0% top | partition 0.15%, top 1.69% (VDD) and 1.70% (VSS), with the 63 bumps as sources (estimates) | runs/release-1.0.rst |
+| standard-cell idle power | at most 15% of full load at each level | partition 1.2%, top 12.5%, whole design 2.3% (estimates) | runs/power-3.rst, runs/release-1.0.rst |
+| two busy, six idle | at most 42% of full load, whole design | whole design 37.8%; partition 34.8% and top 73.0% recorded (estimates) | runs/power-3.rst, runs/release-1.0.rst |
+| full-load power | recorded | 150.4 mW at TT, 18.11 mW a partition and 5.49 mW in the top's cells (estimate) | runs/release-1.0.rst |
+| partition cells | about 27,000 | 23,884 synthesized, 27,468 placed | runs/release-1.0.rst |
+| top cells | about 17,000 (first estimate) | 26,478 synthesized, 33,895 placed, besides the 16 macros | runs/release-1.0.rst |
+| mutants | 85% of all, 70% in control, each level | partition 96.7% / 90.0%, top 90.0% / 100% | runs/release-1.0.rst |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 99.8% / 99.8% | runs/release-1.0.rst |
+| MBIST on the final netlists | all 32 SRAMs, a planted fault reported | passes; a stuck bit in partition 5 reports BIST_FAIL_PART 0x20 | runs/release-1.0.rst |
 
 SRAM timing and power rest on the kit's typical-only views and on the
 specification's SRAM power figures, so every figure that passes through an
-SRAM is an estimate. The partition's figures come from its layout of commit
-dabfaad, the top's from its layout of commit 0592218 (the routed picture
-above, and the layout that `make top-final` builds from that commit), and
-the power figures from the gate-level runs named in runs/power-2.rst.
+SRAM is an estimate. All figures in the table come from the layouts of
+commit f5d61c0 (release 1.0), which `make signoff` rebuilds exactly at its
+default of 8 layout threads a level; the top channels come from the same
+floorplan as first recorded in runs/top-route-2.rst.
 
 ## Building
 
@@ -73,6 +93,9 @@ NumPy and pytest, and the sign-off command `signoff`.
 | `make top-place` | synthesizes and places the top |
 | `make top-final` | takes the top through clock tree, routing and ECO to its GDS |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's checks |
+| `make views` | the hand-off views of both levels, under `build/part/views` and `build/top/views` |
+| `make views-check` | reads the hand-off views back in the layout tool, the timer, KLayout and the simulator |
+| `make bist-final` / `make bist-final-fault` | MBIST over APB on the final netlists, clean and with a stuck SRAM bit |
 | `make ci` | the CI checks |
 
 The test command, which CI runs, is:
@@ -85,14 +108,18 @@ placement with the project's flow and floorplan checks, equivalence of the
 placed partition netlist with the RTL, the lane-view check, the four-state
 reset check, the scan shift simulation and the power-target check (each of
 the project's own checks also on a bad input that must fail), and
-`signoff run --early` on both levels. It takes about 21 minutes on 15 cores.
+`signoff run --early` on both levels. It took 27 minutes on 15 cores at
+commit c8e8bd4.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on each and
-then the project's own checks on the final netlists (lanes in their notches,
-scan flush, four-state reset check, flat timing, workload power). It runs
-outside CI, and it has not yet been run as one command: each of its steps was
-run by hand in the runs named above. `make views` writes the hand-off views
-of both levels (doc/integration.rst).
+then the project's own checks on the final netlists (scan flush, lanes in
+their notches, wells of the merged GDS, four-state reset check, SLVT share,
+flat timing, workload power in four states). It runs outside CI, and took
+2 h 23 min as one command for release 1.0 (runs/release-1.0.rst). The layout
+steps repeat exactly at a fixed thread count; the defaults
+(`PART_THREADS` and `TOP_THREADS`, 8) are the ones that built the signed-off
+layouts. The tool-specific make files, scripts and versions are in
+[tools/](tools/README.rst).
 
 ## Layout
 
