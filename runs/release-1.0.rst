@@ -65,6 +65,14 @@ project checks, flat timing               18:01:20      3
 workload power, three side by side        18:37:44      36
 ========================================= ============= =============
 
+CI
+--
+
+``.ci/run`` in a fresh clone with an empty HOME passed on commit 404077d,
+whose files differ from the release commit in records and documents only
+(started 18:45, ended 19:06 with ``ci: every step passed``). It includes the
+SLVT check's bad case.
+
 Pending rows as they stand
 --------------------------
 
@@ -270,9 +278,6 @@ What was not run
 ----------------
 
 * ``signoff run --release`` at the top, since a row is pending there.
-* CI was not run on the release commit before it landed; it passed at
-  commit c8e8bd4, and the release commit adds the SLVT check's bad case
-  to it.
 * No better tests were written for the six surviving mutants above.
 * No capture mode is timed (the Cerussite-RAST design specification,
   section "Open points").
