@@ -108,8 +108,8 @@ placement with the project's flow and floorplan checks, equivalence of the
 placed partition netlist with the RTL, the lane-view check, the four-state
 reset check, the scan shift simulation and the power-target check (each of
 the project's own checks also on a bad input that must fail), and
-`signoff run --early` on both levels. It took 27 minutes on 15 cores at
-commit c8e8bd4.
+`signoff run --early` on both levels. It took 21 minutes on 15 cores at
+commit 404077d.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on each and
 then the project's own checks on the final netlists (scan flush, lanes in
