@@ -36,36 +36,61 @@ BIST_TOP_NETLIST ?= $(HANDOFF_ROOT)/build/signoff/rast_top/layout/final.v
 BIST_PART_NETLIST ?= $(HANDOFF_ROOT)/build/signoff/rast_part/layout/final.v
 BIST_FAULT ?= $(HANDOFF_ROOT)/tests/cases/bist/stuck_cell.txt
 BIST_BAD_FAULT = $(HANDOFF_ROOT)/tests/cases/bist/bad_sram.txt
+BIST_CASES = part7_list0 part7_list1 part7_cov0 part7_cov1 part0_cov0 stuck_cell
 BIST_BUILD = $(HANDOFF_BUILD)/bist
 
 $(BIST_BUILD)/flavours.v: $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST)
 	$(call handoff_flavours,$@,$(BIST_TOP_NETLIST),$(BIST_PART_NETLIST))
 
-# bist_run RUN, PLUSARGS: one MBIST over APB, passing only on exit 0 with the pass line last
+# bist_run RUN, PLUSARGS[, PARTITION NETLIST]: one MBIST over APB, passing only on exit 0 with the pass line last
 define bist_run
 	cd $(BIST_BUILD) && $(HANDOFF_TIME) -o $(1).time $(HANDOFF_TIMEOUT) $(HANDOFF_SIM) --top mbist_tb flavours.v \
-		$(BIST_TOP_NETLIST) $(BIST_PART_NETLIST) $(HANDOFF_MODELS) $(HANDOFF_ROOT)/tb/mbist_tb.sv $(2) > $(1).log 2>&1; \
+		$(BIST_TOP_NETLIST) $(or $(3),$(BIST_PART_NETLIST)) $(HANDOFF_MODELS) $(HANDOFF_ROOT)/tb/mbist_tb.sv $(2) > $(1).log 2>&1; \
 	status=$$?; \
 	grep -e '^stuck' -e '^MBIST' -e '^BIST' -e '^core' -e '^ERROR' -e 'error' $(1).log | head -n 12; \
 	echo "$(1): exit $$status, $$(cat $(1).time)"; \
 	[ $$status -eq 0 ] && tail -n 1 $(1).log | grep -qx 'MBIST PASS'
 endef
 
-.PHONY: bist-final bist-final-fault bist-final-bad
+.PHONY: bist-final bist-final-fault bist-final-faults bist-final-bad
 bist-final: $(BIST_BUILD)/flavours.v
 	$(call bist_run,pass,)
 
 bist-final-fault: $(BIST_BUILD)/flavours.v
 	$(call bist_run,fault,+fault=$(BIST_FAULT))
 
-# Bad cases: the stuck cell with no failure expected, and a case file that
-# names no SRAM of a partition. Each run must fail with its own message.
+# Every case of BIST_CASES, one simulation at a time
+bist-final-faults: $(BIST_BUILD)/flavours.v
+	@passed=0; failed=0; \
+	for case in $(BIST_CASES); do \
+		if { $(call bist_run,fault_$$case,+fault=$(HANDOFF_ROOT)/tests/cases/bist/$$case.txt); }; then \
+			passed=$$((passed + 1)); echo "$$case: PASS"; \
+		else \
+			failed=$$((failed + 1)); echo "$$case: FAIL"; \
+		fi; \
+	done; \
+	echo "bist-final-faults: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Bad cases: the stuck cell with no failure expected, a case file that names
+# no SRAM of a partition, the stuck cell planted only after MBIST, and a
+# partition netlist that lacks the SRAM a case names. Each run must fail with
+# its own message.
+BIST_BAD_RUNS = bad_expect bad_file bad_late bad_model
 bist-final-bad: $(BIST_BUILD)/flavours.v
 	! { $(call bist_run,bad_expect,+fault=$(BIST_FAULT) +expect_fail_part=00); } > $(BIST_BUILD)/bad_expect.out
 	grep -q '^MBIST FAIL: STATUS after MBIST' $(BIST_BUILD)/bad_expect.log
 	! { $(call bist_run,bad_file,+fault=$(BIST_BAD_FAULT)); } > $(BIST_BUILD)/bad_file.out
 	grep -q '^MBIST FAIL: fault file .*unknown SRAM' $(BIST_BUILD)/bad_file.log
-	@echo "bist-final-bad: both runs failed as they must"; grep -h '^MBIST FAIL' $(BIST_BUILD)/bad_expect.log $(BIST_BUILD)/bad_file.log
+	! { $(call bist_run,bad_late,+fault=$(BIST_FAULT) +plant_late); } > $(BIST_BUILD)/bad_late.out
+	grep -q '^MBIST FAIL: stuck cell in partition 5 list1 word 171: 0 of 0 reads' $(BIST_BUILD)/bad_late.log
+	grep -q '^ fakeregfile_64x64 \\g_cov\[1\]\.u_sram\.u_ram ' $(BIST_PART_NETLIST)
+	sed '/^ fakeregfile_64x64 \\g_cov\[1\]\.u_sram\.u_ram /,/));$$/d' $(BIST_PART_NETLIST) > $(BIST_BUILD)/no_cov1.v
+	! grep -q 'g_cov\[1\]\.u_sram\.u_ram ' $(BIST_BUILD)/no_cov1.v
+	! { $(call bist_run,bad_model,+fault=$(HANDOFF_ROOT)/tests/cases/bist/part7_cov1.txt,$(BIST_BUILD)/no_cov1.v); } \
+		> $(BIST_BUILD)/bad_model.out
+	grep -q '^MBIST FAIL: partition 7 has no SRAM model cov1 in the netlist' $(BIST_BUILD)/bad_model.log
+	@echo "bist-final-bad: all four runs failed as they must"; cd $(BIST_BUILD) && grep '^MBIST FAIL' $(addsuffix .log,$(BIST_BAD_RUNS))
 
 # View read-back
 # The views are read where make views leaves them. Another set can be named
