@@ -116,7 +116,8 @@ module mbist_tb;
         finish_run();
     end
 
-    // Stuck cell, planted by the SRAM probes below
+    // Stuck cell, planted by the SRAM probes below while plant_on is set
+    bit planted = 1'b0;
     bit plant_on = 1'b0;
     int plant_part = -1;
     int plant_sram = -1;
@@ -201,7 +202,7 @@ module mbist_tb;
                            plant_address, plant_bit, SRAM_NAMES[plant_sram]));
         if (failures != 0)
             finish_run();
-        plant_on = 1'b1;
+        planted = 1'b1;
         $display("stuck cell: partition %0d, %s, word %0d, bit %0d at %0d", plant_part, SRAM_NAMES[plant_sram],
                  plant_address, plant_bit, plant_value);
     endtask
@@ -211,6 +212,32 @@ module mbist_tb;
     int unsigned reads [PARTS][SRAMS][LIST_WORDS];
     int unsigned writes [PARTS][SRAMS][LIST_WORDS];
     int unsigned probes = 0;
+    string sram_paths [PARTS][SRAMS];
+
+    // Reads of the stuck word while MBIST runs. A read after a write of the
+    // other value into the stuck bit must return the stuck value, or the
+    // fault never reached MBIST.
+    int unsigned stuck_reads = 0;
+    int unsigned stuck_opposed = 0;
+    int unsigned stuck_returned = 0;
+
+    function automatic void count_stuck_read(logic written, logic returned);
+        stuck_reads++;
+        if (written === !plant_value) begin
+            stuck_opposed++;
+            if (returned === plant_value)
+                stuck_returned++;
+        end
+    endfunction
+
+    task automatic check_stuck_reads();
+        $display("stuck cell: %0d reads of word %0d during MBIST, %0d after a write of %b, %0d of them returned %b",
+                 stuck_reads, plant_address, stuck_opposed, !plant_value, stuck_returned, plant_value);
+        if (stuck_opposed == 0 || stuck_returned != stuck_opposed)
+            fail($sformatf("stuck cell in partition %0d %s word %0d: %0d of %0d reads after a write of %b returned %b",
+                           plant_part, SRAM_NAMES[plant_sram], plant_address, stuck_returned, stuck_opposed,
+                           !plant_value, plant_value));
+    endtask
 
     initial
         for (int p = 0; p < PARTS; p++)
@@ -231,6 +258,11 @@ module mbist_tb;
             end
         if (part < 0 || sram < first || sram > first + 1)
             $fatal(1, "mbist probe: no partition or SRAM in %s", path);
+        for (int i = path.len() - 1; i > 0; i--)
+            if (path[i] == ".") begin
+                sram_paths[part][sram] = path.substr(0, i - 1);
+                break;
+            end
         probes++;
     endtask
 
@@ -351,17 +383,34 @@ module mbist_tb;
         realtime finished;
         realtime running_seen;
         int polls;
+        bit plant_late;
 
         init_lanes();
         if ($value$plusargs("fault=%s", fault_path))
             read_fault(fault_path);
-        expected_part = plant_on ? 8'(1 << plant_part) : 8'd0;
+        expected_part = planted ? 8'(1 << plant_part) : 8'd0;
 
         // A wrong expectation, for the check's own bad case
         void'($value$plusargs("expect_fail_part=%h", expected_part));
 
+        // A stuck cell planted only after MBIST, for the read check's own bad case
+        plant_late = $test$plusargs("plant_late");
+        plant_on = planted && !plant_late;
+
         // Power-up
         repeat (40) @(negedge clk);
+
+        // SRAM model of the stuck cell, as its probe found it at time 0
+        if (planted) begin
+            if (sram_paths[plant_part][plant_sram] == "") begin
+                fail($sformatf("partition %0d has no SRAM model %s in the netlist", plant_part,
+                               SRAM_NAMES[plant_sram]));
+                finish_run();
+            end
+            $display("stuck cell planted in %s", sram_paths[plant_part][plant_sram]);
+        end
+
+        // Reset release
         @(negedge clk);
         rst_n = 1'b1;
         @(negedge pclk);
@@ -399,6 +448,9 @@ module mbist_tb;
                  started, running_seen, finished, status);
 
         // Result
+        plant_on = planted;
+        if (planted)
+            check_stuck_reads();
         if (status[STATUS_BIST_FAIL] !== (expected_part != 8'd0) || status[23:16] !== expected_part
             || status[STATUS_BIST_REFUSED] !== 1'b0)
             fail($sformatf("STATUS after MBIST %h: BIST_FAIL %b and BIST_FAIL_PART %h, expected %b and %h", status,
@@ -433,18 +485,21 @@ module mbist_tb;
 
 endmodule
 
-// Each SRAM model gets a probe that counts its accesses and plants the stuck
-// cell. The probe finds its partition and SRAM from its instance path, which
-// reads the same in the RTL and in the netlists (u_part_N, then g_list[N] or
-// g_cov[N]). The stuck cell is written into the model's array on every
-// falling edge, so each read after a write sees it. The array then has a
-// second writer beside the model's own always_ff, which the simulator accepts
-// with a warning, and the SRAM models stay as they are.
+// Each SRAM model gets a probe that counts its accesses, plants the stuck
+// cell and follows the reads of the stuck word. The probe finds its partition
+// and SRAM from its instance path, which reads the same in the RTL and in the
+// netlists (u_part_N, then g_list[N] or g_cov[N]). The stuck cell is written
+// into the model's array on every falling edge, so each read after a write
+// sees it. The array then has a second writer beside the model's own
+// always_ff, which the simulator accepts with a warning, and the SRAM models
+// stay as they are.
 module mbist_list_probe (
-    input logic       clk,
-    input logic       read,
-    input logic       write,
-    input logic [7:0] address
+    input logic         clk,
+    input logic         read,
+    input logic         write,
+    input logic [7:0]   address,
+    input logic [127:0] write_data,
+    input logic [127:0] read_data
 );
 
     int part;
@@ -460,18 +515,44 @@ module mbist_list_probe (
                 mbist_tb.writes[part][sram][address]++;
         end
 
-    always @(negedge clk)
-        if (mbist_tb.plant_on && mbist_tb.plant_part == part && mbist_tb.plant_sram == sram)
+    function automatic bit stuck_here();
+        return mbist_tb.plant_on && mbist_tb.plant_part == part && mbist_tb.plant_sram == sram;
+    endfunction
+
+    // Stuck word
+    logic stuck_written = 1'bx;
+    logic stuck_expected = 1'bx;
+    bit stuck_check = 1'b0;
+
+    always @(posedge clk)
+        if (mbist_tb.counting && stuck_here() && int'(address) == mbist_tb.plant_address) begin
+            if (read === 1'b1) begin
+                stuck_expected = stuck_written;
+                stuck_check = 1'b1;
+            end
+            if (write === 1'b1)
+                stuck_written = write_data[mbist_tb.plant_bit];
+        end
+
+    always @(negedge clk) begin
+        if (stuck_check)
+            mbist_tb.count_stuck_read(stuck_expected, read_data[mbist_tb.plant_bit]);
+        stuck_check = 1'b0;
+        if (stuck_here())
             fakeram_256x128.memory[mbist_tb.plant_address][mbist_tb.plant_bit] = mbist_tb.plant_value;
+    end
 
 endmodule
 
 module mbist_cov_probe (
-    input logic       clk,
-    input logic       read,
-    input logic [5:0] read_address,
-    input logic       write,
-    input logic [5:0] write_address
+    input logic        clk,
+    input logic        read,
+    input logic [5:0]  read_address,
+    input logic        write,
+    input logic [5:0]  write_address,
+    input logic [63:0] write_data,
+    input logic [63:0] write_mask,
+    input logic [63:0] read_data
 );
 
     int part;
@@ -487,17 +568,42 @@ module mbist_cov_probe (
                 mbist_tb.writes[part][sram][write_address]++;
         end
 
-    always @(negedge clk)
-        if (mbist_tb.plant_on && mbist_tb.plant_part == part && mbist_tb.plant_sram == sram)
+    function automatic bit stuck_here();
+        return mbist_tb.plant_on && mbist_tb.plant_part == part && mbist_tb.plant_sram == sram;
+    endfunction
+
+    // Stuck word, where a write of the same cycle lands after the read
+    logic stuck_written = 1'bx;
+    logic stuck_expected = 1'bx;
+    bit stuck_check = 1'b0;
+
+    always @(posedge clk)
+        if (mbist_tb.counting && stuck_here()) begin
+            if (read === 1'b1 && int'(read_address) == mbist_tb.plant_address) begin
+                stuck_expected = stuck_written;
+                stuck_check = 1'b1;
+            end
+            if (write === 1'b1 && int'(write_address) == mbist_tb.plant_address && write_mask[mbist_tb.plant_bit] === 1'b1)
+                stuck_written = write_data[mbist_tb.plant_bit];
+        end
+
+    always @(negedge clk) begin
+        if (stuck_check)
+            mbist_tb.count_stuck_read(stuck_expected, read_data[mbist_tb.plant_bit]);
+        stuck_check = 1'b0;
+        if (stuck_here())
             fakeregfile_64x64.memory[mbist_tb.plant_address][mbist_tb.plant_bit] = mbist_tb.plant_value;
+    end
 
 endmodule
 
 bind fakeram_256x128 mbist_list_probe mbist_probe (
-    .clk     (clk),
-    .read    (ce_in && !we_in),
-    .write   (ce_in && we_in),
-    .address (addr_in)
+    .clk        (clk),
+    .read       (ce_in && !we_in),
+    .write      (ce_in && we_in),
+    .address    (addr_in),
+    .write_data (wd_in),
+    .read_data  (rd_out)
 );
 
 // The model's two clocks are one clock in this design
@@ -506,5 +612,8 @@ bind fakeregfile_64x64 mbist_cov_probe mbist_probe (
     .read          (ren_in),
     .read_address  (raddr_in),
     .write         (wen_in),
-    .write_address (waddr_in)
+    .write_address (waddr_in),
+    .write_data    (wdata_in),
+    .write_mask    (wmask_in),
+    .read_data     (rdata_out)
 );
