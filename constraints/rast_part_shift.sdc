@@ -1,14 +1,14 @@
-# rast_part, scan shift mode (times in ps, loads in fF)
+# rast_part, test mode: scan shift and capture (times in ps, loads in fF)
 
 # clk
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# shift mode
-# The scan flops take SI, and every clock gate is held open through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
+# test mode
 # test_mode opens the root clock gate whatever clk_en, reset or MBIST do.
+# scan_en stays free, so that both the shift (SI) and the stuck-at capture
+# (D, with the inferred gates on their enables) paths are timed here.
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
@@ -50,7 +50,7 @@ set_output_delay {*}$outside -max 5000 [get_ports {cov_valid cov_data[*] cov_las
 set_output_delay {*}$outside -min 0 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
 
 # control and status
-set_input_delay {*}$outside -max 5000 [get_ports {clk_en rst_n bist_start part_id[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {clk_en rst_n bist_start part_id[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*] scan_en}]
 set_output_delay {*}$outside -max 5000 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]

@@ -1,4 +1,4 @@
-# rast_top, scan shift mode (ps, fF)
+# rast_top, test mode: scan shift and capture (ps, fF)
 
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
@@ -11,9 +11,10 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Shift mode holds scan_en and test_mode high. Every scan flop then takes its
-# scan input, the clock gates are open and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high, so the root clock gates are open and the reset
+# synchronizers are bypassed. scan_en stays free, so that both the shift
+# paths (scan inputs) and the stuck-at capture paths (data inputs, with the
+# inferred gates on their enables) are timed in this mode.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drive and load
