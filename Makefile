@@ -218,8 +218,8 @@ top-exceptions:
 
 # Bad input
 # The synthesized netlist is timed under the functional constraints and two
-# more exceptions, one that hides partition 3's reset and one that covers
-# nothing. The session must fail, and name both.
+# more exceptions, one that hides partition 3's reset (a false path inside
+# clk) and one that covers nothing. The session must fail, and name both.
 TOP_EXCEPTIONS_BAD = $(TOP_EXCEPTIONS)/bad
 top-exceptions-bad: $(TOP_NETLIST) $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,SS))
 	mkdir -p $(TOP_EXCEPTIONS_BAD)
@@ -229,4 +229,5 @@ top-exceptions-bad: $(TOP_NETLIST) $(filter $(FLAT_BUILD)/%,$(call flat_view_lib
 	! tail -1 $(TOP_EXCEPTIONS_BAD)/func_SS.log | grep -q '^top_exceptions done$$'
 	grep -q 'FAIL reset check: no timed max path .* to u_part_3/rst_n' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	grep -q 'FAIL extra.sdc:2 covers no endpoint' $(TOP_EXCEPTIONS_BAD)/func_SS.log
+	grep -q 'FAIL extra.sdc:1 excepts [0-9]* ends inside one clock (clk to clk)' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	@echo "top-exceptions-bad: the session failed on both added exceptions"

@@ -232,6 +232,20 @@ proc object_name {object} {
     return $name
 }
 
+# Launch clock of a path end, read from its path's tag ("index scene
+# ^max clock ^ ..."), or "" for an unclocked start
+proc launch_clock {end} {
+    if {[regexp {^\S+ \S+ [\^v](?:max|min) (\S+) [\^v] } [[$end path] tag] -> clock]} {
+        return $clock
+    }
+    return ""
+}
+
+# {end {launch capture}} of the ends that an exception reaches
+namespace eval exceptions {
+    variable clocks_of_end {}
+}
+
 # OpenSTA finds no path through the pin at which the path ends, so pins
 # under -through are also searched as ends under the same -from, and an end
 # found that way counts where the exception's -to takes it.
@@ -258,6 +272,7 @@ proc reached_ends {exception} {
         foreach end [find_timing_paths {*}$keys -path_delay $side -group_path_count 100000000 \
                 -endpoint_path_count 1] {
             dict set found [get_full_name [$end pin]] 1
+            note_clocks $end
         }
         if {![llength $as_ends]} {
             continue
@@ -268,10 +283,28 @@ proc reached_ends {exception} {
             set clock [expr {[catch {get_name [$end target_clk]} clock_name] ? "" : $clock_name}]
             if {![llength $targets] || $clock in $targets || $name in $targets} {
                 dict set found $name 1
+                note_clocks $end
             }
         }
     }
     return [dict keys $found]
+}
+
+proc note_clocks {end} {
+    set capture [expr {[catch {get_name [$end target_clk]} name] ? "" : $name}]
+    dict set exceptions::clocks_of_end [get_full_name [$end pin]] [list [launch_clock $end] $capture]
+}
+
+# Ends inside one clock, "launch to capture" each, among those reached
+proc inside_one_clock {ends} {
+    set inside {}
+    foreach name $ends {
+        lassign [dict get $exceptions::clocks_of_end $name] launch capture
+        if {$launch ne "" && $launch eq $capture} {
+            dict incr inside "$launch to $capture"
+        }
+    }
+    return $inside
 }
 
 # Baseline
@@ -286,7 +319,8 @@ puts $edge_file [join {exception site from to role arcs group} \t]
 set report [open $out/${tag}.rpt w]
 puts $report "Exceptions of rast_top, $tag, $design"
 puts $report "Slack in ps. 'moved' counts endpoints whose worst setup or hold slack changes when the exception alone is taken out;"
-puts $report "'reached' counts endpoints with at least one path inside its -from, -through and -to."
+puts $report "'reached' counts endpoints with at least one path inside its -from, -through and -to;"
+puts $report "'in one' counts the reached endpoints whose path starts and ends on the same clock."
 puts $report ""
 
 # Each exception alone
@@ -331,6 +365,7 @@ foreach exception $exceptions::found {
     set freed {}
     set freed_edges 0
     set reached {}
+    set inside_count 0
     if {[dict get $exception command] in {set_case_analysis set_disable_timing}} {
         set reached_count [tcl::mathop::+ 0 {*}[dict values $moved]]
         set under_reached [dict merge $under_reached $under]
@@ -347,11 +382,22 @@ foreach exception $exceptions::found {
             dict incr freed "$role\t$group" $arcs
         }
     } else {
-        foreach name [reached_ends $exception] {
+        set exceptions::clocks_of_end {}
+        set ends [reached_ends $exception]
+        foreach name $ends {
             dict incr reached [group_of $name]
             dict set under_reached $name 1
         }
         set reached_count [tcl::mathop::+ 0 {*}[dict values $reached]]
+
+        # A path exception inside one clock needs a proof or a bench
+        # assertion, and none of this design's has one, so each such end fails.
+        set inside [inside_one_clock $ends]
+        set inside_count [tcl::mathop::+ 0 {*}[dict values $inside]]
+        dict for {pair count} $inside {
+            lappend failures "$site excepts $count ends inside one clock ($pair): [dict get $exception text]"
+            puts [format "top_exceptions %s exception %d %s inside one clock %s %d" $tag $number $site $pair $count]
+        }
     }
     exceptions::put_back $exception
 
@@ -360,7 +406,7 @@ foreach exception $exceptions::found {
         lappend failures "$site covers no endpoint: [dict get $exception text]"
     }
     lappend summary [list $number $site [dict get $exception text] [dict get $moved_side max] [dict get $moved_side min] \
-        $moved_count $reached_count "[dict get $untimed max]/[dict get $untimed min]"]
+        $moved_count $reached_count "[dict get $untimed max]/[dict get $untimed min]" $inside_count]
 
     puts $report [format "Exception %d, %s" $number $site]
     puts $report "  [dict get $exception text]"
@@ -398,11 +444,11 @@ foreach name [lsort -unique [concat [dict keys $baseline] [dict keys $restored]]
 
 # Summary
 puts $report "Summary"
-puts $report [format "  %-3s %-24s %7s %7s %9s %8s %11s  %s" # site setup hold endpoints reached untimed command]
+puts $report [format "  %-3s %-24s %7s %7s %9s %8s %11s %7s  %s" # site setup hold endpoints reached untimed "in one" command]
 foreach row $summary {
-    lassign $row number site text setup hold moved reached untimed
-    puts $report [format "  %-3d %-24s %7d %7d %9d %8d %11s  %s" $number $site $setup $hold $moved $reached $untimed $text]
-    puts [format "top_exceptions %s exception %d %s moved %d reached %d" $tag $number $site $moved $reached]
+    lassign $row number site text setup hold moved reached untimed inside
+    puts $report [format "  %-3d %-24s %7d %7d %9d %8d %11s %7d  %s" $number $site $setup $hold $moved $reached $untimed $inside $text]
+    puts [format "top_exceptions %s exception %d %s moved %d reached %d inside one clock %d" $tag $number $site $moved $reached $inside]
 }
 puts $report [format "  endpoints %d, moved by at least one exception %d, reached by at least one %d" \
     [dict size $baseline] [dict size $under] [dict size $under_reached]]
