@@ -44,9 +44,15 @@ TOP_CLOCK_GATE_BITS = 3 32
 TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_SYNTH_SETTINGS = $(TOP_VT) / $(TOP_CLOCK_GATE_BITS) / $(TOP_SYNTH_DONT_USE) / ICGx1_ASAP7_75t_R
 
-$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) \
+# The layout's constraints are the functional ones followed by the layout's
+# own exceptions (constraints/rast_top_layout.sdc).
+TOP_LAYOUT_SDC_FILES = $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_ROOT)/constraints/rast_top_layout.sdc
+TOP_LAYOUT_SDC = $(TOP_BUILD)/constraints/rast_top_layout.sdc
+
+$(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_LAYOUT_SDC_FILES) $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) \
 		$(call value_stamp,top_synth_settings,$(TOP_SYNTH_SETTINGS)) $(PART_VIEWS)/rast_part_ss.lib
-	mkdir -p $(dir $@)
+	mkdir -p $(dir $@) $(dir $(TOP_LAYOUT_SDC))
+	cat $(TOP_LAYOUT_SDC_FILES) > $(TOP_LAYOUT_SDC)
 	SYNTH_TOP=rast_top \
 	SYNTH_OUT_DIR=$(dir $@) \
 	SYNTH_THREADS=$(TOP_THREADS) \
@@ -59,7 +65,7 @@ $(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_ROOT)/constraint
 	SYNTH_CLOCK_GATE=ICGx1_ASAP7_75t_R \
 	SYNTH_CLOCK_GATE_BITS="$(TOP_CLOCK_GATE_BITS)" \
 	SYNTH_SDC_DIR=/opt/signoff \
-	SYNTH_SDC=$(TOP_ROOT)/constraints/rast_top_func.sdc \
+	SYNTH_SDC=$(TOP_LAYOUT_SDC) \
 	$(GATESYN) --run-record $(dir $@)run.json $(TOP_SYNTH_SCRIPT) > $(dir $@)gatesyn.log 2>&1 \
 		|| { tail -30 $(dir $@)gatesyn.log; exit 1; }
 
