@@ -83,11 +83,10 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# APB reset assertion
-# presetn is asserted at any time, so its hold and removal checks carry no
-# meaning. It is bounded by the period of the domain it lands in instead,
-# which keeps the assertion prompt and leaves the release to the
-# synchronizers.
+# APB reset
+# presetn is an input of the pclk domain. Its paths into pclk registers, the
+# APB reset synchronizer's test bypass among them, are timed like any other
+# pclk path, with setup, hold, recovery and removal. Into clk it is bounded
+# by one clk period, which keeps the assertion prompt and leaves the release
+# to the core's synchronizers.
 set_max_delay 888 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_clocks pclk]
-set_false_path -hold -from [get_ports presetn]

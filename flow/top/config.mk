@@ -10,7 +10,9 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/top/synth/rast_top.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/rast_top_func.sdc
+# The functional constraints and the layout's own exceptions, joined by the
+# synthesis step (constraints/rast_top_layout.sdc says why)
+export SDC_FILE = $(PROJECT_ROOT)/build/top/constraints/rast_top_layout.sdc
 
 # Libraries
 # Timing during placement is at SS. The fast corner joins with the clock tree.
