@@ -76,6 +76,20 @@ from = ["u_apb_reset.stages[1]", "u_core_reset.stages[1]"]
 reason = "each domain's synchronized reset reaches the other domain only through that domain's synchronizer"
 
 [[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_reset_catch.stages"]
+reason = "in test mode the core reset synchronizer's bypass passes rst_n to the pclk side's reset catcher, which it asserts asynchronously"
+
+[[crossing]]
+scheme = "reset"
+modes = ["shift"]
+from = ["rst_n"]
+to = ["u_apb_regs.u_core_up_sync.stages"]
+reason = "in test mode the reset catcher's bypass passes rst_n on to the two-flop synchronizer that brings the core's reset state into pclk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.command_clear", "u_apb_regs.command_commit", "u_apb_regs.command_bist"]
 reason = "command payload, held by the APB side while its request is up and taken by the core on the synchronized request"
