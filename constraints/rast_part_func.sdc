@@ -29,7 +29,7 @@ set_output_delay {*}$outside -min 0 [get_ports tri_ready]
 
 # coverage link to the serializer lane
 # The lane is clocked from its own ungated branch and leads our mean arrival
-# by 143 to 300 ps, so cov_ready arrives ahead of it and the coverage outputs
+# by 130 to 300 ps, so cov_ready arrives ahead of it and the coverage outputs
 # keep 211 ps inside. The figures are derived with OCV on both clock paths in
 # the specification, section "Lane clock and coverage budgets". The lane
 # would allow cov_ready a maximum of -26 ps, but sign-off wants every input's
@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0 [get_ports tri_ready]
 set_input_delay {*}$outside -max 10 [get_ports cov_ready]
 set_input_delay {*}$outside -min -190 [get_ports cov_ready]
 set_output_delay {*}$outside -max 650 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
-set_output_delay {*}$outside -min 100 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
+set_output_delay {*}$outside -min 90 [get_ports {cov_valid cov_data[*] cov_last cov_blank}]
 
 # control and status
 set_input_delay {*}$outside -max 300 [get_ports {clk_en rst_n bist_start part_id[*]}]

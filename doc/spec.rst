@@ -63,8 +63,9 @@ Levels, clocks and modes
      - 10 ns, asynchronous to ``clk``
    * - Modes
      - ``func``, ``shift``
-     - ``shift`` holds ``scan_en`` and ``test_mode`` at 1 and runs all clocks
-       at 10 ns
+     - ``shift`` holds ``test_mode`` at 1, leaves ``scan_en`` free and runs
+       all clocks at 10 ns. It times scan shift and stuck-at capture (section
+       "Scan")
    * - Resets
      - ``rst_n``, ``presetn``
      - Asynchronous assert, synchronous release through the synchronizers
@@ -790,11 +791,11 @@ two paths part at the clock pin, and 5% OCV applies to each of them whole.
      -
    * - Lead range used for the budgets
      - 254 to 300
-     - 143 to 170
+     - 130 to 170
      -
    * - OCV, 0.05 (2A + L)
      - 36 to 38
-     - 22 to 23
+     - 21 to 23
      -
 
 The coverage ports of the partition get the budgets below, counted from its
@@ -815,17 +816,18 @@ inside the partition for setup (888 - 27 - budget).
      - Derivation
    * - ``cov_valid``, ``cov_data``, ``cov_last``, ``cov_blank`` (output)
      - 0.65
-     - 0.10
+     - 0.09
      - 211
-     - Max: setup 310 + L 300 + OCV 38 = 648 at SS (383 at FF). Min: L 143 -
-       hold 15 - OCV 22 = 106 at FF (193 at SS). The outputs come straight
+     - Max: setup 310 + L 300 + OCV 38 = 648 at SS (383 at FF). Min: L 130 -
+       hold 15 - OCV 21 = 94 at FF (193 at SS). The outputs come straight
        from the ``stream_out`` registers
    * - ``cov_ready`` (input)
-     - -0.025
+     - 0.01
      - -0.19
-     - 886
-     - Max: -L 143 + 95 + OCV 22 = -26 at FF (-68 at SS). Min: -L 300 + 150 -
-       OCV 38 = -188 at SS (-98 at FF)
+     - 851
+     - Max: -L 130 + 95 + OCV 21 = -14 at FF (-68 at SS), raised to 0.01
+       because sign-off wants every input's maximum at or after the mean
+       arrival. Min: -L 300 + 150 - OCV 38 = -188 at SS (-98 at FF)
 
 The computed lead L lies inside the range. It gives 637 and 127 ps for the
 outputs and -47 and -177 ps for ``cov_ready``. The range holds while the lane
@@ -842,13 +844,16 @@ at ``cov_ready`` with +28.0 ps, and the coverage outputs keep +67.3 ps.
 The layout gives each lane tap two delay stages.
 Without them the lane led its partition by 292 ps at SS, and the lane reset
 from the spine, below, missed its setup by up to 28 ps at the clock tree
-step. On the final layout the lane clock pins are at 327 ps at SS and
-214 ps at FF, against a partition mean of 590 and 350 ps, which is a lead of
-263 ps at SS and 136 ps at FF. The FF lead lies 7 ps below the range used
-above. At 136 ps the derivation gives -19 ps for the maximum of
-``cov_ready`` and 99 ps for the minimum of the outputs, which are within a
-picosecond of the budgets. The top's sign-off times the link with the real
-arrivals of both clocks, and every path of it passes.
+step. On the final layout of release 1.0 the lane clock pins are at 327 ps
+at SS and 214 ps at FF, against a partition mean of 590 and 350 ps, which is
+a lead of 263 ps at SS and 136 ps at FF. The FF lead fell 7 ps below the
+range first used here (143 to 170 ps), so the range at FF now starts at
+130 ps, 6 ps under the built lead, and the minimum of the outputs went from
+0.10 to 0.09 ns with it. The other three budgets are unchanged, since they
+are set at SS or stand on the safe side already. The partition's coverage
+outputs had 146 ps of hold slack at FF against the old minimum
+(runs/release-1.0.rst), so the change costs the layout nothing. The top's
+sign-off also times the link with the real arrivals of both clocks.
 
 The lane reset comes from the spine as ``part_rst_n``, and the lane view
 gives it the same setup and hold as the coverage inputs. From
@@ -997,6 +1002,25 @@ therefore invert, and the chain flush allows for that. Shift runs with
 ``scan_en`` and ``test_mode`` high (section "Levels, clocks and modes"), and
 both open the top gate through its test enable. Scan adds cell area, which the
 floorplan allows for (section "Utilization").
+
+A stuck-at capture cycle runs with ``test_mode`` high and ``scan_en`` low, on
+the tester's 10 ns clock like the shift. The two differ only in the value of
+``scan_en``. It selects D or SI at every scan flop, and holds the inferred
+clock gates open through their SE pins in shift, while in capture they
+follow their functional enables. Everything else that test mode changes
+depends on ``test_mode`` alone, which is high in both: the root gates of the
+top and the partitions are open, and the reset synchronizers pass ``rst_n``
+and ``presetn`` straight through to the registers they reset. The clock
+period, the uncertainty and the port budgets of both are the same (the
+locked limits give capture the figures of shift). We therefore time both in
+one mode: ``shift`` holds ``test_mode`` at 1 by case analysis and leaves
+``scan_en`` free, with the same port budget as every other input. The timer
+then checks the data paths into D, the scan paths into SI, the recovery and
+removal of ``rst_n`` and ``presetn`` through the bypass, the gating checks
+of the inferred gates' enables and the paths of ``scan_en`` itself, at SS
+and FF. A separate ``capture`` mode would time a subset of these paths
+again. Capture at speed (a launch and capture at 0.888 ns in test mode) is
+not planned, so no mode times it.
 
 
 MBIST

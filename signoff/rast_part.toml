@@ -34,7 +34,7 @@ output_ns = [0.0, 0.30]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The lane leads the partition's mean clock arrival by 143 to 300 ps on its own
+# The lane leads the partition's mean clock arrival by 130 to 300 ps on its own
 # ungated branch (specification, "Lane clock and coverage budgets").
 [[timing.port]]
 name = "cov_ready"
@@ -46,7 +46,7 @@ load_ff = 10
 [[timing.port]]
 name = "cov_*"
 modes = ["func"]
-output_ns = [0.10, 0.65]
+output_ns = [0.09, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
