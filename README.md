@@ -60,10 +60,10 @@ kit's typical-only views.
 | partition outline | 18,704 um2 | 18,704 um2 (106.272 x 176 um) | runs/release-1.0.rst |
 | top outline | 178,800 um2 | 178,720 um2 (480.688 x 371.8 um) | runs/release-1.0.rst |
 | top channels | at most 12 um | 8 um between columns, spine 11.8 um, all top logic in a 27.6 um left margin | runs/top-route-2.rst |
-| static IR drop | split 0.4% partition and 2.0% top | partition 0.15%, top 1.69% (VDD) and 1.70% (VSS), with the 63 bumps as sources (estimates) | runs/release-1.0.rst |
+| static IR drop | 3% per rail at 1.25 times full load, shared as 0.4% partition and 2.0% top | partition 0.15%, top 1.69% (VDD) and 1.70% (VSS), with the 63 bumps as sources, at sign-off's power charge of 150.4 mW over the whole full-load run, which is 2.2 times the full load of 68.0 mW and covers the 85.1 mW of 1.25 times it (estimates) | runs/release-1.0.rst, runs/power-3.rst |
 | standard-cell idle power | at most 15% of full load at each level | partition 1.2%, top 12.5%, whole design 2.3% (estimates) | runs/power-3.rst, runs/release-1.0.rst |
 | two busy, six idle | at most 42% of full load, whole design | whole design 37.8%; partition 34.8% and top 73.0% recorded (estimates) | runs/power-3.rst, runs/release-1.0.rst |
-| full-load power | recorded | 150.4 mW at TT, 18.11 mW a partition and 5.49 mW in the top's cells (estimate) | runs/release-1.0.rst |
+| full-load power | recorded (testbench run with all eight partitions streaming dense tiles) | 68.0 mW at TT for the whole design: 62.7 mW in the eight partitions (7.84 mW each, 2.0 mW of it SRAM) and 5.35 mW in the top's cells (estimate) | runs/power-3.rst |
 | partition cells | about 27,000 | 23,884 synthesized, 27,468 placed | runs/release-1.0.rst |
 | top cells | about 17,000 (first estimate) | 26,478 synthesized, 33,895 placed, besides the 16 macros | runs/release-1.0.rst |
 | mutants | 85% of all, 70% in control, each level | partition 96.7% / 90.0%, top 90.0% / 100% | runs/release-1.0.rst |
