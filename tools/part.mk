@@ -162,6 +162,28 @@ $(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(call content_stamp,pa
 .PHONY: part-views
 part-views: $(PART_VIEWS)/rast_part.lef $(PART_VIEWS)/rast_part_ss.lib $(PART_VIEWS)/rast_part_tt.lib $(PART_VIEWS)/rast_part_ff.lib
 
+# Hand-off timing views on the sign-off run's extraction
+# Each corner reads that corner's SPEF of the run in a laypnr session of its
+# own. They go to the delivery folder, not to build/part/views, whose views
+# the top was laid out and signed off with. They follow the sign-off run,
+# which judged the final database, and never start the layout.
+PART_SIGNOFF ?= $(PART_ROOT)/build/signoff/rast_part
+PART_HANDOFF ?= $(PART_BUILD)/handoff
+PART_HANDOFF_THREADS ?= 2
+
+$(PART_HANDOFF)/rast_part_%.lib: $(PART_SIGNOFF)/report.json $(PART_VIEWS)/rast_part_views.sdc \
+		$(call content_stamp,part_handoff_views,$(PART_ROOT)/flow/part/views.tcl)
+	mkdir -p $(@D)/logs
+	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
+		PART_VIEW_DB=$(PART_RESULTS)/6_final.odb PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
+		PART_VIEW_SPEF=$(PART_SIGNOFF)/parasitics/$(PART_CORNER_$*).spef \
+		laypnr -threads $(PART_HANDOFF_THREADS) -exit $(PART_ROOT)/flow/part/views.tcl > $(@D)/logs/rast_part_$*_lib.log 2>&1 \
+		|| (tail -20 $(@D)/logs/rast_part_$*_lib.log; exit 1)
+	grep -h "^worst slack" $(@D)/logs/rast_part_$*_lib.log
+
+.PHONY: part-handoff-libs
+part-handoff-libs: $(PART_HANDOFF)/rast_part_ss.lib $(PART_HANDOFF)/rast_part_tt.lib $(PART_HANDOFF)/rast_part_ff.lib
+
 # floorplan check on the placed DEF, and on the bad cases that the check and
 # the abstract step must refuse
 .PHONY: part-check-floorplan part-check-floorplan-bad

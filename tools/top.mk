@@ -188,10 +188,23 @@ $(TOP_BUILD)/route/rast_top.odb: $(TOP_BUILD)/grt/rast_top.odb \
 	grep '^eco:' $(TOP_LOGS)/5_eco.log
 	$(call top_save,5_route,route,5_route)
 
-$(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(call content_stamp,top_final,$(TOP_ROOT)/flow/top/final.tcl) $(TOP_ROOT)/build/part/final/rast_part.gds
+# The stock merge adds the shapes of every file that defines a cell, so the
+# kit's cells and the top's vias would be drawn twice in the merged GDS. The
+# partition's GDS goes in as a copy that holds those cells empty, made from
+# the final DEF between the flow's report step and its merge.
+TOP_PART_GDS = $(TOP_ROOT)/build/part/final/rast_part.gds
+TOP_PART_MERGE_GDS = $(TOP_BUILD)/final/rast_part_merge.gds
+TOP_KIT_GDS = $(foreach vt,$(TOP_VT),$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_FINAL_OLD = -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc \
+	-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc
+$(TOP_BUILD)/final/rast_top.gds: $(TOP_BUILD)/route/rast_top.odb $(TOP_PART_GDS) \
+		$(call content_stamp,top_final,$(TOP_ROOT)/flow/top/final.tcl $(TOP_ROOT)/scripts/gds_references.py $(TOP_ROOT)/scripts/views_gds.py)
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_LATE_MAKE) -o $(TOP_RESULTS)/4_cts.odb -o $(TOP_RESULTS)/4_cts.sdc -o $(TOP_RESULTS)/5_1_grt.odb -o $(TOP_RESULTS)/5_1_grt.sdc \
-		-o $(TOP_RESULTS)/5_route.odb -o $(TOP_RESULTS)/5_route.sdc finish
+	$(TOP_LATE_MAKE) $(TOP_FINAL_OLD) $(TOP_LOGS)/6_report.log
+	mkdir -p $(dir $@)
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/gds_references.py --gds $(TOP_PART_GDS) --kit $(TOP_KIT_GDS) \
+		--def $(TOP_RESULTS)/6_final.def --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --out $(TOP_PART_MERGE_GDS)
+	$(TOP_LATE_MAKE) $(TOP_FINAL_OLD) ADDITIONAL_GDS=$(TOP_PART_MERGE_GDS) finish
 	$(call top_save,6_final,final,6_final)
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final/rast_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $@
@@ -225,6 +238,28 @@ $(TOP_VIEWS)/rast_top.lef: $(TOP_BUILD)/final/rast_top.gds $(call content_stamp,
 
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/rast_top.lef $(TOP_VIEWS)/rast_top_ss.lib $(TOP_VIEWS)/rast_top_tt.lib $(TOP_VIEWS)/rast_top_ff.lib
+
+# Hand-off timing views on the sign-off run's extraction, with the
+# partition's hand-off views in place of the ones the top was laid out with.
+# They go to the delivery folder, not to build/top/views. They follow the
+# sign-off run, which judged the final database, and never start the layout.
+TOP_SIGNOFF ?= $(TOP_ROOT)/build/signoff/rast_top
+TOP_HANDOFF ?= $(TOP_BUILD)/handoff
+TOP_HANDOFF_THREADS ?= 2
+PART_HANDOFF ?= $(TOP_ROOT)/build/part/handoff
+
+$(TOP_HANDOFF)/rast_top_%.lib: $(TOP_SIGNOFF)/report.json $(TOP_VIEWS)/rast_top_views.sdc \
+		$(PART_HANDOFF)/rast_part_%.lib $(call content_stamp,top_handoff_views,$(TOP_ROOT)/flow/top/views.tcl)
+	mkdir -p $(@D)/logs
+	TOP_VIEW_CORNER=$* TOP_VIEW_LIBS="$(filter-out $(PART_VIEWS)/%,$(call top_corner_libs,$(TOP_CORNER_$*),$*)) $(PART_HANDOFF)/rast_part_$*.lib" \
+		TOP_VIEW_DB=$(TOP_BUILD)/final/rast_top.odb TOP_VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(TOP_CORNER_$*).spef \
+		TOP_VIEW_SDC=$(TOP_VIEWS)/rast_top_views.sdc TOP_VIEW_LIB=$@ \
+		$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit $(TOP_ROOT)/flow/top/views.tcl > $(@D)/logs/rast_top_$*_lib.log 2>&1 \
+		|| { tail -20 $(@D)/logs/rast_top_$*_lib.log; exit 1; }
+	grep -h "^worst slack" $(@D)/logs/rast_top_$*_lib.log
+
+.PHONY: top-handoff-libs
+top-handoff-libs: $(TOP_HANDOFF)/rast_top_ss.lib $(TOP_HANDOFF)/rast_top_tt.lib $(TOP_HANDOFF)/rast_top_ff.lib
 
 # Saved stages
 # The router's database format is its own, so every stage is also written as
