@@ -139,34 +139,30 @@ signoff:
 	echo "$$failed sign-off steps failed"; \
 	[ $$failed -eq 0 ]
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-PART_FINAL = build/part/results/asap7/rast_part/base/6_final
-TOP_FINAL = build/top/orfs/results/asap7/rast_top/base/6_final
-HANDOFF_KINDS = gds v spef sdc
-
+# Hand-off views: GDS, LEF, netlist, and Liberty, SPEF and SDC of every
+# corner, into build/part/handoff and build/top/handoff. The Liberty, SPEF,
+# netlist and SDC come from the sign-off runs, so make signoff goes first.
 .PHONY: views part-handoff top-handoff
 views: part-handoff top-handoff
 
-part-handoff: part-views
-	for kind in $(HANDOFF_KINDS); do cp $(PART_FINAL).$$kind build/part/views/rast_part.$$kind; done
-	cp constraints/rast_part_func.sdc constraints/rast_part_shift.sdc build/part/views/
+part-handoff: part-views part-handoff-libs
+	$(MAKE) --no-print-directory handoff-part-files
 
-top-handoff: top-views
-	mkdir -p build/top/views
-	for kind in $(HANDOFF_KINDS); do cp $(TOP_FINAL).$$kind build/top/views/rast_top.$$kind; done
-	cp constraints/rast_top_func.sdc constraints/rast_top_shift.sdc build/top/views/
+top-handoff: part-handoff top-views top-handoff-libs
+	$(MAKE) --no-print-directory handoff-top-files
 
-# The views as make views would copy them, read from the final databases
-# before it has run
-VIEWS_FINAL = VIEWS_PART_GDS=$(CURDIR)/$(PART_FINAL).gds VIEWS_PART_NETLIST=$(CURDIR)/$(PART_FINAL).v \
-	VIEWS_PART_SPEF=$(CURDIR)/$(PART_FINAL).spef VIEWS_PART_SDC_written=$(CURDIR)/$(PART_FINAL).sdc \
-	VIEWS_PART_SDC_func=$(CURDIR)/constraints/rast_part_func.sdc VIEWS_PART_SDC_shift=$(CURDIR)/constraints/rast_part_shift.sdc \
-	VIEWS_TOP_GDS=$(CURDIR)/$(TOP_FINAL).gds VIEWS_TOP_NETLIST=$(CURDIR)/$(TOP_FINAL).v \
-	VIEWS_TOP_SPEF=$(CURDIR)/$(TOP_FINAL).spef VIEWS_TOP_SDC_written=$(CURDIR)/$(TOP_FINAL).sdc \
-	VIEWS_TOP_SDC_func=$(CURDIR)/constraints/rast_top_func.sdc VIEWS_TOP_SDC_shift=$(CURDIR)/constraints/rast_top_shift.sdc
+# The delivered set read from where make views takes its copies: the sign-off
+# runs' netlists and SPEF and the layouts' GDS and LEF, with the hand-off
+# Liberty and SDCs
+VIEWS_FINAL = VIEWS_PART_GDS=$(HANDOFF_GDS_part) VIEWS_PART_LEF=$(HANDOFF_LEF_part) \
+	VIEWS_PART_NETLIST=$(HANDOFF_SIGNOFF_part)/layout/final.v \
+	VIEWS_TOP_GDS=$(HANDOFF_GDS_top) VIEWS_TOP_LEF=$(HANDOFF_LEF_top) \
+	VIEWS_TOP_NETLIST=$(HANDOFF_SIGNOFF_top)/layout/final.v \
+	$(foreach corner,ss tt ff,VIEWS_PART_SPEF_$(corner)=$(HANDOFF_SIGNOFF_part)/parasitics/$(VIEWS_CORNER_$(corner)).spef \
+		VIEWS_TOP_SPEF_$(corner)=$(HANDOFF_SIGNOFF_top)/parasitics/$(VIEWS_CORNER_$(corner)).spef)
 
 .PHONY: views-check-final
-views-check-final:
+views-check-final: views
 	$(MAKE) --no-print-directory views-check $(VIEWS_FINAL)
 
 # Timing exceptions of the top by endpoint

@@ -3,12 +3,14 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 from pathlib import Path
 
 CORNERS = ("ss", "tt", "ff")
-MODES = ("func", "shift", "written")
+MODES = ("func", "shift")
+LEVELS = ("part", "top")
 SIZE_TOLERANCE_UM = 0.05
 ANALOG_FINDINGS = ("unconstrained endpoints", "output ports missing set_output_delay")
 ERROR_LINE = re.compile(r"^(\[ERROR|Error|ERROR|error:)|: error: ")
@@ -114,12 +116,136 @@ def check_setup_findings(lines):
     return findings
 
 
+def check_sdc(judge, name, path, corner, tool_words):
+    """Problems of a delivered SDC that another timer would read without the project's procedures."""
+    if not path.is_file():
+        judge.fail(f"sdc {name}: no file {path}")
+        return "missing"
+    text = path.read_text(errors="replace")
+    lines = text.splitlines()
+    words = re.compile(r"\b(" + "|".join(re.escape(word) for word in tool_words) + r")\b", re.I) if tool_words else None
+    defined = set(re.findall(r"^\s*set\s+(\w+)\s", text, re.M))
+    delays = 0
+    clocks = set()
+    for number, line in enumerate(lines, 1):
+        code = line.split("#", 1)[0] if not line.lstrip().startswith("#") else ""
+        if re.match(r"^\s*source\b", code):
+            judge.fail(f"sdc {name}: sources another file at line {number}: {line.strip()}")
+        if re.search(r"at_mean_arrival|mean_clock_arrival|-reference_pin|\{\*\}\$", code):
+            judge.fail(f"sdc {name}: unresolved reference at line {number}: {line.strip()}")
+        for variable in re.findall(r"(?:^|[\s\[])\$\{?(\w+)", code):
+            if variable not in defined:
+                judge.fail(f"sdc {name}: unresolved ${variable} at line {number}")
+        if words and words.search(line):
+            judge.fail(f"sdc {name}: names a tool at line {number}: {line.strip()}")
+        match = re.match(r"^\s*set_(?:input|output)_delay\s+(.*)$", code)
+        if match:
+            delays += 1
+            fields = match.group(1).split()
+            clock = fields[fields.index("-clock") + 1] if "-clock" in fields[:-1] else None
+            values = [field for field in fields if re.fullmatch(r"-?\d+(\.\d+)?", field)]
+            if not clock or len(values) != 1:
+                judge.fail(f"sdc {name}: port delay without one clock and one number at line {number}")
+            else:
+                clocks.add(clock)
+    references = {}
+    for line in lines:
+        match = re.match(r"^# (\S+) reference: (\S+) at (\w+), early (-?[\d.]+) ps \(-min\), late (-?[\d.]+) ps \(-max\), "
+                         r"sign-off run (.+)$", line)
+        if match:
+            references[match.group(1)] = match.group(2, 3, 4, 5, 6)
+    for clock in sorted(clocks):
+        if clock not in references:
+            judge.fail(f"sdc {name}: no written reference of {clock}")
+        elif references[clock][1] != corner.upper():
+            judge.fail(f"sdc {name}: reference of {clock} taken at {references[clock][1]}, not {corner.upper()}")
+    if not delays:
+        judge.fail(f"sdc {name}: no port delay")
+    shown = "; ".join(f"{clock} from {values[0]} ({values[2]}/{values[3]} ps)" for clock, values in sorted(references.items()))
+    return f"{delays} port delays, {shown or 'no reference'}"
+
+
+def check_spef(judge, name, path, design):
+    if not path.is_file() or path.stat().st_size == 0:
+        judge.fail(f"spef {name}: no file {path}")
+        return "missing"
+    with path.open(errors="replace") as handle:
+        head = [handle.readline() for _ in range(40)]
+    if not head[0].startswith("*SPEF"):
+        judge.fail(f"spef {name}: {path.name} does not start with *SPEF")
+    found = [line.split(None, 1)[1].strip().strip('"') for line in head if line.startswith("*DESIGN ")]
+    if found != [design]:
+        judge.fail(f"spef {name}: design {found}, expected {design}")
+    return f"{path.name}, {path.stat().st_size / 1e6:.1f} MB, design {found[0] if found else '?'}"
+
+
+def check_timing(judge, name, lines, mode, analog):
+    readings = []
+    for line in lines:
+        if line.startswith("views: spef unannotated"):
+            readings.append(line[len("views: spef "):].split(",")[0])
+            if not re.search(r"unannotated drivers 0,", line):
+                judge.fail(f"{name}: {line[len('views: '):]}")
+        elif line.startswith("views: probe "):
+            match = re.match(r"^views: probe (\S+) min slack (\S+)", line)
+            if match:
+                readings.append(f"hold into {match.group(1)} {match.group(2)}")
+        elif line.startswith("views: case analysis "):
+            match = re.search(r", (\d+) differences$", line)
+            readings.append(f"case analysis {match.group(1) if match else '?'} differences")
+            if not match or match.group(1) != "0":
+                judge.fail(f"{name}: {line[len('views: '):]}")
+    if not any(reading.startswith("unannotated drivers") for reading in readings):
+        judge.fail(f"{name}: no parasitic annotation was reported")
+    if not any(reading.startswith("case analysis") for reading in readings):
+        judge.fail(f"{name}: the case analysis was not compared with the source")
+    for what, number, names in check_setup_findings(lines):
+        unconstrained_analog = what in ANALOG_FINDINGS and len(names) == number and all(
+            any(fnmatch.fnmatchcase(pin, pattern) for pattern in analog) for pin in names)
+        if unconstrained_analog:
+            readings.append(f"{number} {what} (analog ports)")
+        else:
+            readings.append(f"{number} {what}")
+            judge.fail(f"{name}: {number} {what}: {' '.join(names[:6])}")
+    return readings
+
+
+def compare_slack(judge, name, lines, report, mode, corner, tolerance):
+    """Worst setup and hold slack against the sign-off run's figures, in ps."""
+    figures = report.get("figures", report)
+    readings = []
+    for check in ("setup", "hold"):
+        found = [line for line in lines if line.startswith(f"views: worst {check} slack ")]
+        key = f"{check}_slack_{mode}_{corner.upper()}_ns"
+        if not found:
+            judge.fail(f"{name}: no worst {check} slack in the log")
+            continue
+        ours = float(found[-1].split()[-1])
+        if key not in figures:
+            readings.append(f"{check} {ours:.3f}")
+            judge.fail(f"{name}: sign-off report has no {key}")
+            continue
+        theirs = float(figures[key]) * 1000
+        difference = ours - theirs
+        readings.append(f"{check} {ours:.3f} ({difference:+.3f} from sign-off)")
+        if abs(difference) > tolerance:
+            judge.fail(f"{name}: worst {check} slack {ours:.3f} ps, {difference:+.3f} ps from sign-off's "
+                       f"{theirs:.3f} ps, tolerance {tolerance:g} ps")
+    return readings
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--logs", required=True, type=Path, help="folder of the readers' logs and exit status files")
     parser.add_argument("--ports", nargs="+", default=[], help="CELL=FILE: the Verilog that declares the cell's ports")
     parser.add_argument("--instances", nargs="+", default=[], help="CELL=N: instances in the linked top")
     parser.add_argument("--analog", nargs="*", default=[], help="port patterns that no constraint times")
+    parser.add_argument("--sdc", nargs="+", action="extend", default=[], help="LEVEL_MODE_CORNER=FILE: the delivered SDCs")
+    parser.add_argument("--spef", nargs="+", action="extend", default=[], help="LEVEL_CORNER=FILE: the delivered SPEF")
+    parser.add_argument("--signoff", nargs="+", action="extend", default=[], help="LEVEL=FILE: the sign-off run's report.json")
+    parser.add_argument("--tolerance", nargs="+", action="extend", default=[],
+                        help="LEVEL=PS or LEVEL_CORNER=PS: largest slack difference from sign-off")
+    parser.add_argument("--tool-words", nargs="*", default=[], help="names that a delivered SDC must not hold")
     parser.add_argument("--out", type=Path, help="summary file")
     args = parser.parse_args()
     judge = Judge()
@@ -127,7 +253,11 @@ def main():
     ports = {}
     for item in args.ports:
         cell, path = item.split("=", 1)
-        found = module_ports(path, cell)
+        try:
+            found = module_ports(path, cell)
+        except OSError as error:
+            judge.fail(f"ports of {cell}: {error}")
+            found = None
         if not found:
             judge.fail(f"no module {cell} with ports in {path}")
         ports[cell] = (found or {}, path)
@@ -172,39 +302,88 @@ def main():
         judge.row(f"rast_top LEF and {corner.upper()} Liberty", "layout tool",
                   f"{lef_pins} LEF pins, {lib_pins} Liberty pins, {len(expected)} ports in {Path(source).name}")
 
-    # Netlists, parasitics and constraints in static timing
-    # Slack is read at SS for the record and not judged. In shift mode the
-    # timer passes no clock edge through a clock gate whose test enable is
-    # held at 1, so the registers behind the gates read as unconstrained
-    # there. Sign-off times them, and they are counted here.
-    for level in ("part", "top"):
+    # Delivered SDCs as text
+    sdc_files = dict(item.split("=", 1) for item in args.sdc)
+    for level in LEVELS:
         for mode in MODES:
-            name = f"timing_{level}_{mode}"
-            lines = read_log(judge, args.logs, name)
-            if lines is None:
+            for corner in CORNERS:
+                key = f"{level}_{mode}_{corner}"
+                if key not in sdc_files:
+                    judge.fail(f"sdc {key}: not given")
+                    continue
+                reading = check_sdc(judge, key, Path(sdc_files[key]), corner, args.tool_words)
+                judge.row(f"rast_{level} {mode} SDC at {corner.upper()}", "text", reading)
+
+    # Delivered SPEF of each level and corner
+    spef_files = dict(item.split("=", 1) for item in args.spef)
+    for level in LEVELS:
+        for corner in CORNERS:
+            key = f"{level}_{corner}"
+            if key not in spef_files:
+                judge.fail(f"spef {key}: not given")
                 continue
-            readings = []
-            for line in lines:
-                if line.startswith("views: spef unannotated"):
-                    readings.append(line[len("views: "):])
-                    if not re.search(r"unannotated drivers 0,", line):
-                        judge.fail(f"{name}: {line[len('views: '):]}")
-                elif line.startswith("views: worst"):
-                    readings.append(line[len("views: worst "):])
-            if not any(reading.startswith("spef") for reading in readings):
-                judge.fail(f"{name}: no parasitic annotation was reported")
-            for what, number, names in check_setup_findings(lines):
-                analog = what in ANALOG_FINDINGS and len(names) == number and all(
-                    any(fnmatch.fnmatchcase(pin, pattern) for pattern in args.analog) for pin in names)
-                if analog:
-                    readings.append(f"{number} {what} (analog ports)")
-                elif mode == "shift" and what == "unconstrained endpoints":
-                    readings.append(f"{number} {what} (behind clock gates held open)")
+            reading = check_spef(judge, key, Path(spef_files[key]), f"rast_{level}")
+            judge.row(f"rast_{level} {corner.upper()} SPEF", "text", reading)
+
+    # Netlists, parasitics and constraints in static timing
+    # Every mode and corner is read with its own SPEF and SDC. Only the
+    # lane's serial ports may stay unconstrained, and the worst slack must
+    # agree with the sign-off run's figure of that mode and corner.
+    reports = {}
+    for item in args.signoff:
+        level, path = item.split("=", 1)
+        try:
+            reports[level] = json.loads(Path(path).read_text())
+        except (OSError, ValueError) as error:
+            judge.fail(f"signoff {level}: cannot read {path}: {error}")
+    tolerances = {key: float(value) for key, value in (item.split("=", 1) for item in args.tolerance)}
+
+    # The top's tolerance must cover the change of the partition's arcs
+    # between the views that its sign-off read and the hand-off views.
+    for corner in CORNERS:
+        lines = read_log(judge, args.logs, f"lib_delta_{corner}", last_line="lib delta: done")
+        if lines is None:
+            continue
+        change = {}
+        for line in lines:
+            match = re.match(r"^lib delta: (delay|check) ([\d.]+) at (.*)$", line)
+            if match:
+                change[match.group(1)] = (float(match.group(2)), match.group(3))
+        tolerance = tolerances.get(f"top_{corner}", tolerances.get("top"))
+        if len(change) != 2 or tolerance is None:
+            judge.fail(f"lib_delta_{corner}: no delay and check change, or no tolerance of the top at {corner.upper()}")
+            continue
+        bound = change["delay"][0] + change["check"][0]
+        judge.row(f"rast_part views at {corner.upper()}, layout against hand-off", "text",
+                  f"output delay {change['delay'][0]:.3f} ps ({change['delay'][1]}), "
+                  f"check {change['check'][0]:.3f} ps ({change['check'][1]}), top tolerance {tolerance:g} ps")
+        if tolerance < bound:
+            judge.fail(f"lib_delta_{corner}: the top's tolerance {tolerance:g} ps is below the partition arcs' change "
+                       f"{bound:.3f} ps")
+
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"timing_{level}_{mode}_{corner}"
+                lines = read_log(judge, args.logs, name)
+                if lines is None:
+                    continue
+                readings = check_timing(judge, name, lines, mode, args.analog)
+                spef = spef_files.get(f"{level}_{corner}")
+                if spef and not any(line == f"views: spef {Path(spef).name}" for line in lines):
+                    judge.fail(f"{name}: did not read {Path(spef).name}")
+                sdc = sdc_files.get(f"{level}_{mode}_{corner}")
+                if sdc and not any(line.startswith(f"views: sdc {Path(sdc).name} ") for line in lines):
+                    judge.fail(f"{name}: did not read {Path(sdc).name}")
+                tolerance = tolerances.get(f"{level}_{corner}", tolerances.get(level))
+                if tolerance is None:
+                    judge.fail(f"{name}: no slack tolerance")
+                elif level in reports:
+                    readings += compare_slack(judge, name, lines, reports[level], mode, corner, tolerance)
                 else:
-                    readings.append(f"{number} {what}")
-                    judge.fail(f"{name}: {number} {what}: {' '.join(names[:6])}")
-            judge.row(f"rast_{level} netlist, SPEF, {mode} SDC", "static timing",
-                      ", ".join(readings) if readings else "no findings")
+                    judge.fail(f"{name}: no sign-off report to compare with")
+                judge.row(f"rast_{level} netlist, SPEF, {mode} SDC at {corner.upper()}", "static timing",
+                          ", ".join(readings) if readings else "no findings")
 
     # GDS in KLayout
     lines = read_log(judge, args.logs, "gds")
