@@ -74,38 +74,24 @@ foreach {port sync} {rst_n u_core_reset presetn u_apb_reset} {
     }
 }
 
-# Scan enable into its nearest flops
-# With scan_en left free in the shift mode, its hold checks at the flops that
-# it reaches through its port buffer alone missed by 31 ps at FF and 30 ps
-# at SS (15 SE pins of u_die_table). Every SE pin on the port's net and on
-# the nets of the buffers it drives gets three delay cells ahead of it.
-# Paths from scan_en have a whole 10 ns shift period for setup.
-set scan_pins {}
-set scan_nets [list [[$block findBTerm scan_en] getNet]]
-foreach iterm [[lindex $scan_nets 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[is_buffer $inst] && [$iterm isInputSignal]} {
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend scan_nets [$out getNet] }
-        }
+# Scan enable delay
+# With scan_en left free in the shift mode, its hold checks at the scan
+# flops missed at FF: by 31 ps at 15 SE pins on the port buffer's own net, and
+# by up to 5.6 ps at 16 more behind the repair's inverters once those 15 had
+# delay cells of their own. Four delay cells therefore go between the port
+# and its buffers, where they drive those buffers alone. Paths from scan_en
+# have a whole 10 ns shift period for setup.
+set scan_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+        error "eco: scan_en reaches [[$iterm getInst] getName] before any buffer"
     }
 }
-foreach net $scan_nets {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SE"} {
-            lappend scan_pins [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/SE]
-        }
-    }
-}
-if {[llength $scan_pins] == 0} {
-    error "eco: no SE pin found next to scan_en"
-}
-puts "eco: [llength $scan_pins] SE pins next to scan_en get 3 delay cells"
-for {set stage 0} {$stage < 3} {incr stage} {
+for {set stage 0} {$stage < 4} {incr stage} {
     set name scan_enable_delay_$stage
-    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $scan_pins -buffer_name $name -net_name ${name}_y
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [$scan_net getName] -buffer_name $name -net_name ${name}_y
 }
+puts "eco: scan_en gets 4 delay cells ahead of its port buffers"
 
 # Slew
 # The routed wires are extracted first. On the routed database the global
@@ -149,7 +135,7 @@ check_placement
 set file [open $::env(ECO_DRC)]
 set markers [regexp -all -line {^violation type: } [read $file]]
 close $file
-puts "eco: $buffered port buffers, 12 reset delay cells, 3 scan enable delay cells, $markers rule markers after routing"
+puts "eco: $buffered port buffers, 12 reset delay cells, 4 scan enable delay cells, $markers rule markers after routing"
 if {$markers > 0} {
     error "eco: $markers rule markers are left, see $::env(ECO_DRC)"
 }
