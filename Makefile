@@ -101,6 +101,17 @@ vt-share:
 vt-share-bad:
 	$(VT_SHARE) tests/cases/floorplan/bad_vt_share.v --max-slvt-pct 32; test $$? -eq 1
 
+# Surviving mutants of sign-off's draw (runs/mutants-1.rst)
+# The bench run that kills mutant 25 must fail on an RTL copy with the
+# mutant and pass on the RTL. The proofs include cases that must fail.
+.PHONY: mutant-probe mutant-proofs
+mutant-probe:
+	tests/mutant_probe.sh base clock_gate
+	tests/mutant_probe.sh 25 clock_gate; test $$? -eq 1
+
+mutant-proofs:
+	tests/mutant_equiv.sh
+
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
 # end if any of them failed.

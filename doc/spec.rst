@@ -1522,7 +1522,11 @@ finish in under 40 s together.
        drains a stalled tile while the core is stopped, and scan shift and
        test mode must pass the clock with the enable low. A probe checks at
        each edge that neither ``vtx_ready`` nor ``gate_open`` was high before
-       an edge that the gate held back
+       an edge that the gate held back. Last, ``rst_n`` alone is asserted in
+       test mode, with the reset synchronizers bypassed and the gates held
+       open: core registers must answer with ``apb_pslverr`` during the
+       reset, the counters must read zero after it, and phase 3 is sent
+       again and compared
 
 Unit testbenches check the hardest units against the rule before the top
 exists. The raster unit testbench drives items through setup, walker and
@@ -1534,8 +1538,9 @@ testbenches must be seen to fail once on a deliberately broken copy.
 
 Sign-off adds gate-level simulations of all tests on the synthesized and
 final netlists, from random starts and from all ones, line and branch
-coverage of 90% from RTL freeze, and mutants (26 of 30 caught over all
-modules, 14 of 20 in control logic). A surviving mutant gets a better test.
+coverage of 90% from RTL freeze, and mutants (30 drawn over all modules
+and 20 in control logic at each level). A surviving mutant gets a better
+test, or an argument and a proof that no input can expose it.
 
 Our scripts cover the rest:
 
@@ -1550,6 +1555,10 @@ Our scripts cover the rest:
 * Power on the ``partial_load`` and ``idle`` tests, at TT with the same
   settings as the full-load power of sign-off, gives the two-busy and idle
   ratios of section "Budgets".
+* Surviving mutants are applied by hand to a copy of the RTL and run
+  through the bench (``make mutant-probe``), and those that no port can
+  expose are proved equivalent on their own logic (``make mutant-proofs``),
+  as recorded in runs/mutants-1.rst.
 * The floorplan check holds the placed partition and the flow settings to
   the L utilization, keep-outs, pin sides, macro orientation, scan chains
   and routing layers. The lane view check fails if the setup of any ``cov_``

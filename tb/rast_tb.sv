@@ -1960,9 +1960,41 @@ module rast_tb;
         add_phase_counts(3);
         start_stream(3, meta[3][META_BEATS]);
         end_phase(3);
+        test_mode_reset();
         @(negedge clk);
         test_mode = 1'b0;
         wait_gate_closed("after test_mode");
+    endtask
+
+    // rst_n alone in test mode, where both synchronizers pass it straight
+    // through. The core and the partitions must still reset, and phase 3 sent
+    // again checks the reload of the committed table and the clear.
+    task automatic test_mode_reset();
+        logic [31:0] value;
+        bit error;
+        int waits;
+
+        assert_core_reset();
+        wait_pclk(2);
+        expect_error(0, REG_TRIANGLES, "core register during rst_n in test mode");
+        expect_error(0, REG_STATUS, "STATUS during rst_n in test mode");
+        wait_clk(100);
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        apb_access(0, REG_TRIANGLES, 32'd0, value, error, waits);
+        if (value !== 32'd0)
+            fail($sformatf("TRIANGLES read right after rst_n in test mode: %0d (pslverr %0d)", value, error));
+        $display("read after rst_n in test mode: pslverr %0d, %0d wait states, value %0d", error, waits, value);
+        wait_core_up("rst_n in test mode");
+        wait_core_idle("rst_n in test mode");
+        check_counters("after rst_n in test mode");
+        queue_phase_tiles(3);
+        add_phase_counts(3);
+        start_stream(3, meta[3][META_BEATS]);
+        end_phase(3);
     endtask
 
     // scan_en alone also opens the gate. A netlist with its chains stitched
