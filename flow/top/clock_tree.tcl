@@ -279,9 +279,16 @@ dict for {index column_net} $column_nets {
 # it, since the port budgets count from the mean clock arrival of the port
 # registers, so it has a later tap of its own, the vertex tap, which runs on
 # from the wake tap.
+# The register that gathers the core's busy terms (CLOCK_BUSY_REGISTERS)
+# joins the vertex tap as well. Its inputs come from logic tap registers
+# clocked some 400 ps after the wake tap, and its OR tree reaches into the
+# spine. On the wake tap it missed setup by 58 ps after the global route.
+# From the vertex tap it still reaches the falling-edge register within the
+# half cycle, as the vertex register does.
 set ungated {}
 set negative_edge {}
 set vertex_registers {}
+set busy_registers {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || $inst eq $port_buffer || $inst eq $root_gate} continue
@@ -289,6 +296,10 @@ foreach iterm [$clock_net getITerms] {
     if {[$master getName] eq "ser_lane"} continue
     if {[string match $::env(CLOCK_VERTEX_REGISTERS) [$inst getName]]} {
         lappend vertex_registers $iterm
+        continue
+    }
+    if {[string match $::env(CLOCK_BUSY_REGISTERS) [$inst getName]]} {
+        lappend busy_registers $iterm
         continue
     }
     lappend ungated $iterm
@@ -301,6 +312,9 @@ if {![llength $negative_edge]} {
 }
 if {![llength $vertex_registers]} {
     error "clock_tree: no register on clk matches CLOCK_VERTEX_REGISTERS ($::env(CLOCK_VERTEX_REGISTERS))"
+}
+if {![llength $busy_registers]} {
+    error "clock_tree: no register on clk matches CLOCK_BUSY_REGISTERS ($::env(CLOCK_BUSY_REGISTERS))"
 }
 foreach inst $negative_edge {
     clock_tree::place_near $inst [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET)}] [expr {$port_y + $row_height}]]
@@ -316,12 +330,12 @@ foreach iterm $ungated {
 set vertex_place [list [expr {$port_x + $::env(CLOCK_GATE_OFFSET) + 5.0}] [expr {$port_y + $row_height}]]
 set buffer [clock_tree::clock_buffer $tap_cell clock_wake_1_0 $vertex_place $wake_net clk_wake_1]
 set vertex_net [[$buffer findITerm [clock_tree::output_pin $tap_cell]] getNet]
-foreach iterm $vertex_registers {
+foreach iterm [concat $vertex_registers $busy_registers] {
     $iterm disconnect
     $iterm connect $vertex_net
 }
 puts [format "clock_tree: %d sinks on the wake tap, %d of them on the falling edge beside the gate, %d on the vertex tap" \
-    [llength $ungated] [llength $negative_edge] [llength $vertex_registers]]
+    [llength $ungated] [llength $negative_edge] [expr {[llength $vertex_registers] + [llength $busy_registers]}]]
 
 # Sinks onto the delayed taps
 # Boundary registers and gates go to their partition's boundary tap, or to

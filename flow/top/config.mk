@@ -44,7 +44,13 @@ endif
 GAP_SUM := $(shell echo $(PARTITION_GAPS) | awk '{print $$1 + $$2 + $$3}')
 DIE_SIZE := $(shell echo $(PART_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + $(GAP_SUM) + $(LEFT_MARGIN) + $(EDGE_MARGIN), 2 * $$2 + $(SPINE_HEIGHT) + 2 * $(EDGE_MARGIN)}')
 export DIE_AREA = 0 0 $(DIE_SIZE)
-export CORE_AREA = 0 0 $(DIE_SIZE)
+# The rows stop two rows short of the die's bottom and top edges. The kit's
+# cells draw their gate cut 22 nm beyond the row, and the grid's via stacks on
+# the edge rails reach 23 nm beyond the rail, so rows on the die edge put
+# shapes outside the outline. Two rows keep the order of the VDD and VSS rails.
+export CORE_EDGE = 0.54
+CORE_TOP := $(shell echo $(DIE_SIZE) | awk '{printf "%.3f", $$2 - $(CORE_EDGE)}')
+export CORE_AREA = 0 $(CORE_EDGE) $(word 1,$(DIE_SIZE)) $(CORE_TOP)
 
 # The top's well taps are the partitions' own master, so that one tap cell
 # ties every n-well of the merged die and sign-off's well count, which
@@ -142,13 +148,19 @@ export CLOCK_DELAY_STAGE = 19
 # stays early. The register that takes vtx_valid needs at least about 295 ps
 # for the port's input budget, and at most the wake tap plus about 200 ps
 # to reach the falling-edge register (specification, top clock gating).
+# The register that gathers the core's busy terms is on the vertex tap too,
+# since its inputs come from the late logic taps.
 export CLOCK_WAKE_TARGET = 200
 export CLOCK_VERTEX_TARGET = 350
 export CLOCK_VERTEX_REGISTERS = u_wake.vertex_wake*
+export CLOCK_BUSY_REGISTERS = core_busy_wake*
 # Delay stages on each lane's tap. Without them the lane led its partition
 # by 292 ps at SS, and the lane reset from the spine missed its 310 ps setup
 # by up to 28 ps at the clock tree step.
 export CLOCK_LANE_STAGES = 2
+# Delay stages ahead of the clock gates of the binner's y_min_c bank, whose
+# input paths are the top's longest (useful skew)
+export CLOCK_SKEW_STAGES = 2
 # The logic taps are all delayed to the latest of them, because paths between
 # their trees would otherwise see that spread as skew.
 export CLOCK_ALIGN_LOGIC = 1

@@ -93,6 +93,55 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
     estimate_parasitics -placement
 }
 
+# Useful skew into the binner's bounds
+# The binner's y_min_c registers take the triangle's bounds from the
+# assembler's out_y registers through some 0.82 ns of logic, the top's
+# longest path, and their clock arrived 85 to 99 ps before that of out_y.
+# Every path out of y_min_c kept over 290 ps. The clock gates of that bank
+# therefore get CLOCK_SKEW_STAGES delay stages ahead of their clock pins.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set net ""
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+        if {$net eq ""} { return "" }
+    }
+    return ""
+}
+set skew_gates {}
+foreach inst [$block getInsts] {
+    if {![string match {u_binner.y_min_c*} [$inst getName]]} continue
+    set gate [clock_gate_of [$inst findITerm CLK]]
+    if {$gate eq ""} {
+        error "cts: no clock gate drives [$inst getName]"
+    }
+    if {$gate ni $skew_gates} { lappend skew_gates $gate }
+}
+if {![llength $skew_gates]} {
+    error "cts: no y_min_c register of the binner found"
+}
+set stage 0
+foreach gate $skew_gates {
+    for {set count 0} {$count < $::env(CLOCK_SKEW_STAGES)} {incr count} {
+        set name clock_skew_binner_$stage
+        insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [get_pins [$gate getName]/CLK] \
+            -buffer_name $name -net_name ${name}_y
+        incr stage
+    }
+}
+puts "cts: [llength $skew_gates] clock gates of u_binner.y_min_c get $::env(CLOCK_SKEW_STAGES) delay stages each"
+detailed_placement
+estimate_parasitics -placement
+
 # Hand-built cells and wires
 set built {}
 foreach inst [$block getInsts] {

@@ -32,7 +32,10 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.30
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.513
+# The M6 straps start 0.513 um above the die's bottom edge, wherever the
+# core starts.
+set m6_offset [expr {fmod(0.513 - double([$core yMin]) / $dbu + 4.32, 4.32)}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offset 2.0
 # M8 pairs also run midway between the bump rows. The left margin holds all
 # top logic and lies west of the first bump column, so it is fed sideways
