@@ -428,8 +428,8 @@ The wake logic has five terms, and their OR is ``wake_any``.
      - ``!wake_rst_n`` from ``u_wake_reset``, which asserts with ``rst_n``
        without waiting for a clock
    * - ``core_busy_wake``
-     - A register on the wake tap that holds the OR of the reasons of the
-       core to run, listed below
+     - A register on an early ungated tap that holds the OR of the reasons
+       of the core to run, listed below
 
 ``core_busy_wake`` collects these reasons:
 
@@ -447,8 +447,8 @@ The wake logic has five terms, and their OR is ``wake_any``.
 while that stage holds a beat or a ``clk_en`` bit. The far columns thus reach
 the gate through a single register, one cycle late.
 
-``core_busy_wake`` is clocked from the wake tap. Its inputs are ``core_clk``
-registers, which hold their values while the gate is shut, and it reads what
+``core_busy_wake`` is clocked from an early ungated tap (the vertex tap on
+the final layout, see below). Its inputs are ``core_clk`` registers, which hold their values while the gate is shut, and it reads what
 a ``core_clk`` register would. The path from the taps of the core to the wake
 tap gives its inputs most of a cycle. Because it covers all ``clk_en`` bits,
 the gate stays open while a partition is enabled, and a stopped partition
@@ -711,13 +711,18 @@ The core registers into ``core_busy_wake`` launch late and need none.
      - ``hold_count`` and ``enable_fall`` only
      - None
 
-On the final layout (runs/top-signoff-3.rst) the wake registers stand on two
-taps. The vertex register alone is on a vertex tap aimed at 350 ps, because
-with the layout's port buffer and wire it needs at least about 295 ps for
-the 400 ps input budget, not the 220 ps above. The other wake registers, the
+On the final layout the wake registers stand on two taps. The vertex
+register is on a vertex tap aimed at 350 ps, because with the layout's port
+buffer and wire it needs at least about 295 ps for the 400 ps input budget,
+not the 220 ps above. ``core_busy_wake`` is on the vertex tap too since
+release 1.1. With the rows inset from the die edge its OR tree was placed
+from the left margin into the spine and back, and on the wake tap it missed
+setup by 58 ps at global routing (runs/top-route-3.rst). The vertex tap gives
+its inputs about 150 ps more, and it still reaches the falling stage within
+the half cycle, as the vertex register does. The other wake registers, the
 request synchronizers and ``u_wake_reset`` are on the wake tap, aimed at
-200 ps so that the vertex register still reaches the falling stage in time,
-and the falling stage is clocked from the wake tap's falling edge.
+200 ps so that the vertex tap's registers still reach the falling stage in
+time, and the falling stage is clocked from the wake tap's falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -726,29 +731,26 @@ and the falling stage is clocked from the wake tap's falling edge.
    * - Point on the final layout
      - SS (ps)
      - FF (ps)
-   * - Wake tap, 12 registers
-     - 211
-     - 120
-   * - Vertex tap, ``vertex_wake``
-     - 350
-     - 196
-   * - Root gate, port buffer output to gate output
-     - 30
-     - 17
+   * - Wake and vertex taps, 12 registers
+     - 194 to 347
+     - 109 to 195
+   * - Vertex tap, ``vertex_wake`` and ``core_busy_wake``
+     - 346
+     - 195
    * - Mean arrival at the top's port registers
-     - 557
-     - 350
+     - 564
+     - 353
    * - Mean arrival inside a partition
-     - 590
-     - 350
+     - 568
+     - 329
 
-The top signs off with +7.7 ps of setup at SS and +9.2 ps of hold at FF in
-both modes, and none of the wake paths is among the worst. ``vtx_ready``
-from ``gate_open`` keeps +124 ps of output setup at SS, and ``vertex_wake``
-into the falling stage is the worst setup path at FF with +218 ps. Sign-off
-checks that registers on port paths are clocked within 44 ps of the mean
-arrival, so ``gate_open`` and ``vertex_wake`` are listed in its
-configuration as clocked apart for pin timing.
+The tap figures come from the clock structure report of the global route
+and the mean arrivals from sign-off (runs/release-1.1.rst). The top signs
+off with +24.3 ps of setup at SS and +8.6 ps of hold at FF in both modes,
+and none of the wake paths is among the worst. Sign-off checks that
+registers on port paths are clocked within 44 ps of the mean arrival, so
+``gate_open`` and ``vertex_wake`` are listed in its configuration as clocked
+apart for pin timing.
 
 Lane clock and coverage budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1617,60 +1619,66 @@ These are known from runs or from reasoning and are not settled.
   inside the bounding rectangle of its partition, in the notch that the
   partition abstract leaves open, so the check reports eight overlaps at the
   top. The project's lane check holds all eight lanes clear of the L's
-  obstructions, and the row stays on the pending list as a tool row
-  (runs/top-signoff-3.rst).
-* No capture mode is timed. The shift mode holds ``scan_en`` at 1 and the
-  functional mode holds ``test_mode`` and ``scan_en`` at 0, so capture
-  cycles at speed with ``test_mode`` at 1 have no constraint set of their
-  own.
-* The maximum delay and hold false path from ``presetn`` also cover 41
-  ``pclk`` register pairs through the APB reset synchronizer's bypass, a
-  false path inside one clock with no proof or bench assertion of its own
-  (runs/top-exceptions-1.rst).
+  obstructions, and the row stays on the pending list as a tool row. It was
+  tried again with sign-off 1.6d for release 1.1 and reported the same
+  eight overlaps (runs/release-1.1.rst).
+* The top's layout constraints (constraints/rast_top_layout.sdc) still
+  carry the maximum delay and hold false path from ``presetn`` into
+  ``pclk`` that release 1.0 was synthesized and laid out with, because any
+  change to the synthesis constraints gives another netlist and layout.
+  Sign-off, the hand-off SDCs and flat timing time those paths without
+  them, and they pass (runs/top-exceptions-3.rst).
 * The cross-clock exceptions between ``clk`` and ``pclk`` stand between
   whole clocks, because synthesis leaves a register ungated once an
   exception names it. Each crossing's payload is qualified by a
   synchronized request, which the crossings check of sign-off reads, but the
   exceptions themselves are wider than the payloads.
-* In the merged top GDS every cell that the partition's GDS defines again
-  (its 301 kit cells and 9 via cells) holds each of its shapes twice, since
-  the merge adds the second copy's shapes to the cell of the same name. The
-  copies coincide exactly, and no well, tap or wire is lost
-  (runs/top-wells-1.rst), but the file is larger and every shape count taken
-  from it is doubled.
-* Read back in a standalone timer (``make views-check``), the top's
-  netlist with its SPEF and shift SDC gives -153.5 ps of hold at SS from
-  ``vtx_valid`` to ``u_wake.vertex_wake`` and -30 ps of removal from
-  ``rst_n`` to ``u_wake_reset``. Both registers stand on the early vertex
-  and wake taps. Sign-off places the reference of the port budgets at the
-  mean clock arrival with its own SDC procedures, lists these registers as
-  clocked apart, and passes both modes. The read-back records slack without
-  judging it, and in shift mode the timer also leaves 15,776 registers
-  behind clock gates held open unconstrained. In that read the budgets of
-  these ports are referenced to the clock pin of a wake-tap register
-  (181 ps at SS) instead of the mean arrival. A chip that times the shift
-  mode in another timer sees these two misses unless it applies sign-off's
-  reference.
-* The hand-off views carry each level's SPEF from the layout flow, not the
-  SS, TT and FF SPEF of sign-off's extraction, and the top's GDS reaches
-  23 nm below its LEF outline (runs/release-1.0.rst).
-* Three mutants survive at each level in sign-off's draw: at the top a
-  reset value of one spine ``clk_en`` bit, the test enable of one
-  partition's root gate and the test-mode bypass of the core reset catcher;
-  in the partition the reset value of ``u_tester.t1_col_offset`` (stuck and
-  inverted) and ``flush`` in ``u_list_ctl`` (runs/release-1.0.rst). They
-  have no better test yet.
-* The MBIST bench on the final netlists plants its stuck bit by writing the
-  SRAM model's array directly, and starts the test over APB. The fault run
-  reports the failing partition, but the bench does not check which of its
-  four SRAMs failed.
+* GDS_OUTLINE_POINT
+* Of the six mutants that survived release 1.0's draw, 25 is caught, 20
+  and 104 are proved equivalent, and three stay survivors
+  (runs/mutants-1.rst). Mutant 102 (``flush`` stuck at 0 in the list
+  controller) is proved equivalent on the list controller under the MBIST
+  start rule, which is read from the RTL and not proved, while its half on
+  setup and walker ended undecided. Mutants 8 (a ``clk_en`` bit of the
+  spine's column stage) and 22 (the test enable of partition 4's root gate)
+  have an argument that no port shows them and no proof.
+* MBIST reports a fault by partition only, as the interface specification
+  states. The fault bench checks through its SRAM probes that the planted
+  SRAM was the one that failed (runs/mbist-faults-1.rst), but the block
+  itself cannot tell which SRAM it was.
+* The scan enable reaches the scan flops of the top through four delay
+  cells that the ECO puts after the port (runs/top-capture-1.rst), which
+  leaves +120.9 ps of hold at FF on those paths and costs shift setup the
+  same delay.
+* The top's hand-off Liberty session at FF reports -8.36 ps of hold, where
+  the static timer on the same netlist, SPEF, Liberty and constraints finds
+  +9.2 ps as sign-off does. The path behind the session's figure was not
+  traced (runs/views-1.rst). The slack tolerance of the hand-off read-back
+  covers one partition boundary on a path, not several.
 * The release of the spine's column stage into each lane pin may pulse
   within a cycle when a short core reset ends on the edge that clears the
   column stage. Every load samples ``rst_n`` on a clock edge with setup
   and hold timed, so the pulse is not sampled. This rests on the partition
   and lane views and has no simulation of its own.
-* The lane leads its partition by 136 ps at FF, 7 ps below the range used in
-  section "Lane clock and coverage budgets". The top's sign-off times the
-  link with the real arrivals and passes.
 * The fill figure includes the fill time of the first tile, and it depends
   on the length of the full-load test as much as on the walker.
+* All SRAM timing and power rest on the kit's typical-only views and are
+  estimates.
+
+Closed in release 1.1, each with the run that shows it:
+
+* Capture timing: the shift mode leaves ``scan_en`` free and times the
+  stuck-at capture at both levels, and both pass (runs/top-capture-1.rst).
+* The ``presetn`` exceptions inside ``pclk`` are gone from the sign-off
+  and hand-off constraints, and no exception reaches an end inside one
+  clock (runs/top-exceptions-3.rst).
+* The lane lead at FF (136 ps on the final layout) lies inside the range of
+  section "Lane clock and coverage budgets", which now starts at 130 ps,
+  and the outputs' minimum is 0.09 ns.
+* The hand-off views carry sign-off's SPEF for SS, TT and FF and Liberty
+  built on it, and the delivered SDCs stand alone. The standalone read of
+  the top no longer shows -153.5 ps of hold into ``u_wake.vertex_wake``,
+  -30 ps of removal into ``u_wake_reset`` or unconstrained registers behind
+  the held gates, and its slack agrees with sign-off's (runs/views-1.rst).
+* The merged top GDS defines each kit cell and via cell once
+  (runs/top-gds-1.rst).

@@ -93,9 +93,11 @@ NumPy and pytest, and the sign-off command `signoff`.
 | `make top-place` | synthesizes and places the top |
 | `make top-final` | takes the top through clock tree, routing and ECO to its GDS |
 | `make signoff` | both levels to GDS, their whole sign-off runs and the project's checks |
-| `make views` | the hand-off views of both levels, under `build/part/views` and `build/top/views` |
-| `make views-check` | reads the hand-off views back in the layout tool, the timer, KLayout and the simulator |
-| `make bist-final` / `make bist-final-fault` | MBIST over APB on the final netlists, clean and with a stuck SRAM bit |
+| `make views` | the hand-off views of both levels (GDS, LEF, netlist, and Liberty, SPEF and SDC of each corner), under `build/part/handoff` and `build/top/handoff`, after `make signoff` |
+| `make views-check` | reads the hand-off views back in the layout tool, a standalone timer, KLayout and the simulator, and judges them against sign-off |
+| `make bist-final` / `make bist-final-faults` | MBIST over APB on the final netlists, clean and with a stuck bit in each SRAM of a partition and in another partition |
+| `make top-exceptions` | the top's timing exceptions by endpoint on the final layout |
+| `make mutant-probe` / `make mutant-proofs` | the bench on a copy of the RTL with a surviving mutant, and the equivalence proofs of the others |
 | `make ci` | the CI checks |
 
 The test command, which CI runs, is:
