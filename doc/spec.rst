@@ -1633,7 +1633,6 @@ These are known from runs or from reasoning and are not settled.
   exception names it. Each crossing's payload is qualified by a
   synchronized request, which the crossings check of sign-off reads, but the
   exceptions themselves are wider than the payloads.
-* GDS_OUTLINE_POINT
 * Of the six mutants that survived release 1.0's draw, 25 is caught, 20
   and 104 are proved equivalent, and three stay survivors
   (runs/mutants-1.rst). Mutant 102 (``flush`` stuck at 0 in the list
@@ -1680,5 +1679,7 @@ Closed in release 1.1, each with the run that shows it:
   the top no longer shows -153.5 ps of hold into ``u_wake.vertex_wake``,
   -30 ps of removal into ``u_wake_reset`` or unconstrained registers behind
   the held gates, and its slack agrees with sign-off's (runs/views-1.rst).
-* The merged top GDS defines each kit cell and via cell once
-  (runs/top-gds-1.rst).
+* The merged top GDS defines each kit cell and via cell once, and no
+  shape of it lies outside the outline, since the top's rows stop two rows
+  short of the die's bottom and top edges (runs/top-gds-1.rst,
+  runs/top-route-3.rst).
