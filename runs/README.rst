@@ -8,8 +8,9 @@ others come from the flow's reports. Figures that rest on the SRAMs'
 typical-only views or on an interim partition abstract are estimates. The
 records beside this file give the cause, the fix and the report lines.
 Workload power is recorded in `power-1`_, `power-2`_ and `power-3`_, the fill rate in
-`fill-rate`_ and MBIST on the final netlist in `mbist-gates`_ and `release-1.0`_, the top's exceptions by
-endpoint in `top-exceptions-1`_ and `top-exceptions-2`_.
+`fill-rate`_ and MBIST on the final netlist in `mbist-gates`_, `release-1.0`_ and `mbist-faults-1`_, the top's exceptions by
+endpoint in `top-exceptions-1`_, `top-exceptions-2`_ and `top-exceptions-3`_, the surviving mutants in `mutants-1`_,
+capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and the top's GDS in `top-gds-1`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 date         run                          stage        WNS (ps)   TNS (ps)   hold     overflow  DRC   cells           record
@@ -43,6 +44,16 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-21   release 1.0, partition       signed off   +28.0 SO   0          +9.2 FF  0         0     27,468          `release-1.0`_
 2026-12-21   release 1.0, top (OPEN)      sign-off run +7.7 SO    0          +9.2 FF  0         0     33,895          `release-1.0`_
 2026-12-21   release 1.0, flat timing     routed       +2.0       0          +8.9 FF  n/a       n/a   n/a             `release-1.0`_
+2026-12-21   part sign-off 5, capture     sign-off run +28.0 SO   0          +9.2 FF  0         0     27,468          `top-capture-1`_
+2026-12-21   top sign-off 4, capture ECO  sign-off run +7.7 SO    0          +9.2 FF  0         0     n/a             `top-capture-1`_
+2026-12-21   top grt, inset rows          global route -22.8      -683.1     +10.2 FF 4         n/a   n/a             `top-route-3`_
+2026-12-21   top route, inset, gate eased sign-off run -13.5 SO   n/a        n/a      0         0     n/a             `top-route-3`_
+2026-12-21   top grt, skew into binner    global route -57.7      -119.2     +10.3 FF 3         n/a   n/a             `top-route-3`_
+2026-12-21   top grt, busy register       global route +10.8      0          +10.0 FF 2         n/a   n/a             `top-route-3`_
+2026-12-22   top sign-off 5, inset rows   sign-off run +24.3 SO   0          +8.6 FF  0         0     34,341          `top-route-3`_
+2026-12-22   release 1.1, partition       signed off   +28.0 SO   0          +9.2 FF  0         0     27,468          `release-1.1`_
+2026-12-22   release 1.1, top (OPEN)      sign-off run +24.3 SO   0          +8.6 FF  0         0     34,341          `release-1.1`_
+2026-12-22   release 1.1, flat timing     routed       +15.7      0          +8.3 FF  n/a       n/a   n/a             `release-1.1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -66,3 +77,11 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _release-1.0: release-1.0.rst
 .. _top-exceptions-1: top-exceptions-1.rst
 .. _top-exceptions-2: top-exceptions-2.rst
+.. _top-exceptions-3: top-exceptions-3.rst
+.. _top-capture-1: top-capture-1.rst
+.. _views-1: views-1.rst
+.. _top-gds-1: top-gds-1.rst
+.. _top-route-3: top-route-3.rst
+.. _mutants-1: mutants-1.rst
+.. _mbist-faults-1: mbist-faults-1.rst
+.. _release-1.1: release-1.1.rst

@@ -19,63 +19,74 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports and registers in
 integration in [doc/integration.rst](doc/integration.rst). The runs and their
 records are in [runs/](runs/README.rst).
 
-**Release 1.0** is commit f5d61c0, built and signed off from a clean
+**Release 1.1** is commit 649805e, built and signed off from a clean
 checkout with an empty build folder as recorded in
-[runs/release-1.0.rst](runs/release-1.0.rst).
+[runs/release-1.1.rst](runs/release-1.1.rst). Release 1.0 (commit f5d61c0,
+[runs/release-1.0.rst](runs/release-1.0.rst)) stays buildable from its own
+commit.
 
 ## Status
 
-**Partition signed off; top open on one tool row.** Release 1.0 ran
-`make signoff` as one command from a clean checkout of commit f5d61c0
-(runs/release-1.0.rst). The partition `rast_part` gives SIGNOFF PASS. The
-top `rast_top` gives SIGNOFF OPEN with 28 checks passed: every check passes except the macro
-overlap check, which compares bounding boxes and so reports each lane inside
-its partition's rectangle, though the lanes stand in the notches that the
-partition abstract leaves open. That is the one row in
-[signoff/pending](signoff/pending), a tool row; the project's lane check,
-which stands in for it, passes (runs/top-signoff-3.rst). The project's own
-checks in `make signoff` (scan flush at both levels, lanes in their notches,
-wells of the merged GDS, four-state reset check, SLVT share, flat timing and
-the workload power targets) all pass. The hand-off views are built and read
-back, and MBIST passes on the final netlists and reports a planted fault.
+**Partition signed off; top open on one tool row.** Release 1.1 ran
+`make signoff` as one command from a clean checkout of commit 649805e in
+64 minutes. The partition `rast_part` gives SIGNOFF PASS, also with
+`--release`. The top `rast_top` gives SIGNOFF OPEN with 28 checks passed:
+every check passes except the macro overlap check, which compares bounding
+boxes and so reports each lane inside its partition's rectangle, though the
+lanes stand in the notches that the partition abstract leaves open. That is
+the one row in [signoff/pending](signoff/pending), a tool row, tried again
+with sign-off 1.6d; the project's lane check, which stands in for it,
+passes. The project's own checks in `make signoff` (scan flush at both
+levels, lanes in their notches, wells of the merged GDS, four-state reset
+check, SLVT share, flat timing and the workload power targets) all pass.
+The shift mode now times the stuck-at capture as well, with `scan_en` free,
+and passes at both levels. No exception reaches an end inside one clock. The
+hand-off views stand alone (delivered SDC per mode and corner, sign-off's
+SPEF per corner, Liberty built on it) and `make views-check` passes against
+sign-off's figures, with the top's GDS inside its outline and each kit cell
+defined once. MBIST passes on the final netlists, and a stuck bit in each
+SRAM of partition 7 and in partition 0 is reported for its partition.
 
-Open besides the tool row, as listed in the design specification (section
-"Open points"): no capture mode is timed; the `presetn` exceptions also
-cover 41 `pclk` register pairs, a false path inside one clock without a
-proof or bench assertion of its own (runs/top-exceptions-2.rst); the
-clock-crossing exceptions stand between whole clocks; three mutants
-survive at each level; the hand-off views carry the flow's SPEF rather
-than sign-off's per-corner extraction, and the top's GDS reaches 23 nm
-below its LEF outline; and all SRAM timing and power are estimates on the
-kit's typical-only views.
+Open, as listed in the design specification (section "Open points"): the
+tool row; the layout's own constraints keep the two `presetn` exceptions
+that release 1.0 was laid out with, while sign-off and the hand-off SDCs
+time those paths; the clock-crossing exceptions stand between whole
+clocks; mutants 8, 22 and 102 survive, with arguments and a partial proof
+but no full proof (runs/mutants-1.rst); MBIST reports a failing partition,
+not the SRAM; and all SRAM timing and power are estimates on the kit's
+typical-only views.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +28.0 ps at SS, hold +9.2 ps at FF; top setup +7.7 ps at SS, hold +9.2 ps at FF (func and shift) | runs/release-1.0.rst |
-| flat timing | both levels at once | setup +2.0 ps at SS; hold +8.9 ps at FF flat, +2.4 ps through the views; worst across a partition boundary +72.5 ps and +23.9 ps | runs/release-1.0.rst |
-| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/release-1.0.rst |
-| fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | runs/release-1.0.rst (bench `test=full_load`) |
-| SLVT share | at most 32% of cells | partition 13.2%, top 9.4% (final netlists) | runs/release-1.0.rst (`make vt-share`) |
-| partition utilization of the L | 54% routed | 54.3% | runs/release-1.0.rst |
-| partition outline | 18,704 um2 | 18,704 um2 (106.272 x 176 um) | runs/release-1.0.rst |
-| top outline | 178,800 um2 | 178,720 um2 (480.688 x 371.8 um) | runs/release-1.0.rst |
+| clock | 0.888 ns (1.125 GHz) at SS, 0.63 V, 100 C | partition setup +28.0 ps at SS, hold +9.2 ps at FF; top setup +24.3 ps at SS, hold +8.6 ps at FF (func and shift) | runs/release-1.1.rst |
+| capture and shift | 10 ns, test_mode 1, scan_en free | partition setup +4.150 ns at SS, top +2.165 ns; hold as above | runs/release-1.1.rst, runs/top-capture-1.rst |
+| flat timing | both levels at once | setup +15.7 ps at SS; hold +8.3 ps at FF flat, +0.4 ps through the views; worst across a partition boundary +60.3 ps and +23.2 ps | runs/release-1.1.rst |
+| setup and hold uncertainty | 27 ps and 8 ps | in every SDC, held by sign-off's sdc check | runs/release-1.1.rst |
+| timing exceptions | none inside one clock without a proof or assertion | no exception reaches an end inside one clock | runs/top-exceptions-3.rst, runs/release-1.1.rst |
+| fill rate, full load | at least 0.98 blocks a cycle | 0.9923 | runs/release-1.1.rst (bench `test=full_load`) |
+| SLVT share | at most 32% of cells | partition 13.2%, top 9.3% (final netlists) | runs/release-1.1.rst (`make vt-share`) |
+| partition utilization of the L | 54% routed | 54.3% | runs/release-1.0.rst (same partition layout) |
+| partition outline | 18,704 um2 | 18,704 um2 (106.272 x 176 um) | runs/release-1.1.rst |
+| top outline | 178,800 um2 | 178,720 um2 (480.688 x 371.8 um), no GDS shape outside it | runs/release-1.1.rst |
 | top channels | at most 12 um | 8 um between columns, spine 11.8 um, all top logic in a 27.6 um left margin | runs/top-route-2.rst |
-| static IR drop | 3% per rail at 1.25 times full load, shared as 0.4% partition and 2.0% top | partition 0.15%, top 1.69% (VDD) and 1.70% (VSS), with the 63 bumps as sources, at sign-off's power charge of 150.4 mW over the whole full-load run, which is 2.2 times the full load of 68.0 mW and covers the 85.1 mW of 1.25 times it (estimates) | runs/release-1.0.rst, runs/power-3.rst |
-| standard-cell idle power | at most 15% of full load at each level | partition 1.2%, top 12.5%, whole design 2.3% (estimates) | runs/power-3.rst, runs/release-1.0.rst |
-| two busy, six idle | at most 42% of full load, whole design | whole design 37.8%; partition 34.8% and top 73.0% recorded (estimates) | runs/power-3.rst, runs/release-1.0.rst |
-| full-load power | recorded (testbench run with all eight partitions streaming dense tiles) | 68.0 mW at TT for the whole design: 62.7 mW in the eight partitions (7.84 mW each, 2.0 mW of it SRAM) and 5.35 mW in the top's cells (estimate) | runs/power-3.rst |
-| partition cells | about 27,000 | 23,884 synthesized, 27,468 placed | runs/release-1.0.rst |
-| top cells | about 17,000 (first estimate) | 26,478 synthesized, 33,895 placed, besides the 16 macros | runs/release-1.0.rst |
-| mutants | 85% of all, 70% in control, each level | partition 96.7% / 90.0%, top 90.0% / 100% | runs/release-1.0.rst |
-| coverage | 90% of lines and branches | partition 100% / 100%, top 99.8% / 99.8% | runs/release-1.0.rst |
-| MBIST on the final netlists | all 32 SRAMs, a planted fault reported | passes; a stuck bit in partition 5 reports BIST_FAIL_PART 0x20 | runs/release-1.0.rst |
+| static IR drop | 3% per rail at 1.25 times full load, shared as 0.4% partition and 2.0% top | partition 0.15% (VDD) and 0.14% (VSS), top 1.72% and 1.62%, with the 63 bumps as sources, at sign-off's power charge of 150.3 mW over the whole full-load run, which is 2.2 times the full load of 67.9 mW and covers the 84.9 mW of 1.25 times it (estimates) | runs/release-1.1.rst |
+| standard-cell idle power | at most 15% of full load at each level | partition 1.2%, top 12.9%, whole design 2.3% (estimates) | runs/release-1.1.rst |
+| two busy, six idle | at most 42% of full load, whole design | whole design 37.8%; partition 34.8% and top 74.0% recorded (estimates) | runs/release-1.1.rst |
+| full-load power | recorded (testbench run with all eight partitions streaming dense tiles) | 67.9 mW at TT for the whole design: 62.7 mW in the eight partitions (7.84 mW each, 2.0 mW of it SRAM) and 5.23 mW in the top's cells (estimate) | runs/release-1.1.rst |
+| partition cells | about 27,000 | 23,884 synthesized, 27,468 placed | runs/release-1.1.rst |
+| top cells | about 17,000 (first estimate) | 26,478 synthesized, 34,341 placed, besides the 16 macros | runs/release-1.1.rst |
+| mutants | 85% of all, 70% in control, each level | partition 96.7% / 90.0%, top 93.3% / 100% | runs/release-1.1.rst, runs/mutants-1.rst |
+| coverage | 90% of lines and branches | partition 100% / 100%, top 99.8% / 99.8% | runs/release-1.1.rst |
+| MBIST on the final netlists | all 32 SRAMs, a planted fault reported | passes; a stuck bit in each SRAM of partition 7 and in partition 0 (and the case of release 1.0 in partition 5) is reported for its partition | runs/release-1.1.rst, runs/mbist-faults-1.rst |
+| hand-off views | read back alone | delivered SDC, SPEF and Liberty per corner; a standalone timer agrees with sign-off within 0.001 ps in all 12 reads, with only the 16 serial ports unconstrained | runs/release-1.1.rst, runs/views-1.rst |
 
 SRAM timing and power rest on the kit's typical-only views and on the
 specification's SRAM power figures, so every figure that passes through an
 SRAM is an estimate. All figures in the table come from the layouts of
-commit f5d61c0 (release 1.0), which `make signoff` rebuilds exactly at its
-default of 8 layout threads a level; the top channels come from the same
-floorplan as first recorded in runs/top-route-2.rst.
+commit 649805e (release 1.1), which `make signoff` rebuilds exactly at its
+default of 8 layout threads a level; the partition's layout is that of
+release 1.0, and the top channels come from the same floorplan as first
+recorded in runs/top-route-2.rst.
 
 ## Building
 
@@ -110,14 +121,14 @@ placement with the project's flow and floorplan checks, equivalence of the
 placed partition netlist with the RTL, the lane-view check, the four-state
 reset check, the scan shift simulation and the power-target check (each of
 the project's own checks also on a bad input that must fail), and
-`signoff run --early` on both levels. It took 21 minutes on 15 cores at
-commit 404077d.
+`signoff run --early` on both levels. It took 14 minutes on 15 cores at
+commit 649805e, beside the release build.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off on each and
 then the project's own checks on the final netlists (scan flush, lanes in
 their notches, wells of the merged GDS, four-state reset check, SLVT share,
 flat timing, workload power in four states). It runs outside CI, and took
-2 h 23 min as one command for release 1.0 (runs/release-1.0.rst). The layout
+64 minutes as one command for release 1.1 (runs/release-1.1.rst). The layout
 steps repeat exactly at a fixed thread count; the defaults
 (`PART_THREADS` and `TOP_THREADS`, 8) are the ones that built the signed-off
 layouts. The tool-specific make files, scripts and versions are in
