@@ -1636,9 +1636,9 @@ These are known from runs or from reasoning and are not settled.
 * Of the six mutants that survived release 1.0's draw, 25 is caught, 20
   and 104 are proved equivalent, and three stay survivors
   (runs/mutants-1.rst). Mutant 102 (``flush`` stuck at 0 in the list
-  controller) is proved equivalent on the list controller under the MBIST
-  start rule, which is read from the RTL and not proved, while its half on
-  setup and walker ended undecided. Mutants 8 (a ``clk_en`` bit of the
+  controller) is proved equivalent on setup and the walker, while its half
+  on the list controller, under the MBIST start rule that is read from the
+  RTL and not proved, passed once and then gave no verdict in 1,200 s. Mutants 8 (a ``clk_en`` bit of the
   spine's column stage) and 22 (the test enable of partition 4's root gate)
   have an argument that no port shows them and no proof.
 * MBIST reports a fault by partition only, as the interface specification

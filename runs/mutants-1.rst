@@ -7,10 +7,10 @@ bench,mutants``). Six of them were open: 8, 22 and 25 of the top's draw, and
 20, 102 and 104 of the partition's. The bench in the tree already held a
 case for 25 (``test_mode_reset``, below), and with it our first runs left
 the other five as survivors. One mutant is caught (25) and two are proved
-equivalent (20 and 104). For 102 the list controller's half of the proof
-passes under the MBIST start rule and the half on setup and the walker was
-undecided after 20 minutes. Two stay survivors with an argument but no proof
-(8 and 22).
+equivalent (20 and 104). For 102 the half of the proof on setup and the
+walker passes, and the list controller's half, which passed once, gave no
+verdict in the last call of the whole list, so 102 is not proved. Two stay
+survivors with an argument but no proof (8 and 22).
 
 Every mutant was first applied by hand to a copy of the RTL, and the bench
 was run on that copy in Verilator (``tests/mutant_probe.sh N``, which copies
@@ -34,7 +34,7 @@ part  20     reset of ``u_tester.t1_col_offset[1][4]`` lost               proved
 part  104    reset of ``u_tester.t1_col_offset[0][5]`` inverted, so it is proved equivalent
              written with 0 out of reset (where the functional write
              wins) and not written in reset
-part  102    ``flush`` stuck at 0 in ``!rst_n || flush`` of the list      list part proved, setup part undecided
+part  102    ``flush`` stuck at 0 in ``!rst_n || flush`` of the list      setup part proved, list part undecided in the last run
              controller's output register (``item_valid``,
              ``item_kind``, ``item_buf``, ``skid_count``)
 top   8      ``stage_clk_en[1][4]`` read as 0 where it shifts into        survivor, masked at the top
@@ -110,11 +110,12 @@ proof          logic                                    engine               exp
 ============== ======================================== ==================== ======== ==========================
 20             tester and coverage buffers              PDR                  pass     PASS, 105 s
 104            tester and coverage buffers              PDR                  pass     PASS, 72 s
-102            list controller, with the start rule     PDR                  pass     PASS, 51 s
-102-setup      setup and walker                         k-induction, 1 step  pass     no verdict in 1,200 s
+102            list controller, with the start rule     PDR                  pass     PASS, 51 s; no verdict in 1,200 s (frame 86) in the last run
+102-setup      setup and walker, folded miter           k-induction, 1 step  pass     PASS, 8 s
 tester-bad     ``t1_valid`` not reset                   PDR                  fail     FAIL at step 2, 75 s
 102-busy       mutant 102 without the start rule        PDR                  fail     FAIL at step 4, 2 s
 102-setup-bad  kinds free to differ while valid         k-induction, 3 steps fail     FAIL at step 2, 2 s
+102-setup-fold-bad a stage-2 product changed, mutant side k-induction, 4 steps fail     FAIL at step 3, 7 s
 8-spine        mutant 8 on the spine alone              PDR                  fail     FAIL at step 2, 4 s
 ============== ======================================== ==================== ======== ==========================
 
@@ -143,17 +144,28 @@ setup and the walker give equal outputs, ``item_ready`` included, when the
 two sides get their own kind and buffer, equal while ``item_valid`` is high.
 The two parts meet only through registers, so together they would cover the
 loop. PDR did not get past frame 5 in ten minutes on the two copies of the
-datapath in ``102-setup``, so that part was given to k-induction, with every
-register pair held equal and each stage's kind and buffer held equal while
-the stage is valid. Its base case passed, and the induction step was still
-in the solver when the script's limit of 1,200 s stopped it. The script
-counts that as a miss (``1 of 1 proofs did not give the expected verdict``,
-exit 1).
-The step has to show the multipliers of setup's stage 2 (``a_term`` and
-``b_term``) equal on both sides from equal registers, which the solver
-takes bit by bit. Mutant 102 is therefore not proved equivalent. What
-remains for it is the reading of setup and the walker above and the twelve
-probe runs, which all pass on it.
+datapath in ``102-setup``, and k-induction on them ran out of the 1,200 s
+limit in the step. ``same_start.py`` now folds the miter. Every register of
+the mutant side still takes its next value from its own logic and is
+asserted equal to its RTL register in every cycle, but the mutant's logic
+reads the RTL register in its place, which the induction hypothesis makes
+equal. The two datapaths then merge into one, 18 multipliers instead of 36,
+and k-induction with one step proves the part in 8 s. Only the item kind and
+buffer of each stage keep both copies, held equal while the stage is valid.
+The proof ``102-setup-fold-bad`` changes one product of setup's stage 2 on
+the mutant side only and fails on ``s2_sample_eighths`` at step 3, so the
+folding does not hide the mutant's datapath (it fails on a register pair,
+and was not followed to a port).
+
+In the same call of the whole list (01:27 to 01:53 on 2026-12-22), the list
+controller's proof ``102`` gave no verdict in 1,200 s (PDR at frame 86),
+although the same miter passed in 51 s in an earlier call. A separate run
+on it was still at frame 53 after about 19 minutes and was stopped. The
+script counts the missing verdict as a miss (``1 of 9 proofs did not give
+the expected verdict``, exit 1). Mutant 102 is therefore still not proved
+equivalent. What remains for it is the passing proof of the list controller
+that could not be repeated, the proof of setup and the walker, and the
+twelve probe runs, which all pass on it.
 
 Mutant 8: spine clock enable of partition 4
 -------------------------------------------
@@ -228,8 +240,10 @@ Not checked
 
 * Mutants 8 and 22 have no proof, only the arguments above and the probe
   runs. Both stay survivors.
-* The setup and walker half of the proof of 102 (``102-setup``) gave no
-  verdict. It counts as failed, and the script exits 1 on it.
+* The list controller's half of the proof of 102 (``102``) gave no verdict
+  in the last call of the whole list (1,200 s, PDR at frame 86), although an
+  earlier run passed in 51 s. It counts as failed, and ``make
+  mutant-proofs`` exits 1 on it.
 * The MBIST start rule used in the proof of 102 rests on reading the top's
   RTL and the interface specification. A proof that no BIST_START reaches a
   partition with ``busy`` high was not made.

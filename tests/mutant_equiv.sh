@@ -3,7 +3,7 @@
 #
 #   tests/mutant_equiv.sh [MUTANT ...]
 #
-# The default list: 20 104 102 102-setup tester-bad 102-busy 102-setup-bad 8-spine
+# The default list: 20 104 102 102-setup tester-bad 102-busy 102-setup-bad 102-setup-fold-bad 8-spine
 #
 # Mutants 20 and 104 are proved on the tester and the coverage buffers as
 # rast_part wires them. The coverage RAM's write pins count only while its
@@ -18,7 +18,7 @@
 # between them. The list SRAM's pins count only while it is enabled.
 #
 # Each proof is an equivalence miter, proved by PDR (102-setup by
-# k-induction, see below). Its registers have no
+# k-induction on a folded miter, see below). Its registers have no
 # init value, and same_start.py ties each register of the mutant to the same
 # register of the RTL in the first cycle, so the proof covers every shared
 # power-up state and every later reset. The proofs of 102 hold rst_n low in
@@ -27,16 +27,17 @@
 # every proof gives its expected verdict. The "-bad" and "-busy" cases are
 # changes that do reach the ports, and their proofs must fail: tester-bad
 # drops the reset of t1_valid, 102-busy is mutant 102 without the start
-# rule, and 102-setup-bad lets the two item kinds differ while item_valid is
-# high. Mutant 8 is not equivalent at the spine's ports (column_awake falls
-# two cycles early after a clk_en of partition 4 alone), and 8-spine must
-# fail as well.
+# rule, 102-setup-bad lets the two item kinds differ while item_valid is
+# high, and 102-setup-fold-bad changes a product of setup's stage 2 on the
+# mutant's side, which the folded miter must still see. Mutant 8 is not
+# equivalent at the spine's ports (column_awake falls two cycles early after
+# a clk_en of partition 4 alone), and 8-spine must fail as well.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 if [ $# -eq 0 ]; then
-    set -- 20 104 102 102-setup tester-bad 102-busy 102-setup-bad 8-spine
+    set -- 20 104 102 102-setup tester-bad 102-busy 102-setup-bad 102-setup-fold-bad 8-spine
 fi
 
 # Writes a renamed copy of an RTL file, with an optional one-line edit
@@ -103,34 +104,47 @@ for mutant in "$@"; do
             revised=list_out_mutant
             # MBIST comes after a reset, so the proof starts from what the reset leaves
             start=(--reset rst_n) ;;
-        102-setup|102-setup-bad)
+        102-setup|102-setup-bad|102-setup-fold-bad)
             cp "$root/rtl/part/tri_setup.sv" "$root/rtl/part/walker.sv" "$work/"
             for side in gold mutant; do
                 sed -e "s/^module setup_walk\b/module setup_walk_$side/" -e "s/_SIDE)/_$side)/" \
                     "$root/tests/mutant_equiv/setup_walk.sv" > "$work/setup_walk_$side.sv"
+            done
+            sources="tri_setup.sv walker.sv setup_walk_gold.sv setup_walk_mutant.sv"
+            if [ "$mutant" = 102-setup-fold-bad ]; then
+                copy_module "$root/rtl/part/tri_setup.sv" "$work/tri_setup_mutant.sv" tri_setup tri_setup_mutant \
+                    "189${tab}s1_a[k] * \$signed(${tab}(s1_a[k] == 17'sd3 ? 17'sd5 : s1_a[k]) * \$signed("
+                sed -i "s/^    tri_setup #/    tri_setup_mutant #/" "$work/setup_walk_mutant.sv"
+                grep -q "tri_setup_mutant #" "$work/setup_walk_mutant.sv"
+                sources="$sources tri_setup_mutant.sv"
+            fi
+            for side in gold mutant; do
                 if [ "$mutant" = 102-setup-bad ]; then
                     sed -i "s/assume ({item_kind_gold, item_buf_gold} == {item_kind_mutant, item_buf_mutant});/;/" \
                         "$work/setup_walk_$side.sv"
                     ! grep -q "assume" "$work/setup_walk_$side.sv"
                 fi
             done
-            sources="tri_setup.sv walker.sv setup_walk_gold.sv setup_walk_mutant.sv"
             gold=setup_walk_gold
             revised=setup_walk_mutant
             # PDR got no further than frame 5 in ten minutes on the two
-            # copies of the datapath, so this part is given to k-induction, with
-            # every register pair held equal and the item kind and buffer of
-            # each stage equal while that stage is valid
+            # copies of the datapath, and k-induction on them took over 1,200 s
+            # in the step. Every register pair is held equal, the item kind and
+            # buffer of each stage only while that stage is valid, and the
+            # mutant's logic reads the RTL's register of every other pair, so
+            # the two datapaths fold into one and the step takes seconds.
             start=(--reset rst_n --hold)
             for stage in s1 s2 setup; do
                 start+=(--guard "u_tri_setup.${stage}_kind=u_tri_setup.${stage}_valid"
                         --guard "u_tri_setup.${stage}_buf=u_tri_setup.${stage}_valid")
             done
             engine="smtbmc yices"
-            # One step is enough for the induction. The bad case needs three
-            # for its base case to reach a valid item after the reset.
+            # One step is enough for the induction. The bad cases need three
+            # and four for their base case to reach the changed stage after
+            # the reset.
             depth=1
-            [ "$mutant" = 102-setup ] || depth=3 ;;
+            [ "$mutant" != 102-setup-bad ] || depth=3
+            [ "$mutant" != 102-setup-fold-bad ] || depth=4 ;;
         8-spine)
             copy_module "$root/rtl/top/spine.sv" "$work/gold.sv" spine spine_gold
             copy_module "$root/rtl/top/spine.sv" "$work/mutant.sv" spine spine_mutant \

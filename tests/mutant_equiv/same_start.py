@@ -13,6 +13,13 @@ With --hold, the pairs are asserted equal in every cycle as well, which
 gives k-induction its invariant. A --guard REG=VALID asserts the pair REG
 equal only while the gold copy's VALID is high (both are register paths
 below the copy, such as u_tri_setup.s1_kind=u_tri_setup.s1_valid).
+Every other gate register then drives a wire of its own, and the gate's
+logic reads the gold register in its place. The two copies of the logic
+that reads only such registers and the shared inputs become one, so the
+solver no longer compares two multipliers bit by bit. This is sound: the
+gate register still takes its next value from the gate's logic and is
+asserted equal to the gold register in every cycle, so the step proves
+that equal pairs stay equal and does not assume it.
 
     same_start.py [--reset PORT] [--hold [--guard REG=VALID ...]] IN.il OUT.il
 """
@@ -89,8 +96,10 @@ def main():
 
     # Registers, by the wires on their Q pins
     flops = []
+    q_lines = {}
     cell_type = None
-    for line in lines[start:end]:
+    for index in range(start, end):
+        line = lines[index]
         match = re.match(r"\s*cell (\$\w+) ", line)
         if match:
             cell_type = match.group(1)
@@ -100,6 +109,7 @@ def main():
             match = re.match(r"\s*connect \\Q (.+)$", line)
             if match:
                 flops.append(match.group(1))
+                q_lines[match.group(1)] = index
         elif cell_type and re.search(r"ff|latch|mem", cell_type):
             sys.exit(f"same_start.py: state cell {cell_type} is not handled")
 
@@ -141,10 +151,27 @@ def main():
             "  end",
         ]
 
+    own_wires = []
+    if hold:
+        unused = set(guards) - {q for q, _ in pairs}
+        if unused:
+            sys.exit(f"same_start.py: no register pair for {sorted(unused)}")
+
     for number, (q_gold, q_gate) in enumerate(pairs):
         width = sig_width(q_gold, widths)
         if sig_width(q_gate, widths) != width:
             sys.exit(f"same_start.py: {q_gold} and {q_gate} differ in width")
+
+        # Unguarded gate register on a wire of its own, its readers on the gold one
+        if hold and q_gold not in guards:
+            own = f"\\same_start.gate_{number}"
+            index = q_lines[q_gate]
+            lines[index] = lines[index].replace(q_gate, own)
+            own_wires.append(f"  wire width {width} {own}")
+            added.append(f"  connect {q_gate} {q_gold}")
+            q_gate = own
+            pairs[number] = (q_gold, q_gate)
+
         added += [
             f"  wire \\same_start.equal_{number}",
             f"  cell $eq \\same_start.eq_{number}",
@@ -164,9 +191,6 @@ def main():
         ]
 
     if hold:
-        unused = set(guards) - {q for q, _ in pairs}
-        if unused:
-            sys.exit(f"same_start.py: no register pair for {sorted(unused)}")
         for number, (q_gold, q_gate) in enumerate(pairs):
             enable = "1'1"
             if q_gold in guards:
@@ -180,11 +204,14 @@ def main():
                 "  end",
             ]
 
+    # The gate's own register wires are declared ahead of the cells
     lines[end:end] = added
+    lines[start + 1:start + 1] = own_wires
     open(target, "w").write("\n".join(lines))
     print(f"same_start.py: {len(pairs)} register pairs tied in the first cycle"
           + (f", in_{reset} low in it" if reset else "")
-          + (f", held equal in every cycle, {len(guards)} of them while valid" if hold else ""))
+          + (f", held equal in every cycle, {len(guards)} of them while valid"
+             f" and the others read from the gold side" if hold else ""))
 
 
 if __name__ == "__main__":
