@@ -105,19 +105,19 @@ Proofs
 ``tests/mutant_equiv.sh`` builds an equivalence miter of the RTL and the
 mutant around each of these, with SymbiYosys:
 
-============== ======================================== ==================== ======== ==========================
-proof          logic                                    engine               expected result
-============== ======================================== ==================== ======== ==========================
-20             tester and coverage buffers              PDR                  pass     PASS, 105 s
-104            tester and coverage buffers              PDR                  pass     PASS, 72 s
-102            list controller, with the start rule     PDR                  pass     PASS, 51 s; no verdict in 1,200 s (frame 86) in the last run
-102-setup      setup and walker, folded miter           k-induction, 1 step  pass     PASS, 8 s
-tester-bad     ``t1_valid`` not reset                   PDR                  fail     FAIL at step 2, 75 s
-102-busy       mutant 102 without the start rule        PDR                  fail     FAIL at step 4, 2 s
-102-setup-bad  kinds free to differ while valid         k-induction, 3 steps fail     FAIL at step 2, 2 s
+================== ====================================== ==================== ======== ============================================================
+proof              logic                                  engine               expected result
+================== ====================================== ==================== ======== ============================================================
+20                 tester and coverage buffers            PDR                  pass     PASS, 105 s
+104                tester and coverage buffers            PDR                  pass     PASS, 72 s
+102                list controller, with the start rule   PDR                  pass     PASS, 51 s; no verdict in 1,200 s (frame 86) in the last run
+102-setup          setup and walker, folded miter         k-induction, 1 step  pass     PASS, 8 s
+tester-bad         ``t1_valid`` not reset                 PDR                  fail     FAIL at step 2, 75 s
+102-busy           mutant 102 without the start rule      PDR                  fail     FAIL at step 4, 2 s
+102-setup-bad      kinds free to differ while valid       k-induction, 3 steps fail     FAIL at step 2, 2 s
 102-setup-fold-bad a stage-2 product changed, mutant side k-induction, 4 steps fail     FAIL at step 3, 7 s
-8-spine        mutant 8 on the spine alone              PDR                  fail     FAIL at step 2, 4 s
-============== ======================================== ==================== ======== ==========================
+8-spine            mutant 8 on the spine alone            PDR                  fail     FAIL at step 2, 4 s
+================== ====================================== ==================== ======== ============================================================
 
 The proofs ran in four calls of the script on a loaded machine: 20 and 104
 in a call of the whole list that was stopped after them, then 102,

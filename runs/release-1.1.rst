@@ -206,9 +206,10 @@ CI
 Not run
 -------
 
-* The proofs of ``make mutant-proofs`` were not run again here. They are
-  recorded in runs/mutants-1.rst, where the proof of mutant 102's setup half
-  ended undecided and so fails the target.
+* The proofs of ``make mutant-proofs`` were not run in the release
+  checkout. Their last call of the whole list, in the working checkout
+  (runs/mutants-1.rst), passed every proof but the list controller's half
+  of mutant 102, which gave no verdict in 1,200 s and so fails the target.
 * ``signoff run --release`` at the top, which can't pass while the tool row
   is open.
 * Capture at speed is not timed in any mode.
