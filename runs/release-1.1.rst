@@ -16,8 +16,10 @@ Beside ``make signoff``, once its partition run had passed, the partition's
 release run ``signoff run signoff/rast_part.toml --release -j 4 --out
 build/signoff/rast_part_release`` ran in the same checkout (00:20 to 01:02),
 and CI ran in another clone (below). The layout steps ran at their default
-of 8 threads a level. The commits after 649805e change records, documents
-and pictures only.
+of 8 threads a level. The commits after 649805e change records, documents,
+pictures, the reason text of the pending row and the mutant proof scripts,
+none of which the build or the checks above read, apart from the reason
+text, which sign-off only prints.
 
 Verdicts
 --------
