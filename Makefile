@@ -7,6 +7,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
+# Patched copy of the sources for the functional ECO (see the end of this file)
+ECO_SRC := $(CURDIR)/build/eco/src
+
 include tools/sim.mk
 include tools/part.mk
 include tools/top.mk
@@ -15,6 +18,7 @@ include tools/scan.mk
 include tools/power.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early signoff
 
@@ -238,3 +242,23 @@ top-exceptions-bad: $(TOP_NETLIST) $(filter $(FLAT_BUILD)/%,$(call flat_view_lib
 	grep -q 'FAIL extra.sdc:2 covers no endpoint' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	grep -q 'FAIL extra.sdc:1 excepts [0-9]* ends inside one clock (clk to clk)' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	@echo "top-exceptions-bad: the session failed on both added exceptions"
+
+# Functional ECO: MBIST names the failing SRAM
+# Release 1.1's RTL, bench and model stay as they are. The ECO's changes are
+# patches in eco/, applied in name order to a copy in build/eco/src, which the
+# ECO's own design files and sign-off configurations read.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES := $(shell find rtl tb sim model -type f | sort)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(call content_stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb sim model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	touch $@
