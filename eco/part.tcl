@@ -158,10 +158,10 @@ foreach name {list0 list1 cov0 cov1} {
 }
 
 # Flags in scan order behind bist_fail
-set pin_x [expr {[$pin_box xMin] + [$pin_box xMax]}]
 set scan_in [net_name $chain_net]
 foreach sram {0 1 2 3} {
-    set flag "u_mbist.bist_fail_sram\[$sram\]"
+    # escaped as the base's register names are
+    set flag "u_mbist.bist_fail_sram\\\[$sram\\\]"
     set qn eco_fail_sram_qn_$sram
     set value eco_fail_sram_$sram
     set near $tap([lindex {list0 list1 cov0 cov1} $sram])

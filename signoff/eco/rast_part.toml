@@ -82,3 +82,12 @@ start = "build/part/final/rast_part.def"
 keep = ["outline", "placement", "pins", "clock_tree"]
 except = ["bist_fail_sram*", "u_mbist.bist_fail_sram*"]
 reason = "the ECO adds the four per-SRAM fail flags of u_mbist on bist_fail's leaf clock and their four output pins on the spine edge"
+
+# The ECO's own targets: no start cell moved or removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
