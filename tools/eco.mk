@@ -154,3 +154,30 @@ $(ECO_TOP)/eco.odb: $(TOP_BUILD)/final/rast_top.def $(ECO_TOP)/cells.tcl $(ECO_P
 		|| { tail -30 $(ECO_TOP_LOGS)/eco.log; exit 1; }
 	grep '^eco:' $(ECO_TOP_LOGS)/eco.log
 	mv $@.tmp $@
+
+# The flow's report and GDS steps of the top's ECO variant, with the patched
+# partition's GDS merged as the base merges release 1.1's
+ECO_TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP)/orfs FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=eco \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(ECO_PART_VIEWS) \
+	DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST)
+
+$(ECO_TOP)/final/rast_top.def: $(ECO_TOP)/eco.odb $(ECO_PART)/final/rast_part.def \
+		$(call content_stamp,eco_top_final,$(TOP_ROOT)/flow/top/final.tcl $(TOP_ROOT)/scripts/gds_references.py)
+	mkdir -p $(ECO_TOP_RESULTS) $(@D)
+	rm -f $(ECO_TOP_RESULTS)/6_*
+	cp $< $(ECO_TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.sdc
+	$(ECO_TOP_FLOW) do-6_report
+	$(or $(PYTHON_EXE),python3) $(TOP_ROOT)/scripts/gds_references.py --gds $(ECO_PART)/final/rast_part.gds --kit $(TOP_KIT_GDS) \
+		--def $(ECO_TOP_RESULTS)/6_final.def --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef --out $(@D)/rast_part_merge.gds
+	$(ECO_TOP_FLOW) ADDITIONAL_GDS=$(@D)/rast_part_merge.gds do-gds
+	printf 'read_db %s\nwrite_def %s\nexit\n' $(ECO_TOP_RESULTS)/6_final.odb $@ > $(@D)/write_def.tcl
+	$(LAYPNR) -exit $(@D)/write_def.tcl > $(@D)/write_def.log 2>&1 || { tail -20 $(@D)/write_def.log; exit 1; }
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(@D)/rast_top.gds
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(@D)/rast_top.spef
+	cp $(ECO_TOP_RESULTS)/6_final.odb $(@D)/rast_top.odb
+
+.PHONY: eco-top
+eco-top: $(ECO_TOP)/final/rast_top.def
