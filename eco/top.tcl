@@ -242,6 +242,7 @@ for {set p 0} {$p < 8} {incr p} {
 }
 
 # New clock gates for the hold copy and the snapshot copy
+set gate_buffers [dict create]
 # Each takes the enable and test enable of the gate in front of the base's
 # copies (the refresh, and the refresh's end in pclk), and a leaf of its own
 # domain near those copies.
@@ -257,9 +258,16 @@ foreach {gate sibling domain} {eco_hold_gate u_perf.hold_status\[0\] clk eco_sna
     [$inst findITerm CLK] connect [pin_net $base_gate CLK]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
+    # The gate drives one clock buffer, which drives the 32 flops
+    set gate_out [odb::dbNet_create $block ${gate}_gclk]
+    $gate_out setSigType CLOCK
+    [$inst findITerm GCLK] connect $gate_out
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] ${gate}_buffer]
+    [$buffer findITerm A] connect $gate_out
     set gated [odb::dbNet_create $block ${gate}_clk]
     $gated setSigType CLOCK
-    [$inst findITerm GCLK] connect $gated
+    [$buffer findITerm Y] connect $gated
+    dict set gate_buffers $buffer $gated
     dict set port_net [expr {$domain eq "clk" ? "hold_clk" : "snap_clk"}] $gated
     puts "eco: $gate copies $base_gate_name's enable"
 }
@@ -384,9 +392,12 @@ foreach flop $new_flops {
     [$flop findITerm CLK] connect $tap_net
 }
 
-# Each tap sits among its flops
+# Each tap and gate buffer sits among its flops
+set clock_drivers $gate_buffers
 dict for {name entry} $taps {
-    lassign $entry tap tap_net
+    dict set clock_drivers {*}$entry
+}
+dict for {tap tap_net} $clock_drivers {
     set x 0
     set y 0
     set count 0
@@ -494,7 +505,17 @@ proc join_chain {flops domain} {
     }
     set successor [scan_successor [pin_net $best QN]]
     set scan_net [$successor getNet]
-    set enable [pin_net $best SE]
+
+    # The segment's scan enable comes through a buffer of its own on that
+    # flop's enable net, which gains one pin in place of the segment's.
+    global block
+    set name eco_scan_enable_[llength [$block getInsts]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect [pin_net $best SE]
+    set enable [odb::dbNet_create $block ${name}_y]
+    [$buffer findITerm Y] connect $enable
+    $buffer setLocation {*}[center $best]
+    $buffer setPlacementStatus PLACED
     set order [lsort -integer -index 0 [lmap flop $flops { list [distance [center $flop] [center $best]] $flop }]]
     foreach entry $order {
         set flop [lindex $entry 1]
@@ -504,7 +525,6 @@ proc join_chain {flops domain} {
     }
     # The chain's old successor gets the segment's end through a buffer of
     # its own, so that hold repair can pad that hop alone.
-    global block
     set name eco_scan_hop_[llength [$block getInsts]]
     set hop [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
     [$hop findITerm A] connect $scan_net
@@ -610,7 +630,11 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 }
 
+# A database read from DEF holds no supply rules, so they are given again as
+# the grid script gives them.
 filler_placement $::env(ECO_FILL_CELLS)
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 set file [open $::env(ECO_DRC)]

@@ -16,7 +16,7 @@ rast_top,bench_fill_blocks_per_cycle,0.9923
 rast_top,cell_area_um2,5843.59
 rast_top,core_area_um2,178183
 rast_top,die_area_um2,178720
-rast_top,excepted_endpoints,13407
+rast_top,excepted_endpoints,13601
 rast_top,exceptions,13
 rast_top,hold_slack_ns,0.008628
 rast_top,max_delays_ns,10.888
@@ -25,4 +25,4 @@ rast_top,power_mw,150.282
 rast_top,setup_slack_ns,0.024306
 rast_top,synth_cells,26478
 rast_top,timed_endpoints,47188
-rast_top,wire_length_um,295279
+rast_top,wire_length_um,317946

@@ -141,7 +141,16 @@ workload = "test=full_load"
 [frozen]
 start = "build/top/final/rast_top.def"
 keep = ["outline", "placement", "pins", "clock_tree"]
-except = ["eco_clock_tap_*", "eco_hold_gate", "eco_snap_gate",
+except = ["eco_clock_tap_*", "eco_hold_gate*", "eco_snap_gate*",
     "u_spine.return_stage[*][*][7]*", "u_spine.return_stage[*][*][8]*", "u_spine.return_stage[*][*][9]*", "u_spine.return_stage[*][*][10]*",
     "u_bist_ctl.bist_fail_sram*", "u_perf.hold_fail_sram*", "u_apb_regs.snap_fail_sram*"]
 reason = "the ECO adds the spine's new return bits, the BIST_FAIL_SRAM capture, hold and snapshot registers with their clock taps and two clock gates, all new sinks and clock cells"
+
+# The ECO's own targets: no start cell moved or removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
