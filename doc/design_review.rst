@@ -328,3 +328,90 @@ The first review also noted that the behavioral models of both SRAMs in the
 platform don't match their LEF and Liberty. The 64 x 64 model is single-port
 with OR-only writes, and it can't clear a word. The project writes its own
 models of both, which all tests and the partition smoke testbench use.
+
+
+Amendment B
+-----------
+
+After release 1.1 the plan gained Amendment B, which makes MBIST name the
+failing SRAM and makes that change as a functional ECO on the release 1.1
+layouts. One more review of the same kind went over the requirements, the
+plan with Amendment B and the release 1.1 design. It stopped after four
+serious faults, RB-1 to RB-4, and the amendment was fixed as below. The last
+column names the ECO's runs that cover each case, and none of them has run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RB-1
+     - The new fail bits go straight from the partitions to ``bist_ctl`` in
+       the left margin and skip the spine's return stages, through which
+       every other partition output, ``bist_fail`` included, returns. The
+       bits of partitions 3 and 7 cross about 400 um in one cycle and need
+       about 340 ps outside the partition (about 260 ps of wire, 30 ps of
+       setup and 50 ps because the capture register's tap leads the mean
+       arrival of the partition), against the 300 ps output budget and the
+       top's +24.3 ps of setup slack.
+     - High
+     - The return stages widen from 7 to 11 bits, and ``bist_ctl`` captures
+       the four bits of each partition from the same stage and in the same
+       cycle as ``bist_fail_seen``.
+     - Top setup at SS and the partition's output budget in the ECO
+       sign-off, and flat timing (runs/top-eco-1.rst)
+   * - RB-2
+     - The flow's repair stages cannot serve as the ECO stage. The partition
+       repairs hold only inside its clock tree step. The repair script at
+       the end of the top's route stage, run again on the release 1.1
+       database, inserts its 12 reset and 4 ``scan_en`` delay cells a second
+       time under the same names, repairs no hold and detail-places the
+       whole die, which moves signed-off cells. The new scan and capture
+       paths are left without hold repair at FF, where the worst hold of
+       both levels (+9.2 and +8.6 ps) already lies.
+     - High
+     - An ECO script per level fixes every start instance, legalizes only
+       the new cells, and repairs setup and hold on the new and touched nets
+       at SS and FF (Cerussite-RAST design specification, section
+       "Functional ECO").
+     - [frozen] placement with no start cell moved, and hold at FF in both
+       modes, in each level's ECO sign-off (runs/part-eco-1.rst,
+       runs/top-eco-1.rst)
+   * - RB-3
+     - The snapshot's payload is the hold copy in ``perf``, which a refresh
+       loads and holds until the acknowledge. With only capture flops and
+       ``pclk`` copies added, a refresh that overlaps the end of MBIST gives
+       a snapshot with STATUS from the hold copy (BIST_DONE 0,
+       BIST_FAIL_PART 0) and the new BIST_FAIL_SRAM bits. BIST_FAIL_PART bit
+       p is then not the OR of its four bits, and bits that change at the
+       ``pclk`` edge can go metastable. The crossings check of sign-off does
+       not judge data stability.
+     - Medium
+     - The 32 bits join the hold copy, and the ``pclk`` copies load from it.
+     - The bench case that ends MBIST during a refresh and reads STATUS and
+       BIST_FAIL_SRAM from one snapshot (``+test=mbist`` in the ECO's
+       testbench), and the crossings check (runs/top-eco-1.rst)
+   * - RB-4
+     - Rebuilding the base from the repository's history breaks the ECO rule
+       of the requirements, which keeps the frozen design's RTL and scripts
+       in the tree and makes every change a patch. Taking release 1.1 from
+       its commit means changing ``rtl/`` in place, fails in a checkout
+       without history, and nothing shows that the rebuilt base is the
+       signed-off one, because [frozen] compares only with the rebuild.
+     - Medium
+     - Release 1.1's files stay in the tree unchanged, and the RTL and test
+       changes are patches in ``eco/``. A digest of each level's release 1.1
+       final netlist and DEF is committed and checked before the ECO starts.
+     - The digest check of the base, seen to fail on a changed base
+       (runs/eco-base-1.rst), and the [frozen] table of the ECO sign-off
+
+The same review found these parts of Amendment B sound: the clear rules on
+reset and on accepted and refused starts, the stale and wake terms, reads
+during and after each reset, scan polarity with four added flops, the
+address 0x024, and the partition's utilization with the new cells (inside
+52 to 56%).

@@ -217,24 +217,27 @@ another triangle and its input FIFO is full.
 Partition control ports
 -----------------------
 
-=============== ===== ===== ================================================================
-port            dir   width function
-=============== ===== ===== ================================================================
-``clk_en``      in    1     enable of the partition's root clock gate
-``busy``        out   1     the partition holds work, or is in reset, clearing or MBIST
-``stat_block``  out   1     one-cycle pulse for each block walked
-``stat_active`` out   1     high in each cycle in which a triangle of the partition is in
-                            its list, setup or walker
-``stat_stall``  out   1     high in each cycle with ``cov_valid`` high and ``cov_ready`` low
-``bist_start``  in    1     one-cycle pulse that starts MBIST
-``bist_done``   out   1     MBIST finished, held until the next ``bist_start`` or reset
-``bist_fail``   out   1     MBIST found a fault, valid while ``bist_done`` is high
-``part_id``     in    3     partition index p, tied at the top
-``scan_en``     in    1     scan shift enable
-``test_mode``   in    1     test mode
-``scan_in``     in    2     scan chain inputs
-``scan_out``    out   2     scan chain outputs
-=============== ===== ===== ================================================================
+=================== ===== ===== ================================================================
+port                dir   width function
+=================== ===== ===== ================================================================
+``clk_en``          in    1     enable of the partition's root clock gate
+``busy``            out   1     the partition holds work, or is in reset, clearing or MBIST
+``stat_block``      out   1     one-cycle pulse for each block walked
+``stat_active``     out   1     high in each cycle in which a triangle of the partition is in
+                                its list, setup or walker
+``stat_stall``      out   1     high in each cycle with ``cov_valid`` high and ``cov_ready`` low
+``bist_start``      in    1     one-cycle pulse that starts MBIST
+``bist_done``       out   1     MBIST finished, held until the next ``bist_start`` or reset
+``bist_fail``       out   1     MBIST found a fault, the OR of ``bist_fail_sram``, valid while
+                                ``bist_done`` is high
+``bist_fail_sram``  out   4     MBIST found a fault in SRAM s in bit s, valid while ``bist_done``
+                                is high (see `MBIST`_)
+``part_id``         in    3     partition index p, tied at the top
+``scan_en``         in    1     scan shift enable
+``test_mode``       in    1     test mode
+``scan_in``         in    2     scan chain inputs
+``scan_out``        out   2     scan chain outputs
+=================== ===== ===== ================================================================
 
 The root clock gate passes the clock while ``clk_en`` is high, while the
 partition reset is asserted, and while the partition clears its coverage
@@ -261,27 +264,28 @@ from a ``pclk`` copy, the snapshot, which is refreshed whenever a core register
 has changed since the last refresh. A core event is visible in its register
 no later than 16 ``pclk`` cycles after it happened.
 
-============== ============= ====== ====== =============================================================
-address        name          access domain function
-============== ============= ====== ====== =============================================================
-0x000          ID            RO     pclk   0x5241_0001
-0x004          CTRL          WO     pclk   bit 0 COMMIT, bit 1 BIST_START, bit 2 CLEAR. Reads 0
-0x008          STATUS        RO     both   see below
-0x00C          ERROR         RO     core   sticky: bit 0 OVERSIZE, bit 1 DIE_MISMATCH, bit 2 ORPHAN,
-                                           bit 3 BAD_KIND
-0x010          DROP_OVERSIZE RO     core   triangles dropped by rule 2
-0x014          DROP_DIE      RO     core   triangles dropped by rule 1
-0x018          DROP_ORPHAN   RO     core   vertices discarded by a command beat
-0x01C          CULLED        RO     core   triangles with an empty mask
-0x020          TRIANGLES     RO     core   triangles sent to at least one partition
-0x100 + 16 p   BLOCKS        RO     core   blocks walked by partition p
-0x104 + 16 p   ACTIVE        RO     core   cycles with ``stat_active`` of partition p high
-0x108 + 16 p   STALL         RO     core   cycles with ``stat_stall`` of partition p high
-0x200 + 16 d   COS           RW     pclk   shadow c of die d, bits [17:0], read sign-extended
-0x204 + 16 d   SIN           RW     pclk   shadow s of die d, bits [17:0], read sign-extended
-0x208 + 16 d   OX            RW     pclk   shadow ox of die d, bits [27:0], read sign-extended
-0x20C + 16 d   OY            RW     pclk   shadow oy of die d, bits [27:0], read sign-extended
-============== ============= ====== ====== =============================================================
+============== =============== ====== ====== =============================================================
+address        name            access domain function
+============== =============== ====== ====== =============================================================
+0x000          ID              RO     pclk   0x5241_0002
+0x004          CTRL            WO     pclk   bit 0 COMMIT, bit 1 BIST_START, bit 2 CLEAR. Reads 0
+0x008          STATUS          RO     both   see below
+0x00C          ERROR           RO     core   sticky: bit 0 OVERSIZE, bit 1 DIE_MISMATCH, bit 2 ORPHAN,
+                                             bit 3 BAD_KIND
+0x010          DROP_OVERSIZE   RO     core   triangles dropped by rule 2
+0x014          DROP_DIE        RO     core   triangles dropped by rule 1
+0x018          DROP_ORPHAN     RO     core   vertices discarded by a command beat
+0x01C          CULLED          RO     core   triangles with an empty mask
+0x020          TRIANGLES       RO     core   triangles sent to at least one partition
+0x024          BIST_FAIL_SRAM  RO     core   MBIST fault of SRAM s of partition p in bit 4p + s (see `MBIST`_)
+0x100 + 16 p   BLOCKS          RO     core   blocks walked by partition p
+0x104 + 16 p   ACTIVE          RO     core   cycles with ``stat_active`` of partition p high
+0x108 + 16 p   STALL           RO     core   cycles with ``stat_stall`` of partition p high
+0x200 + 16 d   COS             RW     pclk   shadow c of die d, bits [17:0], read sign-extended
+0x204 + 16 d   SIN             RW     pclk   shadow s of die d, bits [17:0], read sign-extended
+0x208 + 16 d   OX              RW     pclk   shadow ox of die d, bits [27:0], read sign-extended
+0x20C + 16 d   OY              RW     pclk   shadow oy of die d, bits [27:0], read sign-extended
+============== =============== ====== ====== =============================================================
 
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
 CTRL.CLEAR. Any other address, or a write to a read-only register, completes
@@ -302,7 +306,8 @@ bit   name              domain meaning
 6     CORE_IDLE         core   no beat is held anywhere in the core and no partition is busy
 7     TABLE_VALID       core   a committed table is held in the core
 15:8  BUSY              core   ``busy`` of partition p in bit 8 + p
-23:16 BIST_FAIL_PART    core   fail of partition p in bit 16 + p
+23:16 BIST_FAIL_PART    core   fault in partition p in bit 16 + p, the OR of
+                               BIST_FAIL_SRAM bits 4p to 4p + 3
 ===== ================= ====== =================================================
 
 Reads of core registers and of the core bits of STATUS are served as follows.
@@ -397,15 +402,15 @@ core side.
 ``rst_n`` alone
   The whole ``clk`` domain, the eight partitions included, returns to its
   reset state. Beats in flight are lost, and a tile that was being streamed is
-  cut off without ``cov_last``. Counters and ERROR are cleared. The staging
-  copy and TABLE_VALID are kept, and the active table is reloaded from the
-  staging copy before ``vtx_ready`` rises (from the identity if TABLE_VALID is
-  0). A commit request that was pending is captured again after the reset. Each
-  partition clears both coverage buffers (64 cycles) before its ``tri_ready``
-  rises, and ``vtx_ready`` rises only when the table is loaded and all
-  partitions are ready. Reads of core registers return ``apb_pslverr`` until the
-  reset has ended. Registers in the ``pclk`` domain and the shadow are
-  unchanged.
+  cut off without ``cov_last``. Counters, ERROR and the MBIST result are
+  cleared (see `MBIST`_). The staging copy and TABLE_VALID are kept, and the
+  active table is reloaded from the staging copy before ``vtx_ready`` rises
+  (from the identity if TABLE_VALID is 0). A commit request that was pending
+  is captured again after the reset. Each partition clears both coverage
+  buffers (64 cycles) before its ``tri_ready`` rises, and ``vtx_ready`` rises
+  only when the table is loaded and all partitions are ready. Reads of core
+  registers return ``apb_pslverr`` until the reset has ended. Registers in the
+  ``pclk`` domain and the shadow are unchanged.
 
 ``presetn`` alone
   The ``pclk`` domain returns to its reset state except for the shadow, which
@@ -413,9 +418,9 @@ core side.
   no access is accepted. A pending commit, CLEAR or BIST_START request is
   abandoned. The core has captured either the whole shadow or none of it.
   Software must write COMMIT again, which captures the unchanged shadow once
-  more. The core domain with its counters, ERROR and tables is unchanged, and
-  traffic continues. Reads of core registers wait until the first refresh
-  after the reset.
+  more. The core domain with its counters, ERROR, MBIST result and tables is
+  unchanged, and traffic continues. Reads of core registers wait until the
+  first refresh after the reset.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``vtx_ready`` is low from the first ``clk`` edge after ``rst_n`` is asserted
@@ -447,6 +452,11 @@ close against a busy partition             sent to all eight partitions at once 
 lane backpressure                          the partition keeps rasterizing into the other buffer. When both
                                            buffers hold finished tiles, the walker holds the next item
 BIST_START against traffic                 refused with ``apb_pslverr`` unless CORE_IDLE
+BIST_START against a finished MBIST        if refused, the result of the last run stays in STATUS and
+                                           BIST_FAIL_SRAM. If accepted, all of it is cleared in one cycle
+STATUS or BIST_FAIL_SRAM read against the  served from a snapshot that holds either the state before the
+end of MBIST                               end (BIST_DONE, BIST_FAIL_PART and BIST_FAIL_SRAM 0) or the
+                                           whole result, never a mix
 core register read during ``rst_n``        ``apb_pslverr``, read data zero
 vertex offered in the cycle in which the   ``vtx_ready`` is low in that cycle. The core starts again and takes
 core stops                                 the beat once
@@ -459,10 +469,54 @@ MBIST
 -----
 
 MBIST runs March C- over both list SRAMs and both coverage SRAMs of all
-partitions at once, and it is destructive. Afterwards each partition restarts with
-empty FIFO, lists and stream output, clears both coverage buffers, and then
-raises ``tri_ready``. STATUS.BIST_DONE and BIST_FAIL give the result, with the
-failing partitions in BIST_FAIL_PART.
+partitions at once, and it is destructive. Afterwards each partition restarts
+with empty FIFO, lists and stream output, clears both coverage buffers, and
+then raises ``tri_ready``.
+
+Each partition keeps one fail flag per SRAM. A flag is set by a mismatch in
+the read check of its own SRAM, and it is cleared by the partition reset and
+by ``bist_start``. The four flags are the output ``bist_fail_sram``, and
+``bist_fail`` is their OR. The SRAMs are numbered as follows, with their
+instances inside ``rast_part``.
+
+===== ===== ================================ ===========================
+bit s SRAM  function                         instance
+===== ===== ================================ ===========================
+0     list0 triangle list 0 (256 x 128)      ``g_list[0].u_sram.u_ram``
+1     list1 triangle list 1 (256 x 128)      ``g_list[1].u_sram.u_ram``
+2     cov0  coverage buffer 0 (64 x 64)      ``g_cov[0].u_sram.u_ram``
+3     cov1  coverage buffer 1 (64 x 64)      ``g_cov[1].u_sram.u_ram``
+===== ===== ================================ ===========================
+
+The top collects the result when the last partition reports ``bist_done``.
+In that core cycle STATUS.BIST_DONE rises, BIST_FAIL is set if any
+partition failed, BIST_FAIL_PART bit p takes ``bist_fail`` of partition p,
+and BIST_FAIL_SRAM bit 4p + s takes bit s of ``bist_fail_sram`` of
+partition p. A stuck bit in coverage buffer 1 of partition 5, for example,
+reads as BIST_FAIL_SRAM 0x0080_0000 and BIST_FAIL_PART 0x20. The result
+registers change only on the events below.
+
+=============================== ============== ================================================
+event                           BIST_RUNNING   BIST_DONE, BIST_FAIL, BIST_FAIL_PART and
+                                               BIST_FAIL_SRAM
+=============================== ============== ================================================
+``rst_n``, power-up included    0              0. Reads during the core reset end with
+                                               ``apb_pslverr``
+``presetn`` alone               unchanged      unchanged. Reads wait for the first refresh
+                                               after the reset
+BIST_START accepted             1              0, so BIST_FAIL_SRAM reads 0 during MBIST
+MBIST ends                      0              the result, all in the same core cycle
+BIST_START refused              unchanged      unchanged. BIST_REFUSED is set
+CTRL.CLEAR                      unchanged      unchanged
+=============================== ============== ================================================
+
+BIST_FAIL_SRAM is read from the snapshot like every other core register. A
+refresh copies STATUS and BIST_FAIL_SRAM from one core cycle, so a snapshot
+never mixes the state before the end of a run with its result, and
+BIST_FAIL_PART bit p is the OR of BIST_FAIL_SRAM bits 4p to 4p + 3 in every
+snapshot. Software that polls STATUS until BIST_DONE is 1 and then reads
+BIST_FAIL_SRAM gets the result of that run, because the register does not
+change again before the next accepted BIST_START or ``rst_n``.
 
 Errors
 ------

@@ -129,18 +129,20 @@ Top level
        all eight partitions, and drives the eight ``clk_en`` controls
    * - ``spine``
      - Registered triangle bus with one stage beside each partition column,
-       the ``clk_en`` registers, and the registered return of ``tri_ready``
-       and ``busy``
+       the ``clk_en`` registers, and the registered return of ``tri_ready``,
+       ``busy`` and the other partition outputs
    * - ``apb_regs``
      - APB slave in the ``pclk`` domain. Holds the table shadow (no reset)
        and the ``pclk`` snapshots of core registers with their snapshot-valid
        flag
    * - ``perf``
      - Sticky errors, drop counters and the BLOCKS, ACTIVE and STALL counters
-       of each partition, all in the ``clk`` domain
+       of each partition, all in the ``clk`` domain, and the hold copy that
+       the ``pclk`` snapshots load from
    * - ``bist_ctl``
      - Starts MBIST only while the core is idle, holds ``vtx_ready`` low
-       while it runs, and collects done and fail
+       while it runs, and collects done and the fail bits of each partition
+       and each SRAM
    * - ``core_wake``
      - Wake logic of the root clock gate ``u_core_gate``, on the ungated
        clock (section "Top clock gating")
@@ -160,6 +162,16 @@ wait, which keeps the order toward each partition.
 No combinational handshake crosses the hierarchy. ``tri_ready`` is registered
 at the partition, and it falls while the input FIFO can still take all beats
 that the spine may have in flight toward it (section "Budgets").
+
+The partition outputs come back through the spine as one 11-bit word per
+partition: ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
+``stat_stall``, ``bist_done``, ``bist_fail`` and the four bits of
+``bist_fail_sram``. The column stage of partition p registers its word, and
+each stage nearer the binner registers it once more, so the word reaches
+the top's logic after p % 4 + 1 registers. A return register loads only
+when its word changes, which gives synthesis an enable to gate on while the
+partitions are idle. In release 1.1 the word has 7 bits, and the
+functional ECO adds the four fail bits (section "Functional ECO").
 
 APB reads of core registers are served from ``pclk`` snapshots, which the
 core refreshes through the handshake synchronizer whenever one of them has
@@ -211,7 +223,7 @@ Partition
      - ``cov_`` valid/ready toward the lane through a two-entry skid buffer
    * - ``mbist``
      - March C- engine for all four SRAMs through the muxes in the SRAM
-       wrappers
+       wrappers, with a fail flag per SRAM
    * - ``clk_gate``
      - The root ICG at the clock pin
 
@@ -570,17 +582,17 @@ a vertex offered to a stopped core in cycle k.
      -
 
 The core keeps ``snapshot_stale`` in ``perf``. The flag is set at the edge at
-which a counter, ERROR or a core STATUS bit changes. It is cleared by the
-refresh that loads the hold copy, unless a change falls in the same cycle.
-The flag comes out of the core reset set, because the hold copy has no reset.
-The ``pclk`` side reads the flag through a bit synchronizer and starts a
-refresh in three cases: while the flag reads stale, once after either reset
-before ``snapshot_valid`` is set, and for a read that is waiting. A core read
-that finds the snapshot fresh is served at once and leaves the core stopped.
-A read that finds it stale waits for the first refresh that completes in or
-after its first cycle, and is served from that refresh. The refresh in
-progress and one more round trip bound the wait however fast the core
-counts, and the read can't be starved.
+which a counter, ERROR or a core STATUS bit changes, and at each load of
+BIST_FAIL_SRAM. It is cleared by the refresh that loads the hold copy, unless
+a change falls in the same cycle. The flag comes out of the core reset set,
+because the hold copy has no reset. The ``pclk`` side reads the flag through a
+bit synchronizer and starts a refresh in three cases: while the flag reads
+stale, once after either reset before ``snapshot_valid`` is set, and for a
+read that is waiting. A core read that finds the snapshot fresh is served at
+once and leaves the core stopped. A read that finds it stale waits for the
+first refresh that completes in or after its first cycle, and is served from
+that refresh. The refresh in progress and one more round trip bound the wait
+however fast the core counts, and the read can't be starved.
 
 The ``pclk`` register banks (the die table shadow, the command payload and
 the snapshots) are clock-gated by their write enables. Synthesis infers these
@@ -1037,6 +1049,27 @@ both coverage buffers are cleared before ``tri_ready`` rises. ``busy`` stays
 high throughout. The start rules and the registers are in the interface
 specification (sections "APB registers" and "MBIST").
 
+``mbist`` keeps a sticky fail flag for each of its four SRAMs (list0,
+list1, cov0 and cov1). A flag is set by a mismatch in the read check of its
+own SRAM and cleared by the reset and by ``bist_start``, like ``bist_fail``,
+which stays the OR of the four. The flags leave the partition as
+``bist_fail_sram[3:0]`` and come back through the spine's return stages
+with ``bist_fail``. When the last partition reports done, ``bist_ctl``
+captures the 32 bits into BIST_FAIL_SRAM from the same return stage and in
+the same cycle as ``bist_fail_seen``, which it captures into
+BIST_FAIL_PART. It clears both when it accepts a start, and a refused start
+leaves them alone.
+
+BIST_FAIL_SRAM is read like the counters. The refresh loads it into the
+hold copy in ``perf`` together with STATUS, the copy holds it until the
+acknowledge, and the ``pclk`` snapshot loads from the hold copy. A snapshot
+therefore never mixes STATUS and BIST_FAIL_SRAM from different cycles, and
+BIST_FAIL_PART bit p is the OR of BIST_FAIL_SRAM bits 4p to 4p + 3 in
+every snapshot. The load strobe of the capture (an accepted start and the
+end of a run) sets ``snapshot_stale``, and ``snapshot_stale`` is already a
+term of ``core_busy_wake``, so the top gate stays open until the refresh
+has copied the new value.
+
 
 Floorplan
 ---------
@@ -1438,7 +1471,7 @@ in section "Lane clock and coverage budgets".
        inputs are static in functional mode, but they get a budget so that no
        input is unconstrained
    * - ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
-       ``stat_stall``, ``bist_done``, ``bist_fail``
+       ``stat_stall``, ``bist_done``, ``bist_fail``, ``bist_fail_sram``
      - 0.30
      - 0
      - 561
@@ -1602,12 +1635,165 @@ of lines and branches in the partition (runs/part-signoff-2.rst) and 99.8% of
 lines and 99.4% of branches in the top (``signoff run --only coverage`` on
 the top), above the coverage required in section "Verification". From freeze
 on, an RTL change needs a reason from a report, a review or a failing test,
-and the commit that makes it names that reason. Two such changes followed:
+and the commit that makes it names that reason. Three such changes followed:
 
 * the partition reset of the spine, for the gate-level simulations that
   failed from a drawn start
 * the top clock gating, for the top's idle power (runs/power-2.rst) and
   rows RA-1 to RA-5 of the design review
+* the MBIST result by SRAM, for the open point on MBIST diagnosis (section
+  "Open points"). With the result by partition only, a chip test flow
+  cannot tell which of the 32 SRAMs failed, or even a list SRAM from a
+  coverage SRAM. This change comes after release 1.1 and is made as a
+  patch on it, not in ``rtl/`` (section "Functional ECO")
+
+
+Functional ECO
+--------------
+
+The MBIST result by SRAM (interface specification, section "MBIST") is added
+after hand-off, as an ECO on the routed databases of release 1.1. Release
+1.1's RTL, testbench and scripts stay in the tree unchanged, so that make
+rebuilds those databases, and they are the base of the ECO. The RTL and
+testbench changes are patches in ``eco/`` (``eco/10-rtl.patch`` and
+``eco/20-bench.patch``). ``make eco-src`` applies them in name order to a
+copy in ``build/eco/src``, and the ECO's synthesis, simulations and checks
+read that copy. The design has no spare cells, so the ECO places new cells
+on free sites and is not a metal-only change.
+
+Base
+~~~~
+
+A digest of each level's release 1.1 final netlist and DEF is committed in
+``runs/``. The ECO stage compares the rebuilt base with it and stops on a
+base that does not match (the base check). Without it, nothing would show
+that the base is the signed-off layout, because the [frozen] table of the
+ECO's sign-off compares only with the rebuild. The base is rebuilt at the
+thread count that built release 1.1 (8 threads a level). Release 1.1 also
+stays buildable from its own commit.
+
+ECO stage
+~~~~~~~~~
+
+Each level has an ECO script of its own, which runs on the base. It marks
+every start instance fixed, adds the patch's cells, legalizes only those,
+and routes incrementally (the patched nets and, where the router needs room,
+their neighbours). It then repairs setup and hold on the new and touched
+nets at SS and FF, with 27 ps and 8 ps of uncertainty, replaces the fill
+around the new cells, and writes the GDS and the views again.
+
+The flow's own repair stages are not run again. The partition repairs hold
+only inside its clock tree step. The top's route stage ends with a one-time
+repair script, and run a second time it would insert its 12 reset and 4
+``scan_en`` delay cells again under the same names and detail-place the
+whole die, which moves signed-off cells. The new scan and capture paths
+still need hold repair at FF, where the worst hold of both levels lies in
+release 1.1 (runs/release-1.1.rst).
+
+Partition patch
+~~~~~~~~~~~~~~~
+
+The RTL patch adds the four fail flags to ``mbist`` and the output
+``bist_fail_sram[3:0]`` to ``rast_part``. Synthesis merged the four read
+checks of release 1.1 into the one mismatch tree of ``bist_fail``, but that
+tree still holds each SRAM's mismatch in nets of its own: list0 in three,
+the others in one each. A script finds them in the base netlist and checks
+by evaluation that each covers its SRAM's read bus once and reads as a
+mismatch, so the gate-level patch adds no compare logic. It is 22 cells:
+per SRAM a gate that taps the mismatch beside its driver, the set and clear
+logic, the flag, an inverter and a pin buffer, and one OR for list0. The
+flags hang on the leaf of the clock tree that clocks ``bist_fail`` and
+follow it on its scan chain, which grows by four flops. The chains are
+traced from the netlist by the scan simulation and the floorplan check, so
+no separate scan description changes. The four pins stand on free M5
+tracks of the spine edge, two tracks from their neighbours, on both sides
+of ``bist_fail`` and ``bist_done``. The abstract and the timing views of
+the partition are written again (runs/part-eco-1.rst).
+
+Top patch
+~~~~~~~~~
+
+Each return register of the spine widens from 7 to 11 bits (section "Top
+level"). There are 20 of them, one for each partition in its own column
+stage and in each stage nearer the binner, so the spine gains 80 flops. A
+stage that loads only when its word differs holds the same value as one
+that loads every cycle, so the new bits load every cycle and need no clock
+gate. Near ``u_bist_ctl``, ``u_perf`` and ``u_apb_regs`` come the 32
+capture flops of BIST_FAIL_SRAM with their clear, the 32 flops of the hold
+copy, the 32 ``pclk`` snapshot flops, the read of 0x024, the new ID value
+and the stale term (section "MBIST"). The wake logic needs no change.
+
+These are written as one module of their own (``eco/top_patch.sv``), whose
+inputs are the base's register outputs, port signals and the old
+next-state nets of the registers whose function changes, and whose outputs
+replace those next-state nets. It is synthesized alone (463 cells) and
+merged into the routed top. Each new flop sits beside a base register of
+the same word or bank and is clocked from a small buffer on the branch that
+register starts from, so no base leaf gains a flop. The hold and snapshot
+copies get a clock gate each, with the enable of the base copies' gate. New
+``core_clk`` flops join the top's ``clk`` chain and new ``pclk`` flops the
+``pclk`` chain, each group after the chain flop nearest to it. The ECO's
+signal wires stay on M2 to M5, because the clock trunks run on M6 and M7
+and wires beside them moved every core leaf by 8 ps in a first run.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Path
+     - Budget
+     - Derivation
+   * - ``bist_fail_sram`` out of the partition
+     - 0.30 ns, like every partition output
+     - The flags are registers in ``mbist``, and the budget covers the wire
+       to the return register of the column stage on its delayed tap and
+       its setup (section "Partition port budgets")
+   * - Partition to ``bist_ctl``
+     - One return register per spine column
+     - Sent straight to ``bist_ctl`` in the left margin, the bits of
+       partitions 3 and 7 would cross about 400 um in one cycle. That needs
+       about 340 ps outside the partition (about 260 ps of wire, 30 ps of
+       setup and 50 ps because the capture register's tap leads the mean
+       arrival of the partition), against the 300 ps of the output budget
+       (estimates). In the return stages the bits travel with
+       ``bist_fail``, one column a cycle
+   * - Capture in ``bist_ctl``
+     - One cycle from the column-0 return stage
+     - The same path as ``bist_fail_seen`` into BIST_FAIL_PART, from the
+       same register word
+   * - Hold copy and snapshot
+     - As the existing snapshot payload
+     - The hold copy loads on the refresh and holds until the acknowledge,
+       and the ``pclk`` copies load on the synchronized acknowledge. The
+       new bits are part of the payload qualified by the refresh handshake,
+       and the constraints between ``clk`` and ``pclk`` do not change
+
+Checks
+~~~~~~
+
+Each level's ECO has its own sign-off configuration,
+``signoff/eco/rast_part.toml`` and ``signoff/eco/rast_top.toml``. They are
+named ``rast_part`` and ``rast_top`` like the locked limits, and they include
+those limits unchanged. Each [frozen] table holds the ECO's layout to the
+base. The outline, the placement (no start cell moved or removed), the shapes
+of the existing pins and the clock tree must stay as they are, and the added
+pins and clock sinks are named under ``except``, each with its reason. The
+ECO has goals of its own, no cell moved and no cell removed, and its figures
+(cells added, resized, moved and removed, nets rerouted) are recorded with
+its run.
+
+The testbench patch extends the ``mbist`` test with a fault in each SRAM of
+a partition, faults in two partitions at once, the result after a refused
+start, after CLEAR and after each reset, and runs of MBIST that end during
+a snapshot refresh, with STATUS and BIST_FAIL_SRAM read from one snapshot.
+Equivalence compares the patched netlist with the patched RTL synthesized
+again, and the RTL check compares it with the patched RTL. Every target of
+the requirements is held again at both levels, and the hand-off views, the
+MBIST runs, flat timing and the power runs are repeated on the patched
+netlists.
 
 
 Open points
