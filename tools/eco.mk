@@ -66,19 +66,23 @@ $(ECO_PART)/final/rast_part.def: $(ECO_PART)/eco.odb
 .PHONY: eco-part
 eco-part: $(ECO_PART)/final/rast_part.def
 
-# Partition views for the top's ECO, written as the base's are: the abstract
-# and one timing view a corner, each in a session of its own
+# Partition views for the top's ECO: the abstract, and one timing view a
+# corner, each in a session of its own. The timing views read the partition
+# ECO sign-off run's SPEF of their corner, not the flow's, which put 20 to
+# 40% more capacitance on the four new output nets and so gave the top
+# arcs up to 15 ps away from the hand-off views.
 ECO_PART_VIEWS := $(ECO_PART)/views
+ECO_PART_SIGNOFF ?= $(PART_ROOT)/build/signoff/eco_rast_part
 
 $(ECO_PART_VIEWS)/rast_part_views.sdc: $(PART_VIEWS)/rast_part_views.sdc $(call content_stamp,eco_part_sdc,$(PART_ROOT)/eco/rast_part_func.sdc)
 	mkdir -p $(@D)
 	cat $< $(PART_ROOT)/eco/rast_part_func.sdc > $@
 
-$(ECO_PART_VIEWS)/rast_part_%.lib: $(ECO_PART)/final/rast_part.def $(ECO_PART_VIEWS)/rast_part_views.sdc $(call content_stamp,part_views,$(PART_ROOT)/flow/part/views.tcl)
+$(ECO_PART_VIEWS)/rast_part_%.lib: $(ECO_PART)/final/rast_part.def $(ECO_PART_SIGNOFF)/report.json $(ECO_PART_VIEWS)/rast_part_views.sdc $(call content_stamp,part_views,$(PART_ROOT)/flow/part/views.tcl)
 	mkdir -p $(@D)
 	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
 		PART_VIEW_DB=$(ECO_PART_RESULTS)/6_final.odb PART_VIEW_SDC=$(ECO_PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
-		PART_VIEW_SPEF=$(ECO_PART_RESULTS)/6_final.spef \
+		PART_VIEW_SPEF=$(ECO_PART_SIGNOFF)/parasitics/$(PART_CORNER_$*).spef \
 		$(ECO_LAYPNR) -exit $(PART_ROOT)/flow/part/views.tcl > $(ECO_PART_VIEWS)/rast_part_$*.log 2>&1 \
 		|| (tail -20 $(ECO_PART_VIEWS)/rast_part_$*.log; exit 1)
 	grep -h "^worst slack" $(ECO_PART_VIEWS)/rast_part_$*.log || true

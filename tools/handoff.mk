@@ -14,6 +14,8 @@ HANDOFF_THREADS ?= 2
 HANDOFF_TIME = /usr/bin/time -f '%e s, %M kB'
 # A reader that hangs ends with exit status 124, which fails its check.
 HANDOFF_TIMEOUT = timeout 1800
+# Benches and models, or those of a patched copy of tb and sim
+HANDOFF_SOURCES ?= $(HANDOFF_ROOT)
 
 # Simulation models
 # The kit's RVT cell models, with the other flavours mapped onto them by the
@@ -21,7 +23,7 @@ HANDOFF_TIMEOUT = timeout 1800
 HANDOFF_KIT_MODELS = $(HANDOFF_ASAP7)/verilog/stdcell
 HANDOFF_CELL_MODELS = $(addprefix $(HANDOFF_KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
 	asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
-HANDOFF_MODELS = $(addprefix $(HANDOFF_ROOT)/,tb/sram_fault_pkg.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
+HANDOFF_MODELS = $(addprefix $(HANDOFF_SOURCES)/,tb/sram_fault_pkg.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
 	sim/ser_lane_model.sv tb/lane_pkg.sv)
 HANDOFF_SIM = $(POPPY) sim -nospecify --threads $(HANDOFF_THREADS) $(addprefix -v ,$(HANDOFF_CELL_MODELS))
 
@@ -45,7 +47,7 @@ $(BIST_BUILD)/flavours.v: $(BIST_TOP_NETLIST) $(BIST_PART_NETLIST)
 # bist_run RUN, PLUSARGS[, PARTITION NETLIST]: one MBIST over APB, passing only on exit 0 with the pass line last
 define bist_run
 	cd $(BIST_BUILD) && $(HANDOFF_TIME) -o $(1).time $(HANDOFF_TIMEOUT) $(HANDOFF_SIM) --top mbist_tb flavours.v \
-		$(BIST_TOP_NETLIST) $(or $(3),$(BIST_PART_NETLIST)) $(HANDOFF_MODELS) $(HANDOFF_ROOT)/tb/mbist_tb.sv $(2) > $(1).log 2>&1; \
+		$(BIST_TOP_NETLIST) $(or $(3),$(BIST_PART_NETLIST)) $(HANDOFF_MODELS) $(HANDOFF_SOURCES)/tb/mbist_tb.sv $(2) > $(1).log 2>&1; \
 	status=$$?; \
 	grep -e '^stuck' -e '^MBIST' -e '^BIST' -e '^core' -e '^ERROR' -e 'error' $(1).log | head -n 12; \
 	echo "$(1): exit $$status, $$(cat $(1).time)"; \
@@ -91,6 +93,17 @@ bist-final-bad: $(BIST_BUILD)/flavours.v
 		> $(BIST_BUILD)/bad_model.out
 	grep -q '^MBIST FAIL: partition 7 has no SRAM model cov1 in the netlist' $(BIST_BUILD)/bad_model.log
 	@echo "bist-final-bad: all four runs failed as they must"; cd $(BIST_BUILD) && grep '^MBIST FAIL' $(addsuffix .log,$(BIST_BAD_RUNS))
+
+# A bench that also reads BIST_FAIL_SRAM must fail when a stuck cell in
+# partition 7's cov1 (bit 31) is expected in its list0 (bit 28), which leaves
+# BIST_FAIL_PART as expected.
+.PHONY: bist-final-bad-sram
+bist-final-bad-sram: $(BIST_BUILD)/flavours.v
+	! { $(call bist_run,bad_sram,+fault=$(HANDOFF_ROOT)/tests/cases/bist/part7_cov1.txt +expect_fail_sram=10000000); } \
+		> $(BIST_BUILD)/bad_sram.out
+	grep -q '^BIST_FAIL 1, BIST_FAIL_PART 80 as expected' $(BIST_BUILD)/bad_sram.log
+	grep '^MBIST FAIL: BIST_FAIL_SRAM after MBIST 80000000, expected 10000000' $(BIST_BUILD)/bad_sram.log
+	@echo "bist-final-bad-sram: failed on the register as it must"
 
 # Delivered views
 # make views gathers each level's set into its delivery folder: GDS, LEF,
@@ -145,12 +158,16 @@ $(HANDOFF_$(1))/rast_$(1)_$(corner).spef: $(HANDOFF_SIGNOFF_$(1))/report.json
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copies,$(level))))
 
+# Constraints that each delivered SDC starts from, one file a level and mode
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(VIEWS_MODES),\
+	$(eval HANDOFF_SDC_SOURCE_$(level)_$(mode) ?= $(HANDOFF_ROOT)/constraints/rast_$(level)_$(mode).sdc)))
+
 # Delivered SDC: LEVEL, MODE, CORNER
 # The session reads the delivered netlist and SPEF, and takes the reference of
 # each clock from the constraints as the sign-off run applied them. The run is
 # named in the SDC by its report's checksum.
 define handoff_sdc
-$(HANDOFF_$(1))/rast_$(1)_$(2)_$(3).sdc: $(HANDOFF_ROOT)/constraints/rast_$(1)_$(2).sdc $(HANDOFF_$(1))/rast_$(1).v \
+$(HANDOFF_$(1))/rast_$(1)_$(2)_$(3).sdc: $(HANDOFF_SDC_SOURCE_$(1)_$(2)) $(HANDOFF_$(1))/rast_$(1).v \
 		$(HANDOFF_$(1))/rast_$(1)_$(3).spef $(filter $(HANDOFF_ROOT)/build/%,$(call handoff_libs_$(1),$(3),$(HANDOFF_part))) \
 		$(HANDOFF_SIGNOFF_$(1))/report.json $(HANDOFF_ROOT)/scripts/views_sdc.tcl $(HANDOFF_ROOT)/scripts/views_case.tcl
 	mkdir -p $$(@D)/logs
@@ -313,7 +330,7 @@ $(VIEWS_BUILD)/timing_part_%.status:
 	mkdir -p $(@D)
 	VIEWS_LIBS="$(call handoff_libs_part,$(call views_corner,$*))" VIEWS_NETLIST=$(VIEWS_PART_NETLIST) VIEWS_TOP=rast_part \
 	VIEWS_SPEF=$(VIEWS_PART_SPEF_$(call views_corner,$*)) VIEWS_SDC=$(VIEWS_PART_SDC_$*) \
-	VIEWS_CASE_SOURCE=$(HANDOFF_ROOT)/constraints/rast_part_$(call views_mode,$*).sdc \
+	VIEWS_CASE_SOURCE=$(HANDOFF_SDC_SOURCE_part_$(call views_mode,$*)) \
 		$(HANDOFF_TIMEOUT) $(STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit $(HANDOFF_ROOT)/scripts/views_timing.tcl \
 		> $(@:.status=.log) 2>&1; echo $$? > $@
 
@@ -321,7 +338,7 @@ $(VIEWS_BUILD)/timing_top_%.status:
 	mkdir -p $(@D)
 	VIEWS_LIBS="$(call handoff_libs_top,$(call views_corner,$*),$(VIEWS_PART_DIR))" VIEWS_NETLIST=$(VIEWS_TOP_NETLIST) VIEWS_TOP=rast_top \
 	VIEWS_SPEF=$(VIEWS_TOP_SPEF_$(call views_corner,$*)) VIEWS_SDC=$(VIEWS_TOP_SDC_$*) VIEWS_PROBES="$(VIEWS_PROBES_top)" \
-	VIEWS_CASE_SOURCE=$(HANDOFF_ROOT)/constraints/rast_top_$(call views_mode,$*).sdc \
+	VIEWS_CASE_SOURCE=$(HANDOFF_SDC_SOURCE_top_$(call views_mode,$*)) \
 		$(HANDOFF_TIMEOUT) $(STA) -threads $(HANDOFF_THREADS) -no_init -no_splash -exit $(HANDOFF_ROOT)/scripts/views_timing.tcl \
 		> $(@:.status=.log) 2>&1; echo $$? > $@
 
@@ -373,4 +390,4 @@ $(VIEWS_BUILD)/sim.status:
 	mkdir -p $(@D)
 	{ $(call handoff_flavours,$(VIEWS_BUILD)/sim/flavours.v,$(VIEWS_TOP_NETLIST),$(VIEWS_PART_NETLIST)) && \
 		$(HANDOFF_TIMEOUT) $(HANDOFF_SIM) --top reset_xcheck_tb $(VIEWS_BUILD)/sim/flavours.v $(VIEWS_TOP_NETLIST) $(VIEWS_PART_NETLIST) \
-		$(HANDOFF_MODELS) $(HANDOFF_ROOT)/tb/reset_xcheck_tb.sv; } > $(@:.status=.log) 2>&1; echo $$? > $@
+		$(HANDOFF_MODELS) $(HANDOFF_SOURCES)/tb/reset_xcheck_tb.sv; } > $(@:.status=.log) 2>&1; echo $$? > $@

@@ -170,12 +170,14 @@ part-views: $(PART_VIEWS)/rast_part.lef $(PART_VIEWS)/rast_part_ss.lib $(PART_VI
 PART_SIGNOFF ?= $(PART_ROOT)/build/signoff/rast_part
 PART_HANDOFF ?= $(PART_BUILD)/handoff
 PART_HANDOFF_THREADS ?= 2
+PART_HANDOFF_DB ?= $(PART_RESULTS)/6_final.odb
+PART_HANDOFF_SDC ?= $(PART_VIEWS)/rast_part_views.sdc
 
-$(PART_HANDOFF)/rast_part_%.lib: $(PART_SIGNOFF)/report.json $(PART_VIEWS)/rast_part_views.sdc \
+$(PART_HANDOFF)/rast_part_%.lib: $(PART_SIGNOFF)/report.json $(PART_HANDOFF_SDC) \
 		$(call content_stamp,part_handoff_views,$(PART_ROOT)/flow/part/views.tcl)
 	mkdir -p $(@D)/logs
 	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
-		PART_VIEW_DB=$(PART_RESULTS)/6_final.odb PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
+		PART_VIEW_DB=$(PART_HANDOFF_DB) PART_VIEW_SDC=$(PART_HANDOFF_SDC) PART_VIEW_LIB=$@ \
 		PART_VIEW_SPEF=$(PART_SIGNOFF)/parasitics/$(PART_CORNER_$*).spef \
 		laypnr -threads $(PART_HANDOFF_THREADS) -exit $(PART_ROOT)/flow/part/views.tcl > $(@D)/logs/rast_part_$*_lib.log 2>&1 \
 		|| (tail -20 $(@D)/logs/rast_part_$*_lib.log; exit 1)

@@ -29,6 +29,8 @@ POWER_TOP_SPEF ?=
 POWER_PART_VIEWS ?= $(POWER_ROOT)/build/part/views
 POWER_PART_VIEW_LEF ?= $(POWER_PART_VIEWS)/rast_part.lef
 POWER_PART_VIEW_LIB ?= $(POWER_PART_VIEWS)/rast_part_tt.lib
+# Bench and models, or those of a patched copy of tb and sim
+POWER_SOURCES ?= $(POWER_ROOT)
 
 # Libraries and views at TT
 POWER_TT_LIBS = $(foreach vt,RVT LVT SLVT,\
@@ -72,7 +74,7 @@ $(POWER_BUILD)/netlist/rast_top.v: $(POWER_TOP_DEF) $(POWER_ROOT)/scripts/power_
 $(POWER_BUILD)/netlist/flavours.v: $(POWER_NETLISTS) $(POWER_MODELS)
 	$(PYTHON) $(POWER_ROOT)/scripts/scan_shift_sim.py --flavours-only --top rast_top \
 		--netlist $(POWER_BUILD)/netlist/rast_top.v --netlist $(POWER_BUILD)/netlist/rast_part.v \
-		--models $(POWER_MODELS) $(addprefix $(POWER_ROOT)/,sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ser_lane_model.sv) \
+		--models $(POWER_MODELS) $(addprefix $(POWER_SOURCES)/,sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ser_lane_model.sv) \
 		--out $(@D)
 
 # Activity
@@ -81,7 +83,7 @@ $(POWER_BUILD)/netlist/flavours.v: $(POWER_NETLISTS) $(POWER_MODELS)
 # --activity-from is in ticks of the finest precision (1 ps), so it gets the
 # same start in ps.
 POWER_FROM_NS = 200
-POWER_BENCH = $(addprefix $(POWER_ROOT)/,tb/sram_fault_pkg.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
+POWER_BENCH = $(addprefix $(POWER_SOURCES)/,tb/sram_fault_pkg.sv sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
 	sim/ser_lane_model.sv tb/lane_pkg.sv tb/rast_tb.sv tb/power_wrapper.sv)
 POWER_SCOPE = power_wrapper/bench/dut
 
@@ -159,13 +161,13 @@ power-check-bad:
 # power-up reset. POWER_WATCH_NETLISTS may name other netlists, top first.
 POWER_WATCH_NS ?= 1500
 POWER_WATCH_NETLISTS ?= $(POWER_NETLISTS)
-POWER_WATCH_BENCH = $(filter-out %/power_wrapper.sv,$(POWER_BENCH)) $(POWER_ROOT)/tb/unknown_watch.sv
+POWER_WATCH_BENCH = $(filter-out %/power_wrapper.sv,$(POWER_BENCH)) $(POWER_SOURCES)/tb/unknown_watch.sv
 
 power-watch-%: $(POWER_MODELS) $(POWER_WATCH_NETLISTS) $(POWER_WATCH_BENCH)
 	mkdir -p $(POWER_BUILD)/watch/$*
 	$(PYTHON) $(POWER_ROOT)/scripts/scan_shift_sim.py --flavours-only --top rast_top \
 		$(addprefix --netlist ,$(POWER_WATCH_NETLISTS)) \
-		--models $(POWER_MODELS) $(addprefix $(POWER_ROOT)/,sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ser_lane_model.sv) \
+		--models $(POWER_MODELS) $(addprefix $(POWER_SOURCES)/,sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv sim/ser_lane_model.sv) \
 		--out $(POWER_BUILD)/watch/$* > $(POWER_BUILD)/watch/$*/flavours.log 2>&1 || { cat $(POWER_BUILD)/watch/$*/flavours.log; exit 1; }
 	cd $(POWER_ROOT) && $(POWER_TIME) -o $(POWER_BUILD)/watch/$*/time.txt $(POPPY) sim --threads $(POWER_THREADS) --top unknown_watch \
 		$(POWER_MODELS) $(POWER_BUILD)/watch/$*/flavours.v $(POWER_WATCH_NETLISTS) $(POWER_WATCH_BENCH) \

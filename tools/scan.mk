@@ -87,9 +87,11 @@ scan-bad-run:
 # Four-state reset check
 # The RTL run takes the bench's own file list without its top. The netlist
 # run puts the top and partition netlists in place of the RTL.
-XCHECK_BENCH = $(SCAN_ROOT)/tb/reset_xcheck_tb.sv
-XCHECK_MODELS = $(addprefix $(SCAN_ROOT)/,$(filter-out rtl/% tb/rast_tb.sv tb/top_gate_probe.sv,$(shell cat $(SCAN_ROOT)/tb/files.f)))
-XCHECK_RTL = $(addprefix $(SCAN_ROOT)/,$(filter-out tb/rast_tb.sv tb/top_gate_probe.sv,$(shell cat $(SCAN_ROOT)/tb/files.f)))
+# SCAN_SOURCES may name a patched copy of rtl, tb and sim.
+SCAN_SOURCES ?= $(SCAN_ROOT)
+XCHECK_BENCH = $(SCAN_SOURCES)/tb/reset_xcheck_tb.sv
+XCHECK_MODELS = $(addprefix $(SCAN_SOURCES)/,$(filter-out rtl/% tb/rast_tb.sv tb/top_gate_probe.sv,$(shell cat $(SCAN_SOURCES)/tb/files.f)))
+XCHECK_RTL = $(addprefix $(SCAN_SOURCES)/,$(filter-out tb/rast_tb.sv tb/top_gate_probe.sv,$(shell cat $(SCAN_SOURCES)/tb/files.f)))
 XCHECK_NETLIST ?= $(SCAN_ROOT)/build/top/synth/rast_top.v
 XCHECK_PART_NETLIST ?= $(SCAN_ROOT)/build/part/synth/rast_part.v
 XCHECK_ARGS ?=

@@ -217,22 +217,24 @@ top_corner_libs = $(foreach vt,$(TOP_VT),$(foreach group,AO INVBUF OA SEQ SIMPLE
 TOP_CORNER_ss = SS
 TOP_CORNER_tt = TT
 TOP_CORNER_ff = FF
+TOP_VIEWS_GDS ?= $(TOP_BUILD)/final/rast_top.gds
+TOP_VIEWS_DB ?= $(TOP_RESULTS)/6_final.odb
 
 $(TOP_VIEWS)/rast_top_views.sdc: $(call content_stamp,top_sdc,$(TOP_ROOT)/constraints/rast_top_func.sdc)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $(TOP_ROOT)/constraints/rast_top_func.sdc > $@
 
-$(TOP_VIEWS)/rast_top_%.lib: $(TOP_BUILD)/final/rast_top.gds $(TOP_VIEWS)/rast_top_views.sdc $(call content_stamp,top_views,$(TOP_ROOT)/flow/top/views.tcl)
+$(TOP_VIEWS)/rast_top_%.lib: $(TOP_VIEWS_GDS) $(TOP_VIEWS)/rast_top_views.sdc $(call content_stamp,top_views,$(TOP_ROOT)/flow/top/views.tcl)
 	TOP_VIEW_CORNER=$* TOP_VIEW_LIBS="$(call top_corner_libs,$(TOP_CORNER_$*),$*)" \
-		TOP_VIEW_DB=$(TOP_RESULTS)/6_final.odb TOP_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+		TOP_VIEW_DB=$(TOP_VIEWS_DB) TOP_VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
 		TOP_VIEW_SDC=$(TOP_VIEWS)/rast_top_views.sdc TOP_VIEW_LIB=$@ \
 		$(LAYPNR) -exit $(TOP_ROOT)/flow/top/views.tcl > $(TOP_VIEWS)/rast_top_$*.log 2>&1 \
 		|| { tail -20 $(TOP_VIEWS)/rast_top_$*.log; exit 1; }
 	grep -h "^worst slack" $(TOP_VIEWS)/rast_top_$*.log || true
 
-$(TOP_VIEWS)/rast_top.lef: $(TOP_BUILD)/final/rast_top.gds $(call content_stamp,top_abstract,$(TOP_ROOT)/flow/top/abstract.tcl)
+$(TOP_VIEWS)/rast_top.lef: $(TOP_VIEWS_GDS) $(call content_stamp,top_abstract,$(TOP_ROOT)/flow/top/abstract.tcl)
 	mkdir -p $(@D)
-	TOP_VIEW_DB=$(TOP_RESULTS)/6_final.odb TOP_VIEW_LEF=$@ \
+	TOP_VIEW_DB=$(TOP_VIEWS_DB) TOP_VIEW_LEF=$@ \
 		$(LAYPNR) -exit $(TOP_ROOT)/flow/top/abstract.tcl > $(TOP_VIEWS)/rast_top_lef.log 2>&1 \
 		|| { tail -20 $(TOP_VIEWS)/rast_top_lef.log; exit 1; }
 
@@ -246,13 +248,14 @@ top-views: $(TOP_VIEWS)/rast_top.lef $(TOP_VIEWS)/rast_top_ss.lib $(TOP_VIEWS)/r
 TOP_SIGNOFF ?= $(TOP_ROOT)/build/signoff/rast_top
 TOP_HANDOFF ?= $(TOP_BUILD)/handoff
 TOP_HANDOFF_THREADS ?= 2
+TOP_HANDOFF_DB ?= $(TOP_BUILD)/final/rast_top.odb
 PART_HANDOFF ?= $(TOP_ROOT)/build/part/handoff
 
 $(TOP_HANDOFF)/rast_top_%.lib: $(TOP_SIGNOFF)/report.json $(TOP_VIEWS)/rast_top_views.sdc \
 		$(PART_HANDOFF)/rast_part_%.lib $(call content_stamp,top_handoff_views,$(TOP_ROOT)/flow/top/views.tcl)
 	mkdir -p $(@D)/logs
 	TOP_VIEW_CORNER=$* TOP_VIEW_LIBS="$(filter-out $(PART_VIEWS)/%,$(call top_corner_libs,$(TOP_CORNER_$*),$*)) $(PART_HANDOFF)/rast_part_$*.lib" \
-		TOP_VIEW_DB=$(TOP_BUILD)/final/rast_top.odb TOP_VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(TOP_CORNER_$*).spef \
+		TOP_VIEW_DB=$(TOP_HANDOFF_DB) TOP_VIEW_SPEF=$(TOP_SIGNOFF)/parasitics/$(TOP_CORNER_$*).spef \
 		TOP_VIEW_SDC=$(TOP_VIEWS)/rast_top_views.sdc TOP_VIEW_LIB=$@ \
 		$(LAYPNR) -threads $(TOP_HANDOFF_THREADS) -exit $(TOP_ROOT)/flow/top/views.tcl > $(@D)/logs/rast_top_$*_lib.log 2>&1 \
 		|| { tail -20 $(@D)/logs/rast_top_$*_lib.log; exit 1; }
