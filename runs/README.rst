@@ -10,7 +10,7 @@ records beside this file give the cause, the fix and the report lines.
 Workload power is recorded in `power-1`_, `power-2`_ and `power-3`_, the fill rate in
 `fill-rate`_ and MBIST on the final netlist in `mbist-gates`_, `release-1.0`_ and `mbist-faults-1`_, the top's exceptions by
 endpoint in `top-exceptions-1`_, `top-exceptions-2`_ and `top-exceptions-3`_, the surviving mutants in `mutants-1`_,
-capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and the top's GDS in `top-gds-1`_.
+capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and `views-2`_, the top's GDS in `top-gds-1`_ and the ECO's base check in `eco-base-1`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 date         run                          stage        WNS (ps)   TNS (ps)   hold     overflow  DRC   cells           record
@@ -54,6 +54,10 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-22   release 1.1, partition       signed off   +28.0 SO   0          +9.2 FF  0         0     27,468          `release-1.1`_
 2026-12-22   release 1.1, top (OPEN)      sign-off run +24.3 SO   0          +8.6 FF  0         0     34,341          `release-1.1`_
 2026-12-22   release 1.1, flat timing     routed       +15.7      0          +8.3 FF  n/a       n/a   n/a             `release-1.1`_
+2026-12-22   part ECO, session            ECO          +19.9      0          +9.2 FF  n/a       0     27,490          `part-eco-1`_
+2026-12-22   part ECO sign-off            signed off   +28.8 SO   0          +9.2 FF  0         0     27,490          `part-eco-1`_
+2026-12-22   top ECO, session             ECO          +17.8      0          +1.7 FF  n/a       0     35,024          `top-eco-1`_
+2026-12-22   top ECO sign-off (OPEN)      sign-off run +24.3 SO   0          +6.4 FF  0         0     35,024          `top-eco-1`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -85,3 +89,7 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _mutants-1: mutants-1.rst
 .. _mbist-faults-1: mbist-faults-1.rst
 .. _release-1.1: release-1.1.rst
+.. _eco-base-1: eco-base-1.rst
+.. _part-eco-1: part-eco-1.rst
+.. _top-eco-1: top-eco-1.rst
+.. _views-2: views-2.rst
