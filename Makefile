@@ -124,6 +124,12 @@ mutant-probe:
 mutant-proofs:
 	tests/mutant_equiv.sh
 
+# The ECO's bench kills mutant 8 in its resets run, on the patched copy
+.PHONY: eco-mutant-probe
+eco-mutant-probe: eco-src
+	PROBE_SOURCES=$(ECO_SRC) PROBE_DESIGN=eco/rast_top.json PROBE_TAG=eco tests/mutant_probe.sh base resets
+	PROBE_SOURCES=$(ECO_SRC) PROBE_DESIGN=eco/rast_top.json PROBE_TAG=eco tests/mutant_probe.sh 8 resets; test $$? -eq 1
+
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
 # end if any of them failed.

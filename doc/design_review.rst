@@ -338,8 +338,8 @@ failing SRAM and makes that change as a functional ECO on the release 1.1
 layouts. One more review of the same kind went over the requirements, the
 plan with Amendment B and the release 1.1 design. It stopped after four
 serious faults, RB-1 to RB-4, and the amendment was fixed as below. The last
-column names the ECO's runs that cover each case, and none of them has run
-yet.
+column names the ECO's runs that cover each case, all of which passed in
+release 1.2's run (runs/release-1.2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +364,8 @@ yet.
        the four bits of each partition from the same stage and in the same
        cycle as ``bist_fail_seen``.
      - Top setup at SS and the partition's output budget in the ECO
-       sign-off, and flat timing (runs/top-eco-1.rst)
+       sign-offs, and flat timing (runs/part-eco-1.rst, runs/top-eco-1.rst,
+       runs/release-1.2.rst)
    * - RB-2
      - The flow's repair stages cannot serve as the ECO stage. The partition
        repairs hold only inside its clock tree step. The repair script at

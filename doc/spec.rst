@@ -1819,27 +1819,34 @@ These are known from runs or from reasoning and are not settled.
   exception names it. Each crossing's payload is qualified by a
   synchronized request, which the crossings check of sign-off reads, but the
   exceptions themselves are wider than the payloads.
-* Of the six mutants that survived release 1.0's draw, 25 is caught, 20
-  and 104 are proved equivalent, and three stay survivors
-  (runs/mutants-1.rst). Mutant 102 (``flush`` stuck at 0 in the list
-  controller) is proved equivalent on setup and the walker, while its half
-  on the list controller, under the MBIST start rule that is read from the
-  RTL and not proved, passed once and then gave no verdict in 1,200 s. Mutants 8 (a ``clk_en`` bit of the
-  spine's column stage) and 22 (the test enable of partition 4's root gate)
-  have an argument that no port shows them and no proof.
-* MBIST reports a fault by partition only, as the interface specification
-  states. The fault bench checks through its SRAM probes that the planted
-  SRAM was the one that failed (runs/mbist-faults-1.rst), but the block
-  itself cannot tell which SRAM it was.
+* Of the six mutants that survived release 1.0's draw, 25 is caught, 20,
+  104 and 102 are proved equivalent, and 22 is proved equivalent in
+  functional mode (runs/mutants-1.rst, runs/mutants-2.rst). Mutant 102's
+  proof assumes the MBIST start rule, read from the RTL and not proved.
+  Mutant 22 ties partition 4's root gate's test enable low, and it shows
+  only in a scan shift of the netlist. Mutant 8 (a ``clk_en`` bit of the
+  spine's far column stages) is not equivalent: ``presetn`` asserted alone
+  in the snapshot refresh after partition 4's last beat closes the core
+  gate two cycles early. The ECO's bench catches it in its ``resets`` run,
+  with the core clock at 8 ns, and the ECO's draw reports it caught; at the
+  nominal clocks no port was seen to show it. ``make mutant-proofs`` fails,
+  because the queue lemma of mutant 8's functional-mode proof gave no
+  verdict in 1,800 s.
 * The scan enable reaches the scan flops of the top through four delay
   cells that the ECO puts after the port (runs/top-capture-1.rst), which
   leaves +120.9 ps of hold at FF on those paths and costs shift setup the
   same delay.
-* The top's hand-off Liberty session at FF reports -8.36 ps of hold, where
-  the static timer on the same netlist, SPEF, Liberty and constraints finds
-  +9.2 ps as sign-off does. The path behind the session's figure was not
-  traced (runs/views-1.rst). The slack tolerance of the hand-off read-back
-  covers one partition boundary on a path, not several.
+* The slack tolerance of the hand-off read-back covers one partition
+  boundary on a path, not several.
+* The ECO's new paths behave as the release 1.1 paths beside them, but a
+  few points rest on reasoning. The stale term of BIST_FAIL_SRAM always
+  fires a cycle before a STATUS change would set the flag, so no APB test
+  can see it. STATUS and BIST_FAIL_SRAM cannot both be read from the
+  snapshot whose refresh spans the end of MBIST, so the bench checks each of
+  them from such a snapshot in separate runs. MBIST on the final netlists
+  plants one stuck SRAM a run, and the four-state reset check does not read
+  0x024. The spine's 80 new return bits load every cycle, with no clock
+  gate, which costs clock power only while the core clock runs.
 * The release of the spine's column stage into each lane pin may pulse
   within a cycle when a short core reset ends on the edge that clears the
   column stage. Every load samples ``rst_n`` on a clock edge with setup
@@ -1849,6 +1856,19 @@ These are known from runs or from reasoning and are not settled.
   on the length of the full-load test as much as on the walker.
 * All SRAM timing and power rest on the kit's typical-only views and are
   estimates.
+
+Closed in release 1.2, each with the run that shows it:
+
+* MBIST names the failing SRAM: BIST_FAIL_SRAM at 0x024, added as a
+  functional ECO on release 1.1's layouts (section "Functional ECO";
+  runs/part-eco-1.rst, runs/top-eco-1.rst, runs/release-1.2.rst). A stuck
+  bit in each SRAM of partition 7 and in partition 0 is reported in exactly
+  its bit on the final netlists.
+* The top's hand-off Liberty session's -8.36 ps of hold at FF is the
+  router reading ``vtx_ready``'s port budget against the reference
+  register's late clock arrival, where sign-off reads +36 ps. The delivered
+  Liberty is the same either way (runs/views-2.rst).
+* Mutant 102's proof decides in both halves (runs/mutants-2.rst).
 
 Closed in release 1.1, each with the run that shows it:
 

@@ -9,7 +9,7 @@ typical-only views or on an interim partition abstract are estimates. The
 records beside this file give the cause, the fix and the report lines.
 Workload power is recorded in `power-1`_, `power-2`_ and `power-3`_, the fill rate in
 `fill-rate`_ and MBIST on the final netlist in `mbist-gates`_, `release-1.0`_ and `mbist-faults-1`_, the top's exceptions by
-endpoint in `top-exceptions-1`_, `top-exceptions-2`_ and `top-exceptions-3`_, the surviving mutants in `mutants-1`_,
+endpoint in `top-exceptions-1`_, `top-exceptions-2`_ and `top-exceptions-3`_, the surviving mutants in `mutants-1`_ and `mutants-2`_,
 capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and `views-2`_, the top's GDS in `top-gds-1`_ and the ECO's base check in `eco-base-1`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
@@ -87,6 +87,7 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _top-gds-1: top-gds-1.rst
 .. _top-route-3: top-route-3.rst
 .. _mutants-1: mutants-1.rst
+.. _mutants-2: mutants-2.rst
 .. _mbist-faults-1: mbist-faults-1.rst
 .. _release-1.1: release-1.1.rst
 .. _eco-base-1: eco-base-1.rst

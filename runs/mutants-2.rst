@@ -12,8 +12,8 @@ equivalent in functional mode, and not in test mode. Mutant 8 is not
 equivalent: with ``presetn`` asserted alone during a snapshot refresh, its
 column wake lets the core clock's gate close two cycles early. Without that,
 in functional mode, its proof passes on lemmas of which one gave no verdict.
-The bench is frozen, so no run was added, and the mutants stay survivors in
-sign-off's count.
+Release 1.1's bench is frozen, so 8 and 22 stay survivors in its count;
+the ECO's bench catches 8 (below).
 
 The mutants were taken from sign-off's own files of the first record's runs
 (``build/signoff/mut_top/mutants`` and ``mut_part``: ``mutants.csv`` and the
@@ -159,6 +159,24 @@ such a change, or with another wake term up (``8-wake``). ``8-wake`` takes
 the binner queue's head as held until it is issued, and ``8-queue`` is the
 proof of that from the transform's credits.
 
+A case in the ECO's bench
+-------------------------
+
+The ECO's bench (eco/20-bench.patch) then gained the test that the proof
+pointed to, in its ``resets`` run: with the core clock at 8 ns, one
+triangle goes to partition p, its lane holds back the tile's last word for
+22 to 24 cycles, ``presetn`` is asserted alone 2 to 4 ``pclk`` edges after
+that word, and the cycles until ``vtx_ready`` falls are counted. Partitions
+0 and 4 get the same triangle and must give the same count (interface
+specification, sections "Core clock stop" and "Resets"), in 9 pairs. On the
+patched RTL all 9 pairs agree. With mutant 8 on the patched copy
+(``make eco-mutant-probe``) three pairs differ (14 against 13, 12 and 13
+cycles) and the run fails, and the ECO's mutant draw reports 8 caught by
+``test=resets``, leaving 22 as the top's only survivor. At the nominal
+clock a sweep of lane stalls and reset times found no setting where the
+mutant differs: there the refresh acknowledge always outlasts the column
+wake. Release 1.1's bench is frozen and keeps 8 as a survivor.
+
 Proofs
 ------
 
@@ -232,4 +250,5 @@ Not checked
   The partitions are the stand-ins, bound only by the rules of 8-beat.
 * ``8-apb-reset-port`` ran with ABC's BMC in a call of its own. The same
   search with the SMT solver was at step 54 when its 1,800 s ran out.
-* No bench run shows mutant 8, since the bench is frozen.
+* Release 1.1's frozen bench does not show mutant 8. The ECO's bench does,
+  only with the core clock at 8 ns.

@@ -127,6 +127,35 @@ by about 2 ps. It passes, with the 8 ps uncertainty in the SDC.
 
 The picture (runs/rast_top_eco.png) is drawn from the ECO's DEF.
 
+Partition views on sign-off's SPEF
+----------------------------------
+
+The hand-off check then found the partition's new output arc 15 ps later in
+the hand-off Liberty (on sign-off's SPEF) than in the view that the top was
+laid out and signed off with (on the flow's SPEF, which gave the four new
+output nets 20 to 40% more capacitance). The change of the partition's arcs
+between the two views came to 18.7 ps at SS against the top's 17 ps read-back
+tolerance (integration notes, section "Slack tolerance"). The partition's
+timing views for the top's ECO are now written on the partition ECO
+sign-off's SPEF of each corner, so the top's ECO, its sign-off and the
+hand-off read the same arcs, and the ECO and its sign-off were run again.
+The release run (runs/release-1.2.rst) gives:
+
+============================== ===============
+figure                          ECO, final
+============================== ===============
+setup slack, func SS            +24.3 ps
+hold slack, func FF             +8.65 ps
+setup slack, shift SS           +2.160 ns
+placed cells                    35,020
+[frozen] cells added            679 (0 moved, removed or resized)
+nets rerouted                   1,440
+============================== ===============
+
+The worst hold path is release 1.1's own again
+(``u_die_table.staging_table[530]`` into ``[619]``, +8.65 ps at FF; +8.6 ps
+in release 1.1), and the worst setup path is unchanged.
+
 Not covered here
 ----------------
 

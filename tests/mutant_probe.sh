@@ -8,6 +8,10 @@
 # plusargs is made. The copy and the bench go to build/mutant_probe/MUTANT,
 # or to build/mutant_probe/MUTANT-TAG with PROBE_TAG=TAG. PROBE_TB=FILE
 # builds FILE in place of tb/rast_tb.sv, for example an earlier testbench.
+# PROBE_SOURCES=DIR takes rtl/, tb/ and sim/ from DIR, for example the
+# patched copy build/eco/src, with the sources and runs of the design file
+# PROBE_DESIGN (designs/rast_top.json by default, eco/rast_top.json for the
+# patched copy). Paths in the design file are read relative to DIR.
 # The script exits 0 only when every run passes, so a mutant that a run
 # catches exits 1. It exits 2 when the edit can't be made or no instance
 # reports the mutant in a run.
@@ -21,18 +25,25 @@ threads=${PROBE_THREADS:-4}
 period_ns=0.888
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
+sources=$(realpath -s "${PROBE_SOURCES:-$root}")
+design=$(realpath -s "${PROBE_DESIGN:-$root/designs/rast_top.json}")
+prefix=$(realpath -s --relative-to="$root" "$sources")
 work=$root/build/mutant_probe/$mutant${PROBE_TAG:+-$PROBE_TAG}
-testbench=$(realpath "${PROBE_TB:-$root/tb/rast_tb.sv}")
+testbench=$(realpath -s "${PROBE_TB:-$sources/tb/rast_tb.sv}")
 rm -rf "$work"
 mkdir -p "$work"
-cp -r "$root/rtl" "$work/rtl"
+cp -r "$sources/rtl" "$work/rtl"
+
+# The patched copy has two more lines ahead of the spine's forward stages
+spine_line=63
+[ "$sources" = "$root" ] || spine_line=65
 
 # Edits
 # Each edit names a file, a line, the text it must find there and the text
 # that replaces it, and fails if the line does not hold that text once. An
 # instance-level mutant is limited to its instance by the path that %m gives.
 edit() {
-    python3 - "$work/rtl/$1" "$2" "$3" "$4" <<'EOF'
+    python3 - "$work/rtl/$1" "$2" "$3" "$4" <<'EOF' || exit 2
 import sys
 path, line, old, new = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
 lines = open(path).read().split("\n")
@@ -73,7 +84,7 @@ mutant_edits() {
         base) ;;
         8)
             # rtl/top/spine.sv:63, stage_clk_en[12] (column 1, bit 4) read as 0 where it shifts into column 2
-            edit top/spine.sv 63 "stage_clk_en[column] <= stage_clk_en[column - 1];" \
+            edit top/spine.sv $spine_line "stage_clk_en[column] <= stage_clk_en[column - 1];" \
                 "stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);" ;;
         20)
             # rtl/part/tester.sv:110, the reset write of t1_col_offset[1][4] stuck off, in every partition
@@ -108,7 +119,7 @@ mutant_edits() {
 
 mutant_edits "$mutant"
 if [ "$mutant" != base ]; then
-    diff -ru "$root/rtl" "$work/rtl" > "$work/mutant.diff" || true
+    diff -ru "$sources/rtl" "$work/rtl" > "$work/mutant.diff" || true
     [ -s "$work/mutant.diff" ] || { echo "mutant $mutant changed nothing" >&2; exit 2; }
 fi
 
@@ -118,42 +129,43 @@ import json, sys
 d = json.load(open(sys.argv[1]))
 for f in d["files"]:
     print(f)
-' "$root/designs/rast_top.json")
+' "$design")
 mapfile -t bench_files < <(python3 -c '
 import json, sys
 d = json.load(open(sys.argv[1]))
 for f in d["bench"]["files"]:
     print(f)
-' "$root/designs/rast_top.json")
+' "$design")
 if [ $# -eq 0 ]; then
     mapfile -t runs < <(python3 -c '
 import json, sys
 for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(p.removeprefix("+test="))
-' "$root/designs/rast_top.json")
+' "$design")
 else
     runs=("$@")
 fi
 
-sources=()
+design_sources=()
 for f in "${design_files[@]}"; do
-    sources+=("$work/$f")
+    design_sources+=("$work/${f#"$prefix"/}")
 done
 packages=()
 tops=()
 for f in "${bench_files[@]}"; do
+    f=${f#"$prefix"/}
     case $f in
-        *_pkg.sv) packages+=("$root/$f") ;;
+        *_pkg.sv) packages+=("$sources/$f") ;;
         tb/rast_tb.sv) tops+=("$testbench") ;;
-        *) tops+=("$root/$f") ;;
+        *) tops+=("$sources/$f") ;;
     esac
 done
 
 cd "$root"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-    --top-module rast_tb "${packages[@]}" sim/fakeram_256x128.sv sim/fakeregfile_64x64.sv \
-    sim/ser_lane_model.sv "$cells" "${sources[@]}" "${tops[@]}" \
+    --top-module rast_tb "${packages[@]}" "$sources/sim/fakeram_256x128.sv" "$sources/sim/fakeregfile_64x64.sv" \
+    "$sources/sim/ser_lane_model.sv" "$cells" "${design_sources[@]}" "${tops[@]}" \
     --Mdir "$work/obj" -o "$work/bench" -j "$threads" -CFLAGS -O1 > "$work/build.log" 2>&1 \
     || { tail -n 20 "$work/build.log"; exit 1; }
 
