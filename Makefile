@@ -398,3 +398,11 @@ eco_image = ECO_IMAGE_LEFS="$(1)" ECO_IMAGE_DEF=$(2) ECO_IMAGE_RESOLUTION=$(3) E
 eco-images:
 	$(call eco_image,$(ECO_PART_IMAGE_LEFS),build/eco/part/final/rast_part.def,0.1,,runs/rast_part_eco.png)
 	$(call eco_image,$(ECO_TOP_LEFS),build/eco/top/final/rast_top.def,0.65,,runs/rast_top_eco.png)
+
+# Timing exceptions of the patched top by endpoint, as top-exceptions does
+# for release 1.1, on the DEF that its sign-off run judged
+.PHONY: eco-top-exceptions
+eco-top-exceptions:
+	$(MAKE) --no-print-directory top-exceptions TOP_EXCEPTIONS=$(ECO_CHECKS)/exceptions \
+		TOP_EXCEPTIONS_DEF=$(ECO_SIGNOFF_top)/layout/final.def TOP_EXCEPTIONS_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+		FLAT_PART_VIEWS=$(ECO_PART_VIEWS) FLAT_BUILD=$(ECO_CHECKS)/flat_exceptions TOP_LEFS="$(ECO_TOP_LEFS)"
