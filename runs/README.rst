@@ -58,6 +58,9 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-22   part ECO sign-off            signed off   +28.8 SO   0          +9.2 FF  0         0     27,490          `part-eco-1`_
 2026-12-22   top ECO, session             ECO          +17.8      0          +1.7 FF  n/a       0     35,024          `top-eco-1`_
 2026-12-22   top ECO sign-off (OPEN)      sign-off run +24.3 SO   0          +6.4 FF  0         0     35,024          `top-eco-1`_
+2026-12-22   release 1.2, partition       signed off   +28.8 SO   0          +9.2 FF  0         0     27,490          `release-1.2`_
+2026-12-22   release 1.2, top (OPEN)      sign-off run +24.3 SO   0          +8.7 FF  0         0     35,020          `release-1.2`_
+2026-12-22   release 1.2, flat timing     routed       +7.3       0          +8.4 FF  n/a       n/a   n/a             `release-1.2`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -90,6 +93,7 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _mutants-2: mutants-2.rst
 .. _mbist-faults-1: mbist-faults-1.rst
 .. _release-1.1: release-1.1.rst
+.. _release-1.2: release-1.2.rst
 .. _eco-base-1: eco-base-1.rst
 .. _part-eco-1: part-eco-1.rst
 .. _top-eco-1: top-eco-1.rst
