@@ -191,16 +191,16 @@ MBIST on the final netlists
 expected``). ``make eco-bist-final-faults`` passed every case, each
 reported in exactly its BIST_FAIL_SRAM bit and its BIST_FAIL_PART bit:
 
-=================== ============== ===============
+==================== ============== ===============
 stuck bit            BIST_FAIL_SRAM BIST_FAIL_PART
-=================== ============== ===============
+==================== ============== ===============
 partition 7 list0    0x1000_0000    0x80
 partition 7 list1    0x2000_0000    0x80
 partition 7 cov0     0x4000_0000    0x80
 partition 7 cov1     0x8000_0000    0x80
 partition 0 cov0     0x0000_0004    0x01
 partition 5 list1    0x0020_0000    0x20
-=================== ============== ===============
+==================== ============== ===============
 
 ``make eco-bist-final-bad`` saw all five bad runs fail with their own
 messages, among them a case that expects list0 where cov1 is stuck
