@@ -7,9 +7,6 @@ SHELL := /bin/bash
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 
-# Patched copy of the sources for the functional ECO (see the end of this file)
-ECO_SRC := $(CURDIR)/build/eco/src
-
 include tools/sim.mk
 include tools/part.mk
 include tools/top.mk
@@ -18,7 +15,6 @@ include tools/scan.mk
 include tools/power.mk
 include tools/flat.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 .PHONY: all cases test-model bench-all ci ci-model ci-function ci-part ci-checks ci-early signoff
 
@@ -41,10 +37,7 @@ ci-model: test-model
 
 ci-function:
 	signoff run signoff/rast_part.toml --only lock,design,bench,mutants --out build/signoff/ci_part_function
-	signoff run signoff/rast_top.toml --only lock,design,bench --out build/signoff/ci_top_function
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/eco/rast_part.toml --only lock,design,bench,mutants --out build/signoff/ci_eco_part_function
-	signoff run signoff/eco/rast_top.toml --only lock,design,bench,mutants --out build/signoff/ci_eco_top_function
+	signoff run signoff/rast_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top_function
 
 ci-part: part-place part-check-flow part-check-flow-bad part-check-floorplan part-check-floorplan-bad part-equivalence
 
@@ -113,22 +106,17 @@ vt-share:
 vt-share-bad:
 	$(VT_SHARE) tests/cases/floorplan/bad_vt_share.v --max-slvt-pct 32; test $$? -eq 1
 
-# Surviving mutants of sign-off's draw (runs/mutants-1.rst)
-# The bench run that kills mutant 25 must fail on an RTL copy with the
+# Surviving mutants of sign-off's draws (runs/mutants-1.rst, runs/mutants-2.rst)
+# The bench runs that kill mutants 25 and 8 must fail on an RTL copy with the
 # mutant and pass on the RTL. The proofs include cases that must fail.
 .PHONY: mutant-probe mutant-proofs
 mutant-probe:
-	tests/mutant_probe.sh base clock_gate
+	tests/mutant_probe.sh base clock_gate resets
 	tests/mutant_probe.sh 25 clock_gate; test $$? -eq 1
+	tests/mutant_probe.sh 8 resets; test $$? -eq 1
 
 mutant-proofs:
 	tests/mutant_equiv.sh
-
-# The ECO's bench kills mutant 8 in its resets run, on the patched copy
-.PHONY: eco-mutant-probe
-eco-mutant-probe: eco-src
-	PROBE_SOURCES=$(ECO_SRC) PROBE_DESIGN=eco/rast_top.json PROBE_TAG=eco tests/mutant_probe.sh base resets
-	PROBE_SOURCES=$(ECO_SRC) PROBE_DESIGN=eco/rast_top.json PROBE_TAG=eco tests/mutant_probe.sh 8 resets; test $$? -eq 1
 
 # Whole sign-off of both levels from a clean checkout, then the project's own
 # checks on the final netlists. Every step runs, and the target fails at the
@@ -141,17 +129,21 @@ POWER_FINAL = POWER_BUILD=$(CURDIR)/build/power/final \
 	POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_PART_SPEF=$(PART_FINAL_RESULTS)/6_final.spef \
 	POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def POWER_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef
 
-# Release 1.2 is release 1.1's layouts, rebuilt from the unchanged tree, with
-# the functional ECO on them. The base check refuses a base that differs from
-# release 1.1's recorded digests, and each ECO stage checks it again.
 SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory part-final" \
 	"$(MAKE) --no-print-directory part-views" \
+	"signoff run signoff/rast_part.toml --out build/signoff/rast_part" \
 	"$(MAKE) --no-print-directory top-final" \
-	"$(MAKE) --no-print-directory eco-base-check" \
-	"$(MAKE) --no-print-directory eco-part-signoff" \
-	"$(MAKE) --no-print-directory eco-top-signoff" \
-	"$(MAKE) --no-print-directory eco-checks"
+	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
+	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory top-check-lanes" \
+	"$(MAKE) --no-print-directory top-check-wells" \
+	"$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
+	"$(MAKE) --no-print-directory vt-share" \
+	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
+	"$(MAKE) --no-print-directory -j 3 power-activity power-part power-top $(POWER_FINAL)" \
+	"$(MAKE) --no-print-directory power-check $(POWER_FINAL)"
 
 signoff:
 	@failed=0; \
@@ -250,159 +242,3 @@ top-exceptions-bad: $(TOP_NETLIST) $(filter $(FLAT_BUILD)/%,$(call flat_view_lib
 	grep -q 'FAIL extra.sdc:2 covers no endpoint' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	grep -q 'FAIL extra.sdc:1 excepts [0-9]* ends inside one clock (clk to clk)' $(TOP_EXCEPTIONS_BAD)/func_SS.log
 	@echo "top-exceptions-bad: the session failed on both added exceptions"
-
-# Functional ECO: MBIST names the failing SRAM
-# Release 1.1's RTL, bench and model stay as they are. The ECO's changes are
-# patches in eco/, applied in name order to a copy in build/eco/src, which the
-# ECO's own design files and sign-off configurations read.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES := $(shell find rtl tb sim model -type f | sort)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(call content_stamp,eco_src,$(ECO_SOURCES) $(ECO_PATCHES))
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb sim model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-		echo "applying $$patch"; \
-		patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; \
-	done
-	touch $@
-
-# Sign-off of each patched level: the ECO stage, the patched RTL's synthesis
-# for equivalence, then the whole run. The top's levels check reads the
-# partition's run (signoff/eco/rast_top.toml).
-.PHONY: eco-part-signoff eco-top-signoff
-eco-part-signoff: eco-src
-	$(MAKE) --no-print-directory eco-part $(CURDIR)/build/eco/part/synth/rast_part.v
-	signoff run signoff/eco/rast_part.toml --out build/signoff/eco_rast_part
-
-eco-top-signoff: eco-src
-	$(MAKE) --no-print-directory eco-part-views eco-top $(CURDIR)/build/eco/top/synth/rast_top.v
-	signoff run signoff/eco/rast_top.toml --out build/signoff/eco_rast_top
-
-# Checks, hand-off views and MBIST of the patched levels
-# The release's own rules run again on the ECO's databases, the ECO sign-off
-# runs' netlists and parasitics and the patched bench, each into a folder
-# under build/eco. Both ECO sign-off runs must have ended first.
-ECO_SIGNOFF_part ?= $(CURDIR)/build/signoff/eco_rast_part
-ECO_SIGNOFF_top ?= $(CURDIR)/build/signoff/eco_rast_top
-ECO_CHECKS = $(ECO_BUILD)/checks
-ECO_FINAL_part = $(ECO_SIGNOFF_part)/layout/final.v
-ECO_FINAL_top = $(ECO_SIGNOFF_top)/layout/final.v
-
-# The partition's constraints of each mode with the ECO's lines after them,
-# as one file for the readers that take one
-$(ECO_BUILD)/constraints/rast_part_%.sdc: constraints/rast_part_%.sdc eco/rast_part_%.sdc
-	mkdir -p $(@D)
-	cat $^ > $@
-
-# Project checks
-ECO_SCAN = SCAN_BUILD=$(ECO_CHECKS)/scan SCAN_SOURCES=$(ECO_SRC) \
-	PART_SCAN_NETLIST=$(ECO_FINAL_part) TOP_SCAN_NETLIST=$(ECO_FINAL_top) \
-	XCHECK_NETLIST=$(ECO_FINAL_top) XCHECK_PART_NETLIST=$(ECO_FINAL_part)
-ECO_FLAT = FLAT_BUILD=$(ECO_CHECKS)/flat FLAT_PART_VIEWS=$(ECO_PART_VIEWS) \
-	FLAT_TOP_ODB=$(ECO_TOP)/final/rast_top.odb FLAT_TOP_SPEF=$(ECO_TOP)/final/rast_top.spef \
-	FLAT_PART_NETLIST=$(ECO_FINAL_part) FLAT_PART_SPEF_SS=$(ECO_SIGNOFF_part)/parasitics/SS.spef \
-	FLAT_PART_SPEF_FF=$(ECO_SIGNOFF_part)/parasitics/FF.spef
-# The power runs take each level's DEF from its sign-off run, a copy of the
-# one it judged, because the ECO's own DEFs are targets that would start the
-# ECO stage again.
-ECO_POWER = POWER_BUILD=$(ECO_CHECKS)/power POWER_SOURCES=$(ECO_SRC) POWER_PART_VIEWS=$(ECO_PART_VIEWS) \
-	POWER_PART_DEF=$(ECO_SIGNOFF_part)/layout/final.def POWER_PART_SPEF=$(ECO_PART_RESULTS)/6_final.spef \
-	POWER_PART_SDC=$(ECO_BUILD)/constraints/rast_part_func.sdc \
-	POWER_TOP_DEF=$(ECO_SIGNOFF_top)/layout/final.def POWER_TOP_SPEF=$(ECO_TOP)/final/rast_top.spef
-ECO_POWER_JOBS ?= 3
-
-ECO_CHECK_STEPS = \
-	"$(MAKE) --no-print-directory part-scan-sim $(ECO_SCAN)" \
-	"$(MAKE) --no-print-directory top-check-lanes TOP_LANES_PART_LEF=$(ECO_PART_VIEWS)/rast_part.lef TOP_LANES_DEF=$(ECO_TOP)/final/rast_top.def" \
-	"$(MAKE) --no-print-directory top-check-wells TOP_WELLS_GDS=$(ECO_TOP)/final/rast_top.gds TOP_WELLS_DEF=$(ECO_TOP)/final/rast_top.def" \
-	"$(MAKE) --no-print-directory top-scan-sim $(ECO_SCAN)" \
-	"$(MAKE) --no-print-directory xcheck-netlist $(ECO_SCAN)" \
-	"$(MAKE) --no-print-directory vt-share VT_SHARE_PART=$(ECO_PART_RESULTS)/6_final.v VT_SHARE_TOP=$(ECO_TOP_RESULTS)/6_final.v" \
-	"$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)" \
-	"$(MAKE) --no-print-directory -j $(ECO_POWER_JOBS) power-activity power-part power-top $(ECO_POWER)" \
-	"$(MAKE) --no-print-directory power-check $(ECO_POWER)"
-
-.PHONY: eco-checks
-eco-checks: eco-src
-	@failed=0; \
-	for step in $(ECO_CHECK_STEPS); do \
-		echo "== $$step"; \
-		sh -c "$$step" || { echo "FAILED: $$step"; failed=$$((failed + 1)); }; \
-	done; \
-	echo "$$failed ECO checks failed"; \
-	[ $$failed -eq 0 ]
-
-# Hand-off views
-# As make views does for the release, into build/eco/part/handoff and
-# build/eco/top/handoff. The partition's delivered SDCs start from the
-# constraints above. The top's abstract is written again from its patched
-# database, and neither target starts a layout.
-ECO_GDS_part = $(ECO_PART)/final/rast_part.gds
-ECO_LEF_part = $(ECO_PART_VIEWS)/rast_part.lef
-ECO_GDS_top = $(ECO_TOP)/final/rast_top.gds
-ECO_LEF_top = $(ECO_TOP)/views/rast_top.lef
-ECO_HANDOFF = HANDOFF_part=$(ECO_PART)/handoff HANDOFF_top=$(ECO_TOP)/handoff HANDOFF_BUILD=$(ECO_CHECKS)/handoff \
-	HANDOFF_SIGNOFF_part=$(ECO_SIGNOFF_part) HANDOFF_SIGNOFF_top=$(ECO_SIGNOFF_top) HANDOFF_SOURCES=$(ECO_SRC) \
-	HANDOFF_GDS_part=$(ECO_GDS_part) HANDOFF_LEF_part=$(ECO_LEF_part) HANDOFF_GDS_top=$(ECO_GDS_top) HANDOFF_LEF_top=$(ECO_LEF_top) \
-	$(foreach mode,func shift,HANDOFF_SDC_SOURCE_part_$(mode)=$(ECO_BUILD)/constraints/rast_part_$(mode).sdc) \
-	PART_SIGNOFF=$(ECO_SIGNOFF_part) PART_HANDOFF=$(ECO_PART)/handoff \
-	PART_HANDOFF_DB=$(ECO_PART_RESULTS)/6_final.odb PART_HANDOFF_SDC=$(ECO_PART_VIEWS)/rast_part_views.sdc \
-	TOP_SIGNOFF=$(ECO_SIGNOFF_top) TOP_HANDOFF=$(ECO_TOP)/handoff TOP_HANDOFF_DB=$(ECO_TOP)/final/rast_top.odb \
-	TOP_VIEWS=$(ECO_TOP)/views TOP_VIEWS_GDS=$(ECO_GDS_top) TOP_VIEWS_DB=$(ECO_TOP_RESULTS)/6_final.odb
-
-.PHONY: eco-views eco-part-handoff eco-top-handoff eco-views-check
-eco-views: eco-part-handoff eco-top-handoff
-
-eco-part-handoff:
-	$(MAKE) --no-print-directory part-handoff-libs handoff-part-files $(ECO_HANDOFF)
-
-eco-top-handoff: eco-part-handoff
-	$(MAKE) --no-print-directory $(ECO_LEF_top) top-handoff-libs handoff-top-files $(ECO_HANDOFF)
-
-# The delivered set read from where eco-views takes its copies, as
-# views-check-final reads the release's
-ECO_VIEWS_FINAL = VIEWS_PART_GDS=$(ECO_GDS_part) VIEWS_PART_LEF=$(ECO_LEF_part) VIEWS_PART_NETLIST=$(ECO_FINAL_part) \
-	VIEWS_TOP_GDS=$(ECO_GDS_top) VIEWS_TOP_LEF=$(ECO_LEF_top) VIEWS_TOP_NETLIST=$(ECO_FINAL_top) \
-	$(foreach corner,ss tt ff,VIEWS_PART_SPEF_$(corner)=$(ECO_SIGNOFF_part)/parasitics/$(VIEWS_CORNER_$(corner)).spef \
-		VIEWS_TOP_SPEF_$(corner)=$(ECO_SIGNOFF_top)/parasitics/$(VIEWS_CORNER_$(corner)).spef) \
-	VIEWS_LAYOUT_PART_DIR=$(ECO_PART_VIEWS)
-
-eco-views-check: eco-src eco-views
-	$(MAKE) --no-print-directory views-check $(ECO_HANDOFF) $(ECO_VIEWS_FINAL)
-
-# MBIST on the final patched netlists, with the patched bench, which also
-# reads BIST_FAIL_SRAM after every run
-ECO_BIST = HANDOFF_BUILD=$(ECO_CHECKS)/handoff HANDOFF_SOURCES=$(ECO_SRC) \
-	BIST_TOP_NETLIST=$(ECO_FINAL_top) BIST_PART_NETLIST=$(ECO_FINAL_part)
-
-.PHONY: eco-bist-final eco-bist-final-fault eco-bist-final-faults eco-bist-final-bad
-eco-bist-final eco-bist-final-fault eco-bist-final-faults: eco-src
-	$(MAKE) --no-print-directory $(patsubst eco-%,%,$@) $(ECO_BIST)
-
-eco-bist-final-bad: eco-src
-	$(MAKE) --no-print-directory bist-final-bad bist-final-bad-sram $(ECO_BIST)
-
-# Pictures of the patched levels
-ECO_PART_IMAGE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
-eco_image = ECO_IMAGE_LEFS="$(1)" ECO_IMAGE_DEF=$(2) ECO_IMAGE_RESOLUTION=$(3) ECO_IMAGE_AREA="$(4)" ECO_IMAGE=$(5) \
-	QT_QPA_PLATFORM=offscreen openroad -exit eco/image.tcl > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }; rm -f $(5).log
-
-.PHONY: eco-images
-eco-images:
-	$(call eco_image,$(ECO_PART_IMAGE_LEFS),build/eco/part/final/rast_part.def,0.1,,runs/rast_part_eco.png)
-	$(call eco_image,$(ECO_TOP_LEFS),build/eco/top/final/rast_top.def,0.65,,runs/rast_top_eco.png)
-
-# Timing exceptions of the patched top by endpoint, as top-exceptions does
-# for release 1.1, on the DEF that its sign-off run judged
-.PHONY: eco-top-exceptions
-eco-top-exceptions:
-	$(MAKE) --no-print-directory top-exceptions TOP_EXCEPTIONS=$(ECO_CHECKS)/exceptions \
-		TOP_EXCEPTIONS_DEF=$(ECO_SIGNOFF_top)/layout/final.def TOP_EXCEPTIONS_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
-		FLAT_PART_VIEWS=$(ECO_PART_VIEWS) FLAT_BUILD=$(ECO_CHECKS)/flat_exceptions TOP_LEFS="$(ECO_TOP_LEFS)"

@@ -42,8 +42,8 @@ set_output_delay {*}$outside -min 90 [get_ports {cov_valid cov_data[*] cov_last 
 # control and status
 set_input_delay {*}$outside -max 300 [get_ports {clk_en rst_n bist_start part_id[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*]}]
-set_output_delay {*}$outside -max 300 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
-set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
+set_output_delay {*}$outside -max 300 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail bist_fail_sram[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail bist_fail_sram[*]}]
 
 # test ports
 # scan_en and test_mode get no case analysis here, so that the shift paths

@@ -52,5 +52,5 @@ set_output_delay {*}$outside -min 0 [get_ports {cov_valid cov_data[*] cov_last c
 # control and status
 set_input_delay {*}$outside -max 5000 [get_ports {clk_en rst_n bist_start part_id[*] scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {clk_en rst_n bist_start part_id[*] scan_en}]
-set_output_delay {*}$outside -max 5000 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
-set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail}]
+set_output_delay {*}$outside -max 5000 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail bist_fail_sram[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {busy stat_block stat_active stat_stall bist_done bist_fail bist_fail_sram[*]}]

@@ -101,7 +101,7 @@ reason = "die table shadow, written by APB only while no commit is pending and c
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_perf.hold_status", "u_perf.hold_part", "u_perf.hold_error", "u_perf.hold_drop"]
+from = ["u_perf.hold_status", "u_perf.hold_part", "u_perf.hold_error", "u_perf.hold_drop", "u_perf.hold_fail_sram"]
 reason = "hold copy of the counters, loaded by the core on a refresh and held until its acknowledge, taken by the APB snapshot on the synchronized acknowledge"
 
 [[crossing]]

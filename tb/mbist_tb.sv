@@ -6,11 +6,12 @@ module mbist_tb;
 
     import lane_pkg::*;
 
-    localparam logic [11:0] REG_ID     = 12'h000;
-    localparam logic [11:0] REG_CTRL   = 12'h004;
-    localparam logic [11:0] REG_STATUS = 12'h008;
+    localparam logic [11:0] REG_ID        = 12'h000;
+    localparam logic [11:0] REG_CTRL      = 12'h004;
+    localparam logic [11:0] REG_STATUS    = 12'h008;
+    localparam logic [11:0] REG_FAIL_SRAM = 12'h024;
 
-    localparam logic [31:0] ID_VALUE        = 32'h5241_0001;
+    localparam logic [31:0] ID_VALUE        = 32'h5241_0002;
     localparam logic [31:0] CTRL_BIST_START = 32'h2;
 
     localparam int STATUS_BIST_RUNNING = 2;
@@ -250,6 +251,7 @@ module mbist_tb;
     // Partition and SRAM of a probe from its instance path
     task automatic identify(input string path, input string group, input int first, output int part, output int sram);
         part = sram_fault_pkg::part_of(path);
+        part = part < 0 ? -1 : part / 2;
         sram = -1;
         for (int i = 0; i + group.len() < path.len(); i++)
             if (path.substr(i, i + group.len() - 1) == group) begin
@@ -378,6 +380,8 @@ module mbist_tb;
         logic [31:0] status;
         logic [31:0] id;
         logic [7:0] expected_part;
+        logic [31:0] expected_sram;
+        logic [31:0] fail_sram;
         bit error;
         realtime started;
         realtime finished;
@@ -389,9 +393,11 @@ module mbist_tb;
         if ($value$plusargs("fault=%s", fault_path))
             read_fault(fault_path);
         expected_part = planted ? 8'(1 << plant_part) : 8'd0;
+        expected_sram = planted ? 32'd1 << (4 * plant_part + plant_sram) : 32'd0;
 
-        // A wrong expectation, for the check's own bad case
+        // Wrong expectations, for the checks' own bad cases
         void'($value$plusargs("expect_fail_part=%h", expected_part));
+        void'($value$plusargs("expect_fail_sram=%h", expected_sram));
 
         // A stuck cell planted only after MBIST, for the read check's own bad case
         plant_late = $test$plusargs("plant_late");
@@ -457,6 +463,14 @@ module mbist_tb;
                            status[STATUS_BIST_FAIL], status[23:16], expected_part != 8'd0, expected_part));
         else
             $display("BIST_FAIL %b, BIST_FAIL_PART %h as expected", status[STATUS_BIST_FAIL], status[23:16]);
+        apb_read(REG_FAIL_SRAM, fail_sram);
+        if (fail_sram !== expected_sram)
+            fail($sformatf("BIST_FAIL_SRAM after MBIST %h, expected %h", fail_sram, expected_sram));
+        else
+            $display("BIST_FAIL_SRAM %h as expected", fail_sram);
+        for (int p = 0; p < PARTS; p++)
+            if (status[16 + p] !== |fail_sram[4 * p +: 4])
+                fail($sformatf("STATUS %h and BIST_FAIL_SRAM %h disagree on partition %0d", status, fail_sram, p));
         if (running_seen == 0.0)
             fail("BIST_RUNNING never read as set, so vtx_ready went unchecked");
         else if (ready_high_at != 0.0 && ready_high_at < running_seen - SNAPSHOT_AGE_NS)

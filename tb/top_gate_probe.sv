@@ -1,4 +1,4 @@
-// Probe of the top's root clock gate, bound into rast_top for RTL runs only
+// Probes of the top's root clock gate, spine reset stages and snapshot refresh, bound into rast_top for RTL runs only
 
 module top_gate_probe (
     input  logic       clk,
@@ -154,4 +154,64 @@ bind rast_top spine_reset_probe u_spine_reset_probe (
     .reset_root   (u_spine.reset_root),
     .reset_column (u_spine.reset_column),
     .test_mode    (test_mode)
+);
+
+// Snapshot refresh against the end of MBIST
+// Each pclk edge publishes the snapshot that the read data registered at it
+// comes from: its number, and when the core loaded its hold copy and pclk
+// loaded it. The testbench holds each read against the last rise of
+// BIST_DONE.
+
+module snapshot_probe (
+    input logic clk,
+    input logic pclk,
+    input logic refresh,
+    input logic refresh_done,
+    input logic bist_done
+);
+
+    import top_gate_probe_pkg::*;
+
+    // core side: the hold copy loads at the edge that ends a refresh cycle
+    realtime hold_at = 0.0;
+    bit hold_next = 1'b0;
+
+    always @(posedge clk)
+        if (hold_next)
+            hold_at = $realtime;
+
+    always @(negedge clk)
+        hold_next = refresh === 1'b1;
+
+    always @(posedge bist_done)
+        bist_end_at = $realtime;
+
+    // pclk side
+    int unsigned loads = 0;
+    realtime snapshot_hold_at = 0.0;
+    realtime snapshot_load_at = 0.0;
+    bit load_next = 1'b0;
+
+    always @(negedge pclk)
+        load_next = refresh_done === 1'b1;
+
+    always @(posedge pclk) begin
+        served_snapshot = loads;
+        served_hold_at = snapshot_hold_at;
+        served_load_at = snapshot_load_at;
+        if (load_next) begin
+            loads++;
+            snapshot_hold_at = hold_at;
+            snapshot_load_at = $realtime;
+        end
+    end
+
+endmodule
+
+bind rast_top snapshot_probe u_snapshot_probe (
+    .clk          (clk),
+    .pclk         (pclk),
+    .refresh      (refresh),
+    .refresh_done (u_apb_regs.refresh_done),
+    .bist_done    (bist_done)
 );

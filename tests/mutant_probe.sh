@@ -8,10 +8,9 @@
 # plusargs is made. The copy and the bench go to build/mutant_probe/MUTANT,
 # or to build/mutant_probe/MUTANT-TAG with PROBE_TAG=TAG. PROBE_TB=FILE
 # builds FILE in place of tb/rast_tb.sv, for example an earlier testbench.
-# PROBE_SOURCES=DIR takes rtl/, tb/ and sim/ from DIR, for example the
-# patched copy build/eco/src, with the sources and runs of the design file
-# PROBE_DESIGN (designs/rast_top.json by default, eco/rast_top.json for the
-# patched copy). Paths in the design file are read relative to DIR.
+# PROBE_SOURCES=DIR takes rtl/, tb/ and sim/ from DIR, with the sources and
+# runs of the design file PROBE_DESIGN (designs/rast_top.json by default).
+# Paths in the design file are read relative to DIR.
 # The script exits 0 only when every run passes, so a mutant that a run
 # catches exits 1. It exits 2 when the edit can't be made or no instance
 # reports the mutant in a run.
@@ -34,9 +33,7 @@ rm -rf "$work"
 mkdir -p "$work"
 cp -r "$sources/rtl" "$work/rtl"
 
-# The patched copy has two more lines ahead of the spine's forward stages
-spine_line=63
-[ "$sources" = "$root" ] || spine_line=65
+spine_line=65
 
 # Edits
 # Each edit names a file, a line, the text it must find there and the text
@@ -83,7 +80,7 @@ mutant_edits() {
     case $1 in
         base) ;;
         8)
-            # rtl/top/spine.sv:63, stage_clk_en[12] (column 1, bit 4) read as 0 where it shifts into column 2
+            # rtl/top/spine.sv:65, stage_clk_en[12] (column 1, bit 4) read as 0 where it shifts into column 2
             edit top/spine.sv $spine_line "stage_clk_en[column] <= stage_clk_en[column - 1];" \
                 "stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);" ;;
         20)

@@ -28,7 +28,7 @@ proc place_on_spine_edge {names x pitch} {
 set pitch 0.192
 set triangles [concat tri_valid tri_ready [ports_matching {tri_data*}]]
 set control [concat clk clk_en rst_n part_id\[0\] part_id\[1\] part_id\[2\] \
-    busy stat_block stat_active stat_stall bist_start bist_done bist_fail \
+    busy stat_block stat_active stat_stall bist_start bist_done bist_fail [ports_matching {bist_fail_sram*}] \
     test_mode scan_en scan_in\[0\] scan_in\[1\] scan_out\[0\] scan_out\[1\]]
 set start [expr {$left_x - 1.0 - $pitch * ([llength $triangles] + [llength $control])}]
 set start [expr {floor($start / 0.048) * 0.048 + 0.012}]

@@ -10,6 +10,7 @@ module mbist (
     output logic              running,
     output logic              bist_done,
     output logic              bist_fail,
+    output logic [3:0]        bist_fail_sram,
 
     output logic              list_ce,
     output logic              list_we,
@@ -42,6 +43,7 @@ module mbist (
     logic       check_cov;
     logic       check_value;
     logic       mismatch;
+    logic [3:0] sram_mismatch;
 
     // Element decode
     assign two_ops = (element != 3'd0) && (element != 3'd5);
@@ -133,6 +135,23 @@ module mbist (
             bist_fail <= 1'b0;
         end else if (check_valid && mismatch) begin
             bist_fail <= 1'b1;
+        end
+    end
+
+    // Fail flag per SRAM: list0, list1, cov0, cov1
+    // They clear and load with bist_fail, so bist_fail stays their OR.
+    always_comb begin
+        for (int l = 0; l < 2; l++) begin
+            sram_mismatch[l] = (list_read_data[l] != {128{check_value}});
+            sram_mismatch[2 + l] = check_cov && (cov_read_data[l] != {64{check_value}});
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n || bist_start) begin
+            bist_fail_sram <= 4'd0;
+        end else if (check_valid && mismatch) begin
+            bist_fail_sram <= bist_fail_sram | sram_mismatch;
         end
     end
 

@@ -28,6 +28,7 @@ module rast_part #(
     input  logic        bist_start,
     output logic        bist_done,
     output logic        bist_fail,
+    output logic [3:0]  bist_fail_sram,
     input  logic [2:0]  part_id,
 
     input  logic        scan_en,
@@ -140,6 +141,7 @@ module rast_part #(
         .running         (mbist_running),
         .bist_done       (bist_done),
         .bist_fail       (bist_fail),
+        .bist_fail_sram  (bist_fail_sram),
         .list_ce         (bist_list_ce),
         .list_we         (bist_list_we),
         .addr            (bist_addr),

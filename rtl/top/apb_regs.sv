@@ -41,10 +41,11 @@ module apb_regs (
     input  logic [3:0]            hold_error,
     input  logic [4:0][31:0]      hold_drop,
     input  logic [7:0][2:0][31:0] hold_part,
-    input  logic [20:0]           hold_status
+    input  logic [20:0]           hold_status,
+    input  logic [31:0]           hold_fail_sram
 );
 
-    localparam logic [31:0] ID_VALUE = 32'h5241_0001;
+    localparam logic [31:0] ID_VALUE = 32'h5241_0002;
 
     // core reset as seen from pclk
     logic core_reset_caught_n;
@@ -81,6 +82,7 @@ module apb_regs (
     logic [4:0][31:0]      snap_drop;
     logic [7:0][2:0][31:0] snap_part;
     logic [20:0]           snap_status;
+    logic [31:0]           snap_fail_sram;
 
     cdc_sync u_stale_sync (
         .clk      (pclk),
@@ -119,6 +121,7 @@ module apb_regs (
             snap_drop <= hold_drop;
             snap_part <= hold_part;
             snap_status <= hold_status;
+            snap_fail_sram <= hold_fail_sram;
         end
     end
 
@@ -157,6 +160,7 @@ module apb_regs (
     logic        is_drop;
     logic        is_part;
     logic        is_table;
+    logic        is_fail_sram;
     logic        is_core;
     logic [2:0]  drop_index;
     logic [2:0]  part_index;
@@ -179,7 +183,8 @@ module apb_regs (
     assign is_drop = aligned && (paddr >= 12'h010) && (paddr <= 12'h020);
     assign is_part = aligned && (paddr[11:7] == 5'b00010) && (paddr[3:2] != 2'b11);
     assign is_table = aligned && (paddr[11:7] == 5'b00100);
-    assign is_core = is_status || is_error || is_drop || is_part;
+    assign is_fail_sram = aligned && (paddr == 12'h024);
+    assign is_core = is_status || is_error || is_drop || is_part || is_fail_sram;
 
     assign drop_index = 3'(paddr[5:2] - 4'd4);
     assign part_index = paddr[6:4];
@@ -219,6 +224,8 @@ module apb_regs (
                 2'd1: read_value = snap_part[part_index][1];
                 default: read_value = snap_part[part_index][2];
             endcase
+        end else if (is_fail_sram) begin
+            read_value = snap_fail_sram;
         end else if (is_table) begin
             case (table_field)
                 2'd0: read_value = {{14{shadow_entry[17]}}, shadow_entry[17:0]};

@@ -21,13 +21,16 @@ module bist_ctl (
     input  logic       core_idle,
     input  logic [7:0] bist_done_seen,
     input  logic [7:0] bist_fail_seen,
+    input  logic [7:0][3:0] bist_fail_sram_seen,
 
     output logic       bist_start,
     output logic       bist_hold,
     output logic       bist_running,
     output logic       bist_done,
     output logic       bist_fail,
-    output logic [7:0] bist_fail_part
+    output logic [7:0] bist_fail_part,
+    output logic [31:0] bist_fail_sram,
+    output logic       bist_fail_sram_load
 );
 
     // Long enough for vtx_ready to fall, for a last beat to show in core_idle,
@@ -64,6 +67,12 @@ module bist_ctl (
         end
     end
 
+    // Load strobe of bist_fail_sram, for the snapshot's stale flag
+    // It repeats the conditions of the accepted start and the end of a run
+    // below, and must change with them.
+    assign bist_fail_sram_load = rst_n && ((decide && core_idle)
+                                           || (state == STATE_RUN && done_dropped == 8'hFF && bist_done_seen == 8'hFF));
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
@@ -76,6 +85,7 @@ module bist_ctl (
             bist_done <= 1'b0;
             bist_fail <= 1'b0;
             bist_fail_part <= 8'd0;
+            bist_fail_sram <= 32'd0;
         end else begin
             bist_start <= 1'b0;
             if (refuse_now) begin
@@ -101,6 +111,7 @@ module bist_ctl (
                         bist_done <= 1'b0;
                         bist_fail <= 1'b0;
                         bist_fail_part <= 8'd0;
+                        bist_fail_sram <= 32'd0;
                         done_dropped <= 8'd0;
                         command_refused <= 1'b0;
                     end else begin
@@ -120,6 +131,7 @@ module bist_ctl (
                         bist_done <= 1'b1;
                         bist_fail <= (bist_fail_seen != 8'h00);
                         bist_fail_part <= bist_fail_seen;
+                        bist_fail_sram <= bist_fail_sram_seen;
                     end
                 end
                 default: begin

@@ -22,13 +22,16 @@ module perf (
     input  logic [7:0]            stat_stall,
 
     input  logic [20:0]           status_core,
+    input  logic [31:0]           bist_fail_sram,
+    input  logic                  bist_fail_sram_load,
 
     input  logic                  refresh,
     output logic                  snapshot_stale,
     output logic [3:0]            hold_error,
     output logic [4:0][31:0]      hold_drop,
     output logic [7:0][2:0][31:0] hold_part,
-    output logic [20:0]           hold_status
+    output logic [20:0]           hold_status,
+    output logic [31:0]           hold_fail_sram
 );
 
     // CLEAR takes effect one cycle late
@@ -125,16 +128,18 @@ module perf (
             hold_drop <= drop_seen;
             hold_part <= part_seen;
             hold_status <= status_core;
+            hold_fail_sram <= bist_fail_sram;
         end
     end
 
     // snapshot staleness
-    // The snapshot_stale flag is set by any change of a counter, ERROR or a
-    // core STATUS bit and cleared by the refresh that copies it, so the APB
-    // side refreshes only while it reads stale and an idle core can stay
-    // stopped. Every register above loads on its own event only, so a change
-    // is known from the events. STATUS is compared with its value of the last
-    // cycle, because its bits come from many units.
+    // The snapshot_stale flag is set by any change of a counter, ERROR, a
+    // core STATUS bit or BIST_FAIL_SRAM and cleared by the refresh that copies
+    // it, so the APB side refreshes only while it reads stale and an idle core
+    // can stay stopped. Every register above loads on its own event only, so a
+    // change is known from the events, and bist_ctl flags each load of
+    // BIST_FAIL_SRAM. STATUS is compared with its value of the last cycle,
+    // because its bits come from many units.
     logic [20:0] status_last;
     logic        counter_change;
     logic        error_change;
@@ -155,7 +160,7 @@ module perf (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             snapshot_stale <= 1'b1;
-        end else if (counter_change || error_change || status_change) begin
+        end else if (counter_change || error_change || status_change || bist_fail_sram_load) begin
             snapshot_stale <= 1'b1;
         end else if (refresh) begin
             snapshot_stale <= 1'b0;

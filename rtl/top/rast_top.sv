@@ -117,6 +117,7 @@ module rast_top (
     logic [4:0][31:0]      hold_drop;
     logic [7:0][2:0][31:0] hold_part;
     logic [20:0]           hold_status;
+    logic [31:0]           hold_fail_sram;
 
     apb_regs u_apb_regs (
         .pclk                 (pclk),
@@ -149,7 +150,8 @@ module rast_top (
         .hold_error           (hold_error),
         .hold_drop            (hold_drop),
         .hold_part            (hold_part),
-        .hold_status          (hold_status)
+        .hold_status          (hold_status),
+        .hold_fail_sram       (hold_fail_sram)
     );
 
     // requests and MBIST
@@ -164,6 +166,9 @@ module rast_top (
     logic       bist_done;
     logic       bist_fail;
     logic [7:0] bist_fail_part;
+    logic [7:0][3:0] bist_fail_sram_seen;
+    logic [31:0] bist_fail_sram;
+    logic       bist_fail_sram_load;
 
     bist_ctl u_bist_ctl (
         .clk             (core_clk),
@@ -179,12 +184,15 @@ module rast_top (
         .core_idle       (core_idle),
         .bist_done_seen  (bist_done_seen),
         .bist_fail_seen  (bist_fail_seen),
+        .bist_fail_sram_seen (bist_fail_sram_seen),
         .bist_start      (bist_start),
         .bist_hold       (bist_hold),
         .bist_running    (bist_running),
         .bist_done       (bist_done),
         .bist_fail       (bist_fail),
-        .bist_fail_part  (bist_fail_part)
+        .bist_fail_part  (bist_fail_part),
+        .bist_fail_sram  (bist_fail_sram),
+        .bist_fail_sram_load (bist_fail_sram_load)
     );
 
     // die table
@@ -345,6 +353,7 @@ module rast_top (
     logic [7:0]       part_stat_stall;
     logic [7:0]       part_bist_done;
     logic [7:0]       part_bist_fail;
+    logic [7:0][3:0]  part_bist_fail_sram;
     logic [7:0]       stat_block_seen;
     logic [7:0]       stat_active_seen;
     logic [7:0]       stat_stall_seen;
@@ -377,6 +386,7 @@ module rast_top (
         .part_stat_stall  (part_stat_stall),
         .part_bist_done   (part_bist_done),
         .part_bist_fail   (part_bist_fail),
+        .part_bist_fail_sram (part_bist_fail_sram),
         .ready_seen       (ready_seen),
         .busy_seen        (busy_seen),
         .stat_block_seen  (stat_block_seen),
@@ -384,6 +394,7 @@ module rast_top (
         .stat_stall_seen  (stat_stall_seen),
         .bist_done_seen   (bist_done_seen),
         .bist_fail_seen   (bist_fail_seen),
+        .bist_fail_sram_seen (bist_fail_sram_seen),
         .beats_held       (spine_beats_held),
         .column_awake     (spine_awake)
     );
@@ -414,12 +425,15 @@ module rast_top (
         .stat_active    (stat_active_seen),
         .stat_stall     (stat_stall_seen),
         .status_core    ({bist_fail_part, busy_seen, table_valid, core_idle, bist_fail, bist_done, bist_running}),
+        .bist_fail_sram (bist_fail_sram),
+        .bist_fail_sram_load (bist_fail_sram_load),
         .refresh        (refresh),
         .snapshot_stale (snapshot_stale),
         .hold_error     (hold_error),
         .hold_drop      (hold_drop),
         .hold_part      (hold_part),
-        .hold_status    (hold_status)
+        .hold_status    (hold_status),
+        .hold_fail_sram (hold_fail_sram)
     );
 
     // wake terms from the core
@@ -467,6 +481,7 @@ module rast_top (
         .bist_start  (part_bist_start[0]),
         .bist_done   (part_bist_done[0]),
         .bist_fail   (part_bist_fail[0]),
+        .bist_fail_sram (part_bist_fail_sram[0]),
         .part_id     (3'd0),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -505,6 +520,7 @@ module rast_top (
         .bist_start  (part_bist_start[1]),
         .bist_done   (part_bist_done[1]),
         .bist_fail   (part_bist_fail[1]),
+        .bist_fail_sram (part_bist_fail_sram[1]),
         .part_id     (3'd1),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -543,6 +559,7 @@ module rast_top (
         .bist_start  (part_bist_start[2]),
         .bist_done   (part_bist_done[2]),
         .bist_fail   (part_bist_fail[2]),
+        .bist_fail_sram (part_bist_fail_sram[2]),
         .part_id     (3'd2),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -581,6 +598,7 @@ module rast_top (
         .bist_start  (part_bist_start[3]),
         .bist_done   (part_bist_done[3]),
         .bist_fail   (part_bist_fail[3]),
+        .bist_fail_sram (part_bist_fail_sram[3]),
         .part_id     (3'd3),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -619,6 +637,7 @@ module rast_top (
         .bist_start  (part_bist_start[4]),
         .bist_done   (part_bist_done[4]),
         .bist_fail   (part_bist_fail[4]),
+        .bist_fail_sram (part_bist_fail_sram[4]),
         .part_id     (3'd4),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -657,6 +676,7 @@ module rast_top (
         .bist_start  (part_bist_start[5]),
         .bist_done   (part_bist_done[5]),
         .bist_fail   (part_bist_fail[5]),
+        .bist_fail_sram (part_bist_fail_sram[5]),
         .part_id     (3'd5),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -695,6 +715,7 @@ module rast_top (
         .bist_start  (part_bist_start[6]),
         .bist_done   (part_bist_done[6]),
         .bist_fail   (part_bist_fail[6]),
+        .bist_fail_sram (part_bist_fail_sram[6]),
         .part_id     (3'd6),
         .scan_en     (scan_en),
         .test_mode   (test_mode),
@@ -733,6 +754,7 @@ module rast_top (
         .bist_start  (part_bist_start[7]),
         .bist_done   (part_bist_done[7]),
         .bist_fail   (part_bist_fail[7]),
+        .bist_fail_sram (part_bist_fail_sram[7]),
         .part_id     (3'd7),
         .scan_en     (scan_en),
         .test_mode   (test_mode),

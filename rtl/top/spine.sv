@@ -30,6 +30,7 @@ module spine (
     input  logic [7:0]        part_stat_stall,
     input  logic [7:0]        part_bist_done,
     input  logic [7:0]        part_bist_fail,
+    input  logic [7:0][3:0]   part_bist_fail_sram,
 
     output logic [7:0]        ready_seen,
     output logic [7:0]        busy_seen,
@@ -38,6 +39,7 @@ module spine (
     output logic [7:0]        stat_stall_seen,
     output logic [7:0]        bist_done_seen,
     output logic [7:0]        bist_fail_seen,
+    output logic [7:0][3:0]   bist_fail_sram_seen,
 
     output logic              beats_held,
     output logic              column_awake
@@ -127,16 +129,16 @@ module spine (
     // Each word loads only when it differs from the one behind it. That
     // changes no value, and it gives synthesis an enable to gate on, which
     // is low while the partitions sit idle.
-    localparam int RETURN_BITS = 7;
-    localparam logic [RETURN_BITS-1:0] RETURN_RESET = 7'b0000010;
+    localparam int RETURN_BITS = 11;
+    localparam logic [RETURN_BITS-1:0] RETURN_RESET = 11'b000_0000_0010;
 
     logic [RETURN_BITS-1:0]           return_stage [4][8];
     logic [7:0][RETURN_BITS-1:0]      from_part;
 
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            from_part[p] = {part_bist_fail[p], part_bist_done[p], part_stat_stall[p], part_stat_active[p],
-                            part_stat_block[p], part_busy[p], part_tri_ready[p]};
+            from_part[p] = {part_bist_fail_sram[p], part_bist_fail[p], part_bist_done[p], part_stat_stall[p],
+                            part_stat_active[p], part_stat_block[p], part_busy[p], part_tri_ready[p]};
         end
     end
 
@@ -166,8 +168,8 @@ module spine (
 
     always_comb begin
         for (int p = 0; p < 8; p++) begin
-            {bist_fail_seen[p], bist_done_seen[p], stat_stall_seen[p], stat_active_seen[p],
-             stat_block_seen[p], busy_seen[p], ready_seen[p]} = return_stage[0][p];
+            {bist_fail_sram_seen[p], bist_fail_seen[p], bist_done_seen[p], stat_stall_seen[p],
+             stat_active_seen[p], stat_block_seen[p], busy_seen[p], ready_seen[p]} = return_stage[0][p];
         end
     end
 

@@ -29,6 +29,7 @@ module rast_part_smoke_tb;
     logic        bist_start = 1'b0;
     logic        bist_done;
     logic        bist_fail;
+    logic [3:0]  bist_fail_sram;
     logic [1:0]  scan_out;
 
     always #0.444 clk = ~clk;
@@ -52,6 +53,7 @@ module rast_part_smoke_tb;
         .bist_start  (bist_start),
         .bist_done   (bist_done),
         .bist_fail   (bist_fail),
+        .bist_fail_sram (bist_fail_sram),
         .part_id     (3'(PART_ID)),
         .scan_en     (1'b0),
         .test_mode   (1'b0),
@@ -284,7 +286,7 @@ module rast_part_smoke_tb;
         end else begin
             reset_seen = 1'b0;
             if ($isunknown({tri_ready, cov_valid, cov_last, cov_blank, busy, stat_block, stat_active, stat_stall,
-                            bist_done, bist_fail, scan_out})) begin
+                            bist_done, bist_fail, bist_fail_sram, scan_out})) begin
                 $error("control output unknown after reset");
                 errors++;
             end
@@ -539,8 +541,9 @@ module rast_part_smoke_tb;
             @(posedge clk);
             wait_ready++;
         end
-        if (!bist_done || bist_fail) begin
-            $error("MBIST done %b, fail %b after %0d cycles", bist_done, bist_fail, wait_ready);
+        if (!bist_done || bist_fail || bist_fail_sram != 4'd0) begin
+            $error("MBIST done %b, fail %b, fail_sram %b after %0d cycles", bist_done, bist_fail, bist_fail_sram,
+                   wait_ready);
             errors++;
         end
         $display("mbist: done after %0d cycles, fail %b", wait_ready, bist_fail);

@@ -321,12 +321,14 @@ module rast_top_smoke_tb;
         apb_access(1'b0, ADDR_ERROR, 32'd0, data, error, waits);
         check(!error && data === 32'd0 && waits > 0, $sformatf("first ERROR read: 0x%08h err %0b waits %0d",
                                                                 data, error, waits));
-        expect_read(ADDR_ID, 32'h5241_0001, "ID");
+        expect_read(ADDR_ID, 32'h5241_0002, "ID");
         expect_read(ADDR_CTRL, 32'd0, "CTRL reads 0");
 
         // error responses with zero read data
         apb_read(12'h024, data, error);
-        check(error && data === 32'd0, "unmapped 0x024");
+        check(!error && data === 32'd0, "BIST_FAIL_SRAM 0 before any MBIST");
+        apb_read(12'h028, data, error);
+        check(error && data === 32'd0, "unmapped 0x028");
         apb_read(12'h10C, data, error);
         check(error && data === 32'd0, "unmapped 0x10C");
         apb_read(12'h180, data, error);
@@ -584,7 +586,7 @@ module rast_top_smoke_tb;
         repeat (3) @(posedge pclk);
         apb_read(ADDR_ERROR, data, error);
         check(error && data === 32'd0, "core register read during rst_n");
-        expect_read(ADDR_ID, 32'h5241_0001, "ID during rst_n");
+        expect_read(ADDR_ID, 32'h5241_0002, "ID during rst_n");
         apb_write(ADDR_CTRL, 32'h2, error);
         check(error, "BIST_START during rst_n");
         apb_write(ADDR_CTRL, 32'h1, error);
