@@ -50,7 +50,9 @@ port                         dir    width   function
 
 A transfer on the vertex link happens on a rising ``clk`` edge with both
 ``vtx_valid`` and ``vtx_ready`` high. The host must hold ``vtx_data`` stable
-while ``vtx_valid`` is high and the beat is not yet accepted.
+while ``vtx_valid`` is high and the beat is not yet accepted. The host may
+lower ``vtx_valid`` before its beat is transferred, and the beat is then not
+taken.
 
 Vertex link beats
 -----------------
@@ -142,8 +144,8 @@ that all coordinates of a sent triangle fit 16 bits.
 
 ``tri_ready`` is not a combinational handshake. The partition lowers it when
 its input FIFO has room for 12 beats or fewer, and it accepts all beats with
-``tri_valid`` high, including up to 12 beats that arrive after ``tri_ready``
-was seen low at its pin. The top sends a beat only while the ready of the
+``tri_valid`` high, including up to 12 beats, counted from the first cycle in
+which ``tri_ready`` is low at its pin. The top sends a beat only while the ready of the
 partition, as seen through the spine, is high, and it has at most 10 beats in
 flight toward a partition. ``tri_ready`` is low while the partition is in
 reset, clears its coverage buffers or runs MBIST.
@@ -220,12 +222,16 @@ Partition control ports
 =================== ===== ===== ================================================================
 port                dir   width function
 =================== ===== ===== ================================================================
+``clk``             in    1     core clock
+``rst_n``           in    1     partition reset from the spine, active low, synchronous, at least
+                                3 ``clk`` cycles long
 ``clk_en``          in    1     enable of the partition's root clock gate
 ``busy``            out   1     the partition holds work, or is in reset, clearing or MBIST
 ``stat_block``      out   1     one-cycle pulse for each block walked
 ``stat_active``     out   1     high in each cycle in which a triangle of the partition is in
                                 its list, setup or walker
-``stat_stall``      out   1     high in each cycle with ``cov_valid`` high and ``cov_ready`` low
+``stat_stall``      out   1     high in the cycle after each cycle with ``cov_valid`` high and
+                                ``cov_ready`` low
 ``bist_start``      in    1     one-cycle pulse that starts MBIST
 ``bist_done``       out   1     MBIST finished, held until the next ``bist_start`` or reset
 ``bist_fail``       out   1     MBIST found a fault, the OR of ``bist_fail_sram``, valid while
@@ -244,7 +250,9 @@ partition reset is asserted, and while the partition clears its coverage
 buffers or runs MBIST. ``busy`` is high through reset, the clear and MBIST,
 and whenever a beat is in the input FIFO, a list, the pipeline, a coverage
 buffer or the stream output. The three ``stat_`` outputs are registered, and
-the top counts them in the ``clk`` domain.
+the top counts them in the ``clk`` domain. ``stat_block`` and ``stat_active``
+are delayed by the same cycle as ``stat_stall``, so a ``stat_block`` pulse
+comes with ``stat_active`` high.
 
 The top raises ``clk_en`` at least two cycles before it sends the first beat
 to a stopped partition. It lowers ``clk_en`` only after a fixed hold of 16
@@ -262,7 +270,9 @@ responses. Addresses are byte addresses, and each register is 32 bits wide at
 a word address. A register marked core is kept in the ``clk`` domain and read
 from a ``pclk`` copy, the snapshot, which is refreshed whenever a core register
 has changed since the last refresh. A core event is visible in its register
-no later than 16 ``pclk`` cycles after it happened.
+no later than 16 ``pclk`` cycles after it happened. Counters and ERROR include
+every beat sent once STATUS reads CORE_IDLE in a read that starts 16 ``pclk``
+cycles or more after the last beat's transfer.
 
 ============== =============== ====== ====== =============================================================
 address        name            access domain function
@@ -290,14 +300,14 @@ address        name            access domain function
 Counters are 32 bits wide, wrap, and are cleared by ``rst_n`` and by
 CTRL.CLEAR. Any other address, or a write to a read-only register, completes
 with ``apb_pslverr`` high and changes nothing. Read data of an erroring access
-is zero.
+is zero. Bits that no table names read 0, and writes to them are ignored.
 
 STATUS bits:
 
 ===== ================= ====== =================================================
 bit   name              domain meaning
 ===== ================= ====== =================================================
-0     COMMIT_PENDING    pclk   a commit has been requested and not yet captured
+0     COMMIT_PENDING    pclk   a commit has been requested and not yet acknowledged
 1     CLEAR_PENDING     pclk   a CLEAR has been requested and not yet done
 2     BIST_RUNNING      core   MBIST is running
 3     BIST_DONE         core   the last MBIST has finished
@@ -318,12 +328,12 @@ Reads of core registers and of the core bits of STATUS are served as follows.
   the last refresh, the read waits with ``apb_pready`` low for the first
   refresh that completes in or after its first cycle, and returns the value
   of that refresh. The wait is about 5 ``pclk`` cycles. It is no longer than
-  the refresh in progress and one more, about 10 ``pclk`` cycles, however
-  often the core counts meanwhile.
+  the refresh in progress and one more, at most 10 ``pclk`` cycles at the
+  rated clocks, however often the core counts meanwhile.
 * After ``presetn`` or ``rst_n`` is released, the read waits with
   ``apb_pready`` low until the first complete refresh from the core after that
-  reset has arrived (about 10 ``pclk`` cycles). It never returns a value from
-  before the reset.
+  reset has arrived (at most 10 ``pclk`` cycles at the rated clocks). It never
+  returns a value from before the reset.
 * While the core is in reset (``rst_n`` asserted, or its synchronizer not yet
   released, as seen in the ``pclk`` domain), the read completes at once with
   ``apb_pslverr`` high, whatever the state of the snapshot.
@@ -351,8 +361,8 @@ staging copy have no reset.
 
 A write to a die table register while COMMIT_PENDING is high waits with
 ``apb_pready`` low until the capture is acknowledged, so that the captured
-table is the one that was committed. If the core is in reset at that time, the
-write completes with ``apb_pslverr`` high and changes nothing. A read of the
+table is the one that was committed. If the core is in reset (as seen in the
+``pclk`` domain) at that time, the write completes with ``apb_pslverr`` high and changes nothing. A read of the
 table does not wait.
 
 CLEAR and BIST_START go through the same request crossing. A write of 1 to
@@ -442,7 +452,9 @@ case                                       outcome
 table write against a pending commit       the write waits until the capture is acknowledged
 commit against traffic                     the new table applies from the first triangle that starts after
                                            the capture. Which triangle that is depends on timing and is free
-two commits in a row                       the second is captured after the first. Both apply in order
+two commits in a row                       the second write waits with ``apb_pready`` low until the first
+                                           has been acknowledged, and is captured after it. Both apply in
+                                           order. The same holds for two CLEARs
 close against a full list                  the close waits in the input FIFO. The full list is handed over
                                            as a pass and the same coverage buffer is kept for the next pass
 triangle for several partitions            sent once, in one cycle, when all partitions in the mask have
@@ -458,6 +470,11 @@ STATUS or BIST_FAIL_SRAM read against the  served from a snapshot that holds eit
 end of MBIST                               end (BIST_DONE, BIST_FAIL_PART and BIST_FAIL_SRAM 0) or the
                                            whole result, never a mix
 core register read during ``rst_n``        ``apb_pslverr``, read data zero
+CTRL write against ``rst_n``               COMMIT and CLEAR are carried out after the reset, before
+                                           ``vtx_ready`` rises. BIST_START completes with ``apb_pslverr``
+                                           and starts no MBIST. Whether BIST_REFUSED is set is free. A write
+                                           that finds an earlier request still waiting completes with
+                                           ``apb_pslverr`` and does nothing
 vertex offered in the cycle in which the   ``vtx_ready`` is low in that cycle. The core starts again and takes
 core stops                                 the beat once
 core register read against counting        served from the first refresh that completes in or after the read's
@@ -469,7 +486,8 @@ MBIST
 -----
 
 MBIST runs March C- over both list SRAMs and both coverage SRAMs of all
-partitions at once, and it is destructive. Afterwards each partition restarts
+partitions at once, and it is destructive. A run takes 2,562 ``clk`` cycles
+from ``bist_start`` to ``bist_done``. Afterwards each partition restarts
 with empty FIFO, lists and stream output, clears both coverage buffers, and
 then raises ``tri_ready``.
 

@@ -1042,8 +1042,9 @@ MBIST
 
 MBIST runs March C- over both list SRAMs and both coverage SRAMs of all
 partitions at once, through muxes in the SRAM wrappers. March C- makes ten
-accesses to each word, so the 256-word lists take about 2,560 cycles, or
-2.3 us at 1.125 GHz (estimate), and set the run time. MBIST is destructive.
+accesses to each word, so the 256-word lists set the run time: 2,562 cycles
+from ``bist_start`` to ``bist_done``, or 2.28 us at 1.125 GHz. MBIST is
+destructive.
 Afterwards ``list_ctl``, ``tri_in`` and ``stream_out`` restart empty, and
 both coverage buffers are cleared before ``tri_ready`` rises. ``busy`` stays
 high throughout. The start rules and the registers are in the interface
