@@ -346,8 +346,11 @@ Die table commit
 ----------------
 
 The die table has three copies: the APB shadow in the ``pclk`` domain, and the
-staging copy and the active copy in the ``clk`` domain. The shadow and the
-staging copy have no reset.
+staging copy and the active copy in the ``clk`` domain. The shadow is set to
+the identity at power-up (see `Resets`_), so until they are written the table
+registers read COS 0x0001_0000 and SIN, OX and OY 0, and a commit leaves every
+die that has not been written since power-up at the identity. The staging
+copy has no reset.
 
 1. Software writes COS, SIN, OX and OY of the dies that change, then writes
    CTRL.COMMIT.
@@ -407,7 +410,11 @@ reset.
 Power-up asserts both resets together. The core then holds the identity table,
 and TABLE_VALID is 0. The core tells power-up from a core reset alone by
 seeing ``presetn`` asserted during its reset, through a synchronizer on the
-core side.
+core side. The APB side sets the shadow to the identity when its view of
+``rst_n`` is asserted during its own reset or in the two ``pclk`` cycles after
+that reset is released. This covers every overlap of the two resets that the
+core takes as power-up, whose view of the APB reset lags by its
+synchronizer.
 
 ``rst_n`` alone
   The whole ``clk`` domain, the eight partitions included, returns to its
@@ -425,7 +432,9 @@ core side.
 ``presetn`` alone
   The ``pclk`` domain returns to its reset state except for the shadow, which
   keeps its contents. ``apb_pready`` is low while ``presetn`` is asserted, and
-  no access is accepted. A pending commit, CLEAR or BIST_START request is
+  no access is accepted. A write that has not reached its last cycle at the
+  first ``pclk`` edge after the assertion changes neither the shadow nor a
+  request. A pending commit, CLEAR or BIST_START request is
   abandoned. The core has captured either the whole shadow or none of it.
   Software must write COMMIT again, which captures the unchanged shadow once
   more. The core domain with its counters, ERROR, MBIST result and tables is

@@ -116,7 +116,7 @@ Top level
        ``vtx_ready``
    * - ``die_table``
      - Staging and active copies of the eight-entry die table. The staging
-       copy has no reset. It captures the APB shadow on a commit request,
+       copy has no reset. It captures the whole APB shadow on a commit request,
        and it becomes active between triangles (interface specification,
        section "Die table commit")
    * - ``xform``
@@ -132,8 +132,8 @@ Top level
        the ``clk_en`` registers, and the registered return of ``tri_ready``,
        ``busy`` and the other partition outputs
    * - ``apb_regs``
-     - APB slave in the ``pclk`` domain. Holds the table shadow (no reset)
-       and the ``pclk`` snapshots of core registers with their snapshot-valid
+     - APB slave in the ``pclk`` domain. Holds the table shadow (set to the
+       identity at power-up) and the ``pclk`` snapshots of core registers with their snapshot-valid
        flag
    * - ``perf``
      - Sticky errors, drop counters and the BLOCKS, ACTIVE and STALL counters
@@ -170,8 +170,7 @@ partition: ``tri_ready``, ``busy``, ``stat_block``, ``stat_active``,
 each stage nearer the binner registers it once more, so the word reaches
 the top's logic after p % 4 + 1 registers. A return register loads only
 when its word changes, which gives synthesis an enable to gate on while the
-partitions are idle. In release 1.1 the word has 7 bits, and the
-functional ECO adds the four fail bits (section "Functional ECO").
+partitions are idle.
 
 APB reads of core registers are served from ``pclk`` snapshots, which the
 core refreshes through the handshake synchronizer whenever one of them has
@@ -980,6 +979,18 @@ What each reset does alone is given in the interface specification (section
   and all partitions are ready.
 * ``presetn`` alone leaves the core untouched. The shadow keeps its contents,
   and reads of core registers wait for the first complete refresh.
+* A commit copies the whole shadow, so the shadow must hold the identity
+  wherever the core takes a reset as power-up. The APB side can't see the
+  core's decision, so it sets the shadow to the identity on a wider rule: its
+  view of ``rst_n`` (``u_core_reset_catch``) asserted during its own reset or
+  in the two ``pclk`` cycles after it. The core sees the APB reset through a
+  two-stage synchronizer on ``core_clk``, and a stopped core clock can hold
+  that view a few ``clk`` cycles longer while the wake starts it, so two
+  ``pclk`` cycles cover every overlap that the core takes as power-up.
+* The APB reset cuts an access at the edge at which the slave decides it. The
+  shadow write and the request payload are qualified with the synchronized
+  APB reset, so an access that is not in its last cycle at the first ``pclk``
+  edge after ``presetn`` changes nothing.
 
 ``vtx_ready`` is ANDed with the synchronized core reset after its register.
 The synchronizer output asserts asynchronously, so the vertex port accepts
@@ -1531,9 +1542,16 @@ finish in under 40 s together.
      - ``rst_n`` alone in mid-traffic after an uncommitted table write, with
        a vertex offered in the first cycle after the reset. ``presetn``
        alone during traffic, with a core register read in its first cycle.
-       A commit interrupted by ``presetn`` and repeated
+       A commit interrupted by ``presetn`` and repeated. After a second
+       power-up, table writes that ``presetn`` cuts in their setup cycle or
+       behind a pending commit, which must change nothing, and one in its
+       last cycle, which completes, each at several assertion times
    * - ``apb``
-     - Register map, reset values and error responses, a commit of a second
+     - From time zero, a power-up, a commit of die 3 alone (the integration
+       notes' example) with no table read before it, and one group of each
+       die, whose counts show every other die at the identity. The same
+       after overlapping resets with die 5. Then, after a second power-up,
+       register map, reset values and error responses, a commit of a second
        table while partitions still rasterize, and a burst of reads during
        traffic
    * - ``errors``
@@ -1636,7 +1654,7 @@ of lines and branches in the partition (runs/part-signoff-2.rst) and 99.8% of
 lines and 99.4% of branches in the top (``signoff run --only coverage`` on
 the top), above the coverage required in section "Verification". From freeze
 on, an RTL change needs a reason from a report, a review or a failing test,
-and the commit that makes it names that reason. Three such changes followed:
+and the commit that makes it names that reason. Four such changes followed:
 
 * the partition reset of the spine, for the gate-level simulations that
   failed from a drawn start
@@ -1645,99 +1663,37 @@ and the commit that makes it names that reason. Three such changes followed:
 * the MBIST result by SRAM, for the open point on MBIST diagnosis (section
   "Open points"). With the result by partition only, a chip test flow
   cannot tell which of the 32 SRAMs failed, or even a list SRAM from a
-  coverage SRAM. This change comes after release 1.1 and is made as a
-  patch on it, not in ``rtl/`` (section "Functional ECO")
+  coverage SRAM. Release 1.2 made this change as an ECO on release 1.1's
+  layouts, and release 1.3 has it in ``rtl/`` (section "MBIST result by
+  SRAM")
+* the die table shadow set to the identity at power-up, and the shadow
+  write and request payload qualified with the APB reset (section
+  "Resets"). The first commit after power-up made every die that software
+  had not written active with whatever the shadow flops held, and a table
+  write that ``presetn`` cut before its last cycle still landed
 
 
-Functional ECO
---------------
+MBIST result by SRAM
+--------------------
 
-The MBIST result by SRAM (interface specification, section "MBIST") is added
-after hand-off, as an ECO on the routed databases of release 1.1. Release
-1.1's RTL, testbench and scripts stay in the tree unchanged, so that make
-rebuilds those databases, and they are the base of the ECO. The RTL and
-testbench changes are patches in ``eco/`` (``eco/10-rtl.patch`` and
-``eco/20-bench.patch``). ``make eco-src`` applies them in name order to a
-copy in ``build/eco/src``, and the ECO's synthesis, simulations and checks
-read that copy. The design has no spare cells, so the ECO places new cells
-on free sites and is not a metal-only change.
+BIST_FAIL_SRAM (interface specification, section "MBIST") came after
+hand-off. Release 1.2 added it as a functional ECO on the routed databases
+of release 1.1, with the RTL and testbench changes as patches in ``eco/``
+and a script a level that merged the new cells into the frozen layout. Those
+scripts, patches and sign-off configurations (``eco/``,
+``signoff/eco/``) stay in the tree and run at commit e9edc8b, the release 1.2
+commit. Release 1.3 has the change in ``rtl/`` and ``tb/``, together with the
+die table fixes of section "Resets", and lays out both levels anew from
+them, so make and CI no longer run the ECO.
 
-Base
-~~~~
+The partition keeps one fail flag per SRAM in ``mbist`` and sends the four
+as ``bist_fail_sram[3:0]``, with pins beside ``bist_fail`` on the spine
+edge. In the top each return register of the spine carries the four bits
+with the partition's other outputs, ``bist_ctl`` captures them in the cycle
+of BIST_DONE, and ``perf`` and ``apb_regs`` hold them in the hold copy and
+the snapshot like every other core register.
 
-A digest of each level's release 1.1 final netlist and DEF is committed in
-``runs/``. The ECO stage compares the rebuilt base with it and stops on a
-base that does not match (the base check). Without it, nothing would show
-that the base is the signed-off layout, because the [frozen] table of the
-ECO's sign-off compares only with the rebuild. The base is rebuilt at the
-thread count that built release 1.1 (8 threads a level). Release 1.1 also
-stays buildable from its own commit.
-
-ECO stage
-~~~~~~~~~
-
-Each level has an ECO script of its own, which runs on the base. It marks
-every start instance fixed, adds the patch's cells, legalizes only those,
-and routes incrementally (the patched nets and, where the router needs room,
-their neighbours). It then repairs setup and hold on the new and touched
-nets at SS and FF, with 27 ps and 8 ps of uncertainty, replaces the fill
-around the new cells, and writes the GDS and the views again.
-
-The flow's own repair stages are not run again. The partition repairs hold
-only inside its clock tree step. The top's route stage ends with a one-time
-repair script, and run a second time it would insert its 12 reset and 4
-``scan_en`` delay cells again under the same names and detail-place the
-whole die, which moves signed-off cells. The new scan and capture paths
-still need hold repair at FF, where the worst hold of both levels lies in
-release 1.1 (runs/release-1.1.rst).
-
-Partition patch
-~~~~~~~~~~~~~~~
-
-The RTL patch adds the four fail flags to ``mbist`` and the output
-``bist_fail_sram[3:0]`` to ``rast_part``. Synthesis merged the four read
-checks of release 1.1 into the one mismatch tree of ``bist_fail``, but that
-tree still holds each SRAM's mismatch in nets of its own: list0 in three,
-the others in one each. A script finds them in the base netlist and checks
-by evaluation that each covers its SRAM's read bus once and reads as a
-mismatch, so the gate-level patch adds no compare logic. It is 22 cells:
-per SRAM a gate that taps the mismatch beside its driver, the set and clear
-logic, the flag, an inverter and a pin buffer, and one OR for list0. The
-flags hang on the leaf of the clock tree that clocks ``bist_fail`` and
-follow it on its scan chain, which grows by four flops. The chains are
-traced from the netlist by the scan simulation and the floorplan check, so
-no separate scan description changes. The four pins stand on free M5
-tracks of the spine edge, two tracks from their neighbours, on both sides
-of ``bist_fail`` and ``bist_done``. The abstract and the timing views of
-the partition are written again (runs/part-eco-1.rst).
-
-Top patch
-~~~~~~~~~
-
-Each return register of the spine widens from 7 to 11 bits (section "Top
-level"). There are 20 of them, one for each partition in its own column
-stage and in each stage nearer the binner, so the spine gains 80 flops. A
-stage that loads only when its word differs holds the same value as one
-that loads every cycle, so the new bits load every cycle and need no clock
-gate. Near ``u_bist_ctl``, ``u_perf`` and ``u_apb_regs`` come the 32
-capture flops of BIST_FAIL_SRAM with their clear, the 32 flops of the hold
-copy, the 32 ``pclk`` snapshot flops, the read of 0x024, the new ID value
-and the stale term (section "MBIST"). The wake logic needs no change.
-
-These are written as one module of their own (``eco/top_patch.sv``), whose
-inputs are the base's register outputs, port signals and the old
-next-state nets of the registers whose function changes, and whose outputs
-replace those next-state nets. It is synthesized alone (463 cells) and
-merged into the routed top. Each new flop sits beside a base register of
-the same word or bank and is clocked from a small buffer on the branch that
-register starts from, so no base leaf gains a flop. The hold and snapshot
-copies get a clock gate each, with the enable of the base copies' gate. New
-``core_clk`` flops join the top's ``clk`` chain and new ``pclk`` flops the
-``pclk`` chain, each group after the chain flop nearest to it. The ECO's
-signal wires stay on M2 to M5, because the clock trunks run on M6 and M7
-and wires beside them moved every core leaf by 8 ps in a first run.
-
-Timing of the new paths
+Timing of the fail bits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -1771,31 +1727,6 @@ Timing of the new paths
        and the ``pclk`` copies load on the synchronized acknowledge. The
        new bits are part of the payload qualified by the refresh handshake,
        and the constraints between ``clk`` and ``pclk`` do not change
-
-Checks
-~~~~~~
-
-Each level's ECO has its own sign-off configuration,
-``signoff/eco/rast_part.toml`` and ``signoff/eco/rast_top.toml``. They are
-named ``rast_part`` and ``rast_top`` like the locked limits, and they include
-those limits unchanged. Each [frozen] table holds the ECO's layout to the
-base. The outline, the placement (no start cell moved or removed), the shapes
-of the existing pins and the clock tree must stay as they are, and the added
-pins and clock sinks are named under ``except``, each with its reason. The
-ECO has goals of its own, no cell moved and no cell removed, and its figures
-(cells added, resized, moved and removed, nets rerouted) are recorded with
-its run.
-
-The testbench patch extends the ``mbist`` test with a fault in each SRAM of
-a partition, faults in two partitions at once, the result after a refused
-start, after CLEAR and after each reset, and runs of MBIST that end during
-a snapshot refresh, with STATUS and BIST_FAIL_SRAM read from one snapshot.
-Equivalence compares the patched netlist with the patched RTL synthesized
-again, and the RTL check compares it with the patched RTL. Every target of
-the requirements is held again at both levels, and the hand-off views, the
-MBIST runs, flat timing and the power runs are repeated on the patched
-netlists.
-
 
 Open points
 -----------
@@ -1834,9 +1765,9 @@ These are known from runs or from reasoning and are not settled.
   because the queue lemma of mutant 8's functional-mode proof gave no
   verdict in 1,800 s.
 * The scan enable reaches the scan flops of the top through four delay
-  cells that the ECO puts after the port (runs/top-capture-1.rst), which
-  leaves +120.9 ps of hold at FF on those paths and costs shift setup the
-  same delay.
+  cells that the route stage's repair script puts after the port
+  (runs/top-capture-1.rst), which leaves +120.9 ps of hold at FF on those
+  paths and costs shift setup the same delay.
 * The slack tolerance of the hand-off read-back covers one partition
   boundary on a path, not several.
 * The ECO's new paths behave as the release 1.1 paths beside them, but a
@@ -1861,7 +1792,7 @@ These are known from runs or from reasoning and are not settled.
 Closed in release 1.2, each with the run that shows it:
 
 * MBIST names the failing SRAM: BIST_FAIL_SRAM at 0x024, added as a
-  functional ECO on release 1.1's layouts (section "Functional ECO";
+  functional ECO on release 1.1's layouts (section "MBIST result by SRAM";
   runs/part-eco-1.rst, runs/top-eco-1.rst, runs/release-1.2.rst). A stuck
   bit in each SRAM of partition 7 and in partition 0 is reported in exactly
   its bit on the final netlists.

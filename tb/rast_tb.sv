@@ -1,4 +1,4 @@
-// Self-checking top-level testbench, one run per +test=<run> from tests/cases
+// Self-checking top-level testbench, one run per +test=<run>, most of them from tests/cases
 
 `timescale 1ns/1ps
 
@@ -768,7 +768,7 @@ module rast_tb;
     // Set at power-up when the top gate probe is bound into the design
     bit probe_bound = 1'b0;
 
-    task automatic power_up();
+    task automatic begin_power_up();
         init_lanes();
         clear_faults();
         top_gate_probe_pkg::armed = 1'b0;
@@ -779,18 +779,47 @@ module rast_tb;
             checked[lane] = 0;
         end
         clear_expected_counts();
+        table_valid = 1'b0;
         rst_n = 1'b0;
         presetn = 1'b0;
+    endtask
+
+    task automatic end_power_up();
+        compare_on = 1'b1;
+        wait_pclk(4);
+        probe_bound = top_gate_probe_pkg::heartbeat != 0;
+        top_gate_probe_pkg::armed = probe_bound;
+    endtask
+
+    // A second power-up in one run keeps the lane and probe errors seen so far
+    task automatic power_up_again();
+        int lane_errors;
+        string lane_first;
+        int probe_errors;
+        string probe_first;
+
+        lane_errors = error_count;
+        lane_first = first_error;
+        probe_errors = top_gate_probe_pkg::errors;
+        probe_first = top_gate_probe_pkg::first_error;
+        power_up();
+        error_count += lane_errors;
+        if (lane_errors != 0)
+            first_error = lane_first;
+        top_gate_probe_pkg::errors += probe_errors;
+        if (probe_errors != 0)
+            top_gate_probe_pkg::first_error = probe_first;
+    endtask
+
+    task automatic power_up();
+        begin_power_up();
         wait_clk(40);
         wait_pclk(4);
         @(negedge clk);
         rst_n = 1'b1;
         @(negedge pclk);
         presetn = 1'b1;
-        compare_on = 1'b1;
-        wait_pclk(4);
-        probe_bound = top_gate_probe_pkg::heartbeat != 0;
-        top_gate_probe_pkg::armed = probe_bound;
+        end_power_up();
     endtask
 
     // rst_n is asserted just after a rising edge, so the falling-edge
@@ -2760,6 +2789,473 @@ module rast_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Die table shadow
+
+    localparam int TILE_UNITS = 1024;
+    localparam int BLOCK_COLS = 8;
+    localparam int BLOCK_ROWS = 8;
+    localparam int EXTENT_LIMIT = 16384;
+    localparam logic [11:0] REG_OX_DIE1 = REG_TABLE + 12'h018;
+
+    typedef logic [31:0] table_entry_t [4];
+
+    // Active table that the commits so far must have left in the core
+    int table_cos [8];
+    int table_sin [8];
+    int table_ox [8];
+    int table_oy [8];
+
+    function automatic void expect_identity_table();
+        for (int die = 0; die < 8; die++) begin
+            table_cos[die] = 65536;
+            table_sin[die] = 0;
+            table_ox[die] = 0;
+            table_oy[die] = 0;
+        end
+    endfunction
+
+    function automatic void expect_entry(int die, table_entry_t entry);
+        table_cos[die] = $signed(table_readback(0, entry[0]));
+        table_sin[die] = $signed(table_readback(1, entry[1]));
+        table_ox[die] = $signed(table_readback(2, entry[2]));
+        table_oy[die] = $signed(table_readback(3, entry[3]));
+    endfunction
+
+    // Reference transform and binning
+    function automatic longint floor_div(longint value, longint divisor);
+        if (value >= 0)
+            return value / divisor;
+        return -((divisor - 1 - value) / divisor);
+    endfunction
+
+    function automatic void panel_position(input int die, input int x, input int y, output longint panel_x,
+                                           output longint panel_y);
+        longint c;
+        longint s;
+        c = table_cos[die];
+        s = table_sin[die];
+        panel_x = ((c * x - s * y + 32768) >>> 16) + table_ox[die];
+        panel_y = ((s * x + c * y + 32768) >>> 16) + table_oy[die];
+    endfunction
+
+    // A triangle of die in group (0, 0) under the expected table: whether it
+    // is sent, and with count set its drop, cull or send and its blocks are
+    // added to the expected counters
+    function automatic bit expect_triangle(int die, int x [3], int y [3], bit count);
+        longint panel_x [3];
+        longint panel_y [3];
+        longint x_min, x_max, y_min, y_max;
+        longint area2;
+        longint i_lo, i_hi, j_lo, j_hi;
+        bit sent;
+
+        for (int i = 0; i < 3; i++)
+            panel_position(die, x[i], y[i], panel_x[i], panel_y[i]);
+        x_min = panel_x[0];
+        x_max = panel_x[0];
+        y_min = panel_y[0];
+        y_max = panel_y[0];
+        for (int i = 1; i < 3; i++) begin
+            if (panel_x[i] < x_min) x_min = panel_x[i];
+            if (panel_x[i] > x_max) x_max = panel_x[i];
+            if (panel_y[i] < y_min) y_min = panel_y[i];
+            if (panel_y[i] > y_max) y_max = panel_y[i];
+        end
+
+        if (x_max - x_min > EXTENT_LIMIT || y_max - y_min > EXTENT_LIMIT) begin
+            if (count) begin
+                expected_counts[0]++;
+                expected_error[0] = 1'b1;
+            end
+            return 0;
+        end
+
+        area2 = (panel_x[1] - panel_x[0]) * (panel_y[2] - panel_y[0])
+                - (panel_y[1] - panel_y[0]) * (panel_x[2] - panel_x[0]);
+        j_lo = -floor_div(8 - y_min, 16);
+        j_hi = floor_div(y_max - 8, 16);
+        if (j_lo < 0) j_lo = 0;
+        if (j_hi > 63) j_hi = 63;
+        sent = 1'b0;
+        for (int p = 0; p < LANES; p++) begin
+            if (x_max < TILE_UNITS * p || x_min > TILE_UNITS * p + TILE_UNITS - 1 || y_max < 0
+                || y_min > TILE_UNITS - 1)
+                continue;
+            sent = 1'b1;
+            i_lo = -floor_div(8 + TILE_UNITS * p - x_min, 16);
+            i_hi = floor_div(x_max - TILE_UNITS * p - 8, 16);
+            if (i_lo < 0) i_lo = 0;
+            if (i_hi > 63) i_hi = 63;
+            if (count && area2 != 0 && i_lo <= i_hi && j_lo <= j_hi)
+                expected_blocks[p] += 32'((i_hi / BLOCK_COLS - i_lo / BLOCK_COLS + 1)
+                                          * (j_hi / BLOCK_ROWS - j_lo / BLOCK_ROWS + 1));
+        end
+        if (count && sent)
+            expected_counts[4]++;
+        else if (count)
+            expected_counts[3]++;
+        return sent;
+    endfunction
+
+    // Beats for the vertex link driver, in phase 0 of the beat store
+    int unsigned staged_beats = 0;
+    int unsigned staged_groups = 0;
+
+    function automatic void stage_beat(logic [63:0] beat);
+        beats[0][staged_beats] = beat;
+        staged_beats++;
+    endfunction
+
+    function automatic void stage_open();
+        stage_beat({2'd1, 62'd0});
+    endfunction
+
+    function automatic void stage_close();
+        stage_beat({2'd2, 62'd0});
+        staged_groups++;
+    endfunction
+
+    function automatic void stage_triangle(int die, int x [3], int y [3]);
+        for (int i = 0; i < 3; i++)
+            stage_beat({2'd0, 3'(die), 11'd0, 24'(y[i]), 24'(x[i])});
+        void'(expect_triangle(die, x, y, 1));
+    endfunction
+
+    function automatic void stage_point(int die, int x, int y);
+        int xs [3];
+        int ys [3];
+        xs = '{x, x, x};
+        ys = '{y, y, y};
+        stage_triangle(die, xs, ys);
+    endfunction
+
+    function automatic bit point_sent(int die, int x, int y);
+        int xs [3];
+        int ys [3];
+        xs = '{x, x, x};
+        ys = '{y, y, y};
+        return expect_triangle(die, xs, ys, 0);
+    endfunction
+
+    // Sends the staged groups and checks the counters once they are final
+    task automatic send_staged(string what);
+        logic [31:0] triangles;
+        logic [31:0] culled;
+        string blocks;
+
+        compare_on = 1'b0;
+        foreach (queue_length[lane])
+            queue_length[lane] += staged_groups;
+        start_stream(0, staged_beats);
+        wait_stream(what);
+        wait_tiles(what);
+        wait_core_idle(what);
+        check_counters(what);
+        foreach (queue_length[lane]) begin
+            if (tile_count[lane] != queue_length[lane])
+                fail($sformatf("%s: lane %0d has %0d tiles, %0d expected", what, lane, tile_count[lane],
+                               queue_length[lane]));
+            checked[lane] = tile_count[lane];
+        end
+
+        apb_read(REG_TRIANGLES, triangles);
+        apb_read(REG_CULLED, culled);
+        blocks = "";
+        foreach (read_blocks[p])
+            blocks = {blocks, $sformatf(" %0d/%0d", read_blocks[p], expected_blocks[p])};
+        $display("%s: TRIANGLES %0d/%0d, CULLED %0d/%0d, BLOCKS by partition%s (read/expected)", what, triangles,
+                 expected_counts[4], culled, expected_counts[3], blocks);
+        staged_beats = 0;
+        staged_groups = 0;
+    endtask
+
+    task automatic write_entry(int die, table_entry_t entry);
+        for (int i = 0; i < 4; i++)
+            apb_write(REG_TABLE + 12'(16 * die + 4 * i), entry[i]);
+    endtask
+
+    // Every die but the written one must read the identity
+    task automatic check_table_registers(int written, table_entry_t entry, string what);
+        static table_entry_t identity = '{32'h0001_0000, 32'd0, 32'd0, 32'd0};
+        for (int die = 0; die < 8; die++)
+            for (int i = 0; i < 4; i++)
+                expect_register(REG_TABLE + 12'(16 * die + 4 * i),
+                                die == written ? table_readback(i, entry[i]) : identity[i],
+                                $sformatf("%s, die %0d register %0d", what, die, i));
+    endtask
+
+    // ------------------------------------------------------------------
+    // Table after power-up
+
+    // One group a die: a point drawn inside the group, the same row at
+    // x = -1, the same column at y = 1024, a real triangle and the close.
+    // For the moved die the point is drawn again until the entry brings both
+    // outside points into the group, so each identity die sends 2 triangles
+    // and culls 2, and the moved die sends all 4.
+    task automatic table_groups(int moved, string what);
+        static int real_x [3] = '{1000, 1100, 1040};
+        static int real_y [3] = '{100, 900, 300};
+        int x;
+        int y;
+        int draws;
+
+        for (int die = 0; die < 8; die++) begin
+            draws = 0;
+            do begin
+                x = $urandom_range(0, 8191);
+                y = $urandom_range(0, 1023);
+                if (++draws > 1000) begin
+                    fail($sformatf("%s: no point of die %0d whose outside points the entry moves in", what, die));
+                    finish_run();
+                end
+            end while (die == moved
+                       && !(point_sent(die, x, y) && point_sent(die, -1, y) && point_sent(die, x, 1024)));
+            $display("%s: die %0d at (%0d, %0d)", what, die, x, y);
+            stage_open();
+            stage_point(die, x, y);
+            stage_point(die, -1, y);
+            stage_point(die, x, 1024);
+            stage_triangle(die, real_x, real_y);
+            stage_close();
+        end
+        send_staged(what);
+    endtask
+
+    // Entry of one die written alone after a power-up, then committed
+    task automatic commit_after_power_up(int die, table_entry_t entry, string what);
+        logic [31:0] value;
+        wait_core_up(what);
+        apb_read(REG_STATUS, value);
+        if (value[STATUS_TABLE_VALID] !== 1'b0)
+            fail($sformatf("%s: STATUS %h, TABLE_VALID set before the first commit", what, value));
+        write_entry(die, entry);
+        commit_table(what);
+        expect_identity_table();
+        expect_entry(die, entry);
+    endtask
+
+    task automatic run_table_power_up();
+        // Die 3 of the integration notes: 1 mrad, 12.5 pixels right, 3.25 up
+        static table_entry_t die3_entry = '{32'h0001_0000, 32'h0000_0042, 32'h0000_00C8, 32'hFFFF_FFCC};
+        // Die 5: about -2.7 mrad, 20 pixels right, 6 up
+        static table_entry_t die5_entry = '{32'h0000_FFF0, 32'hFFFF_FF4C, 32'h0000_0140, 32'hFFFF_FFA0};
+        int core_cycles;
+        int apb_cycles;
+        int lead;
+        int tail;
+
+        // Power-up from time zero, with both clocks running
+        begin_power_up();
+        core_cycles = $urandom_range(16, 80);
+        apb_cycles = $urandom_range(4, 8);
+        fork
+            begin
+                wait_clk(core_cycles);
+                rst_n = 1'b1;
+            end
+            begin
+                wait_pclk(apb_cycles);
+                presetn = 1'b1;
+            end
+        join
+        end_power_up();
+        $display("power-up: rst_n for %0d clk cycles, presetn for %0d pclk cycles", core_cycles, apb_cycles);
+
+        // Die 3 alone. Reading the shadow back first would hide an unwritten
+        // die that holds no identity, so no table register is read before
+        // the commit.
+        commit_after_power_up(3, die3_entry, "die 3 after power-up");
+        table_groups(3, "die 3 after power-up");
+        check_table_registers(3, die3_entry, "die 3 after power-up");
+
+        // Overlapping resets, which the core takes as power-up
+        lead = $urandom_range(2, 20);
+        apb_cycles = $urandom_range(4, 8);
+        tail = $urandom_range(1, 20);
+        assert_core_reset();
+        wait_clk(lead);
+        assert_apb_reset();
+        repeat (apb_cycles)
+            @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+        wait_clk(tail);
+        rst_n = 1'b1;
+        $display("overlap: presetn %0d clk cycles into rst_n, held %0d pclk cycles, rst_n released %0d clk cycles later",
+                 lead, apb_cycles, tail);
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+        table_valid = 1'b0;
+
+        commit_after_power_up(5, die5_entry, "die 5 after overlapping resets");
+        table_groups(5, "die 5 after overlapping resets");
+        check_table_registers(5, die5_entry, "die 5 after overlapping resets");
+    endtask
+
+    // ------------------------------------------------------------------
+    // Table write cut by presetn
+
+    localparam int CUT_ROUNDS = 4;
+
+    // The bus is driven here without the APB master, and signals change
+    // 0.2 ns after the rising pclk edge so that they lead the earliest
+    // presetn assertion in a cycle.
+    localparam real BUS_DELAY_NS = 0.2;
+
+    bit cut_watch = 1'b0;
+    bit cut_pready = 1'b0;
+    bit cut_completed = 1'b0;
+
+    // pready is registered, so the value in mid-cycle is the one that the
+    // closing edge samples
+    always @(negedge pclk) begin
+        if (cut_watch && apb_psel && apb_pready !== 1'b0)
+            cut_pready = 1'b1;
+        if (cut_watch && apb_psel && apb_penable && apb_pready === 1'b1)
+            cut_completed = 1'b1;
+    end
+
+    // presetn assertion time into its cycle. Rounds 0 and 1 take the ends of
+    // the window, the others a random time in it.
+    function automatic real cut_delay(int round);
+        if (round == 0)
+            return 0.5;
+        if (round == 1)
+            return 8.0;
+        return $urandom_range(5, 80) / 10.0;
+    endfunction
+
+    // Write of value to OX of die 1, with its setup cycle from the next
+    // rising pclk edge on. presetn is asserted delay ns into cycle cut_cycle
+    // (0 the setup cycle, 1 the first access cycle) and held for 5 pclk
+    // edges. The requester drops psel after the first edge after the
+    // assertion. With pending set a commit goes right ahead of the write.
+    task automatic cut_write(input bit pending, input int cut_cycle, input real delay, input logic [31:0] value,
+                             input string what);
+        @(posedge pclk);
+        #(BUS_DELAY_NS);
+        if (pending) begin
+            apb_psel = 1'b1;
+            apb_penable = 1'b0;
+            apb_pwrite = 1'b1;
+            apb_paddr = REG_CTRL;
+            apb_pwdata = CTRL_COMMIT;
+            @(posedge pclk);
+            #(BUS_DELAY_NS);
+            apb_penable = 1'b1;
+            if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+                fail($sformatf("%s: COMMIT write answered pready %b pslverr %b", what, apb_pready, apb_pslverr));
+            @(posedge pclk);
+            #(BUS_DELAY_NS);
+        end
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b1;
+        apb_paddr = REG_OX_DIE1;
+        apb_pwdata = value;
+        cut_pready = 1'b0;
+        cut_completed = 1'b0;
+        cut_watch = 1'b1;
+        if (cut_cycle == 1) begin
+            @(posedge pclk);
+            #(BUS_DELAY_NS);
+            apb_penable = 1'b1;
+        end
+        #(delay - BUS_DELAY_NS);
+        presetn = 1'b0;
+        @(posedge pclk);
+        $display("%s: presetn %0.1f ns into cycle %0d, at the next edge psel %b penable %b pready %b", what, delay,
+                 cut_cycle, apb_psel, apb_penable, apb_pready);
+        #(BUS_DELAY_NS);
+        cut_watch = 1'b0;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        apb_pwrite = 1'b0;
+        apb_pwdata = 32'd0;
+        repeat (4)
+            @(posedge pclk);
+        @(negedge pclk);
+        presetn = 1'b1;
+    endtask
+
+    // Two triangles of die 1 a tile apart, whose partitions follow OX
+    task automatic die1_traffic(string what);
+        static int near_x [3] = '{100, 400, 100};
+        static int far_x [3] = '{1100, 1400, 1100};
+        static int rows [3] = '{100, 100, 400};
+        stage_open();
+        stage_triangle(1, near_x, rows);
+        stage_triangle(1, far_x, rows);
+        stage_close();
+        send_staged(what);
+    endtask
+
+    task automatic recommit(logic [31:0] ox, string what);
+        expect_register(REG_OX_DIE1, table_readback(2, ox), {what, ", OX of die 1 after presetn"});
+        commit_table(what);
+        table_ox[1] = $signed(table_readback(2, ox));
+        die1_traffic(what);
+    endtask
+
+    task automatic clear_counts(string what);
+        apb_write(REG_CTRL, CTRL_CLEAR);
+        poll_status(STATUS_CLEAR_PENDING, 0, what);
+        clear_expected_counts();
+        foreach (stall_count[lane])
+            stall_count[lane] = 0;
+    endtask
+
+    // Each case starts from the earlier OX in the shadow and counters
+    // cleared, so that a fault in one case does not carry into the next.
+    // kind 0 cuts the setup cycle, kind 1 the first access cycle behind a
+    // pending commit, and kind 2 is the access in its last cycle, which
+    // completes.
+    task automatic cut_case(int kind, int round, logic [31:0] earlier, logic [31:0] value);
+        static string names [3] = '{"cut in the setup cycle", "cut behind a pending commit",
+                                    "presetn in the last cycle"};
+        string what;
+        int unsigned failures_before;
+
+        what = $sformatf("round %0d, %s", round, names[kind]);
+        failures_before = failures;
+        apb_write(REG_OX_DIE1, earlier);
+        clear_counts(what);
+        cut_write(kind == 1, kind == 0 ? 0 : 1, cut_delay(round), value, what);
+        if (kind == 2 && !cut_completed)
+            fail($sformatf("%s: the access did not complete", what));
+        if (kind != 2 && cut_pready)
+            fail($sformatf("%s: apb_pready rose during the access", what));
+        recommit(kind == 2 ? value : earlier, what);
+        $display("%s: %s", what, failures == failures_before ? "passed" : "failed");
+    endtask
+
+    task automatic run_table_reset_cut();
+        static logic [31:0] control_values [2] = '{32'h0000_0800, 32'h0000_0400};
+        logic [31:0] earlier;
+
+        // Identity with die 1 one tile to the right
+        earlier = 32'h0000_0400;
+        for (int die = 0; die < 8; die++) begin
+            apb_write(REG_TABLE + 12'(16 * die), 32'h0001_0000);
+            apb_write(REG_TABLE + 12'(16 * die + 4), 32'd0);
+            apb_write(REG_TABLE + 12'(16 * die + 8), die == 1 ? earlier : 32'd0);
+            apb_write(REG_TABLE + 12'(16 * die + 12), 32'd0);
+        end
+        commit_table("first table");
+        expect_identity_table();
+        table_ox[1] = $signed(earlier);
+        die1_traffic("first table");
+
+        for (int round = 0; round < CUT_ROUNDS; round++) begin
+            cut_case(0, round, earlier, 32'h0000_1400);
+            cut_case(1, round, earlier, 32'h0000_1C00);
+            cut_case(2, round, earlier, control_values[round % 2]);
+            earlier = control_values[round % 2];
+        end
+    endtask
+
+    // ------------------------------------------------------------------
 
     initial begin
         #(period_ns * WATCHDOG_CYCLES);
@@ -2775,8 +3271,10 @@ module rast_tb;
         case (test)
             "full_load", "partial_load", "idle", "random", "fill_rule", "overflow", "backpressure", "errors":
                 load_case(1);
-            "apb", "mbist":
+            "mbist":
                 load_case(2);
+            "apb": begin
+            end
             "resets", "clock_gate":
                 load_case(4);
             default: begin
@@ -2784,7 +3282,14 @@ module rast_tb;
                 finish_run();
             end
         endcase
-        power_up();
+        // The apb run starts with the table after a power-up from time zero,
+        // whose groups go through phase 0's beat store, and loads its case
+        // afterwards
+        if (test == "apb") begin
+            run_table_power_up();
+            load_case(2);
+        end
+        power_up_again();
         case (test)
             "full_load":    run_full_load();
             "partial_load": run_partial_load();
@@ -2795,7 +3300,11 @@ module rast_tb;
                 run_clock_gate();
                 run_top_gate();
             end
-            "resets":       run_resets();
+            "resets": begin
+                run_resets();
+                power_up_again();
+                run_table_reset_cut();
+            end
             "apb":          run_apb();
             "errors":       run_errors();
             "mbist":        run_mbist();

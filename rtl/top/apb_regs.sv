@@ -295,7 +295,9 @@ module apb_regs (
         end
     end
 
-    assign command_start = evaluate && ctrl_issue;
+    // The APB reset cuts an access at its decision edge, so that a request cut
+    // before its last cycle changes no payload.
+    assign command_start = prst_n && evaluate && ctrl_issue;
 
     // core reads waiting for a refresh
     // A core read that finds the snapshot stale, or not yet valid after a
@@ -366,14 +368,35 @@ module apb_regs (
         end
     end
 
-    // table shadow, no reset
+    // table shadow
+    // The shadow returns to the identity when the core is in reset during the
+    // APB reset or in the two pclk cycles after it. The core's view of the APB
+    // reset lags by its synchronizer, and this covers every overlap that the
+    // core takes as power-up. presetn alone keeps the shadow. A write that the
+    // APB reset cuts at its decision edge never lands. In test mode the reset
+    // catcher passes rst_n straight through, so the rule is held off there.
     logic [7:0][17:0] shadow_cos;
     logic [7:0][17:0] shadow_sin;
     logic [7:0][27:0] shadow_ox;
     logic [7:0][27:0] shadow_oy;
+    logic [1:0]       apb_reset_after;
+    logic             table_reset;
 
     always_ff @(posedge pclk) begin
-        if (evaluate && table_write) begin
+        apb_reset_after <= {apb_reset_after[0], !prst_n};
+    end
+
+    assign table_reset = !test_mode && !core_reset_caught_n && (!prst_n || (apb_reset_after != 2'b00));
+
+    always_ff @(posedge pclk) begin
+        if (table_reset) begin
+            for (int die = 0; die < 8; die++) begin
+                shadow_cos[die] <= 18'h10000;
+                shadow_sin[die] <= 18'd0;
+                shadow_ox[die] <= 28'd0;
+                shadow_oy[die] <= 28'd0;
+            end
+        end else if (prst_n && evaluate && table_write) begin
             case (table_field)
                 2'd0: shadow_cos[table_die] <= pwdata[17:0];
                 2'd1: shadow_sin[table_die] <= pwdata[17:0];
