@@ -40,8 +40,13 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.384 -pitch 10.8 -offs
 # M8 pairs also run midway between the bump rows. The left margin holds all
 # top logic and lies west of the first bump column, so it is fed sideways
 # over M8 and then up and down M7. With pairs only under the rows its worst
-# static drop was 2.03% at full load, against the top's 2.0% share.
-add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch [expr {$pitch / 2.0}] -offset $m8_offset
+# static drop was 2.03% at full load, against the top's 2.0% share. The
+# lattice also goes on below the first bump row and above the last, because
+# the margin's corners, fed only along 33 um of M7 from the first pair, read
+# 2.01% on a later layout.
+set m8_pitch [expr {$pitch / 2.0}]
+set m8_offset [expr {fmod($m8_offset, $m8_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width $width -spacing $spacing -pitch $pitch -offset $m9_offset
 
 # Vias
