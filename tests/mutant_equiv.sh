@@ -212,7 +212,7 @@ for mutant in "$@"; do
         8-spine)
             copy_module "$root/rtl/top/spine.sv" "$work/gold.sv" spine spine_gold
             copy_module "$root/rtl/top/spine.sv" "$work/mutant.sv" spine spine_mutant \
-                "63${tab}stage_clk_en[column] <= stage_clk_en[column - 1];${tab}stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);"
+                "65${tab}stage_clk_en[column] <= stage_clk_en[column - 1];${tab}stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);"
             sources="gold.sv mutant.sv"
             gold=spine_gold
             revised=spine_mutant ;;
@@ -220,12 +220,12 @@ for mutant in "$@"; do
             # Mutant 8 against the RTL, or for the lemmas the RTL against
             # itself, which lets same_start.py cut the same registers
             copy_module "$root/rtl/top/spine.sv" "$work/spine_mutant.sv" spine spine_mutant \
-                "63${tab}stage_clk_en[column] <= stage_clk_en[column - 1];${tab}stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);"
+                "65${tab}stage_clk_en[column] <= stage_clk_en[column - 1];${tab}stage_clk_en[column] <= stage_clk_en[column - 1] & ((column == 2) ? 8'hEF : 8'hFF);"
             copy_module "$root/rtl/top/rast_top.sv" "$work/rast_top_gold.sv" rast_top rast_top_gold
             case $mutant in
                 8|8-pclk|8-apb-reset*|8-no-beat)
                     copy_module "$root/rtl/top/rast_top.sv" "$work/rast_top_mutant.sv" rast_top rast_top_mutant \
-                        "359${tab}spine u_spine (${tab}spine_mutant u_spine (" ;;
+                        "368${tab}spine u_spine (${tab}spine_mutant u_spine (" ;;
                 *)
                     copy_module "$root/rtl/top/rast_top.sv" "$work/rast_top_mutant.sv" rast_top rast_top_mutant ;;
             esac

@@ -28,6 +28,7 @@ module rast_part #(
     input  logic        bist_start,
     output logic        bist_done,
     output logic        bist_fail,
+    output logic [3:0]  bist_fail_sram,
     input  logic [2:0]  part_id,
 
     input  logic        scan_en,
@@ -36,14 +37,14 @@ module rast_part #(
     output logic [1:0]  scan_out
 );
 
-    logic [73:0] free_outputs;
+    logic [77:0] free_outputs;
 
     always_ff @(posedge clk) begin
         free_outputs <= free_outputs;
     end
 
     assign {tri_ready, cov_valid, cov_data, cov_last, cov_blank, busy, stat_block, stat_active, stat_stall,
-            bist_done, bist_fail} = free_outputs;
+            bist_done, bist_fail, bist_fail_sram} = free_outputs;
     assign scan_out = 2'b00;
 
     logic       beat_seen;
