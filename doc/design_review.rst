@@ -339,7 +339,9 @@ layouts. One more review of the same kind went over the requirements, the
 plan with Amendment B and the release 1.1 design. It stopped after four
 serious faults, RB-1 to RB-4, and the amendment was fixed as below. The last
 column names the ECO's runs that cover each case, all of which passed in
-release 1.2's run (runs/release-1.2.rst).
+release 1.2's run (runs/release-1.2.rst). Release 1.3 has the change in the
+sources and lays the design out anew, so the ECO's rows stand as the record
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
