@@ -1738,8 +1738,8 @@ These are known from runs or from reasoning and are not settled.
   partition abstract leaves open, so the check reports eight overlaps at the
   top. The project's lane check holds all eight lanes clear of the L's
   obstructions, and the row stays on the pending list as a tool row. It was
-  tried again with sign-off 1.6d for release 1.1 and reported the same
-  eight overlaps (runs/release-1.1.rst).
+  tried again with sign-off 1.6d for releases 1.1 and 1.3 and reported the
+  same eight overlaps (runs/release-1.1.rst, runs/release-1.3.rst).
 * The top's layout constraints (constraints/rast_top_layout.sdc) still
   carry the maximum delay and hold false path from ``presetn`` into
   ``pclk`` that release 1.0 was synthesized and laid out with, because any
@@ -1751,27 +1751,29 @@ These are known from runs or from reasoning and are not settled.
   exception names it. Each crossing's payload is qualified by a
   synchronized request, which the crossings check of sign-off reads, but the
   exceptions themselves are wider than the payloads.
-* Of the six mutants that survived release 1.0's draw, 25 is caught, 20,
-  104 and 102 are proved equivalent, and 22 is proved equivalent in
-  functional mode (runs/mutants-1.rst, runs/mutants-2.rst). Mutant 102's
-  proof assumes the MBIST start rule, read from the RTL and not proved.
-  Mutant 22 ties partition 4's root gate's test enable low, and it shows
-  only in a scan shift of the netlist. Mutant 8 (a ``clk_en`` bit of the
-  spine's far column stages) is not equivalent: ``presetn`` asserted alone
-  in the snapshot refresh after partition 4's last beat closes the core
-  gate two cycles early. The ECO's bench catches it in its ``resets`` run,
-  with the core clock at 8 ns, and the ECO's draw reports it caught; at the
-  nominal clocks no port was seen to show it. ``make mutant-proofs`` fails,
-  because the queue lemma of mutant 8's functional-mode proof gave no
-  verdict in 1,800 s.
+* Of the six mutants that survived release 1.0's draw, 25 and 8 are
+  caught, 20, 104 and 102 are proved equivalent, and 22 is proved
+  equivalent in functional mode (runs/mutants-1.rst, runs/mutants-2.rst).
+  Release 1.3's draws leave 20, 102 and 104 in the partition and 22 in the
+  top. Mutant 102's proof assumes the MBIST start rule, read from the RTL
+  and not proved. Mutant 22 ties partition 4's root gate's test enable low,
+  and it shows only in a scan shift of the netlist. Mutant 8 (a ``clk_en``
+  bit of the spine's far column stages) is not equivalent: ``presetn``
+  asserted alone in the snapshot refresh after partition 4's last beat
+  closes the core gate two cycles early. The ``resets`` run catches it with
+  the core clock at 8 ns. At the nominal clocks no port was seen to show
+  it. ``make mutant-proofs`` fails, because the queue lemma of mutant 8's
+  functional-mode proof gave no verdict in 1,800 s. On release 1.3's
+  sources only proofs 20 and 8-refresh and the failing case 8-spine were
+  run again.
 * The scan enable reaches the scan flops of the top through four delay
   cells that the route stage's repair script puts after the port
   (runs/top-capture-1.rst), which leaves +120.9 ps of hold at FF on those
   paths and costs shift setup the same delay.
 * The slack tolerance of the hand-off read-back covers one partition
   boundary on a path, not several.
-* The ECO's new paths behave as the release 1.1 paths beside them, but a
-  few points rest on reasoning. The stale term of BIST_FAIL_SRAM always
+* The MBIST result by SRAM rests on reasoning in a few points. The stale
+  term of BIST_FAIL_SRAM always
   fires a cycle before a STATUS change would set the flag, so no APB test
   can see it. STATUS and BIST_FAIL_SRAM cannot both be read from the
   snapshot whose refresh spans the end of MBIST, so the bench checks each of
@@ -1779,6 +1781,29 @@ These are known from runs or from reasoning and are not settled.
   plants one stuck SRAM a run, and the four-state reset check does not read
   0x024. The spine's 80 new return bits load every cycle, with no clock
   gate, which costs clock power only while the core clock runs.
+* ``make flat-timing`` misses hold at FF by 2.83 ps on ``vtx_ready`` and
+  by 2.80 ps from ``vtx_data[40]`` into ``u_vtx_in``. In the flat session
+  the port budgets' reference register, the one nearest the mean clock
+  arrival of all registers, lies inside a partition and shares less clock
+  path with the port registers than the top-level reference of sign-off,
+  where these ports pass. Every path across a partition boundary passes
+  flat (runs/top-shadow-1.rst).
+* The partition's layout views, which the top is laid out and signed off
+  with, are written on the flow's SPEF before the partition's sign-off run,
+  and the delivered views on sign-off's SPEF. Their arcs differ by up to
+  19.4 ps at SS (``bist_done``'s output delay and ``cov_ready``'s setup),
+  above the top's 17 ps tolerance in the hand-off read-back, although the
+  top timed with the delivered views reads within 0.011 ps of sign-off
+  (runs/release-1.3.rst). Writing the layout views from sign-off's SPEF, as
+  release 1.2's ECO did, would close it.
+* The shadow's power-up rule is wider than the core's. ``rst_n`` asserted
+  within two ``pclk`` cycles after the APB reset of ``presetn`` alone ends
+  sets the shadow to the identity, where the core may take it as a reset of
+  its own alone and keep its table. This rests on reasoning and has no
+  test. A table write behind a pending commit that ``presetn`` cuts never
+  changed the shadow on the RTL before the fix either, because the
+  commit's acknowledge lands on the same edge, so that case of the
+  ``resets`` run does not tell the two designs apart.
 * The release of the spine's column stage into each lane pin may pulse
   within a cycle when a short core reset ends on the edge that clears the
   column stage. Every load samples ``rst_n`` on a clock edge with setup
@@ -1788,6 +1813,17 @@ These are known from runs or from reasoning and are not settled.
   on the length of the full-load test as much as on the walker.
 * All SRAM timing and power rest on the kit's typical-only views and are
   estimates.
+
+Closed in release 1.3, each with the run that shows it:
+
+* After power-up the table registers read the identity, and a commit of
+  the dies that change leaves every other die at the identity, also after
+  overlapping resets (``+test=apb``; runs/top-shadow-1.rst,
+  runs/release-1.3.rst).
+* A table write that ``presetn`` cuts before its last cycle changes
+  nothing (``+test=resets``).
+* BIST_FAIL_SRAM is part of the sources, and both levels are laid out from
+  them (section "MBIST result by SRAM"; runs/release-1.3.rst).
 
 Closed in release 1.2, each with the run that shows it:
 
