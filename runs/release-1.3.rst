@@ -16,7 +16,9 @@ clone of that commit with an empty build folder on the 15-core machine:
    ``make bist-final-bad-sram``, ``make mutant-probe`` and
    ``make top-exceptions`` (each exit 0), ending 03:05:52.
 
-The layout steps ran at their default of 8 threads a level. Both final
+The layout steps ran at their default of 8 threads a level. The CI script
+``.ci/run`` then passed in a fresh clone of a0e894c with an empty build
+folder and an empty HOME, in 18.8 minutes (``ci: every step passed``). Both final
 DEFs are byte for byte those of the working checkout's runs
 (``33b4f79c8a72bded`` for the partition, ``1355187b007d59cf`` for the top,
 first 16 hex digits of SHA-256). The commits after d02239a change records,
