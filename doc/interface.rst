@@ -407,14 +407,13 @@ spine's partition reset stages are reset synchronously from the synchronized
 reset.
 ``test_mode`` bypasses both synchronizers.
 
-Power-up asserts both resets together. The core then holds the identity table,
-and TABLE_VALID is 0. The core tells power-up from a core reset alone by
+Power-up asserts both resets together. The shadow and the core's table then
+hold the identity, and TABLE_VALID is 0. The core tells power-up from a core reset alone by
 seeing ``presetn`` asserted during its reset, through a synchronizer on the
-core side. The APB side sets the shadow to the identity when its view of
-``rst_n`` is asserted during its own reset or in the two ``pclk`` cycles after
-that reset is released. This covers every overlap of the two resets that the
-core takes as power-up, whose view of the APB reset lags by its
-synchronizer.
+core side. Two resets applied alone must be at least 4 ``pclk`` cycles
+apart, from the release of one to the assertion of the other, in either
+order. Closer together, the shadow can return to the identity while the core
+keeps its table and TABLE_VALID.
 
 ``rst_n`` alone
   The whole ``clk`` domain, the eight partitions included, returns to its

@@ -986,7 +986,10 @@ What each reset does alone is given in the interface specification (section
   in the two ``pclk`` cycles after it. The core sees the APB reset through a
   two-stage synchronizer on ``core_clk``, and a stopped core clock can hold
   that view a few ``clk`` cycles longer while the wake starts it, so two
-  ``pclk`` cycles cover every overlap that the core takes as power-up.
+  ``pclk`` cycles cover every overlap that the core takes as power-up. The
+  wider rule also catches a reset alone that follows the other one closely,
+  and the core then keeps its table. This is why the interface specification
+  (section "Resets") sets a least spacing between two resets applied alone.
 * The APB reset cuts an access at the edge at which the slave decides it. The
   shadow write and the request payload are qualified with the synchronized
   APB reset, so an access that is not in its last cycle at the first ``pclk``
@@ -1648,43 +1651,25 @@ RTL freeze
 ----------
 
 The RTL is frozen from commit fdfa16c, the last change to ``rtl/`` before the
-freeze, which gated the counters, the staging copy and the return stages of
-the top for the idle power targets. At that point the testbench covered 100%
-of lines and branches in the partition (runs/part-signoff-2.rst) and 99.8% of
-lines and 99.4% of branches in the top (``signoff run --only coverage`` on
-the top), above the coverage required in section "Verification". From freeze
-on, an RTL change needs a reason from a report, a review or a failing test,
-and the commit that makes it names that reason. Four such changes followed:
+freeze. At that point the testbench covered 100% of lines and branches in the
+partition (runs/part-signoff-2.rst) and 99.8% of lines and 99.4% of branches
+in the top (``signoff run --only coverage`` on the top), above the coverage
+required in section "Verification". From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes
+it names that reason. Four such changes followed:
 
-* the partition reset of the spine, for the gate-level simulations that
-  failed from a drawn start
-* the top clock gating, for the top's idle power (runs/power-2.rst) and
-  rows RA-1 to RA-5 of the design review
-* the MBIST result by SRAM, for the open point on MBIST diagnosis (section
-  "Open points"). With the result by partition only, a chip test flow
-  cannot tell which of the 32 SRAMs failed, or even a list SRAM from a
-  coverage SRAM. Release 1.2 made this change as an ECO on release 1.1's
-  layouts, and release 1.3 has it in ``rtl/`` (section "MBIST result by
-  SRAM")
-* the die table shadow set to the identity at power-up, and the shadow
-  write and request payload qualified with the APB reset (section
-  "Resets"). The first commit after power-up made every die that software
-  had not written active with whatever the shadow flops held, and a table
-  write that ``presetn`` cut before its last cycle still landed
+* the partition reset of the spine (section "Resets")
+* the top clock gating (section "Top clock gating")
+* the MBIST result by SRAM (section "MBIST result by SRAM")
+* the die table shadow at power-up, and the shadow write and request
+  payload qualified with the APB reset (section "Resets")
 
 
 MBIST result by SRAM
 --------------------
 
-BIST_FAIL_SRAM (interface specification, section "MBIST") came after
-hand-off. Release 1.2 added it as a functional ECO on the routed databases
-of release 1.1, with the RTL and testbench changes as patches in ``eco/``
-and a script a level that merged the new cells into the frozen layout. Those
-scripts, patches and sign-off configurations (``eco/``,
-``signoff/eco/``) stay in the tree and run at commit e9edc8b, the release 1.2
-commit. Release 1.3 has the change in ``rtl/`` and ``tb/``, together with the
-die table fixes of section "Resets", and lays out both levels anew from
-them, so make and CI no longer run the ECO.
+BIST_FAIL_SRAM (interface specification, section "MBIST") tells which of
+the 32 SRAMs failed, where BIST_FAIL_PART only names the partition.
 
 The partition keeps one fail flag per SRAM in ``mbist`` and sends the four
 as ``bist_fail_sram[3:0]``, with pins beside ``bist_fail`` on the spine
@@ -1796,14 +1781,10 @@ These are known from runs or from reasoning and are not settled.
   top timed with the delivered views reads within 0.011 ps of sign-off
   (runs/release-1.3.rst). Writing the layout views from sign-off's SPEF, as
   release 1.2's ECO did, would close it.
-* The shadow's power-up rule is wider than the core's. ``rst_n`` asserted
-  within two ``pclk`` cycles after the APB reset of ``presetn`` alone ends
-  sets the shadow to the identity, where the core may take it as a reset of
-  its own alone and keep its table. This rests on reasoning and has no
-  test. A table write behind a pending commit that ``presetn`` cuts never
-  changed the shadow on the RTL before the fix either, because the
-  commit's acknowledge lands on the same edge, so that case of the
-  ``resets`` run does not tell the two designs apart.
+* The ``resets`` run's cut table write behind a pending commit would also
+  pass without the reset qualification of the shadow write, because the
+  commit's acknowledge holds the write on the same edge. The other cut
+  writes of that run test the qualification.
 * The release of the spine's column stage into each lane pin may pulse
   within a cycle when a short core reset ends on the edge that clears the
   column stage. Every load samples ``rst_n`` on a clock edge with setup
@@ -1813,47 +1794,3 @@ These are known from runs or from reasoning and are not settled.
   on the length of the full-load test as much as on the walker.
 * All SRAM timing and power rest on the kit's typical-only views and are
   estimates.
-
-Closed in release 1.3, each with the run that shows it:
-
-* After power-up the table registers read the identity, and a commit of
-  the dies that change leaves every other die at the identity, also after
-  overlapping resets (``+test=apb``; runs/top-shadow-1.rst,
-  runs/release-1.3.rst).
-* A table write that ``presetn`` cuts before its last cycle changes
-  nothing (``+test=resets``).
-* BIST_FAIL_SRAM is part of the sources, and both levels are laid out from
-  them (section "MBIST result by SRAM"; runs/release-1.3.rst).
-
-Closed in release 1.2, each with the run that shows it:
-
-* MBIST names the failing SRAM: BIST_FAIL_SRAM at 0x024, added as a
-  functional ECO on release 1.1's layouts (section "MBIST result by SRAM";
-  runs/part-eco-1.rst, runs/top-eco-1.rst, runs/release-1.2.rst). A stuck
-  bit in each SRAM of partition 7 and in partition 0 is reported in exactly
-  its bit on the final netlists.
-* The top's hand-off Liberty session's -8.36 ps of hold at FF is the
-  router reading ``vtx_ready``'s port budget against the reference
-  register's late clock arrival, where sign-off reads +36 ps. The delivered
-  Liberty is the same either way (runs/views-2.rst).
-* Mutant 102's proof decides in both halves (runs/mutants-2.rst).
-
-Closed in release 1.1, each with the run that shows it:
-
-* Capture timing: the shift mode leaves ``scan_en`` free and times the
-  stuck-at capture at both levels, and both pass (runs/top-capture-1.rst).
-* The ``presetn`` exceptions inside ``pclk`` are gone from the sign-off
-  and hand-off constraints, and no exception reaches an end inside one
-  clock (runs/top-exceptions-3.rst).
-* The lane lead at FF (136 ps on the final layout) lies inside the range of
-  section "Lane clock and coverage budgets", which now starts at 130 ps,
-  and the outputs' minimum is 0.09 ns.
-* The hand-off views carry sign-off's SPEF for SS, TT and FF and Liberty
-  built on it, and the delivered SDCs stand alone. The standalone read of
-  the top no longer shows -153.5 ps of hold into ``u_wake.vertex_wake``,
-  -30 ps of removal into ``u_wake_reset`` or unconstrained registers behind
-  the held gates, and its slack agrees with sign-off's (runs/views-1.rst).
-* The merged top GDS defines each kit cell and via cell once, and no
-  shape of it lies outside the outline, since the top's rows stop two rows
-  short of the die's bottom and top edges (runs/top-gds-1.rst,
-  runs/top-route-3.rst).
