@@ -61,8 +61,7 @@ clock-crossing exceptions between whole clocks; mutant 22, equivalent in
 functional mode and shown only in a scan shift; mutant 8's functional-mode
 proof, of which one lemma gave no verdict, so `make mutant-proofs` fails
 (the bench catches mutant 8); the MBIST start rule that mutant 102's proof
-assumes; the shadow's power-up rule, which is wider than the core's near
-the end of a `presetn` alone; a few MBIST points that rest on reasoning; and
+assumes; a few MBIST points that rest on reasoning; and
 all SRAM timing and power are estimates on the kit's typical-only views.
 
 | target | limit | measured | run |
