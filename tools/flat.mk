@@ -4,14 +4,21 @@ FLAT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLAT_LAYPNR ?= /usr/local/bin/laypnr
 FLAT_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 FLAT_BUILD = $(FLAT_ROOT)/build/flat
-FLAT_TOP_ODB ?= $(FLAT_ROOT)/build/top/cts/rast_top.odb
-FLAT_SDC ?= $(FLAT_ROOT)/constraints/rast_top_func.sdc
+
+# The signed-off layouts: both sign-off runs' netlists and parasitics, the
+# partition's delivered timing view, and the top's delivered SDC of each
+# corner, whose port budgets are sign-off's
+FLAT_TOP_OUT ?= $(FLAT_ROOT)/build/signoff/rast_top
 FLAT_PART_OUT ?= $(FLAT_ROOT)/build/signoff/rast_part
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_PART_NETLIST ?= $(FLAT_PART_OUT)/layout/final.v
-FLAT_PART_SPEF_SS ?= $(FLAT_PART_OUT)/parasitics/SS.spef
-FLAT_PART_SPEF_FF ?= $(FLAT_PART_OUT)/parasitics/FF.spef
-FLAT_TOP_SPEF ?=
-FLAT_PART_VIEWS ?= $(FLAT_ROOT)/build/part/views
+FLAT_PART_VIEWS ?= $(FLAT_ROOT)/build/part/handoff
+FLAT_TOP_HANDOFF ?= $(FLAT_ROOT)/build/top/handoff
+$(foreach corner,SS FF,\
+	$(eval FLAT_TOP_SPEF_$(corner) ?= $(FLAT_TOP_OUT)/parasitics/$(corner).spef)\
+	$(eval FLAT_PART_SPEF_$(corner) ?= $(FLAT_PART_OUT)/parasitics/$(corner).spef))
+FLAT_SDC_SS ?= $(FLAT_TOP_HANDOFF)/rast_top_func_ss.sdc
+FLAT_SDC_FF ?= $(FLAT_TOP_HANDOFF)/rast_top_func_ff.sdc
 FLAT_SCRIPT = $(FLAT_ROOT)/scripts/flat_timing.tcl
 FLAT_COMPARE = $(FLAT_ROOT)/scripts/flat_timing.py
 FLAT_BAD = $(FLAT_ROOT)/tests/cases/flat
@@ -39,23 +46,24 @@ $(FLAT_BUILD)/lib/%.lib: $(FLAT_PLATFORM)/lib/NLDM/%.lib
 	sed 's/when : "(ENA) + (!ENA \* SE)";//' $< > $@
 
 # One session per corner and mode, setup at SS and hold at FF
-# $(1) corner, $(2) output folder, $(3) top database, $(4) SDC, $(5) partition SPEF
+# $(1) corner, $(2) output folder, $(3) SDC files
 define flat_session
-$(2)/view_$(1).log: $(3) $(4) $(FLAT_SCRIPT) $(filter $(FLAT_BUILD)/%,$(call flat_view_libs,$(1)))
+$(2)/view_$(1).log: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_$(1)) $(3) $(FLAT_SCRIPT) $(filter $(FLAT_BUILD)/% $(FLAT_PART_VIEWS)/%,$(call flat_view_libs,$(1)))
 	mkdir -p $(2)
-	FLAT_MODE=view FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_TOP_ODB=$(3) FLAT_SDC="$(4)" FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_RC=$(FLAT_PLATFORM)/setRC.tcl FLAT_LIBS="$(call flat_view_libs,$(1))" \
+	FLAT_MODE=view FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC="$(3)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_LIBS="$(call flat_view_libs,$(1))" \
 	$(FLAT_LAYPNR) -threads 1 -exit -no_splash $(FLAT_SCRIPT) > $$@.tmp 2>&1 && mv $$@.tmp $$@ || { tail -5 $$@.tmp; exit 1; }
 
-$(2)/flat_$(1).log: $(2)/view_$(1).log $(FLAT_PART_NETLIST) $(5) $(filter $(FLAT_BUILD)/%,$(call flat_flat_libs,$(1)))
-	FLAT_MODE=flat FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC="$(4)" \
-	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(5) \
+$(2)/flat_$(1).log: $(2)/view_$(1).log $(FLAT_PART_NETLIST) $(FLAT_PART_SPEF_$(1)) $(filter $(FLAT_BUILD)/%,$(call flat_flat_libs,$(1)))
+	FLAT_MODE=flat FLAT_CORNER=$(1) FLAT_OUT=$(2) FLAT_SDC="$(3)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
+	FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF_$(1)) \
 	FLAT_LIBS="$(call flat_flat_libs,$(1))" \
 	$(FLAT_LAYPNR) -threads 1 -exit -no_splash $(FLAT_SCRIPT) > $$@.tmp 2>&1 && mv $$@.tmp $$@ || { tail -5 $$@.tmp; exit 1; }
 endef
 
-$(eval $(call flat_session,SS,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_SPEF_SS)))
-$(eval $(call flat_session,FF,$(FLAT_BUILD),$(FLAT_TOP_ODB),$(FLAT_SDC),$(FLAT_PART_SPEF_FF)))
+$(eval $(call flat_session,SS,$(FLAT_BUILD),$(FLAT_SDC_SS)))
+$(eval $(call flat_session,FF,$(FLAT_BUILD),$(FLAT_SDC_FF)))
 
 flat-timing: $(FLAT_BUILD)/flat_SS.log $(FLAT_BUILD)/flat_FF.log
 	python3 $(FLAT_COMPARE) $(FLAT_BUILD)
@@ -67,7 +75,7 @@ flat-timing: $(FLAT_BUILD)/flat_SS.log $(FLAT_BUILD)/flat_FF.log
 # session's last line cut. The FF results, whose hold slack is positive, must
 # pass to show that the comparison can pass at all.
 FLAT_BAD_BUILD = $(FLAT_BUILD)/bad
-$(eval $(call flat_session,SS,$(FLAT_BAD_BUILD)/tight_clock,$(FLAT_TOP_ODB),$(FLAT_SDC) $(FLAT_BAD)/tight_clock.sdc,$(FLAT_PART_OUT)/parasitics/SS.spef))
+$(eval $(call flat_session,SS,$(FLAT_BAD_BUILD)/tight_clock,$(FLAT_SDC_SS) $(FLAT_BAD)/tight_clock.sdc))
 
 flat_expect = out=$$(python3 $(FLAT_COMPARE) $(1) --corners $(2)); status=$$?; echo "$$out" | tail -3; \
 	if [ $$status -ne $(3) ] || ! echo "$$out" | grep -q "$(4)"; then echo "flat-timing-bad: $(1) gave $$status"; exit 1; fi

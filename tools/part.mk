@@ -131,26 +131,46 @@ part-final: part-route
 	$(call part_def,$(PART_RESULTS)/6_final.odb,$(PART_BUILD)/final/rast_part.def)
 	cp -p $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final/rast_part.gds
 
-# Hand-off views from the final database: one laypnr session for each
-# corner's timing view, with only that corner's libraries loaded, and one for
-# the abstract, whose notch is opened afterwards.
+# Timing views and abstract of the final database: one laypnr session for
+# each corner's timing view, with only that corner's libraries loaded, and one
+# for the abstract, whose notch is opened afterwards. Each timing view reads
+# that corner's SPEF of the partition's sign-off run, so the top is laid out
+# and signed off with the views that are delivered; that run comes first. A
+# build without it (CI's early checks) names the flow's own SPEF with
+# PART_VIEW_PARASITICS=flow.
 PART_VIEWS := $(PART_BUILD)/views
+PART_SIGNOFF ?= $(PART_ROOT)/build/signoff/rast_part
+PART_VIEW_PARASITICS ?= signoff
 part_corner_libs = $(foreach vt,$(PART_VT),$(foreach group,$(PART_LIB_GROUPS),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) $(PART_SRAM_LIBS)
 PART_CORNER_ss := SS
 PART_CORNER_tt := TT
 PART_CORNER_ff := FF
+part_view_spef = $(if $(filter flow,$(PART_VIEW_PARASITICS)),$(PART_RESULTS)/6_final.spef,$(PART_SIGNOFF)/parasitics/$(PART_CORNER_$(1)).spef)
 
 $(PART_VIEWS)/rast_part_views.sdc: $(call content_stamp,part_sdc,$(PART_SDC))
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $(PART_SDC) > $@
 
-$(PART_VIEWS)/rast_part_%.lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_part_views.sdc $(call content_stamp,part_views,$(PART_ROOT)/flow/part/views.tcl)
-	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
-		PART_VIEW_DB=$< PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$@ \
-		PART_VIEW_SPEF=$(PART_RESULTS)/6_final.spef \
-		laypnr -exit $(PART_ROOT)/flow/part/views.tcl > $(PART_VIEWS)/rast_part_$*.log 2>&1 \
-		|| (tail -20 $(PART_VIEWS)/rast_part_$*.log; exit 1)
-	grep -h "^worst slack" $(PART_VIEWS)/rast_part_$*.log || true
+$(PART_SIGNOFF)/report.json:
+	@echo "$@ is missing: the partition's layout views need its sign-off run (signoff run signoff/rast_part.toml --out build/signoff/rast_part), or PART_VIEW_PARASITICS=flow"
+	@exit 1
+
+# $(1) corner
+define part_view
+$(PART_VIEWS)/rast_part_$(1).lib: $(PART_RESULTS)/6_final.odb $(PART_VIEWS)/rast_part_views.sdc \
+		$(call content_stamp,part_views,$(PART_ROOT)/flow/part/views.tcl) \
+		$(if $(filter flow,$(PART_VIEW_PARASITICS)),,$(PART_SIGNOFF)/report.json) \
+		$(call content_stamp,part_view_spef_$(1),$(call part_view_spef,$(1)))
+	$(if $(filter flow,$(PART_VIEW_PARASITICS)),,test $(PART_SIGNOFF)/report.json -nt $(PART_RESULTS)/6_final.odb || \
+		{ echo "$(PART_SIGNOFF) is older than the final database: run the partition's sign-off again"; exit 1; })
+	PART_VIEW_CORNER=$(1) PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$(1)))" \
+		PART_VIEW_DB=$$< PART_VIEW_SDC=$(PART_VIEWS)/rast_part_views.sdc PART_VIEW_LIB=$$@ \
+		PART_VIEW_SPEF=$(call part_view_spef,$(1)) \
+		laypnr -exit $(PART_ROOT)/flow/part/views.tcl > $(PART_VIEWS)/rast_part_$(1).log 2>&1 \
+		|| (tail -20 $(PART_VIEWS)/rast_part_$(1).log; exit 1)
+	grep -h "^worst slack" $(PART_VIEWS)/rast_part_$(1).log || true
+endef
+$(foreach corner,ss tt ff,$(eval $(call part_view,$(corner))))
 
 $(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(call content_stamp,part_abstract,$(PART_ROOT)/flow/part/abstract.tcl $(PART_ROOT)/flow/part/abstract_lef.py)
 	mkdir -p $(@D)
@@ -162,26 +182,17 @@ $(PART_VIEWS)/rast_part.lef: $(PART_RESULTS)/6_final.odb $(call content_stamp,pa
 .PHONY: part-views
 part-views: $(PART_VIEWS)/rast_part.lef $(PART_VIEWS)/rast_part_ss.lib $(PART_VIEWS)/rast_part_tt.lib $(PART_VIEWS)/rast_part_ff.lib
 
-# Hand-off timing views on the sign-off run's extraction
-# Each corner reads that corner's SPEF of the run in a laypnr session of its
-# own. They go to the delivery folder, not to build/part/views, whose views
-# the top was laid out and signed off with. They follow the sign-off run,
-# which judged the final database, and never start the layout.
-PART_SIGNOFF ?= $(PART_ROOT)/build/signoff/rast_part
+# Delivered timing views
+# The top's own views, copied, so integration gets the arcs that the top was
+# laid out and signed off with. Views on the flow's SPEF are never delivered.
 PART_HANDOFF ?= $(PART_BUILD)/handoff
-PART_HANDOFF_THREADS ?= 2
-PART_HANDOFF_DB ?= $(PART_RESULTS)/6_final.odb
-PART_HANDOFF_SDC ?= $(PART_VIEWS)/rast_part_views.sdc
 
-$(PART_HANDOFF)/rast_part_%.lib: $(PART_SIGNOFF)/report.json $(PART_HANDOFF_SDC) \
-		$(call content_stamp,part_handoff_views,$(PART_ROOT)/flow/part/views.tcl)
-	mkdir -p $(@D)/logs
-	PART_VIEW_CORNER=$* PART_VIEW_LIBS="$(call part_corner_libs,$(PART_CORNER_$*))" \
-		PART_VIEW_DB=$(PART_HANDOFF_DB) PART_VIEW_SDC=$(PART_HANDOFF_SDC) PART_VIEW_LIB=$@ \
-		PART_VIEW_SPEF=$(PART_SIGNOFF)/parasitics/$(PART_CORNER_$*).spef \
-		laypnr -threads $(PART_HANDOFF_THREADS) -exit $(PART_ROOT)/flow/part/views.tcl > $(@D)/logs/rast_part_$*_lib.log 2>&1 \
-		|| (tail -20 $(@D)/logs/rast_part_$*_lib.log; exit 1)
-	grep -h "^worst slack" $(@D)/logs/rast_part_$*_lib.log
+$(PART_HANDOFF)/rast_part_%.lib: $(PART_VIEWS)/rast_part_%.lib
+	$(if $(filter flow,$(PART_VIEW_PARASITICS)),@echo "views on the flow's SPEF are not delivered"; exit 1)
+	grep -q "^read $(PART_SIGNOFF)/parasitics/$(PART_CORNER_$*).spef" $(PART_VIEWS)/rast_part_$*.log || \
+		{ echo "$< was not written from the sign-off run's SPEF"; exit 1; }
+	mkdir -p $(@D)
+	cp $< $@
 
 .PHONY: part-handoff-libs
 part-handoff-libs: $(PART_HANDOFF)/rast_part_ss.lib $(PART_HANDOFF)/rast_part_tt.lib $(PART_HANDOFF)/rast_part_ff.lib

@@ -44,9 +44,8 @@ TOP_CLOCK_GATE_BITS = 3 32
 TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 TOP_SYNTH_SETTINGS = $(TOP_VT) / $(TOP_CLOCK_GATE_BITS) / $(TOP_SYNTH_DONT_USE) / ICGx1_ASAP7_75t_R
 
-# The layout's constraints are the functional ones followed by the layout's
-# own exceptions (constraints/rast_top_layout.sdc).
-TOP_LAYOUT_SDC_FILES = $(TOP_ROOT)/constraints/rast_top_func.sdc $(TOP_ROOT)/constraints/rast_top_layout.sdc
+# The layout's constraints are the functional ones.
+TOP_LAYOUT_SDC_FILES = $(TOP_ROOT)/constraints/rast_top_func.sdc
 TOP_LAYOUT_SDC = $(TOP_BUILD)/constraints/rast_top_layout.sdc
 
 $(TOP_NETLIST): $(call content_stamp,top_synth,$(TOP_RTL) $(TOP_LAYOUT_SDC_FILES) $(TOP_SYNTH_SCRIPT) $(TOP_ROOT)/views/ser_lane_ss.lib) \
