@@ -48,10 +48,11 @@ ci-checks: part-place
 	$(MAKE) --no-print-directory xcheck-rtl xcheck-bad part-scan-sim scan-sim-bad power-check-bad vt-share-bad
 
 # The top is synthesized against the partition's views, so the partition
-# goes on from its placement to the finish stage first.
+# goes on from its placement to the finish stage first. With no sign-off run
+# of the partition here, its views carry the flow's SPEF.
 ci-early: part-place
 	$(MAKE) --no-print-directory part-final
-	$(MAKE) --no-print-directory part-views top-synth top-check-lanes-bad
+	$(MAKE) --no-print-directory part-views top-synth top-check-lanes-bad PART_VIEW_PARASITICS=flow
 	signoff run signoff/rast_part.toml --early $(PART_BUILD)/placed.def --out build/signoff/ci_part_early
 	signoff run signoff/rast_top.toml --early $(TOP_NETLIST) --out build/signoff/ci_top_early
 
@@ -119,20 +120,18 @@ mutant-proofs:
 	tests/mutant_equiv.sh
 
 # Whole sign-off of both levels from a clean checkout, then the project's own
-# checks on the final netlists. Every step runs, and the target fails at the
-# end if any of them failed.
+# checks on the final netlists. The partition's sign-off run comes before its
+# views, which carry that run's SPEF, and the top is laid out with them. Every
+# step runs, and the target fails at the end if any of them failed.
 PART_FINAL_RESULTS = $(CURDIR)/build/part/results/asap7/rast_part/base
-FLAT_FINAL = FLAT_TOP_ODB=$(CURDIR)/build/top/final/rast_top.odb FLAT_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef \
-	FLAT_PART_NETLIST=$(PART_FINAL_RESULTS)/6_final.v FLAT_PART_SPEF_SS=$(PART_FINAL_RESULTS)/6_final.spef \
-	FLAT_PART_SPEF_FF=$(PART_FINAL_RESULTS)/6_final.spef
 POWER_FINAL = POWER_BUILD=$(CURDIR)/build/power/final \
 	POWER_PART_DEF=$(CURDIR)/build/part/final/rast_part.def POWER_PART_SPEF=$(PART_FINAL_RESULTS)/6_final.spef \
 	POWER_TOP_DEF=$(CURDIR)/build/top/final/rast_top.def POWER_TOP_SPEF=$(CURDIR)/build/top/final/rast_top.spef
 
 SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory part-final" \
-	"$(MAKE) --no-print-directory part-views" \
 	"signoff run signoff/rast_part.toml --out build/signoff/rast_part" \
+	"$(MAKE) --no-print-directory part-views" \
 	"$(MAKE) --no-print-directory top-final" \
 	"signoff run signoff/rast_top.toml --out build/signoff/rast_top" \
 	"$(MAKE) --no-print-directory part-scan-sim PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
@@ -141,7 +140,8 @@ SIGNOFF_STEPS = \
 	"$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v PART_SCAN_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(CURDIR)/build/signoff/rast_top/layout/final.v XCHECK_PART_NETLIST=$(CURDIR)/build/signoff/rast_part/layout/final.v" \
 	"$(MAKE) --no-print-directory vt-share" \
-	"$(MAKE) --no-print-directory flat-timing $(FLAT_FINAL)" \
+	"$(MAKE) --no-print-directory views-check-final" \
+	"$(MAKE) --no-print-directory flat-timing" \
 	"$(MAKE) --no-print-directory -j 3 power-activity power-part power-top $(POWER_FINAL)" \
 	"$(MAKE) --no-print-directory power-check $(POWER_FINAL)"
 

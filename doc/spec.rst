@@ -1605,10 +1605,14 @@ Our scripts cover the rest:
   all 18 chains in ``shift`` mode, allowing for inverting flops.
 * A short four-state simulation applies both resets from an unknown state
   and checks that no control output of either level is unknown afterwards.
-* Flat timing reads the final netlists and parasitics of both levels, each
-  partition copy by its instance path, and times setup at SS and hold at FF
-  across the hierarchy. It checks the delayed taps, the lane clocking and
-  the ``clk_en`` path, which neither level can see alone.
+* Flat timing reads the netlists and parasitics of both levels' sign-off
+  runs, each partition copy by its instance path, and times setup at SS and
+  hold at FF across the hierarchy. It checks the delayed taps, the lane
+  clocking and the ``clk_en`` path, which neither level can see alone. The
+  port budgets come from the top's delivered SDC of the corner, which states
+  them against sign-off's reference register. The committed SDC would pick
+  the register nearest the mean clock arrival of the flat design, mostly
+  partition registers, and so move the budgets.
 * Power on the ``partial_load`` and ``idle`` tests, at TT with the same
   settings as the full-load power of sign-off, gives the two-busy and idle
   ratios of section "Budgets".
@@ -1632,9 +1636,10 @@ Sign-off
 
 Each level is signed off by the installed ``signoff`` command with its
 configuration (``signoff/rast_part.toml`` and ``signoff/rast_top.toml``),
-which includes the locked limits. The partition runs whole first. The top
-then needs the PASS of that run on the same GDS and RTL, and simulates the
-partitions as RTL. The design is signed off when one run of ``make signoff``
+which includes the locked limits. The partition runs whole first, and its
+timing views, with which the top is laid out and signed off, are written on
+that run's SPEF. The top then needs the PASS of that run on the same GDS and
+RTL, and simulates the partitions as RTL. The design is signed off when one run of ``make signoff``
 from a clean checkout gives SIGNOFF PASS at both levels and our scripts pass.
 Until then each miss stands in ``signoff/pending`` with its figure.
 
@@ -1725,12 +1730,6 @@ These are known from runs or from reasoning and are not settled.
   obstructions, and the row stays on the pending list as a tool row. It was
   tried again with sign-off 1.6d for releases 1.1 and 1.3 and reported the
   same eight overlaps (runs/release-1.1.rst, runs/release-1.3.rst).
-* The top's layout constraints (constraints/rast_top_layout.sdc) still
-  carry the maximum delay and hold false path from ``presetn`` into
-  ``pclk`` that release 1.0 was synthesized and laid out with, because any
-  change to the synthesis constraints gives another netlist and layout.
-  Sign-off, the hand-off SDCs and flat timing time those paths without
-  them, and they pass (runs/top-exceptions-3.rst).
 * The cross-clock exceptions between ``clk`` and ``pclk`` stand between
   whole clocks, because synthesis leaves a register ungated once an
   exception names it. Each crossing's payload is qualified by a
@@ -1766,21 +1765,6 @@ These are known from runs or from reasoning and are not settled.
   plants one stuck SRAM a run, and the four-state reset check does not read
   0x024. The spine's 80 new return bits load every cycle, with no clock
   gate, which costs clock power only while the core clock runs.
-* ``make flat-timing`` misses hold at FF by 2.83 ps on ``vtx_ready`` and
-  by 2.80 ps from ``vtx_data[40]`` into ``u_vtx_in``. In the flat session
-  the port budgets' reference register, the one nearest the mean clock
-  arrival of all registers, lies inside a partition and shares less clock
-  path with the port registers than the top-level reference of sign-off,
-  where these ports pass. Every path across a partition boundary passes
-  flat (runs/top-shadow-1.rst).
-* The partition's layout views, which the top is laid out and signed off
-  with, are written on the flow's SPEF before the partition's sign-off run,
-  and the delivered views on sign-off's SPEF. Their arcs differ by up to
-  19.4 ps at SS (``bist_done``'s output delay and ``cov_ready``'s setup),
-  above the top's 17 ps tolerance in the hand-off read-back, although the
-  top timed with the delivered views reads within 0.011 ps of sign-off
-  (runs/release-1.3.rst). Writing the layout views from sign-off's SPEF, as
-  release 1.2's ECO did, would close it.
 * The ``resets`` run's cut table write behind a pending commit would also
   pass without the reset qualification of the shadow write, because the
   commit's acknowledge holds the write on the same edge. The other cut

@@ -3,8 +3,6 @@
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
-set top_spef $out/rast_top_$corner.spef
-set top_netlist $out/rast_top_$corner.v
 file mkdir $out
 
 foreach lib $::env(FLAT_LIBS) {
@@ -12,25 +10,17 @@ foreach lib $::env(FLAT_LIBS) {
 }
 
 # Design
-# The top's own nets take its extracted parasitics where FLAT_TOP_SPEF names
-# them, and the placement estimate otherwise. The view session writes them
-# and the top netlist for the flat session, which links the partition
-# netlist into every u_part_N.
+# Both sessions read the top's final netlist and parasitics. The view session
+# times every u_part_N by the partition's timing view, and the flat session
+# links the partition netlist into every copy with its own parasitics.
+read_verilog $::env(FLAT_TOP_NETLIST)
 if {$mode eq "view"} {
-    read_db $::env(FLAT_TOP_ODB)
-    if {[info exists ::env(FLAT_TOP_SPEF)] && $::env(FLAT_TOP_SPEF) ne ""} {
-        read_spef $::env(FLAT_TOP_SPEF)
-        file copy -force $::env(FLAT_TOP_SPEF) $top_spef
-    } else {
-        source $::env(FLAT_RC)
-        estimate_parasitics -placement -spef_file $top_spef
-    }
-    write_verilog $top_netlist
+    link_design rast_top
+    read_spef $::env(FLAT_TOP_SPEF)
 } elseif {$mode eq "flat"} {
-    read_verilog $top_netlist
     read_verilog $::env(FLAT_PART_NETLIST)
     link_design rast_top -hier
-    read_spef $top_spef
+    read_spef $::env(FLAT_TOP_SPEF)
     foreach part [get_cells u_part_?] {
         read_spef -path [get_full_name $part] $::env(FLAT_PART_SPEF)
     }
@@ -40,9 +30,11 @@ if {$mode eq "view"} {
 }
 
 # Constraints
-# The top has its clock tree, so the port budgets follow the mean arrival of
-# the tree and every clock is propagated.
-set ::clock_tree_built 1
+# The top's delivered SDC of this corner states the port budgets from the
+# clock edge, with the arrival at sign-off's reference register added in. The
+# committed SDC would take as reference the register nearest the mean arrival
+# of this session's registers, which in the flat session are mostly the
+# partitions' own, so the budgets would move with the hierarchy.
 foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }

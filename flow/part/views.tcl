@@ -7,7 +7,7 @@
 foreach lib $::env(PART_VIEW_LIBS) { read_liberty $lib }
 read_db $::env(PART_VIEW_DB)
 
-# Parasitics extracted from the routed partition by the finish step
+# Parasitics of this corner
 read_spef $::env(PART_VIEW_SPEF)
 
 # Constraints against the built tree

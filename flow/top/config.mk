@@ -10,8 +10,7 @@ export PLATFORM = asap7
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/top/synth/rast_top.v
-# The functional constraints and the layout's own exceptions, joined by the
-# synthesis step (constraints/rast_top_layout.sdc says why)
+# The functional constraints, as the synthesis step copied them
 export SDC_FILE = $(PROJECT_ROOT)/build/top/constraints/rast_top_layout.sdc
 
 # Libraries
