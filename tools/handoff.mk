@@ -251,8 +251,9 @@ views-read: $(foreach step,$(VIEWS_STEPS),$(VIEWS_BUILD)/$(step).status)
 # views-check and must each fail on their own fault: the committed SDCs in
 # place of the delivered ones, a delivered set without its TT SPEF, a
 # sign-off figure moved past the tolerance, the partition's shift mode read
-# with test_mode's constant back on the port, and a top tolerance at SS
-# below the change of the partition's arcs.
+# with test_mode's constant back on the port, and a delivered partition view
+# of the wrong corner (TT for SS), whose arcs change by more than the top's
+# tolerance.
 VIEWS_BAD = $(HANDOFF_BUILD)/views_bad
 
 views-check-bad:
@@ -294,9 +295,12 @@ views-check-bad:
 	grep "^problem: timing_part_shift_ss: [0-9]* unconstrained endpoints" $(VIEWS_BAD)/port_case.log
 	grep "^problem: timing_part_shift_ss: case analysis .* [1-9][0-9]* differences" $(VIEWS_BAD)/port_case.log
 	@echo "views-check-bad: failed on test_mode's constant on the port as it must"
-	! $(VIEWS_JUDGE) --logs $(VIEWS_BUILD) --signoff $(VIEWS_SIGNOFF) --tolerance top_ss=1 > $(VIEWS_BAD)/tolerance.log 2>&1
-	grep "^problem: lib_delta_ss: the top's tolerance 1 ps is below" $(VIEWS_BAD)/tolerance.log
-	@echo "views-check-bad: failed on a top tolerance below the partition arcs' change as it must"
+	mkdir -p $(VIEWS_BAD)/wrong_corner && cp $(VIEWS_BUILD)/*.log $(VIEWS_BUILD)/*.status $(VIEWS_BAD)/wrong_corner/
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/views_lib_delta.py $(VIEWS_LAYOUT_PART_DIR)/rast_part_ss.lib $(VIEWS_PART_DIR)/rast_part_tt.lib \
+		> $(VIEWS_BAD)/wrong_corner/lib_delta_ss.log 2>&1; echo $$? > $(VIEWS_BAD)/wrong_corner/lib_delta_ss.status
+	! $(VIEWS_JUDGE) --logs $(VIEWS_BAD)/wrong_corner --signoff $(VIEWS_SIGNOFF) > $(VIEWS_BAD)/wrong_corner.log 2>&1
+	grep "^problem: lib_delta_ss: the top's tolerance 17 ps is below" $(VIEWS_BAD)/wrong_corner.log
+	@echo "views-check-bad: failed on a partition view of the wrong corner as it must"
 
 # Partition and lane views linked into the top netlist, one corner a session
 $(VIEWS_BUILD)/link_%.status:
