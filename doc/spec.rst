@@ -1728,8 +1728,9 @@ These are known from runs or from reasoning and are not settled.
   partition abstract leaves open, so the check reports eight overlaps at the
   top. The project's lane check holds all eight lanes clear of the L's
   obstructions, and the row stays on the pending list as a tool row. It was
-  tried again with sign-off 1.6d for releases 1.1 and 1.3 and reported the
-  same eight overlaps (runs/release-1.1.rst, runs/release-1.3.rst).
+  tried again with sign-off 1.6d for releases 1.1, 1.3 and 1.4 and reported
+  the same eight overlaps (runs/release-1.1.rst, runs/release-1.3.rst,
+  runs/release-1.4.rst).
 * The cross-clock exceptions between ``clk`` and ``pclk`` stand between
   whole clocks, because synthesis leaves a register ungated once an
   exception names it. Each crossing's payload is qualified by a
@@ -1738,8 +1739,8 @@ These are known from runs or from reasoning and are not settled.
 * Of the six mutants that survived release 1.0's draw, 25 and 8 are
   caught, 20, 104 and 102 are proved equivalent, and 22 is proved
   equivalent in functional mode (runs/mutants-1.rst, runs/mutants-2.rst).
-  Release 1.3's draws leave 20, 102 and 104 in the partition and 22 in the
-  top. Mutant 102's proof assumes the MBIST start rule, read from the RTL
+  The current draws leave 20, 102 and 104 in the partition and 22 in the
+  top (runs/release-1.4.rst). Mutant 102's proof assumes the MBIST start rule, read from the RTL
   and not proved. Mutant 22 ties partition 4's root gate's test enable low,
   and it shows only in a scan shift of the netlist. Mutant 8 (a ``clk_en``
   bit of the spine's far column stages) is not equivalent: ``presetn``
@@ -1747,9 +1748,9 @@ These are known from runs or from reasoning and are not settled.
   closes the core gate two cycles early. The ``resets`` run catches it with
   the core clock at 8 ns. At the nominal clocks no port was seen to show
   it. ``make mutant-proofs`` fails, because the queue lemma of mutant 8's
-  functional-mode proof gave no verdict in 1,800 s. On release 1.3's
-  sources only proofs 20 and 8-refresh and the failing case 8-spine were
-  run again.
+  functional-mode proof gave no verdict in 1,800 s. On the current sources
+  only proofs 20 and 8-refresh and the failing case 8-spine were run
+  again.
 * The scan enable reaches the scan flops of the top through four delay
   cells that the route stage's repair script puts after the port
   (runs/top-capture-1.rst), which leaves +120.9 ps of hold at FF on those

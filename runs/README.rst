@@ -10,7 +10,7 @@ records beside this file give the cause, the fix and the report lines.
 Workload power is recorded in `power-1`_, `power-2`_ and `power-3`_, the fill rate in
 `fill-rate`_ and MBIST on the final netlist in `mbist-gates`_, `release-1.0`_ and `mbist-faults-1`_, the top's exceptions by
 endpoint in `top-exceptions-1`_, `top-exceptions-2`_ and `top-exceptions-3`_, the surviving mutants in `mutants-1`_ and `mutants-2`_,
-capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and `views-2`_, the top's GDS in `top-gds-1`_, the ECO's base check in `eco-base-1`_ and the new layout of release 1.3 in `top-shadow-1`_.
+capture timing in `top-capture-1`_, the hand-off views in `views-1`_ and `views-2`_, the top's GDS in `top-gds-1`_, the ECO's base check in `eco-base-1`_, the new layout of release 1.3 in `top-shadow-1`_, and the partition views on sign-off's SPEF and flat timing against the delivered budgets in `release-1.4`_.
 
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 date         run                          stage        WNS (ps)   TNS (ps)   hold     overflow  DRC   cells           record
@@ -69,6 +69,11 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 2026-12-23   release 1.3, partition       signed off   +23.6 SO   0          +8.4 FF  0         0     27,141          `release-1.3`_
 2026-12-23   release 1.3, top (OPEN)      sign-off run +30.0 SO   0          +8.3 FF  0         0     35,597          `release-1.3`_
 2026-12-23   release 1.3, flat timing     routed       +15.6      0          -2.8 FF  n/a       n/a   n/a             `release-1.3`_
+2026-12-23   flat timing 1.3, new method  routed       +22.9      0          +8.3 FF  n/a       n/a   n/a             `release-1.4`_
+2026-12-23   top sign-off 9, new views    sign-off run +45.6 SO   0          +9.3 FF  0         0     34,742          `release-1.4`_
+2026-12-23   release 1.4, partition       signed off   +23.6 SO   0          +8.4 FF  0         0     27,141          `release-1.4`_
+2026-12-23   release 1.4, top (OPEN)      sign-off run +45.6 SO   0          +9.3 FF  0         0     34,742          `release-1.4`_
+2026-12-23   release 1.4, flat timing     routed       +22.9      0          +8.9 FF  n/a       n/a   n/a             `release-1.4`_
 ============ ============================ ============ ========== ========== ======== ========= ===== =============== ===============
 
 .. _sizing: sizing.rst
@@ -108,3 +113,4 @@ date         run                          stage        WNS (ps)   TNS (ps)   hol
 .. _views-2: views-2.rst
 .. _top-shadow-1: top-shadow-1.rst
 .. _release-1.3: release-1.3.rst
+.. _release-1.4: release-1.4.rst
