@@ -989,7 +989,7 @@ What each reset does alone is given in the interface specification (section
   ``pclk`` cycles cover every overlap that the core takes as power-up. The
   wider rule also catches a reset alone that follows the other one closely,
   and the core then keeps its table. This is why the interface specification
-  (section "Resets") sets a least spacing between two resets applied alone.
+  (section "Resets") sets a minimum spacing between two resets applied alone.
 * The APB reset cuts an access at the edge at which the slave decides it. The
   shadow write and the request payload are qualified with the synchronized
   APB reset, so an access that is not in its last cycle at the first ``pclk``
